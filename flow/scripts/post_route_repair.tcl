@@ -16,6 +16,10 @@ set setup_margin [setting REPAIR_SETUP_MARGIN 5]
 set hold_margin [setting REPAIR_HOLD_MARGIN 6]
 set slew_margin [setting REPAIR_SLEW_MARGIN 10]
 set neighbour_margin [setting REPAIR_NEIGHBOUR_MARGIN 2.0]
+set reroute [setting REPAIR_REROUTE changed]
+if {$reroute ni {changed all}} {
+  utl::error FLW 945 "REPAIR_REROUTE is $reroute, not changed or all"
+}
 if {[file normalize [file dirname $source_odb]] eq [file normalize $::env(RESULTS_DIR)]} {
   utl::error FLW 940 "The repair must write to a flow variant of its own, not beside $source_odb"
 }
@@ -101,6 +105,37 @@ foreach net [$block getNets] {
 
 # REPAIR
 global_route -start_incremental
+
+# Output ports that a register drives without a buffer get one, as the stitch now gives scan outputs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1 || ![string match "*DF*" [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [$bterm getName]
+  set stem [string map {[ _ ] _} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "port_buffer_$stem"]
+  set port_net [odb::dbNet_create $block "port_net_$stem"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "REPAIR port buffers: $port_buffers"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -148,58 +183,74 @@ foreach name [dict keys $before] {
 }
 puts "REPAIR cells: $added added, $resized resized, $moved moved, $removed removed"
 
-# Nets whose pins changed or moved lose their wires, and the router takes them up again from new
-# guides. The router also stops with DRT-1231 on a pin of an untouched net whose access a new or
-# resized cell now blocks, so every net of a cell beside a changed one is routed again as well.
-set margin [ord::microns_to_dbu $neighbour_margin]
-set boxes {}
-foreach name [dict keys $changed] {
-  set box [[$block findInst $name] getBBox]
-  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      if {![dict exists $changed [$inst getName]]} {
-        dict set changed [$inst getName] 1
-        incr neighbours
+# REROUTE
+# With REPAIR_REROUTE = all, every signal net loses its wires and keeps its guides, so that the
+# router works as in a fresh route. Rerouting only the touched nets and their neighbours stalled on
+# the slice (runs/post-route-repair-trial.rst).
+if {$reroute eq "all"} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "REPAIR nets: $rerouted rerouted"
+} else {
+  # Nets whose pins changed or moved lose their wires, and the router takes them up again from new
+  # guides. The router also stops with DRT-1231 on a pin of an untouched net whose access a new or
+  # resized cell now blocks, so every net of a cell beside a changed one is routed again as well.
+  set margin [ord::microns_to_dbu $neighbour_margin]
+  set boxes {}
+  foreach name [dict keys $changed] {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        if {![dict exists $changed [$inst getName]]} {
+          dict set changed [$inst getName] 1
+          incr neighbours
+        }
+        break
       }
-      break
     }
   }
-}
-puts "REPAIR cells: $neighbours beside them, whose nets are routed again"
+  puts "REPAIR cells: $neighbours beside them, whose nets are routed again"
 
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set touched [expr {![dict exists $net_before [$net getName]]
-    || [dict get $net_before [$net getName]] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set touched [expr {![dict exists $net_before [$net getName]]
+      || [dict get $net_before [$net getName]] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$touched} {
+        break
+      }
+      set touched [dict exists $changed [[$iterm getInst] getName]]
+    }
     if {$touched} {
-      break
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
-    set touched [dict exists $changed [[$iterm getInst] getName]]
   }
-  if {$touched} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "REPAIR nets: $rerouted rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  puts "REPAIR nets: $rerouted rerouted"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
-# Nets that keep their wires lose their guides. The router routes every net that has guides, and
-# would otherwise lay a second route over each existing one.
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
+  # Nets that keep their wires lose their guides. The router routes every net that has guides, and
+  # would otherwise lay a second route over each existing one.
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
   }
 }
 
