@@ -62,4 +62,4 @@ export FBD_MAX_BUFFER_PERCENT = 40
 export MAX_ROUTING_LAYER = M7
 
 # FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(FBD_SCRIPTS)/top_layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FBD_SCRIPTS)/top_pre_final.tcl

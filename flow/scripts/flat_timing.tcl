@@ -29,7 +29,7 @@ link_design -no_black_boxes fbd_top
 # PARASITICS
 set parasitics {}
 dict for {level folder} $folders {
-  set spef $folder/parasitics/$corner.spef
+  set spef $folder/parasitics/$process.spef
   if {![file readable $spef]} {
     lappend problems "no $spef"
   } elseif {[lindex [exec grep -m 1 {^\*DESIGN } $spef] 1] ne $level} {
