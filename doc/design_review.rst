@@ -108,7 +108,10 @@ by a measurement.
      - The band is 40 um tall. The header unit drives its messages from north-west and north-east
        pin groups, so only the return bus crosses the column, on M6.
      - top global route at placement: no overflow; east-west guides through the register-file
-       column use 46% of M2, 55% of M4 and 41% of M6 tracks
+       column use 46% of M2, 55% of M4 and 41% of M6 tracks. Result: the routed top (commit
+       46b5971) has no global-route overflow and ended detailed routing with no violation. Sign-off's
+       routing check finds one M4 spacing violation at a VDD strap near the column, at the north
+       edge (runs/top-routed.rst)
    * - R9
      - Prefetch followed linear indices only, so each row of a 960-pixel window into a 1920-pixel
        layer started in a group never fetched, about 7,400 pixels per kilocycle.
@@ -136,7 +139,8 @@ by a measurement.
      - Every gate is open while a reset of its registers is asserted.
      - ``+case=resets +test=reset_sweep +seed=9 +verilator+rand+reset+2`` from a random start on
        the RTL, and ``make fourstate`` (Icarus, every control output known after reset). Result:
-       both pass at commit c54d4f5, and sign-off's gate-level simulation of each partition passes
+       both pass at commit c54d4f5, and sign-off's gate-level simulation of each partition and of
+       the routed top passes
    * - R12
      - Taps add about 76 um2 to each partition and move utilization to about 46.6% and 52.7%.
      - minor

@@ -282,6 +282,36 @@ tool's lines, the diagnosis and what followed.
      - not run
      - n/a
      - top-routed-views
+   * - header repair, full reroute, commit a2f2601
+     - fbd_header
+     - GDS and full sign-off (variant repair)
+     - -8.0
+     - -17.2
+     - +5.8
+     - 0
+     - 0 (deck)
+     - cells 4,376
+     - post-route-repair-trial; slew and port buffers pass
+   * - slice repair, full reroute, commit a2f2601
+     - fbd_slice
+     - detailed route, stopped for time in its second pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,733 after pass 0
+     - n/a
+     - post-route-repair-trial
+   * - top routed, commit 46b5971
+     - fbd_top
+     - GDS and full sign-off
+     - -17.5
+     - -83.7
+     - -47.1 (SS), -29.8 (FF)
+     - 0
+     - 2 (M4.S.1)
+     - die 114,240
+     - top-routed; IR 10.9%, flat timing fails
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

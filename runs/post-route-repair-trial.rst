@@ -48,9 +48,55 @@ Diagnosis
   unrepaired databases, which the partitions' sign-off runs also read. A repaired partition then
   needs new views and a new top run.
 
+Full reroute on kept guides
+===========================
+
+The second version of the stage (commit a2f2601) takes every signal net's wires away after the
+incremental global route and keeps the guides, so that the router works as in a fresh route
+(``REPAIR_REROUTE=all``). It also gives a BUFx2 to every output port that a register drives
+directly, which finds exactly the header unit's four scan outputs (none in the slice). We ran
+``REPAIR_REROUTE=all make -f flow/Makefile fbd_header-repair NUM_CORES=4`` beside the top's
+detailed routing, then ``signoff run signoff/fbd_header.toml -D variant=repair``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - header unit, routed (commit 2822e54)
+     - header unit, repaired
+   * - setup at SS (sign-off)
+     - -13.1 ps, 45 endpoints
+     - -8.0 ps, 4 endpoints (17.2 ps in all)
+   * - hold at FF (sign-off)
+     - +1.9 ps
+     - +5.8 ps
+   * - slew
+     - 346 ps on 7 pins
+     - within 320 ps (2 buffers)
+   * - scan output port buffers
+     - missing on 4 ports
+     - present
+   * - cells
+     - n/a
+     - 22 added (4 port, 2 slew, 16 hold buffers), 41 resized (35 of them to a faster Vt)
+   * - detailed routing, 4 threads
+     - n/a
+     - 10,568, 1,243, 922 and 19 violations in iterations 0 to 3, then 0; about two hours beside
+       the top's routing
+
+Sign-off of the repaired database fails only on the pending row for slew, which no longer has
+anything to cover, and stays open on setup. The last four paths run from the fill table's
+``cand_next_group`` to ``entry_row``: the repair's own estimate was -1.8 ps before rerouting, and
+the new routing costs about 6 ps of it, since every net takes a new route.
+
+The slice's run of the same version (14 cells added, 6 resized, 37,124 nets rerouted) left 13,733
+violations after the router's first pass. It ran at low priority beside the top's sign-off, and we
+stopped it in the second pass (7,934 violations at 70%) so that the top's runs could finish, so
+the slice has no repaired database.
+
 What follows
 ============
 
-The stage stays out of a level's build (``make -f flow/Makefile fbd_slice-repair`` runs it on
-its own). Next: a smaller neighbourhood, only the nets whose pin access a new cell blocks, and a
-run alone on the machine.
+The stage stays out of a level's build in this pass, because the top's views and GDS come from
+the unrepaired databases. Next: the repair in the build of both partitions, with a setup margin
+that covers what the reroute costs, ahead of the views.

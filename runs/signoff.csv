@@ -1,21 +1,4 @@
 name,figure,value
-fbd_header,bench_cycles,34555
-fbd_header,bench_pixels_per_kcycle,8000
-fbd_header,bench_superblock_cycles,128
-fbd_header,bench_window_end_ns,16977
-fbd_header,bench_window_start_ns,1520
-fbd_header,cell_area_um2,4373.58
-fbd_header,core_area_um2,14351.1
-fbd_header,die_area_um2,14720
-fbd_header,excepted_endpoints,0
-fbd_header,exceptions,2
-fbd_header,hold_slack_ns,0.001865
-fbd_header,period_ns,0.9434
-fbd_header,power_mw,28.9762
-fbd_header,setup_slack_ns,-0.013083
-fbd_header,synth_cells,25173
-fbd_header,timed_endpoints,21530
-fbd_header,wire_length_um,258011
 fbd_slice,bench_cycles,34555
 fbd_slice,bench_pixels_per_kcycle,8000
 fbd_slice,bench_superblock_cycles,128
@@ -33,3 +16,37 @@ fbd_slice,setup_slack_ns,-0.014679
 fbd_slice,synth_cells,32918
 fbd_slice,timed_endpoints,17014
 fbd_slice,wire_length_um,251206
+fbd_header,bench_cycles,34555
+fbd_header,bench_pixels_per_kcycle,8000
+fbd_header,bench_superblock_cycles,128
+fbd_header,bench_window_end_ns,16977
+fbd_header,bench_window_start_ns,1520
+fbd_header,cell_area_um2,4373.58
+fbd_header,core_area_um2,14351.1
+fbd_header,die_area_um2,14720
+fbd_header,excepted_endpoints,0
+fbd_header,exceptions,2
+fbd_header,hold_slack_ns,0.001865
+fbd_header,period_ns,0.9434
+fbd_header,power_mw,28.9762
+fbd_header,setup_slack_ns,-0.013083
+fbd_header,synth_cells,25173
+fbd_header,timed_endpoints,21530
+fbd_header,wire_length_um,258011
+fbd_top,bench_cycles,34555
+fbd_top,bench_pixels_per_kcycle,8000
+fbd_top,bench_superblock_cycles,128
+fbd_top,bench_window_end_ns,16977
+fbd_top,bench_window_start_ns,1520
+fbd_top,cell_area_um2,4569.44
+fbd_top,core_area_um2,112600
+fbd_top,die_area_um2,114240
+fbd_top,excepted_endpoints,328
+fbd_top,exceptions,12
+fbd_top,hold_slack_ns,-0.047122
+fbd_top,period_ns,0.9434
+fbd_top,power_mw,184.29
+fbd_top,setup_slack_ns,-0.017549
+fbd_top,synth_cells,17067
+fbd_top,timed_endpoints,28386
+fbd_top,wire_length_um,607992

@@ -47,8 +47,8 @@ Detailed route
 ==============
 
 On eight threads the passes left 12,405 violations (about 40 minutes), 1,527 and 938 (about 20
-minutes each), and the fourth was at half-way with 498 when this revision landed. The run had not ended when this revision landed,
-so the top has no GDS, sign-off run or flat timing in this pass.
+minutes each), and the fourth was at half-way with 498 when the session ended. The same database
+was routed to the end afterwards (runs/top-routed.rst).
 
 What follows
 ============

@@ -1,10 +1,14 @@
 include = "signoff/fbd_header.limits.toml"
 design = "designs/fbd_header.json"
 
+# The flow variant whose databases are judged: base, or repair after the post-route repair stage
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/fbd_header/results/asap7/fbd_header/base/1_2_yosys.v"
-odb = "build/flow/fbd_header/results/asap7/fbd_header/base/6_final.odb"
-gds = "build/flow/fbd_header/results/asap7/fbd_header/base/6_final.gds"
+odb = "build/flow/fbd_header/results/asap7/fbd_header/$variant/6_final.odb"
+gds = "build/flow/fbd_header/results/asap7/fbd_header/$variant/6_final.gds"
 
 # Partition port budgets: the top owns 70% of the period on every port, and scan enable, which
 # changes only between scan loads, gives its whole period to the inside. Functional inputs arrive

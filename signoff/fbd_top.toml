@@ -87,6 +87,71 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into chains by the flow after synthesis"
 
+# AXI read address fields that the interface fixes: 32-byte aligned addresses, one ID, bursts of
+# 1, 2 or 8 beats of 32 bytes, INCR, normal non-secure data, cacheable and bufferable.
+[[allow]]
+what = "constant_output"
+names = [
+  "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+  "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+  "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]", "axi_arburst[0]", "axi_arburst[1]",
+  "axi_arid[0]", "axi_arid[1]", "axi_arid[2]", "axi_arid[3]",
+  "axi_arcache[0]", "axi_arcache[1]", "axi_arcache[2]", "axi_arcache[3]",
+  "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]",
+]
+reason = "fixed by the AXI read port's definition in the interface: aligned 32-byte beats, one ID, INCR bursts of 1, 2 or 8 beats"
+
+# Response ID and last flag
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[0]", "axi_rid[1]", "axi_rid[2]", "axi_rid[3]", "axi_rlast"]
+reason = "every read uses ID 0, which an RTL assertion holds in every bench run, and beats are counted by the destination list"
+
+# Clock-domain crossings between clk_core and clk_fabric. The request FIFO and the return buffer
+# pass Gray-coded pointers (synthesis shares each pointer's top bit with its binary count), and
+# their words are read only behind the synchronized pointers. No assertion checks the Gray coding.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_reader.fabric_ready", "u_request_fifo.read_binary[3]", "u_request_fifo.read_gray",
+  "u_request_fifo.write_binary[3]", "u_request_fifo.write_gray", "u_return_buffer.read_binary[6]",
+  "u_return_buffer.read_gray", "u_return_buffer.write_binary[6]", "u_return_buffer.write_gray"]
+reason = "Gray-coded FIFO pointers and the fabric side's ready level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.g_entry[*].entry"]
+to = ["u_axi_reader.axi_araddr", "u_axi_reader.axi_arlen"]
+reason = "request FIFO words, read on clk_fabric only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_return_buffer.error_bits"]
+to = ["u_return_bus.sent_error"]
+reason = "return buffer error flags, stored beside each word and read on clk_core only below the synchronized write pointer"
+
+# Resets assert asynchronously and release through their synchronizers. Each pixel link's leaf
+# clears with the raw core reset and takes its input from the core synchronizer's output.
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_reset_control.u_fabric_in_core_sync.stage", "u_reset_control.u_fabric_sync.stage"]
+reason = "fabric reset input, released through its synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_control.g_link[*].u_leaf.q", "u_reset_control.u_core_in_fabric_sync.stage",
+  "u_reset_control.u_core_sync.stage"]
+reason = "core reset input, released through its synchronizers in both domains and the link leaves behind them"
+
+# Scan input is read only in shift mode, and its setup check is cut outside it.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_header.scan_in", "u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan input, read by the partitions' chains only while scan enable is high"
+
 # Bumps on a 40 um pitch for each rail, on the M9 straps: one VDD and one VSS strap pair every
 # 40 um along the strip, with the two rails' bumps 20 um apart along the straps.
 [power]
