@@ -116,8 +116,9 @@ yet split it into the balancing buffers' delay and the trunk's wire.
 Not checked
 ===========
 
-The register files take two unrelated clocks, and sign-off does not look for crossings inside
-them. The IR drop's cause was not analysed in this pass. No post-route repair ran at the top.
+The register files take two unrelated clocks, and sign-off does not look for crossings inside them.
+The IR drop was not analysed beyond the strap count over bank 3. No post-route repair ran at the
+top.
 
 What follows
 ============
@@ -125,7 +126,8 @@ What follows
 * Balance the partition clock pins by wire at both corners rather than by delay buffers, and
   repair hold at the top on extracted parasitics.
 * Post-route repair of the top for slew and setup, in the partitions' full-reroute form.
-* Trace the register files' supply path. Their macro grid in flow/scripts/top_pdn.tcl only
-  connects M4 to M5 and lays no straps of its own, so the first thing to check is how many core
-  straps cross each file's M4 pins.
+* Give the register files straps of their own. Each file is 8.4 um wide with its supply pins on
+  M4, and a read of the routed database finds one M5 strap of each rail across bank 3 (pitch
+  5.4 um), with one via to each of its 37 pin rows. Their macro grid in flow/scripts/top_pdn.tcl
+  only connects M4 to M5.
 * Move the M4 strap or the net at (427.47, 133.90) um.

@@ -121,8 +121,8 @@ Each miss also stands in signoff/pending with its figure.
 - Link 0's reset leaf is clocked about 150 ps after the other port registers (port skew), and the
   partition reset leaves' clock pins see 191 ps of slew at TT against 60 ps.
 - Top slew 479 ps against 320 ps on 127 pins. No post-route repair ran at the top.
-- Top static IR drop 5.34% on VDD and 10.9% on VSS at the return buffer's register file of bank 3;
-  the supply path to the register files was not analysed in this pass.
+- Top static IR drop 5.34% on VDD and 10.9% on VSS at the return buffer's register file of bank 3,
+  which is crossed by only one M5 strap of each rail.
 - One M4 spacing violation between a VDD strap and a signal net at (427.47, 133.90) um of the top.
 - Register-file clock leads of 7 to 87 ps against 40 to 60 at the top's tree (runs/top-routed-views.rst).
 - Slice setup -14.7 ps at SS from `ret_valid` to the payload buffer's write pointer, and header unit
