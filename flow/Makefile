@@ -3,6 +3,16 @@ ROOT := $(abspath $(dir $(abspath $(lastword $(MAKEFILE_LIST))))..)
 BUILD ?= $(ROOT)/build/flow
 NUM_CORES ?= 6
 
+# SOURCE DATES
+# The flow's rules go by file dates, and a fresh checkout dates every file at the moment it was laid.
+# Before anything is made, each committed file that is unchanged takes the date of the last commit
+# that changed it, once for the whole make, so that a stage is redone only when one of its inputs
+# changed in content.
+ifndef FBD_SOURCE_DATES
+export FBD_SOURCE_DATES := $(shell $(ROOT)/flow/scripts/source_dates.sh $(ROOT) >&2 && echo done)
+$(if $(FBD_SOURCE_DATES),,$(error flow/scripts/source_dates.sh failed))
+endif
+
 LEVELS = fbd_slice fbd_header fbd_top
 STAGES = floorplan place cts route finish
 
