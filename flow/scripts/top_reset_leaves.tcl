@@ -5,10 +5,11 @@ source [file join [file dirname [info script]] release_bands.tcl]
 # pin that it serves: a partition's rst_n, or a slice's pix_ready for a pixel link's gate. The global
 # placer puts a leaf anywhere on the line between the synchronizers in the middle of the band and
 # its pin up to 500 um away, and its fence regions fail on a single cell (GPL-0304), so the leaves
-# are moved once global placement is done and fenced for the legalizer.
+# are moved once global placement is done and fenced for the legalizer. A fence 10 um wide let the
+# legalizer leave link 0's leaf half outside it (DPL-0008), so each is 20 um wide.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fence_width [ord::microns_to_dbu 10.0]
+set fence_width [ord::microns_to_dbu 20.0]
 set fence_rows 4
 
 foreach inst [$block getInsts] {
