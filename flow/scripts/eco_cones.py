@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import heapq
 import re
 import sys
 from collections import defaultdict
@@ -240,12 +241,13 @@ class Patch:
                 self.index[value].append(net)
         self.pinned = set()  # database nets reused as they are
         self.rectified = set()  # database nets whose gate now computes a new function
+        self.tainted = set()  # database nets behind a rewired gate, whose function may have changed
         self.reused = []  # (database gate, synthesized gate)
         self.changed = set()
         self.resubstituted = 0
-        # Rewiring an old gate in place changes everything behind it, which the matches above may
-        # already rely on, so it stays off until that is tracked.
-        self.rectify_allowed = False
+        # Rewiring an old gate in place changes everything behind it. It is allowed where no reused
+        # net and no unchanged endpoint lies behind the gate, and nets behind it are not reused later.
+        self.rectify_allowed = True
 
     def prepare(self, changed):
         """Patterns under which every endpoint of both netlists agrees. Under them a net of the new
@@ -288,20 +290,34 @@ class Patch:
         function of its pins, and everything that reads it changes too."""
         database = self.database
         gate, _ = database.drivers[net]
-        if net in self.pinned or net in self.rectified or not self.obsolete(net):
+        if net in self.pinned or net in self.rectified or net in self.tainted or not self.obsolete(net):
             return False
         if not self.same_function(gate, synthesized_gate):
             return False
-        for inst, pin in database.sinks[net]:
-            if inst is None:
-                return False
-            kind = database.kind(inst)
-            if kind == "gate":
-                if not all(self.obsolete(other) for other in database.outputs[inst].values()):
-                    return False
-            elif (pin, inst) not in self.changed:
-                return False
-        return True
+        return self.fanout(net) is not None
+
+    def fanout(self, net):
+        """The database nets behind this one up to registers, or None where a reused net, an output
+        port or an unchanged endpoint lies behind it."""
+        database = self.database
+        seen, stack = {net}, [net]
+        while stack:
+            top = stack.pop()
+            for inst, pin in database.sinks[top]:
+                if inst is None:
+                    return None
+                if database.kind(inst) == "gate":
+                    for other in database.outputs[inst].values():
+                        if other in self.pinned:
+                            return None
+                        if other not in seen:
+                            seen.add(other)
+                            stack.append(other)
+                elif (pin, inst) not in self.changed:
+                    return None
+            if len(seen) > 20000:
+                return None
+        return seen
 
     def name(self, reference, what):
         self.count += 1
@@ -317,7 +333,7 @@ class Patch:
             buffered = inst is not None and database.masters[database.cells[inst]]["out"].get("Y") == "A"
             return (buffered, len(database.sinks[net]), net)
 
-        candidates = [net for net in candidates if net not in self.rectified]
+        candidates = [net for net in candidates if net not in self.rectified and net not in self.tainted]
         return min(candidates, key=rank) if candidates else None
 
     def copy(self, net):
@@ -391,17 +407,18 @@ class Patch:
                 if source not in seen:
                     seen.add(source)
                     queue.append(source)
-        for other in seen - {net}:
+        for other in sorted(seen - {net}):
             cost = self.cost(other)
             if cost <= 3:
                 found.append((cost, other, self.new.value(other)))
-        return sorted(found, key=lambda entry: entry[0])[:120]
+        return sorted(found, key=lambda entry: (entry[0], entry[1]))[:120]
 
     def resubstitute(self, net):
         """The new function as one gate over its old counterpart and one or two nets of its cone,
         where the revision only adds a term to logic that stays."""
         value = self.new.value(net)
-        counterparts = [other for other in self.narrow_all.get(value & self.agree, []) if other not in self.rectified]
+        counterparts = [other for other in self.narrow_all.get(value & self.agree, [])
+                        if other not in self.rectified and other not in self.tainted]
         if not counterparts:
             return None
         old = self.best(counterparts)
@@ -447,7 +464,7 @@ class Patch:
                 result = (values[0] | values[1]) & values[2]
             return result == second
 
-        found = [entry for entry in sorted(found, key=lambda entry: entry[0]) if confirmed(entry)]
+        found = [entry for entry in sorted(found, key=lambda entry: (entry[0], entry[1], entry[2])) if confirmed(entry)]
         if not found:
             return None
         cost, form, sources = found[0]
@@ -475,6 +492,7 @@ class Patch:
     def rectify(self, net, synthesized_gate):
         database = self.database
         gate, _ = database.drivers[net]
+        self.tainted |= self.fanout(net) - {net}
         self.rectified.add(net)
         self.copied[self.synthesized.outputs[synthesized_gate][next(iter(self.synthesized.outputs[synthesized_gate]))]] = net
         self.reused.append((gate, synthesized_gate))
@@ -571,15 +589,296 @@ class Patch:
         return removed
 
 
-def main():
-    sys.setrecursionlimit(100000)
-    parser = argparse.ArgumentParser()
-    parser.add_argument("database", help="netlist dump of the routed database")
-    parser.add_argument("synthesized", help="netlist dump of the new synthesis")
-    parser.add_argument("patch", help="patch to write, one edit a line")
-    parser.add_argument("--seed", default="eco")
-    args = parser.parse_args()
+class Substitution:
+    """Old nets whose readers take a new function of the revision's netlist, where that alone corrects
+    changed endpoints and leaves every other endpoint as it was. A revision that changes a few signals
+    is then patched at those signals, and the logic behind them stays in place."""
 
+    def __init__(self, patch, before, after, changed):
+        self.patch = patch
+        self.database = patch.database
+        # Each substitution must hold on the patterns of both seeds
+        self.seeds = [(patch.old, patch.new), (patch.old_second, patch.new_second)]
+        self.seed = 0
+        self.all_targets = [{key: new.value(after[key]) for key in changed} for _, new in self.seeds]
+        self.all_current = [{}, {}]  # database net: value after the substitutions so far
+        self.targets = self.all_targets[0]
+        self.current = self.all_current[0]
+        self.levels = {}
+        self.safe_memo = {}
+        self.endpoint_of = {}  # (instance, pin) or (None, port): endpoint key
+        for key in before:
+            pin, inst = key
+            self.endpoint_of[(None, inst) if pin == "port" else (inst, pin)] = key
+        self.index = defaultdict(list)  # synthesized value on the agreeing patterns: nets
+        for net, (inst, _) in patch.synthesized.drivers.items():
+            if inst is None or patch.synthesized.kind(inst) != "gate":
+                continue
+            self.index[patch.new.value(net) & patch.agree].append(net)
+        self.applied = 0
+
+    def use(self, seed):
+        self.seed = seed
+        self.targets = self.all_targets[seed]
+        self.current = self.all_current[seed]
+
+    def value(self, net):
+        if net in self.current:
+            return self.current[net]
+        return self.seeds[self.seed][0].value(net)
+
+    def level(self, net):
+        database, levels = self.database, self.levels
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in levels:
+                stack.pop()
+                continue
+            inst, _ = database.drivers.get(top, (None, None))
+            if inst is None or database.kind(inst) != "gate":
+                levels[top] = 0
+                stack.pop()
+                continue
+            pending = [other for other in database.inputs[inst].values() if other not in levels]
+            if pending:
+                stack.extend(pending)
+                continue
+            levels[top] = 1 + max([levels[other] for other in database.inputs[inst].values()] or [0])
+            stack.pop()
+        return levels[net]
+
+    def endpoint_value(self, key, sink, overrides, pins):
+        if sink in pins:
+            return pins[sink]
+        inst, pin = sink
+        net = self.database.pins[sink] if inst is not None else self.database.ports[pin][1]
+        return overrides.get(net, self.value(net))
+
+    def differs(self, key):
+        pin, inst = key
+        sink = (None, inst) if pin == "port" else (inst, pin)
+        return self.endpoint_value(key, sink, {}, {}) != self.targets[key]
+
+    def safe(self, net):
+        """Every endpoint behind this net is a changed one that still differs."""
+        if net in self.safe_memo:
+            return self.safe_memo[net]
+        database = self.database
+        order, stack, seen = [], [net], {net}
+        while stack:
+            top = stack.pop()
+            order.append(top)
+            for inst, pin in database.sinks[top]:
+                if inst is not None and database.kind(inst) == "gate":
+                    for other in database.outputs[inst].values():
+                        if other not in seen and other not in self.safe_memo:
+                            seen.add(other)
+                            stack.append(other)
+            if len(seen) > 5000:
+                self.safe_memo[net] = False
+                return False
+        result = True
+        for top in order:
+            for inst, pin in database.sinks[top]:
+                key = self.endpoint_of.get((inst, pin))
+                if key is not None:
+                    if key not in self.targets or not self.differs(key):
+                        result = False
+                elif inst is None or database.kind(inst) != "gate":
+                    result = False
+                else:
+                    for other in database.outputs[inst].values():
+                        if self.safe_memo.get(other) is False:
+                            result = False
+            if not result:
+                break
+        self.safe_memo[net] = result
+        return result
+
+    def evaluate(self, pins):
+        """Endpoints fixed and broken when each sink in pins reads the given value: (fixed, changed
+        nets with their values, endpoint values), or None where an endpoint breaks or a reused net
+        would change."""
+        database, patch = self.database, self.patch
+        overrides, heap, queued = {}, [], set()
+        reached = {}
+        for sink in pins:
+            inst, pin = sink
+            key = self.endpoint_of.get(sink)
+            if key is not None:
+                reached[key] = sink
+            elif inst not in queued:
+                queued.add(inst)
+                heapq.heappush(heap, (self.level(next(iter(database.outputs[inst].values()))), inst))
+        while heap:
+            _, inst = heapq.heappop(heap)
+            master = database.cells[inst]
+            inputs = {}
+            for name, net in database.inputs[inst].items():
+                inputs[name] = pins.get((inst, name), overrides.get(net, self.value(net)) if net in overrides else self.value(net))
+            for name in database.masters[master]["in"]:
+                inputs.setdefault(name, 0)
+            for out_pin, out_net in database.outputs[inst].items():
+                try:
+                    result = patch.old.function(master, out_pin)(inputs)
+                except KeyError:
+                    return None  # a latch, whose function reads its own state
+                if result == overrides.get(out_net, self.value(out_net)):
+                    continue
+                if out_net in patch.pinned:
+                    return None
+                overrides[out_net] = result
+                for sink in database.sinks[out_net]:
+                    key = self.endpoint_of.get(sink)
+                    if key is not None:
+                        reached[key] = sink
+                    elif sink[0] is not None and database.kind(sink[0]) == "gate" and sink[0] not in queued:
+                        queued.add(sink[0])
+                        heapq.heappush(heap, (self.level(next(iter(database.outputs[sink[0]].values()))), sink[0]))
+                    elif sink[0] is None or database.kind(sink[0]) != "gate":
+                        return None
+                if len(overrides) > 20000:
+                    return None
+        fixed = set()
+        values = {}
+        for key, sink in reached.items():
+            before = self.endpoint_value(key, sink, {}, {})
+            after = self.endpoint_value(key, sink, overrides, pins)
+            values[key] = after
+            if key not in self.targets:
+                if after != before:
+                    return None
+            elif after == self.targets[key] and before != self.targets[key]:
+                fixed.add(key)
+            elif before == self.targets[key] and after != before:
+                return None
+            elif after != before and popcount(after ^ self.targets[key]) >= popcount(before ^ self.targets[key]):
+                return None
+        return fixed, overrides, values
+
+    def candidates(self):
+        """(old net, synthesized net, readers) for old nets in the cones of endpoints that differ."""
+        database, patch = self.database, self.patch
+        differing = [key for key in self.targets if self.differs(key)]
+        cone, stack = set(), []
+        for pin, inst in differing:
+            sink = (None, inst) if pin == "port" else (inst, pin)
+            net = database.pins[sink] if inst is not None and pin != "port" else database.ports[inst][1]
+            stack.append(net)
+        while stack:
+            net = stack.pop()
+            if net in cone:
+                continue
+            cone.add(net)
+            inst, _ = database.drivers.get(net, (None, None))
+            if inst is not None and database.kind(inst) == "gate":
+                stack.extend(database.inputs[inst].values())
+        found = []
+        for net in sorted(cone):
+            if net in patch.tainted or net not in database.drivers:
+                continue
+            value = self.value(net)
+            replacements = [other for other in self.index.get(value & patch.agree, [])
+                            if patch.new.value(other) != value]
+            if not replacements:
+                continue
+            sinks = sorted((sink for sink in database.sinks[net] if sink[0] is not None), key=str)
+            narrow = [sink for sink in sinks
+                      if (sink in self.endpoint_of and self.endpoint_of[sink] in self.targets)
+                      or (sink not in self.endpoint_of and database.kind(sink[0]) == "gate"
+                          and all(self.safe(other) for other in database.outputs[sink[0]].values()))]
+            for other in sorted(replacements)[:6]:
+                for chosen in ([sinks, narrow] if narrow and narrow != sinks else [sinks]):
+                    found.append((net, other, tuple(chosen)))
+        return found
+
+    def behind(self, sinks):
+        """The database nets behind the given readers, up to registers, or None if too many."""
+        database = self.database
+        seen, stack = set(), [sink[0] for sink in sinks if sink[0] is not None and database.kind(sink[0]) == "gate"]
+        while stack:
+            inst = stack.pop()
+            for net in database.outputs[inst].values():
+                if net in seen:
+                    continue
+                seen.add(net)
+                if len(seen) > 50000:
+                    return None
+                stack.extend(other for other, _ in database.sinks[net]
+                             if other is not None and database.kind(other) == "gate")
+        return seen
+
+    def check(self, other, sinks):
+        """The substitution on the first seed's patterns, confirmed on the second's."""
+        results = []
+        for seed, (_, new) in enumerate(self.seeds):
+            self.use(seed)
+            result = self.evaluate({sink: new.value(other) for sink in sinks})
+            if result is None or not result[0]:
+                self.use(0)
+                return None
+            # an endpoint corrected on the first seed's patterns is exact on the second's too
+            if seed and any(result[2][key] != self.targets[key] for key in results[0][0]):
+                self.use(0)
+                return None
+            results.append(result)
+        self.use(0)
+        return results
+
+    def run(self, limit):
+        """Greedy: the substitution that fixes most endpoints for the fewest new gates, until none
+        fixes one."""
+        patch, database = self.patch, self.database
+        scored = []
+        for net, other, sinks in self.candidates():
+            result = self.evaluate({sink: patch.new.value(other) for sink in sinks})
+            if result is None or not result[0]:
+                continue
+            cost = patch.cost(other, limit=8)
+            heapq.heappush(scored, (-(4 * len(result[0]) - cost), net, other, sinks))
+        while scored and self.applied < limit:
+            score, net, other, sinks = heapq.heappop(scored)
+            if net in patch.tainted or any(sink[0] in database.cells and database.pins.get(sink) != net for sink in sinks):
+                continue
+            results = self.check(other, sinks)
+            if results is None:
+                continue
+            cost = patch.cost(other, limit=8)
+            now = -(4 * len(results[0][0]) - cost)
+            if scored and now > scored[0][0]:
+                heapq.heappush(scored, (now, net, other, sinks))
+                continue
+            fixed, overrides, values = results[0]
+            # Everything behind the moved readers may change, on patterns that neither seed drew
+            behind = self.behind(sinks)
+            if behind is None or behind & patch.pinned:
+                continue
+            patch.tainted |= behind
+            target = patch.copy(other)
+            if target in overrides or target == net:
+                raise ValueError(f"substitution of {net} reads its own fan-out")
+            for inst, pin in sinks:
+                database.disconnect(inst, pin)
+                database.connect(inst, pin, target, "in")
+                patch.lines.append(("disconnect", inst, pin))
+                patch.lines.append(("connect", inst, pin, target))
+            for seed, (_, new) in enumerate(self.seeds):
+                self.all_current[seed].update(results[seed][1])
+                self.all_current[seed][target] = new.value(other)
+            self.safe_memo = {}
+            self.applied += 1
+            print(f"ECO substitution: {len(sinks)} readers of {net} take {other} ({len(fixed)} endpoints corrected)")
+        self.use(0)
+        return [key for key in self.targets if self.differs(key)]
+
+
+class CheckFailed(Exception):
+    pass
+
+
+def attempt(args, substitutions):
+    """One patch of the database dump towards the synthesized netlist, checked on two further seeds."""
     database = Netlist(args.database)
     synthesized = Netlist(args.synthesized)
     patch = Patch(database, synthesized, args.seed)
@@ -600,9 +899,19 @@ def main():
     for key in added:
         print(f"ECO added: {key[1]}/{key[0]}")
 
-    # CONES
+    # SUBSTITUTIONS
+    # Readers of old nets moved to new functions where that alone corrects endpoints; copying a cone
+    # whole is left for the endpoints that still differ.
     print(f"ECO patterns on which both netlists agree: {patch.prepare(changed)} of {WIDTH}")
-    for pin, inst in changed:
+    patch.rectify_allowed = False
+    substitution = Substitution(patch, before, after, changed)
+    remaining = substitution.run(substitutions)
+    print(f"ECO substitutions: {substitution.applied}, endpoints still to correct: {len(remaining)} of {len(changed)}")
+    patch.rectify_allowed = True
+    patch.changed = set(remaining)
+
+    # CONES
+    for pin, inst in remaining:
         target = patch.copy(after[(pin, inst)])
         sink = (None, inst) if pin == "port" else (inst, pin)
         moved = patch.rewire(sink, target)
@@ -618,7 +927,8 @@ def main():
     removed = patch.sweep({name for name, _, _ in patch.created})
 
     # CHECK
-    # The patched database must give every endpoint the new netlist's value, from a second seed too.
+    # The patched database must give every endpoint the new netlist's value, on two seeds that
+    # nothing above has drawn.
     for seed in (args.seed + "-check", args.seed + "-recheck"):
         functions = {}
         old, new = Simulator(database, functions, seed), Simulator(synthesized, functions, seed)
@@ -628,7 +938,32 @@ def main():
         if wrong:
             for key in wrong[:20]:
                 print(f"ECO still differs: {key[1]}/{key[0]}")
-            sys.exit(f"{len(wrong)} endpoints still differ after the patch (seed {seed})")
+            raise CheckFailed(f"{len(wrong)} endpoints still differ after the patch (seed {seed})")
+    return patch, changed, removed
+
+
+def main():
+    sys.setrecursionlimit(100000)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database", help="netlist dump of the routed database")
+    parser.add_argument("synthesized", help="netlist dump of the new synthesis")
+    parser.add_argument("patch", help="patch to write, one edit a line")
+    parser.add_argument("--seed", default="eco")
+    parser.add_argument("--substitutions", type=int, default=200, help="most substitutions tried, 0 for none")
+    args = parser.parse_args()
+
+    # A substitution is judged on sampled patterns. Where the check then finds an endpoint wrong,
+    # the patch is made again from the start with whole cones only, which the check must pass.
+    try:
+        patch, changed, removed = attempt(args, args.substitutions)
+    except CheckFailed as failure:
+        if not args.substitutions:
+            sys.exit(str(failure))
+        print(f"ECO check failed with substitutions ({failure}); patching with whole cones only")
+        try:
+            patch, changed, removed = attempt(args, 0)
+        except CheckFailed as again:
+            sys.exit(str(again))
 
     with open(args.patch, "w") as stream:
         for line in patch.lines:

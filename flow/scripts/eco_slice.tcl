@@ -141,13 +141,15 @@ foreach inst [$block getInsts] {
 
 # FUNCTIONAL PATCH
 # eco_cones.py compares both netlists over random patterns with registers, macros and ports as
-# named sources, copies the cones of the registers that differ, reusing every database net that
-# already carries a needed function, and sweeps the gates left without a load.
+# named sources. Where moving the readers of an old net to one new function corrects registers
+# and leaves every other endpoint as it was, only that function is added; the registers still
+# wrong get their cones copied, reusing every database net that already carries a needed function.
+# Gates left without a load are swept. The hash seed is fixed, so that a run repeats exactly.
 global_route -start_incremental
 set old_dump [file join $::env(RESULTS_DIR) 7_eco_database.txt]
 set patch_file [file join $::env(RESULTS_DIR) 7_eco_patch.txt]
 eco_write_netlist $block $old_dump
-exec $python [file join [file dirname [info script]] eco_cones.py] $old_dump $new_dump $patch_file >@ stdout 2>@ stderr
+exec env PYTHONHASHSEED=0 $python [file join [file dirname [info script]] eco_cones.py] $old_dump $new_dump $patch_file >@ stdout 2>@ stderr
 
 set new_cells {}
 set new_flops {}
