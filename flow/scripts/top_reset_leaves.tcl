@@ -5,11 +5,12 @@ source [file join [file dirname [info script]] release_bands.tcl]
 # pin that it serves: a partition's rst_n, or a slice's pix_ready for a pixel link's gate. The global
 # placer puts a leaf anywhere on the line between the synchronizers in the middle of the band and
 # its pin up to 500 um away, and its fence regions fail on a single cell (GPL-0304), so the leaves
-# are moved once global placement is done and fenced for the legalizer. A fence 10 um wide let the
-# legalizer leave link 0's leaf half outside it (DPL-0008), so each is 20 um wide.
+# are moved once global placement is done and fenced for the legalizer.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fence_width [ord::microns_to_dbu 20.0]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set site_origin [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+set fence_width [ord::microns_to_dbu 10.0]
 set fence_rows 4
 
 foreach inst [$block getInsts] {
@@ -74,10 +75,13 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # Fence, so that every later legalization keeps the leaf there
+  # Fence, so that every later legalization keeps the leaf there. Its sides lie on the rows' site
+  # grid: the placement improver puts a cell on any site whose left edge is inside, and the check then
+  # found link 0's leaf 2 nm over a side that lay between two sites.
   set fence [odb::dbRegion_create $block "[$inst getName]_fence"]
-  odb::dbBox_create $fence [expr {$pin_x - $fence_width / 2}] $row_bottom [expr {$pin_x + $fence_width / 2}] \
-    [expr {$row_bottom + $fence_rows * $row_height}]
+  set fence_left [expr {$site_origin + int(ceil(double($pin_x - $fence_width / 2 - $site_origin) / $site_width)) * $site_width}]
+  set fence_right [expr {$site_origin + int(floor(double($pin_x + $fence_width / 2 - $site_origin) / $site_width)) * $site_width}]
+  odb::dbBox_create $fence $fence_left $row_bottom $fence_right [expr {$row_bottom + $fence_rows * $row_height}]
   [odb::dbGroup_create $fence "[$inst getName]_group"] addInst $inst
   utl::info FLW 961 [format "Reset leaf %s placed above %s/%s at x %.2f um." [$inst getName] \
     [[$served getInst] getName] [[$served getMTerm] getName] [ord::dbu_to_microns $pin_x]]
