@@ -18,11 +18,14 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Served pin, the first partition pin forward of the register through at most seven cells
+  # Served pin, the first partition pin forward of the register through at most seven cells, and
+  # the cells on the way there
   set nets {}
+  set came_from {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
       lappend nets [$iterm getNet]
+      dict set came_from [[$iterm getNet] getName] {}
     }
   }
   set served NULL
@@ -36,14 +39,17 @@ foreach inst [$block getInsts] {
         }
         if {[[$cell getMaster] isBlock]} {
           set served $load
+          set served_net $net
           break
         }
         if {[[$cell getMaster] isSequential]} {
           continue
         }
         foreach output [$cell getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"
+              && ![dict exists $came_from [[$output getNet] getName]]} {
             lappend next [$output getNet]
+            dict set came_from [[$output getNet] getName] [list $cell $net]
           }
         }
       }
@@ -55,6 +61,44 @@ foreach inst [$block getInsts] {
   }
   if {$served eq "NULL"} {
     utl::error FLW 960 "Reset leaf [$inst getName] reaches no partition pin."
+  }
+  set path {}
+  set net $served_net
+  while {[llength [dict get $came_from [$net getName]]]} {
+    lassign [dict get $came_from [$net getName]] cell net
+    lappend path $cell
+  }
+
+  # Buffers that timing-driven global placement put on the way while the leaf still stood in the
+  # middle of the band are taken out (up to 560 um from the pin, and buffered again in repair), and
+  # the path's other cells follow the leaf.
+  set buffers {}
+  set followers {}
+  foreach cell $path {
+    if {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+      lappend buffers $cell
+    } else {
+      lappend followers $cell
+    }
+  }
+  foreach buffer $buffers {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    foreach port [$output getBTerms] {
+      $port disconnect
+      $port connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  if {[llength $buffers]} {
+    utl::info FLW 962 "Reset leaf [$inst getName]: [llength $buffers] buffers on the way to its pin removed."
   }
 
   # Leaf's own cells to the band's first row above the partition, at the pin
@@ -68,8 +112,8 @@ foreach inst [$block getInsts] {
     }
   }
   set prefix [string range [$inst getName] 0 [expr {[string last u_leaf/ [$inst getName]] + 6}]]
-  foreach cell [$block getInsts] {
-    if {[string first $prefix [$cell getName]] == 0} {
+  foreach cell [concat [$block getInsts]] {
+    if {[string first $prefix [$cell getName]] == 0 || [lsearch -exact $followers $cell] >= 0} {
       $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $row_bottom
       $cell setPlacementStatus PLACED
     }
