@@ -7,20 +7,30 @@ foreach name $strip {
 }
 
 # RETURN BUFFER
-# Four register files in the band above the header unit, one in each quarter of its width and clear
-# of the band's south and north edges by the same margin, so that M2 and M4 pass east-west on both
-# sides of each. Standing apart, each has its own pin column and the logic that reads and writes it
-# on every side; packed into one column, their 560 pins and the return buffer's logic crowded a
-# 44 um wide box, and global routing sent nets hundreds of um around it. The two western ones face
-# their pins east and the two eastern ones west, towards the return bus in the middle.
+# Four register files in the band above the middle of the header unit, clear of the band's south and
+# north edges by the same margin, so that M2 and M4 pass east-west on both sides. They stand back to
+# back in pairs, so the pins of each pair face outward and the middle channel serves the two inner
+# pin columns.
 lassign [macro_names fakeregfile_64x64] bank0 bank1 bank2 bank3
 lassign [macro_size fakeregfile_64x64] bank_width bank_height
 lassign [macro_box u_header] header_left - header_right
-set bank_pitch [expr {($header_right - $header_left) / 4}]
+set header_middle [expr {($header_left + $header_right) / 2}]
+set bank_channel 10.0
 set bank_bottom [expr {$band_bottom + ($band_height - $bank_height) / 2}]
-foreach bank [list $bank0 $bank1 $bank2 $bank3] index {0 1 2 3} orientation {MY MY R0 R0} {
-  set bank_left [expr {$header_left + ($index + 0.5) * $bank_pitch - $bank_width / 2}]
-  place_macro -macro_name $bank -orientation $orientation -location [list $bank_left $bank_bottom]
+set bank_left [expr {$header_middle - 2 * $bank_width - $bank_channel / 2}]
+set bank_right [expr {$header_middle + $bank_channel / 2}]
+place_macro -macro_name $bank0 -orientation R0 -location [list $bank_left $bank_bottom]
+place_macro -macro_name $bank1 -orientation MY -location [list [expr {$bank_left + $bank_width}] $bank_bottom]
+place_macro -macro_name $bank2 -orientation R0 -location [list $bank_right $bank_bottom]
+place_macro -macro_name $bank3 -orientation MY -location [list [expr {$bank_right + $bank_width}] $bank_bottom]
+
+# The band around the column holds the return buffer's and return bus's logic and every net that
+# crosses it east-west over M6 or through the margins, so the placer fills it to at most
+# FBD_BANK_DENSITY percent, across the column's width and FBD_BANK_CLEARANCE um on either side.
+if {[info exists ::env(FBD_BANK_DENSITY)] && $::env(FBD_BANK_DENSITY) ne ""} {
+  set clearance $::env(FBD_BANK_CLEARANCE)
+  create_blockage -region [list [expr {$bank_left - $clearance}] $band_bottom \
+    [expr {$bank_right + 2 * $bank_width + $clearance}] $band_top] -max_density $::env(FBD_BANK_DENSITY)
 }
 
 # CHANNELS
