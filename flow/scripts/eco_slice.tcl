@@ -332,6 +332,7 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set length 0
+  set steps 0
   while {$net ne "NULL"} {
     set next ""
     set buffer ""
@@ -339,14 +340,15 @@ foreach bterm [$block getBTerms] {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         set next [$iterm getInst]
-      } elseif {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set buffer [$iterm getInst]
       }
     }
+    # Port, hold and repair buffers stand anywhere along a chain
     if {$next ne ""} {
       incr length
       set net [[$next findITerm QN] getNet]
-    } elseif {$buffer ne "" && $length == 0} {
+    } elseif {$buffer ne "" && [incr steps] < 100000} {
       set net [[$buffer findITerm Y] getNet]
     } else {
       break
