@@ -44,6 +44,9 @@ export VERILOG_FILES = $(addprefix $(FBD_ROOT)/rtl/,fbd_pkg.sv $(sort $(SLICE_RT
 # The outline is worked out from the partitions' abstracts before the floorplan is made.
 export PRE_FLOORPLAN_TCL = $(FBD_SCRIPTS)/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FBD_SCRIPTS)/fbd_top_macros.tcl
+# The placer fills the band around the register-file column, 15 um either side, to at most 45%.
+export FBD_BANK_DENSITY ?= 45
+export FBD_BANK_CLEARANCE ?= 15
 export PDN_TCL = $(FBD_SCRIPTS)/top_pdn.tcl
 
 # PLACEMENT

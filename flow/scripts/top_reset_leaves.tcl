@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] release_bands.tcl]
 
 # RESET LEAVES
-# Each reset leaf register (fbd_reset_leaf) goes to the band's first rows right above the partition
-# pin that it serves: a partition's rst_n, or a slice's pix_ready for a pixel link's gate. The global
-# placer puts a leaf anywhere on the line between the synchronizers in the middle of the band and
-# its pin up to 500 um away, and its fence regions fail on a single cell (GPL-0304), so the leaves
-# are moved once global placement is done and fenced for the legalizer.
+# Each reset leaf register (fbd_reset_leaf) goes next to the partition pin that it serves, in the
+# first rows outside the partition's edge: a partition's rst_n on its north edge, or a slice's
+# pix_ready on its south edge for a pixel link's gate. The global placer puts a leaf anywhere on the
+# line between the synchronizers in the middle of the band and its pin up to 500 um away, and its
+# fence regions fail on a single cell (GPL-0304), so the leaves are moved once global placement is
+# done and fenced for the legalizer.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -101,15 +102,27 @@ foreach inst [$block getInsts] {
     utl::info FLW 962 "Reset leaf [$inst getName]: [llength $buffers] buffers on the way to its pin removed."
   }
 
-  # Leaf's own cells to the band's first row above the partition, at the pin
-  set pin_x [[$served getBBox] xCenter]
-  set partition_top [[[$served getInst] getBBox] yMax]
-  set row_bottom 1e12
+  # Leaf's own cells to the first row outside the partition's edge that holds the pin, at the pin:
+  # the band's first row for a pin on the north edge (rst_n), the row right under the partition for
+  # one on the south edge (pix_ready, whose gate also takes the link's pin at the die's south edge).
+  set pin_box [$served getBBox]
+  set pin_x [$pin_box xCenter]
+  set partition_box [[$served getInst] getBBox]
+  set south [expr {[$pin_box yMin] - [$partition_box yMin] < [$partition_box yMax] - [$pin_box yMax]}]
+  set row_bottom [expr {$south ? -1e12 : 1e12}]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $partition_top && [$box xMin] < $pin_x && [$box xMax] > $pin_x} {
-      set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    if {[$box xMin] >= $pin_x || [$box xMax] <= $pin_x} {
+      continue
     }
+    if {!$south && [$box yMin] >= [$partition_box yMax]} {
+      set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    } elseif {$south && [$box yMax] <= [$partition_box yMin]} {
+      set row_bottom [expr {max($row_bottom, [$box yMin])}]
+    }
+  }
+  if {abs($row_bottom) == 1e12} {
+    utl::error FLW 963 "No row beside [[$served getInst] getName]/[[$served getMTerm] getName] for reset leaf [$inst getName]."
   }
   set prefix [string range [$inst getName] 0 [expr {[string last u_leaf/ [$inst getName]] + 6}]]
   foreach cell [concat [$block getInsts]] {
@@ -125,7 +138,18 @@ foreach inst [$block getInsts] {
   set fence [odb::dbRegion_create $block "[$inst getName]_fence"]
   set fence_left [expr {$site_origin + int(ceil(double($pin_x - $fence_width / 2 - $site_origin) / $site_width)) * $site_width}]
   set fence_right [expr {$site_origin + int(floor(double($pin_x + $fence_width / 2 - $site_origin) / $site_width)) * $site_width}]
-  odb::dbBox_create $fence $fence_left $row_bottom $fence_right [expr {$row_bottom + $fence_rows * $row_height}]
+  if {$south} {
+    set lowest 1e12
+    foreach row [$block getRows] {
+      set lowest [expr {min($lowest, [[$row getBBox] yMin])}]
+    }
+    set fence_bottom [expr {max($lowest, $row_bottom - ($fence_rows - 1) * $row_height)}]
+    set fence_top [expr {$row_bottom + $row_height}]
+  } else {
+    set fence_bottom $row_bottom
+    set fence_top [expr {$row_bottom + $fence_rows * $row_height}]
+  }
+  odb::dbBox_create $fence $fence_left $fence_bottom $fence_right $fence_top
   [odb::dbGroup_create $fence "[$inst getName]_group"] addInst $inst
   utl::info FLW 961 [format "Reset leaf %s placed above %s/%s at x %.2f um." [$inst getName] \
     [[$served getInst] getName] [[$served getMTerm] getName] [ord::dbu_to_microns $pin_x]]
