@@ -6,7 +6,7 @@ LEVELS := fbd_slice fbd_header fbd_top
 THREADS ?= 6
 
 .PHONY: all test ci lock bench mutants fourstate gray-check scan place-slice synth-top early floorplan-check flow signoff \
-  flat-timing targets record pictures clean
+  flat-timing targets record pictures clean eco-signoff
 
 all: test
 
@@ -90,6 +90,18 @@ signoff: flow
 	tail -n 3 build/signoff-fbd_slice.log build/signoff-fbd_header.log; \
 	signoff run signoff/fbd_top.toml --out build/signoff/fbd_top || status=1; \
 	$(MAKE) scan fourstate gray-check flat-timing targets clock-report || status=1; \
+	$(MAKE) eco-signoff THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# The mode-11 revision after the base levels: its synthesis in the patched copy, the ECO stage on
+# the routed slice, the slice's sign-off, then the frozen top with the revision's slice views.
+eco-signoff:
+	$(MAKE) eco-synth THREADS=$(THREADS)
+	$(MAKE) eco-slice THREADS=$(THREADS)
+	status=0; \
+	$(MAKE) eco-slice-signoff || status=1; \
+	$(MAKE) eco-top THREADS=$(THREADS) || status=1; \
+	$(MAKE) eco-top-signoff || status=1; \
 	exit $$status
 
 # Timing across the hierarchy in sta, from each level's sign-off netlist and parasitics

@@ -50,8 +50,13 @@ eco-synth: eco-tree
 ECO_SLICE_SOURCE ?= build/flow/fbd_slice/results/asap7/fbd_slice/repair/6_final.odb
 ECO_SLICE_NETLIST ?= $(ECO_TREE)/build/flow/fbd_slice/results/asap7/fbd_slice/base/1_2_yosys.v
 ECO_SLICE_BUILD ?= $(ECO_TREE)/build/flow
+# Routing only the changed nets and their neighbours stopped with DRT-1231 on an untouched pin in
+# three runs on two different patches, so every signal net is routed again on its kept guides, as
+# in the partitions' post-route repair; no cell of the base revision moves either way.
+ECO_REROUTE ?= all
 eco_slice = $(MAKE) --no-print-directory -f flow/Makefile fbd_slice-orfs NUM_CORES=$(THREADS) FLOW_VARIANT=eco \
-  BUILD=$(abspath $(ECO_SLICE_BUILD)) ECO_SOURCE=$(abspath $(ECO_SLICE_SOURCE)) ECO_NETLIST=$(abspath $(ECO_SLICE_NETLIST))
+  BUILD=$(abspath $(ECO_SLICE_BUILD)) ECO_SOURCE=$(abspath $(ECO_SLICE_SOURCE)) ECO_NETLIST=$(abspath $(ECO_SLICE_NETLIST)) \
+  ECO_REROUTE=$(ECO_REROUTE)
 
 eco-slice: $(ECO_SLICE_SOURCE) $(ECO_SLICE_NETLIST)
 	$(eco_slice) TARGET="run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slice.tcl RUN_LOG_NAME_STEM=7_eco"

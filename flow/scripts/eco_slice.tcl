@@ -13,6 +13,10 @@ proc setting {name default} {
 set source_odb [file normalize [setting ECO_SOURCE [file join [file dirname $::env(RESULTS_DIR)] repair 6_final.odb]]]
 set new_netlist [file normalize [setting ECO_NETLIST $::env(FBD_ROOT)/build/eco/tree/build/flow/fbd_slice/results/asap7/fbd_slice/base/1_2_yosys.v]]
 set neighbour_margin [setting ECO_NEIGHBOUR_MARGIN 2.0]
+set reroute [setting ECO_REROUTE changed]
+if {$reroute ni {changed all}} {
+  utl::error FLW 952 "ECO_REROUTE is $reroute, not changed or all"
+}
 set python [setting ECO_PYTHON python3]
 if {[file normalize [file dirname $source_odb]] eq [file normalize $::env(RESULTS_DIR)]} {
   utl::error FLW 950 "The ECO must write to a flow variant of its own, not beside $source_odb"
@@ -402,8 +406,10 @@ puts "ECO cells: [expr {$added - [llength $new_flops]}] gates and [llength $new_
 puts "ECO disturbance: [expr {$added + $moved}] cells added or moved, against $budget (2% of $instances instances)"
 
 # REROUTE
-# Nets whose pins changed lose their wires, and so does every net of a cell beside a changed one,
-# since the router stops with DRT-1231 on a pin whose access a new cell blocks.
+# With ECO_REROUTE = changed, nets whose pins changed lose their wires, and so does every net of a
+# cell beside a changed one, since the router stops with DRT-1231 on a pin whose access a new cell
+# blocks. With ECO_REROUTE = all, every signal net loses its wires and keeps its guides, as in the
+# post-route repair stage of the partitions; no cell moves either way.
 set margin [ord::microns_to_dbu $neighbour_margin]
 set boxes {}
 foreach name [dict keys $changed] {
@@ -426,36 +432,47 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    if {![dict exists $net_before [$net getName]]} {
+if {$reroute eq "all"} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
-    continue
   }
-  set touched [expr {![dict exists $net_before [$net getName]]
-    || [dict get $net_before [$net getName]] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$touched} {
-      break
+  puts "ECO nets: $rerouted routed again (all signal nets, on their guides)"
+} else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
     }
-    set touched [dict exists $changed [[$iterm getInst] getName]]
+    if {[$net getWire] eq "NULL"} {
+      if {![dict exists $net_before [$net getName]]} {
+        incr rerouted
+      }
+      continue
+    }
+    set touched [expr {![dict exists $net_before [$net getName]]
+      || [dict get $net_before [$net getName]] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$touched} {
+        break
+      }
+      set touched [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {$touched} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
-  if {$touched} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "ECO nets: $rerouted routed again, $neighbours cells beside the changed ones"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  puts "ECO nets: $rerouted routed again, $neighbours cells beside the changed ones"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Nets that keep their wires lose their guides, or the router lays a second route over each.
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
+  # Nets that keep their wires lose their guides, or the router lays a second route over each.
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
   }
 }
 
@@ -463,8 +480,8 @@ foreach net [$block getNets] {
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
-  utl::error FLW 957 "Detailed routing stopped ($message). A DRT-1231 names a pin beside the changed cells,\
-    which a wider ECO_NEIGHBOUR_MARGIN takes in."
+  utl::error FLW 957 "Detailed routing stopped ($message). With ECO_REROUTE = changed, a DRT-1231 names a pin\
+    whose access the changed cells affect; ECO_REROUTE = all routes every signal net again."
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations != 0} {
