@@ -218,9 +218,14 @@ def endpoints(netlist):
 
 # PATCH
 class Patch:
-    def __init__(self, database, synthesized, seed):
+    def __init__(self, database, synthesized, seed, slack=None, min_slack=None):
         self.database = database
         self.synthesized = synthesized
+        # Setup slack of each database net on the routed database (ps). A net with less than
+        # min_slack is not reused as the input of new logic: the new netlist's own cone is copied
+        # further back instead, down to nets early enough to take it.
+        self.slack = slack or {}
+        self.min_slack = min_slack
         functions = {}
         self.old = Simulator(database, functions, seed)
         self.new = Simulator(synthesized, functions, seed)
@@ -324,8 +329,15 @@ class Patch:
         scope = reference.rsplit("/", 1)[0] + "/" if "/" in reference else ""
         return f"{scope}eco_{what}{self.count}"
 
+    def early(self, net):
+        """The net leaves room for new logic behind it."""
+        if self.min_slack is None:
+            return True
+        return self.slack.get(net, float("inf")) >= self.min_slack
+
     def best(self, candidates):
-        """The net to reuse: driven by logic rather than by a repair buffer, then with fewest sinks."""
+        """The net to reuse: early enough, driven by logic rather than by a repair buffer, then with
+        fewest sinks."""
         database = self.database
 
         def rank(net):
@@ -333,7 +345,8 @@ class Patch:
             buffered = inst is not None and database.masters[database.cells[inst]]["out"].get("Y") == "A"
             return (buffered, len(database.sinks[net]), net)
 
-        candidates = [net for net in candidates if net not in self.rectified and net not in self.tainted]
+        candidates = [net for net in candidates
+                      if net not in self.rectified and net not in self.tainted and self.early(net)]
         return min(candidates, key=rank) if candidates else None
 
     def copy(self, net):
@@ -418,7 +431,7 @@ class Patch:
         where the revision only adds a term to logic that stays."""
         value = self.new.value(net)
         counterparts = [other for other in self.narrow_all.get(value & self.agree, [])
-                        if other not in self.rectified and other not in self.tainted]
+                        if other not in self.rectified and other not in self.tainted and self.early(other)]
         if not counterparts:
             return None
         old = self.best(counterparts)
@@ -881,7 +894,13 @@ def attempt(args, substitutions):
     """One patch of the database dump towards the synthesized netlist, checked on two further seeds."""
     database = Netlist(args.database)
     synthesized = Netlist(args.synthesized)
-    patch = Patch(database, synthesized, args.seed)
+    slack = {}
+    if args.slack:
+        with open(args.slack) as stream:
+            for line in stream:
+                net, value = line.rstrip("\n").split("\t")
+                slack[net] = float(value)
+    patch = Patch(database, synthesized, args.seed, slack, args.min_slack if args.slack else None)
 
     # CHANGED REGISTERS
     before, after = endpoints(database), endpoints(synthesized)
@@ -950,6 +969,9 @@ def main():
     parser.add_argument("patch", help="patch to write, one edit a line")
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--substitutions", type=int, default=200, help="most substitutions tried, 0 for none")
+    parser.add_argument("--slack", help="setup slack of each database net, ps (net, tab, slack)")
+    parser.add_argument("--min-slack", type=float, default=100.0,
+                        help="least slack of a database net that new logic may take as input, ps")
     args = parser.parse_args()
 
     # A substitution is judged on sampled patterns. Where the check then finds an endpoint wrong,

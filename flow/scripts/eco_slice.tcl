@@ -15,7 +15,7 @@ set new_netlist [file normalize [setting ECO_NETLIST $::env(FBD_ROOT)/build/eco/
 set neighbour_margin [setting ECO_NEIGHBOUR_MARGIN 2.0]
 set reroute [setting ECO_REROUTE changed]
 if {$reroute ni {changed all}} {
-  utl::error FLW 952 "ECO_REROUTE is $reroute, not changed or all"
+  utl::error FLW 946 "ECO_REROUTE is $reroute, not changed or all"
 }
 set python [setting ECO_PYTHON python3]
 if {[file normalize [file dirname $source_odb]] eq [file normalize $::env(RESULTS_DIR)]} {
@@ -359,6 +359,58 @@ foreach bterm [$block getBTerms] {
     }
   }
   puts "ECO scan chain $chain: $length registers"
+}
+
+# TIMING OF THE NEW LOGIC
+# The copied cones read nets of the routed database that are already loaded and late, and the new
+# cells come at the synthesis's drive strengths. Every cell of the base revision and every net that
+# gained no new reader is held (dont_touch); repair then sizes the new cells, swaps their threshold
+# voltage and buffers new nets and the old nets that feed new cells, so that the new readers come
+# off the old driver behind a buffer of their own. Parasitics are the placement estimates for every
+# net. ECO_REPAIR = 0 leaves this out.
+if {[setting ECO_REPAIR 1]} {
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  set held_nets {}
+  set loaded_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    set name [$net getName]
+    # Clock leaves and scan enable keep their trees even where the new flops joined them
+    set clock [expr {[$net getSigType] eq "CLOCK" || $net eq $scan_enable}]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        set clock 1
+        break
+      }
+    }
+    if {$clock || ([dict exists $net_before $name] && [dict get $net_before $name] eq [net_pins $net])} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    } elseif {[dict exists $net_before $name]} {
+      incr loaded_nets
+    }
+  }
+  puts "ECO repair: [llength $held_cells] cells and [llength $held_nets] nets held, $loaded_nets old nets with new readers"
+  estimate_parasitics -placement
+  report_round placed
+  repair_design
+  repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 10] -skip_pin_swap
+  repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 6]
+  report_round repaired
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
 }
 
 # LEGALIZATION

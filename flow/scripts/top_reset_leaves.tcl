@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $output
   }
   if {[llength $buffers]} {
-    utl::info FLW 962 "Reset leaf [$inst getName]: [llength $buffers] buffers on the way to its pin removed."
+    utl::info FLW 967 "Reset leaf [$inst getName]: [llength $buffers] buffers on the way to its pin removed."
   }
 
   # Leaf's own cells to the first row outside the partition's edge that holds the pin, at the pin:
@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {abs($row_bottom) == 1e12} {
-    utl::error FLW 963 "No row beside [[$served getInst] getName]/[[$served getMTerm] getName] for reset leaf [$inst getName]."
+    utl::error FLW 968 "No row beside [[$served getInst] getName]/[[$served getMTerm] getName] for reset leaf [$inst getName]."
   }
   set prefix [string range [$inst getName] 0 [expr {[string last u_leaf/ [$inst getName]] + 6}]]
   foreach cell [concat [$block getInsts]] {
@@ -151,6 +151,6 @@ foreach inst [$block getInsts] {
   }
   odb::dbBox_create $fence $fence_left $fence_bottom $fence_right $fence_top
   [odb::dbGroup_create $fence "[$inst getName]_group"] addInst $inst
-  utl::info FLW 961 [format "Reset leaf %s placed above %s/%s at x %.2f um." [$inst getName] \
+  utl::info FLW 961 [format "Reset leaf %s placed beside %s/%s at x %.2f um." [$inst getName] \
     [[$served getInst] getName] [[$served getMTerm] getName] [ord::dbu_to_microns $pin_x]]
 }
