@@ -363,12 +363,54 @@ foreach bterm [$block getBTerms] {
 
 # TIMING OF THE NEW LOGIC
 # The copied cones read nets of the routed database that are already loaded and late, and the new
-# cells come at the synthesis's drive strengths. Every cell of the base revision and every net that
-# gained no new reader is held (dont_touch); repair then sizes the new cells, swaps their threshold
-# voltage and buffers new nets and the old nets that feed new cells, so that the new readers come
-# off the old driver behind a buffer of their own. Parasitics are the placement estimates for every
-# net. ECO_REPAIR = 0 leaves this out.
+# cells come at the synthesis's drive strengths. First, an old net that gains at least two new
+# readers and ends with ECO_ISOLATE_READERS readers or more hands its new readers to a buffer of
+# their own, so that the old driver sees one more load, not dozens. Then every cell and net of the
+# base revision is held (dont_touch), and repair sizes the new cells, swaps their threshold voltage
+# and buffers the new nets, on placement parasitics. The resizer refuses a buffer in front of a held
+# reader (RSZ-3006), so a repair that stops on that is reported and the stage goes on. Hold is left
+# to the sign-off's check. ECO_REPAIR = 0 leaves all this out.
 if {[setting ECO_REPAIR 1]} {
+  set isolate_readers [setting ECO_ISOLATE_READERS 12]
+  set isolation_master [$db findMaster BUFx4f_ASAP7_75t_L]
+  set isolated 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND CLOCK} || $net eq $scan_enable || ![dict exists $net_before $name]} {
+      continue
+    }
+    set readers {}
+    set total 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr total
+        if {![dict exists $before [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+          lappend readers $iterm
+        }
+      }
+    }
+    if {[llength $readers] < 2 || $total < $isolate_readers} {
+      continue
+    }
+    incr isolated
+    set buffer [odb::dbInst_create $block $isolation_master "eco_isolate$isolated"]
+    set output [odb::dbNet_create $block "eco_isolate_net$isolated"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach iterm $readers {
+      $iterm disconnect
+      $iterm connect $output
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $buffer setLocation [expr {$x / [llength $readers]}] [expr {$y / [llength $readers]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "ECO repair: $isolated old nets hand their new readers to a buffer of their own"
+
   set held_cells {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -376,34 +418,33 @@ if {[setting ECO_REPAIR 1]} {
       lappend held_cells $inst
     }
   }
+  # New nets that reach a held reader are held too, since a buffer in front of that reader is
+  # refused; their new drivers can still be sized.
   set held_nets {}
-  set loaded_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
       continue
     }
-    set name [$net getName]
-    # Clock leaves and scan enable keep their trees even where the new flops joined them
-    set clock [expr {[$net getSigType] eq "CLOCK" || $net eq $scan_enable}]
+    set hold [expr {[dict exists $net_before [$net getName]] || [$net getSigType] eq "CLOCK" || $net eq $scan_enable}]
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-        set clock 1
+      if {$hold} {
         break
       }
+      set hold [expr {[$iterm isInputSignal] && [dict exists $before [[$iterm getInst] getName]]}]
     }
-    if {$clock || ([dict exists $net_before $name] && [dict get $net_before $name] eq [net_pins $net])} {
+    if {$hold} {
       $net setDoNotTouch 1
       lappend held_nets $net
-    } elseif {[dict exists $net_before $name]} {
-      incr loaded_nets
     }
   }
-  puts "ECO repair: [llength $held_cells] cells and [llength $held_nets] nets held, $loaded_nets old nets with new readers"
+  puts "ECO repair: [llength $held_cells] cells and [llength $held_nets] nets held"
   estimate_parasitics -placement
   report_round placed
-  repair_design
-  repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN 10] -skip_pin_swap
-  repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 6]
+  foreach step {repair_design {repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning}} {
+    if {[catch {{*}$step} message]} {
+      puts "ECO repair: [lindex $step 0] stopped: $message"
+    }
+  }
   report_round repaired
   foreach inst $held_cells {
     $inst setDoNotTouch 0
