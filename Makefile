@@ -6,7 +6,7 @@ LEVELS := fbd_slice fbd_header fbd_top
 THREADS ?= 6
 
 .PHONY: all test ci lock bench mutants fourstate gray-check scan place-slice synth-top early floorplan-check flow signoff \
-  flat-timing targets record pictures clean eco-signoff
+  flat-timing targets record pictures placed-picture clean eco-signoff
 
 all: test
 
@@ -122,6 +122,16 @@ pictures:
 	  convert build/flow/$$level/reports/asap7/$$level/repair/final_all.webp.png -resize 800x -colors 256 \
 	    runs/$${level}_routed.png || exit 1; \
 	done
+
+# runs/LEVEL_placed.png, the placed level after its clock tree (PICTURE_ODB picks another database)
+PICTURE_LEVEL ?= fbd_top
+PICTURE_ODB ?= build/flow/$(PICTURE_LEVEL)/results/asap7/$(PICTURE_LEVEL)/base/4_cts.odb
+
+placed-picture:
+	mkdir -p build/pictures
+	PICTURE_DB=$(PICTURE_ODB) PICTURE_OUT=build/pictures/$(PICTURE_LEVEL)_placed.png PICTURE_RESOLUTION=0.12 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/scripts/layout_picture.tcl
+	convert build/pictures/$(PICTURE_LEVEL)_placed.png -resize 1600x -colors 256 runs/$(PICTURE_LEVEL)_placed.png
 
 clean:
 	rm -rf build/flow build/signoff build/model

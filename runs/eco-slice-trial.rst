@@ -134,3 +134,49 @@ and ``frozen`` were not reached. They are judged with::
     -D start=build/eco_dev/6_final.odb --out build/h9/signoff/fbd_slice_eco
 
 The top's ECO variant (``make eco-top``) was written and not run.
+
+Substitutions at the changed signals
+====================================
+
+Two faults of the stage were found from the dumps of the runs above (7_eco_database.txt and
+7_eco_new.txt), which eco_cones.py takes without the database, in 13 s a run:
+
+- The two runs differed because the cone search iterated a Python set of net names, whose order
+  follows the interpreter's per-process hash seed. With ``PYTHONHASHSEED=0`` the same dumps gave
+  764 gates, with other seeds 955 and 900. The search now sorts what it iterates, the stage fixes the
+  seed, and runs with two different seeds give the same patch.
+- Copying the whole cone of every changed register rebuilds the logic behind the mode decode. The
+  script now first tries, for each old net in the cones of the registers that differ, to move its
+  readers to one net of the revision's netlist whose value equals the old one on every pattern where
+  both designs agree. A move is taken when, on the patterns of two seeds, it corrects registers,
+  leaves every other endpoint as it was and is exact on both seeds for the registers it corrects, and
+  when nothing reused lies behind its readers. Only the registers still wrong get their cones copied.
+  A first version judged the second seed by improvement only and was caught by the final check on a
+  further seed (``u_request/sel_size_error`` wrong on 2 of 16,384 patterns); since then the second
+  seed must be exact. If the final check on two more seeds fails, the patch is made again from whole
+  cones.
+
+On the dumps of the signed-off slice (commit 1bf3e12)::
+
+  ECO substitution: 2 readers of fld_raw take u_field_decode/_0574_ (211 endpoints corrected)
+  ECO substitutions: 100, endpoints still to correct: 2 of 314
+  ECO registers changed: 314, added: 2
+  ECO gates added: 465 (75 on top of an old function), rewired in place: 0, removed: 103
+
+The first substitution is the revision's own change in field decode (``raw`` becomes
+``fld_raw & !fld_plane``); 88 more put the midpoint term on the residuals; 11 move the request
+stage's start offset and flags. Of the 465 gates, 311 are in ``u_request``, where the new lead-bit
+function still comes with copies of the adder bits behind it, 149 in ``u_dequant`` and 5 in
+``u_field_decode``.
+
+Routing
+=======
+
+With the new patch, routing only the changed nets and the nets of cells within 2 um stopped at the
+same pin as before (``DRT-1231`` on ``u_link.skid_tag[2]/D`` in the third pass), a third time, now
+with 467 new cells and 7,562 nets routed again. Routing that pin's net alone again on the same database, in a scratch run
+(build/me/pintest, two threads), passed three passes without the error, so the cause lies in how the
+router treats that pin beside rerouted neighbours, not in the pin alone. The stage now routes every
+signal net again on its kept guides (``ECO_REROUTE=all``, as in the partitions' post-route repair);
+no cell of the base revision moves. The requirement's incremental routing of what changed only is
+therefore not met: all 38,034 signal nets are routed again.

@@ -1,0 +1,111 @@
+======================================
+Top build on the frozen outline
+======================================
+
+The top built on the repaired partitions of commit 1bf3e12 (their views written again, one session
+a corner, from their signed-off databases), 870 x 136 um. Each attempt below was judged at
+placement, the clock tree or global route, and the cause of each stop was fixed before the next.
+Twelve threads for the build, four for the side trials.
+
+The return-bus detour of the trial
+==================================
+
+The trial of the previous build (runs/top-trial-frozen-outline.rst) ended global routing at
+WNS -925.6 ps, on return-bus nets with up to 658 um of guides between pins 40 um apart. A fresh
+global route of that trial's placed and clock-tree database, without the repair that the flow runs
+after it, with and without the register files' own M5 and M7 straps (build/me/grtx, four threads
+each)::
+
+    net                       guides, grid as built   guides, register-file straps removed
+    east_ret_data[10]         321 um                  272 um
+    header_ret_data[120]      66 um                   62 um
+    west_ret_data[233]        88 um                   115 um
+    worst setup (flow SDC)    -106.2 ps               -102.9 ps
+
+Removing the straps gained 0.3% of M5 and M7 resources and changed little, so the grid is not the
+cause. The long guides came with the repair's buffers and its incremental reroute in the crowded
+band around the register-file column.
+
+Attempts
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - stage reached
+     - what it showed
+     - what followed
+   * - register files one in each quarter of the header unit's width (commit c3e5428)
+     - global route
+     - over 2,000 gcells still overflowing after 25 of 30 extra iterations, horizontal, at x 360-380,
+       440-460 and 480-520 um, the places of three of the four register files: the return data of
+       each register file crossed the others on its way to the far slices
+     - back to one column (commit 29bd900)
+   * - (same run) link 0's reset leaf
+     - detailed placement
+     - DPL-0008, DPL-0033: the leaf 2 nm over the side of its fence, a side that lay between two
+       sites; the same with a 20 um fence
+     - fence sides on the site grid
+   * - (same run) slice 3's partition reset leaf
+     - placement
+     - setup -336.5 ps at SS into ``u_slice3/rst_n``: timing-driven global placement had buffered the
+       path while the leaf stood in the middle of the band, and the buffers stayed there when the leaf
+       moved (700 um through ten buffers)
+     - the buffers on the way are taken out when the leaf moves
+   * - one column, no density cap
+     - clock tree
+     - post-tree hold repair stopped at the buffer limit (11,344 buffers, RSZ-0060), worst -37.7 ps on
+       a scan input of the command decoder
+     - see the next row
+   * - one column, band around it filled to at most 45% within 15 um (side trial, build/me/topB)
+     - global route
+     - the tree's hold repair met with 8,871 buffers; global routing ended without overflow after
+       4 extra iterations (18.7% of the resources); setup after repair -166.5 ps on
+       ``u_command_decoder/link_last_q[0]``
+     - the cap became the default (commit b24d634)
+   * - one column, placement density 0.40 (side trial, build/me/topC)
+     - global placement
+     - GPL-0305: the placer diverged
+     - dropped
+   * - link reset leaves
+     - placement (read from the side trial)
+     - each link's gate stood in the band above its slice, while the slice's ``pix_ready`` pin and the
+       link's own pin lie on the south edge: ``pix0_ready`` climbed over the slice to the gate at
+       y 97 um and came back down to y 1.6 um before reaching the command decoder
+     - link leaves go to the rows under their slice (commit b24d634)
+
+The build
+=========
+
+With the column, the density cap and the link leaves under their slices (commit b24d634), in
+build/flow/fbd_top, twelve threads. Stage times: global placement 7 min 19 s, clock tree 15 min,
+global route with its repair 26 min.
+
+Placement, with placement parasitics and ideal clocks (flow SDC, SS)::
+
+    worst setup slack +13.3 ps, no failing endpoint; 7 pins over the slew limit by up to 20.6 ps
+
+The tree's report::
+
+    partition clock u_slice0 ... u_slice3: registers at 812.9 to 818.9 ps; u_header: 809.5 ps
+    SRAM clock u_return_buffer/g_bank[*].u_bank/u_macro: clk_core leads 45.7 to 55.9 ps,
+      clk_fabric leads 61.4 to 67.4 ps (planned 40 to 60; the tree keeps a lead up to 8 ps over the
+      range rather than add a 15 ps delay stage)
+    Inserted 9693 hold buffers.
+
+Global route ended without overflow (18.9% of the resources, 683,488 um). Its repair inserted 230
+buffers for slew and 910 hold buffers (RSZ-0064: not every hold endpoint within the 10 ps margin).
+With global-route parasitics (build/me/grt_sta.tcl)::
+
+    setup: worst +0.4 ps (u_command_decoder/decoded_sum[12]), no failing endpoint
+    hold: worst -1.0 ps (u_slice0/pix_ready), one endpoint
+    slew: up to 542.9 ps against 320 ps, at the inputs of hold buffers
+
+against WNS -925.6 ps in the trial of the previous build. Detailed routing started at 10:00 and
+ended its first pass with 15,049 violations after 35 minutes (the previous build's first pass:
+12,405, and the whole route took 2 h 47 min at the same thread count).
+
+runs/fbd_top_placed.png shows this build after the clock tree (``make placed-picture``): the band's
+logic gathers on either side of the register-file column above the header unit, thinner within
+15 um of the column, and the band over the outer slices holds little beside the reset leaves.

@@ -91,9 +91,14 @@ derate, so they are estimates.
 | `make scan` | scan shift through every chain of the routed partitions and of the top (`SCAN_TOP_ODB` picks another top database) |
 | `make gray-check` | the crossing FIFOs' Gray pointers, checked in the top's bench outside sign-off |
 | `make eco-tree`, `eco-bench`, `eco-slice` | the mode-11 revision: the patched copy, its bench, and the ECO stage on the routed slice |
+| `make eco-signoff` | the revision after the base levels: its synthesis, the ECO stage, the slice's sign-off, the frozen top with the revision's slices and its sign-off |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, with a manifest (`HANDOFF_REVISION=eco` for the revision) |
 | `make record`, `make pictures` | runs/signoff.csv from each level's last full sign-off run, and the routed pictures in runs/ |
-| `make signoff` | every level through the flow (the partitions side by side), a full `signoff run` of each, then the scan, four-state and Gray simulations, flat timing, the targets and the clock report |
+| `make signoff` | every level through the flow (the partitions side by side), a full `signoff run` of each, then the scan, four-state and Gray simulations, flat timing, the targets and the clock report, then `make eco-signoff` |
+
+The flow's rules go by file dates. Before it makes anything, `flow/scripts/source_dates.sh` gives
+every committed, unchanged file the date of the last commit that changed it, so a fresh checkout
+redoes a stage only where an input's content changed since the stage was made.
 
 The test command is `make ci`; a clean clone of commit c533312 ran it in 12 minutes (17 checks passed) on the 15-core build machine, beside a six-thread routing run.
 
