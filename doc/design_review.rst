@@ -285,8 +285,8 @@ Closure
 
 The first full pass left every level routed and signed off OPEN. The closure pass sorts its misses
 into nine classes, each with the case that fails, the fix at its cause and the run that shows the
-result. Figures marked as the top's stand on the top of commit 46b5971 until the top is rebuilt on
-the repaired partitions.
+result. Figures marked as the top's stand on the top of commit 46b5971 until the top rebuilt on the
+repaired partitions (commit b24d634, through global route) is routed.
 
 .. list-table::
    :header-rows: 1
@@ -316,18 +316,25 @@ the repaired partitions.
        buffer stages to the partitions' pins, folding back for a near pin, with whole stages at a
        pin for a partition's shorter insertion. SRAM taps leave room for the pin buffer, may be
        shared, and get delay when they lead by more than the range.
-     - ``make clock-report``; runs/top-trial-frozen-outline.rst
+     - ``make clock-report``; runs/top-trial-frozen-outline.rst, runs/top-build-frozen-outline.rst
 
        Result at the tree on the old placement: partition registers within 6 ps at SS (estimate),
-       register-file leads 41 to 61 ps. Open until the top is routed and measured.
+       register-file leads 41 to 61 ps. At the tree of the top built on the repaired partitions
+       (commit b24d634): partition registers at 809.5 to 818.9 ps at SS (estimate), register-file
+       leads 45.7 to 55.9 ps from clk_core and 61.4 to 67.4 ps from clk_fabric. Open until the top
+       is routed and measured.
    * - C3
      - Top hold: -47.1 ps at SS and -29.8 ps at FF on the header messages from the top's repeater
        into the slices (469 endpoints), flat hold -26.6 ps at FF. The hold repair ran on estimated
        parasitics before the extracted partition clock arrived later.
      - serious
-     - Post-route repair at the top on extracted parasitics, on views of the repaired partitions;
-       the matched branches remove most of the fast-corner spread that the hold repair paid for.
-     - top build (not yet run)
+     - Post-route repair at the top on extracted parasitics, on views of the repaired partitions
+       written one corner a session; the matched branches remove most of the fast-corner spread
+       that the hold repair paid for.
+     - runs/top-build-frozen-outline.rst
+
+       Result at global route (commit b24d634): hold -1.0 ps at one endpoint, setup met. Open until
+       the top is routed, repaired and signed off.
    * - C4
      - Top setup -17.5 ps into the destination list's clock gates, and flat setup -84.3 ps from
        ``pix3_ready`` into slice 3's link registers.
@@ -336,7 +343,18 @@ the repaired partitions.
        and goes to the top's post-route repair. The second lost 307 ps at SS in ten hold buffers
        that paid for slice 3's clock arriving 87 ps late at FF; the matched branches take that
        spread away. The reset gate itself sits between the south pin and slice 3's pin.
-     - top build (not yet run)
+       The rebuilt top showed two more causes on these paths. Each link's reset leaf and its gate
+       went to the band above the slice while the slice's ``pix_ready`` pin lies on its south edge,
+       so the ready climbed over the slice and came back down; link leaves now go to the rows under
+       their slice. Timing-driven global placement had buffered slice 3's reset path while its leaf
+       still stood in the middle of the band (700 um through ten buffers); those buffers are now
+       taken out when the leaf moves.
+     - runs/top-build-frozen-outline.rst
+
+       Result at global route (commit b24d634): setup +0.4 ps, no failing endpoint (placed
+       +13.3 ps); the side trial of the same floorplan with the link leaves still in the band gave
+       -151.5 ps at global route on ``u_command_decoder/link_last_q[0]``. Open until the top is
+       routed and flat timing is run.
    * - C5
      - Top slew 479 ps on 127 pins; the reset leaves' clock pins at 191 ps of slew at TT and link
        0's leaf clocked 152 ps after the port registers.

@@ -20,15 +20,18 @@ repair stage as the last stage of their build (runs/partitions-frozen-outline.rs
 and each full `signoff run` gives SIGNOFF PASS: `fbd_slice` and `fbd_header`, 29 checks passed
 each. Their scan shift passes through every chain. Of our own targets, the slice stands at 47.0%
 utilization against 46%, and two of the header unit's SRAM clock leads are 38.2 and 39.8 ps
-against 40. The top has not been built on them yet. Its scripts for this build (matched partition
-clock branches, clock leaves for the reset leaves, a grid over each register file, post-route
-repair) were judged through the clock tree and global route on the rebuilt partitions' unrepaired
-views (runs/top-trial-frozen-outline.rst), where a few return-bus nets still detour around the
-register-file column. The top, flat timing and the flat skew therefore still stand on the build of
-commit 46b5971, with the misses listed below. The mode-11 revision's RTL, model, vectors and bench
-are done and pass. Its ECO stage ran on the signed-off slice but adds 957 cells against the 757
-allowed, and its routing has not yet finished (runs/eco-slice-trial.rst). `make handoff` writes
-every level's views.
+against 40. The top was rebuilt on their views (runs/top-build-frozen-outline.rst, commit b24d634)
+with the register files in one column under a placement density cap, the reset leaves beside the
+pins they serve, and the partitions' clock branches matched from a common point: at global route
+it meets setup (+0.4 ps) and misses hold at one endpoint by 1.0 ps, with no overflow, where the
+previous trial stood at -925.6 ps. Its detailed routing did not end in this session, so the top's
+sign-off, flat timing and flat skew still stand on the build of commit 46b5971, with the misses
+listed below. The mode-11 revision's RTL, model, vectors and bench are done and pass. Its ECO stage
+now patches the changed signals in place (465 gates and 2 flops against 757 allowed, where whole
+cones took 957) and routes every net again, since routing only the changed nets stops with
+DRT-1231; its first routed result missed setup by 309.2 ps, and the run with timing repair of the
+new logic (-56.2 ps on placement parasitics) did not finish routing (runs/eco-slice-trial.rst).
+`make handoff` writes every level's views.
 
 ## RTL freeze
 
@@ -63,8 +66,8 @@ derate, so they are estimates.
 | SLVT share | at most 28% | slice 1.8%, header unit 9.9%, top 0.7% | `make targets` |
 | utilization, slice | 46% | 47.0% (miss) | `make -f flow/Makefile fbd_slice-check`, repaired, commit 1bf3e12 |
 | utilization, header unit | 52% | 51.6% | `make -f flow/Makefile fbd_header-check`, repaired, commit 1bf3e12 |
-| outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456 and 15,272 um2; top 870 x 136 um in the trial (the routed top is still 840 x 136) | sign-off goals; top trial |
-| global-route overflow | 0 in every partition | 0 in both partitions and in the top trial | `make targets`, top trial |
+| outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456 and 15,272 um2; top 870 x 136 um in the build of commit b24d634, through global route (the routed top is still 840 x 136) | sign-off goals; top build |
+| global-route overflow | 0 in every partition | 0 in both partitions and in the top build of commit b24d634 | `make targets`; runs/top-build-frozen-outline.rst |
 | SRAM pins on track | every pin | slice 797 of 797, header unit 1030 of 1030, top 832 of 832 | `make targets` |
 | channels | at most 10 um | 6 um | top trial |
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
@@ -126,12 +129,16 @@ project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`
 
 Each miss also stands in signoff/pending with its figure.
 
-- The top is not yet built on the repaired partitions of the frozen outline. Its last build
+- The top rebuilt on the repaired partitions (commit b24d634) was judged through global route
+  (setup +0.4 ps, hold -1.0 ps at one endpoint, slew up to 542.9 ps at hold-buffer inputs, no
+  overflow); its detailed routing, post-route repair and sign-off are not done. The last routed top
   (commit 46b5971, 840 x 136 um) misses setup by 17.5 ps and hold by up to 47.1 ps, slew on 127
   pins, port-register skew and clock slew, static IR drop and one M4 spacing rule; flat timing
   misses setup by 84.3 ps and hold by 26.6 ps, and the flat skew between partitions is 41.5 ps at
-  SS and 84.9 ps at FF. The scripts that answer each are in place and were judged up to global
-  route (runs/top-trial-frozen-outline.rst); the top's own post-route repair has not yet run.
+  SS and 84.9 ps at FF.
+- The top's register files' clock leads at the tree of this build: 45.7 to 55.9 ps from clk_core,
+  61.4 to 67.4 ps from clk_fabric against the planned 40 to 60 (the tree keeps up to 8 ps over the
+  range rather than add a 15 ps stage); to be measured again after routing.
 - Slice utilization 47.0% against 46%: hold buffers take 283 um2, most of them on the
   header-message inputs (10% input hold floor with a 10 ps hold margin) and on the payload
   buffer's read data (the SRAM clock lead), and the return-bus register added about 85 um2.
@@ -148,10 +155,15 @@ Each miss also stands in signoff/pending with its figure.
 - Crossings inside the return buffer's register files, which are written on `clk_fabric` and read
   on `clk_core`, are not searched by sign-off, because its crossing search stops at a macro's pins;
   the return buffer reads a word only behind the synchronized write pointer.
-- The mode-11 ECO stage has not run to the end: on a trial database it added or moved 849 cells
-  against 730 allowed (2% of the slice's instances), because the revision's synthesis rebuilds
-  the offset and base logic behind the mode decode, and its detailed routing was stopped.
-  Equivalence, the frozen check and the revision's sign-off in all four placements are not run.
+- The mode-11 ECO: 467 cells added (488 with its timing repair) against 757 allowed; the first
+  routed result misses setup by 309.2 ps and the repaired run's routing did not end. Routing only
+  the changed nets stops with DRT-1231 on an untouched pin, so every signal net is routed again,
+  which the requirement's incremental routing does not allow. Equivalence, the frozen check and the
+  revision's sign-off in all four placements are not run. The stage's chain-length print still
+  counts fewer registers than the chains hold (775, 140, 729 and 91 against 1,064 each); the scan
+  shift simulation is the check.
+- `make signoff` from a clean checkout has not been run on the frozen outline; from the stage times
+  it would take seven hours or more, over the five-hour target.
 - Release 1.0 and the hand-off of the revision are not made.
 - Cell counts are over the estimates (see runs/synthesis-sizes.rst); the outlines are sized from
   the measured areas, and `PIXELS_PER_CYCLE` stays 2.
