@@ -329,34 +329,46 @@ foreach flop $new_flops {
   puts "ECO scan: [$flop getName] between [$previous getName] and [$next getName]"
 }
 
-# Chain lengths from the scan inputs, for the scan shift simulation
+# Chain lengths from the scan inputs, for the scan shift simulation. From each scan input and each
+# flop's QN the walk looks for the next scan input pin through buffers only (port, hold and repair
+# buffers stand anywhere along a chain), breadth first, so a functional buffer on QN leads nowhere.
+proc next_scan_flop {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    set following {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend following $output
+          }
+        }
+      }
+    }
+    set nets $following
+  }
+  return ""
+}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
     continue
   }
-  set net [$bterm getNet]
   set length 0
-  set steps 0
-  while {$net ne "NULL"} {
-    set next ""
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        set next [$iterm getInst]
-      } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    # Port, hold and repair buffers stand anywhere along a chain
-    if {$next ne ""} {
-      incr length
-      set net [[$next findITerm QN] getNet]
-    } elseif {$buffer ne "" && [incr steps] < 100000} {
-      set net [[$buffer findITerm Y] getNet]
-    } else {
-      break
-    }
+  set seen {}
+  set flop [next_scan_flop [$bterm getNet]]
+  while {$flop ne "" && ![dict exists $seen [$flop getName]]} {
+    dict set seen [$flop getName] 1
+    incr length
+    set output [[$flop findITerm QN] getNet]
+    set flop [expr {$output eq "NULL" ? "" : [next_scan_flop $output]}]
   }
   puts "ECO scan chain $chain: $length registers"
 }

@@ -159,9 +159,10 @@ Each miss also stands in signoff/pending with its figure.
   routed result misses setup by 309.2 ps and the repaired run's routing did not end. Routing only
   the changed nets stops with DRT-1231 on an untouched pin, so every signal net is routed again,
   which the requirement's incremental routing does not allow. Equivalence, the frozen check and the
-  revision's sign-off in all four placements are not run. The stage's chain-length print still
-  counts fewer registers than the chains hold (775, 140, 729 and 91 against 1,064 each); the scan
-  shift simulation is the check.
+  revision's sign-off in all four placements are not run. The stage's chain-length print counted
+  775, 140, 729 and 91 registers in chains of 1,064 when it followed any buffer; it now follows
+  buffers only towards a scan input and gives 1,064 for each chain of the signed-off slice, but has
+  not yet run inside the stage. The scan shift simulation is the check.
 - `make signoff` from a clean checkout has not been run on the frozen outline; from the stage times
   it would take seven hours or more, over the five-hour target.
 - Release 1.0 and the hand-off of the revision are not made.
