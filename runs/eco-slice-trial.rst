@@ -180,3 +180,30 @@ router treats that pin beside rerouted neighbours, not in the pin alone. The sta
 signal net again on its kept guides (``ECO_REROUTE=all``, as in the partitions' post-route repair);
 no cell of the base revision moves. The requirement's incremental routing of what changed only is
 therefore not met: all 38,034 signal nets are routed again.
+
+Timing of the new logic
+=======================
+
+The first run that routed every net again (``make eco-slice THREADS=6``, commit 0129a7f) ended
+detailed routing with no violation and gave, with extracted parasitics::
+
+  ECO | worst setup slack, design (ps) | 10.8 | -309.2 |
+  ECO | worst setup slack into u_dequant's deq_residual (ps) | 37.7 | -29.9 |
+  ECO | worst setup slack into the tile buffers' pins (ps) | 142.9 | 146.2 |
+
+The worst paths run from ``u_request/lf_k[2]`` through the old offset select into up to six new
+gates before ``sel_size_error`` and ``sel_start_rel``, and the register's output had 42 readers
+(288 ps of slew) once the new cones read it. Refusing to reuse nets below a slack
+(``eco_cones.py --min-slack``) copies far more: 987 gates at 60 ps, 1,802 at 100 ps, 2,353 at
+150 ps, against 757 allowed. The stage now gives an old net that gains two or more new readers and
+ends with twelve or more a buffer for its new readers (19 nets), holds every old cell and net, and
+repairs the new logic on placement parasitics (commit 6e76dd1). Two runs gave the same figures::
+
+  ECO placed slack: design -142.1 ps, u_dequant 30.3 ps, tile buffer pins 128.1 ps
+  ECO repaired slack: design -56.2 ps, u_dequant 30.3 ps, tile buffer pins 128.1 ps
+  ECO cells: 486 gates and 2 flops added, 0 moved, 0 resized, 103 removed
+  ECO disturbance: 488 cells added or moved, against 757 (2% of 37870 instances)
+  ECO scan chain 0: 1064 registers ... chain 2: 1066 registers (both new flops) ...
+
+The first of those runs was stopped in routing; the second's routing (three threads) was still
+running at the end of the session. The -56.2 ps is a placement estimate, not a routed figure.

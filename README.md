@@ -103,7 +103,7 @@ The flow's rules go by file dates. Before it makes anything, `flow/scripts/sourc
 every committed, unchanged file the date of the last commit that changed it, so a fresh checkout
 redoes a stage only where an input's content changed since the stage was made.
 
-The test command is `make ci`; a clean clone of commit c533312 ran it in 12 minutes (17 checks passed) on the 15-core build machine, beside a six-thread routing run.
+The test command is `make ci`; a clean clone of commit 8e8368e ran it in 19 minutes (17 checks passed) on the 15-core build machine, beside the top's twelve-thread routing run and a three-thread ECO run (commit c533312: 12 minutes beside one six-thread routing run).
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
