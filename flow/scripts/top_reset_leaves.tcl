@@ -122,10 +122,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {abs($row_bottom) == 1e12} {
-    utl::error FLW 968 "No row beside [[$served getInst] getName]/[[$served getMTerm] getName] for reset leaf [$inst getName]."
+    utl::error FLW 968 "No row beside [[$served getInst] getName]/[[$served getMTerm] getName]\
+      for reset leaf [$inst getName]."
   }
   set prefix [string range [$inst getName] 0 [expr {[string last u_leaf/ [$inst getName]] + 6}]]
-  foreach cell [concat [$block getInsts]] {
+  foreach cell [$block getInsts] {
     if {[string first $prefix [$cell getName]] == 0 || [lsearch -exact $followers $cell] >= 0} {
       $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $row_bottom
       $cell setPlacementStatus PLACED
@@ -136,8 +137,10 @@ foreach inst [$block getInsts] {
   # grid: the placement improver puts a cell on any site whose left edge is inside, and the check then
   # found link 0's leaf 2 nm over a side that lay between two sites.
   set fence [odb::dbRegion_create $block "[$inst getName]_fence"]
-  set fence_left [expr {$site_origin + int(ceil(double($pin_x - $fence_width / 2 - $site_origin) / $site_width)) * $site_width}]
-  set fence_right [expr {$site_origin + int(floor(double($pin_x + $fence_width / 2 - $site_origin) / $site_width)) * $site_width}]
+  set sites_left [expr {int(ceil(double($pin_x - $fence_width / 2 - $site_origin) / $site_width))}]
+  set sites_right [expr {int(floor(double($pin_x + $fence_width / 2 - $site_origin) / $site_width))}]
+  set fence_left [expr {$site_origin + $sites_left * $site_width}]
+  set fence_right [expr {$site_origin + $sites_right * $site_width}]
   if {$south} {
     set lowest 1e12
     foreach row [$block getRows] {
