@@ -109,3 +109,19 @@ ended its first pass with 15,049 violations after 35 minutes (the previous build
 runs/fbd_top_placed.png shows this build after the clock tree (``make placed-picture``): the band's
 logic gathers on either side of the register-file column above the header unit, thinner within
 15 um of the column, and the band over the outer slices holds little beside the reset leaves.
+
+Detailed routing ended with no violation after 2 h 19 min (passes: 15,049, 1,652, 1,057, 28, 4, 4,
+0 violations), and the flow's final report and GDS followed. The post-route repair stage started
+and was stopped at the end of the session. Sign-off's timing, clock, electrical and routing checks
+on the routed database before repair
+(``signoff run signoff/fbd_top.toml --only slack,clocks,electrical,routing -D variant=base``)::
+
+    routing     0 violations, 0 opens, 0 shorts, 631,768 um of wire: passes
+    slack       setup met in every mode and corner (worst +10.8 ps); hold -7.4 ps at TT (1 endpoint)
+                and -31.9 ps at FF (143 endpoints, 824.1 ps in all), return-bus data into slices 0 and 2
+    clocks      port skew 53.3 ps at SS against 47.2 (u_reset_control/u_core_sync/stage[2]);
+                clock slew 97.0 ps at TT against 60 on 52 pins (u_return_buffer's pointer synchronizer)
+    electrical  slew up to 527.5 ps against 320 at SS on 297 pins, at hold-buffer inputs
+
+These are the misses that the top's post-route repair is there to mend (hold and slew on extracted
+parasitics), except the two clock items, which need the tree.

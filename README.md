@@ -24,9 +24,13 @@ against 40. The top was rebuilt on their views (runs/top-build-frozen-outline.rs
 with the register files in one column under a placement density cap, the reset leaves beside the
 pins they serve, and the partitions' clock branches matched from a common point: at global route
 it meets setup (+0.4 ps) and misses hold at one endpoint by 1.0 ps, with no overflow, where the
-previous trial stood at -925.6 ps. Its detailed routing did not end in this session, so the top's
-sign-off, flat timing and flat skew still stand on the build of commit 46b5971, with the misses
-listed below. The mode-11 revision's RTL, model, vectors and bench are done and pass. Its ECO stage
+previous trial stood at -925.6 ps. Its detailed routing then ended with no violation, and
+sign-off's routing, slack, clock and electrical checks on that database before its post-route
+repair give: routing clean, setup met everywhere (+10.8 ps), hold -7.4 ps at TT and -31.9 ps at FF
+(143 endpoints into slices 0 and 2), slew up to 527.5 ps at hold-buffer inputs, port skew 53.3 ps
+and clock slew 97.0 ps at one synchronizer. The top's repair stage, full sign-off, flat timing and
+flat skew were not run in this session, so the full top figures below still stand on the build of
+commit 46b5971. The mode-11 revision's RTL, model, vectors and bench are done and pass. Its ECO stage
 now patches the changed signals in place (465 gates and 2 flops against 757 allowed, where whole
 cones took 957) and routes every net again, since routing only the changed nets stops with
 DRT-1231; its first routed result missed setup by 309.2 ps, and the run with timing repair of the
@@ -129,9 +133,10 @@ project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`
 
 Each miss also stands in signoff/pending with its figure.
 
-- The top rebuilt on the repaired partitions (commit b24d634) was judged through global route
-  (setup +0.4 ps, hold -1.0 ps at one endpoint, slew up to 542.9 ps at hold-buffer inputs, no
-  overflow); its detailed routing, post-route repair and sign-off are not done. The last routed top
+- The top rebuilt on the repaired partitions (commit b24d634) is routed with no violation; before
+  its post-route repair, sign-off gives setup met, hold -31.9 ps at FF on 143 endpoints and -7.4 ps
+  at TT, slew up to 527.5 ps on 297 pins, port skew 53.3 ps against 47.2 and clock slew 97.0 ps on
+  52 pins (runs/top-build-frozen-outline.rst). Its repair stage and full sign-off are not done. The last routed top
   (commit 46b5971, 840 x 136 um) misses setup by 17.5 ps and hold by up to 47.1 ps, slew on 127
   pins, port-register skew and clock slew, static IR drop and one M4 spacing rule; flat timing
   misses setup by 84.3 ps and hold by 26.6 ps, and the flat skew between partitions is 41.5 ps at
