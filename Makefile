@@ -112,9 +112,11 @@ flat-timing:
 targets:
 	for level in $(LEVELS); do $(MAKE) -f flow/Makefile $$level-targets NUM_CORES=$(THREADS) || exit 1; done
 
-# runs/signoff.csv, which sign-off's record check reads, from each level's last full run
+# runs/signoff.csv, which sign-off's record check reads, from each level's last full run and the
+# revision's, which signs off in its copy of the tree
 record:
-	python3 flow/scripts/record_figures.py . $(LEVELS)
+	python3 flow/scripts/record_figures.py . $(LEVELS) \
+	  fbd_slice_eco=$(ECO_TREE)/build/signoff/fbd_slice_eco fbd_top_eco=$(ECO_TREE)/build/signoff/fbd_top_eco
 
 # runs/LEVEL_routed.png, the small layout pictures, from the flow's final picture of each level
 pictures:

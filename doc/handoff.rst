@@ -85,9 +85,7 @@ variable                       default                    use
 =============================  =========================  ==========================================
 ``HANDOFF_REVISION``           ``base``                   output folder and manifest name
 ``HANDOFF_VARIANT``            (unset)                    flow variant of every level
-``HANDOFF_VARIANT_LEVEL``      ``repair`` for the         flow variant of one level
-                               partitions, ``base`` for
-                               the top
+``HANDOFF_VARIANT_LEVEL``      ``repair``                 flow variant of one level
 ``HANDOFF_SOURCE_LEVEL``       ``build/flow/LEVEL/        final database of one level, for example
                                results/asap7/LEVEL/       the ECO revision's slice
                                VARIANT/6_final.odb``
@@ -97,9 +95,12 @@ variable                       default                    use
 =============================  =========================  ==========================================
 
 The sessions of one level are independent once its layout session has run, so ``make -j3 handoff
-HANDOFF_THREADS=1`` keeps to three threads. The ECO revision will be built with, for example::
+HANDOFF_THREADS=1`` keeps to three threads. The ECO revision is built from the ECO stage's slice
+and the frozen top's database in the revision's copy of the tree::
 
-    make handoff HANDOFF_REVISION=eco HANDOFF_SOURCE_fbd_slice=PATH/6_final.odb
+    make handoff HANDOFF_REVISION=eco \
+      HANDOFF_SOURCE_fbd_slice=build/eco/tree/build/flow/fbd_slice/results/asap7/fbd_slice/eco/6_final.odb \
+      HANDOFF_SOURCE_fbd_top=build/eco/tree/build/flow/fbd_top/results/asap7/fbd_top/eco/6_final.odb
 
 A view is remade when its database, its script or its constraints change, and when another
 database is named for its level. Each session's make target is its run record, written after the

@@ -30,7 +30,7 @@ orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all $(LEVELS) $(foreach level,$(LEVELS),$(level)-synth $(STAGES:%=$(level)-%) $(level)-orfs \
-  $(level)-report $(level)-check $(level)-targets $(level)-abstract)
+  $(level)-report $(level)-check $(level)-targets $(level)-abstract) fbd_top-clock
 
 all: fbd_top
 
@@ -56,10 +56,14 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(l
 results = $(BUILD)/$(1)/results/asap7/$(1)/$(2)
 REPAIR_REROUTE ?= all
 TOP_REPAIR_REROUTE ?= changed
+# With TOP_CLOCK_STAGE = 1 the top's repair starts from its clock stage (below); otherwise every
+# level's repair starts from its route.
+TOP_CLOCK_STAGE ?= 0
+repair_source = $(if $(filter fbd_top,$(1)),$(if $(filter 1,$(TOP_CLOCK_STAGE)),$(call results,$(1),clock)/6_1_fill.odb,$(call results,$(1),base)/6_final.odb),$(call results,$(1),base)/6_final.odb)
 repair = $(call orfs,$(1)) $(call keep_synth,$(1)) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=repair \
-  REPAIR_REROUTE=$(if $(filter fbd_top,$(1)),$(TOP_REPAIR_REROUTE),$(REPAIR_REROUTE))
+  REPAIR_REROUTE=$(if $(filter fbd_top,$(1)),$(TOP_REPAIR_REROUTE) REPAIR_SOURCE=$(call repair_source,$(1)),$(REPAIR_REROUTE))
 define repair_rule
-$(call results,$(1),repair)/6_final.odb: $(call results,$(1),base)/6_final.odb \
+$(call results,$(1),repair)/6_final.odb: $(call repair_source,$(1)) \
     $(ROOT)/flow/scripts/post_route_repair.tcl
 	$$(call repair,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/post_route_repair.tcl RUN_LOG_NAME_STEM=7_repair
 	$$(call repair,$(1)) do-6_report
@@ -68,6 +72,18 @@ $(1)-repair: $(1)-finish
 	$$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile $(call results,$(1),repair)/6_final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call repair_rule,$(level))))
+
+# TOP CLOCK LEAVES
+# A clock ECO of the routed top in the flow variant 'clock' (flow/scripts/top_clock_leaves.tcl):
+# clock nets whose loads stand far from their driver are split between copies of it, and the
+# registers listed in the top's CLOCK_EARLIER move to an earlier net. Off by default: its first run
+# left 21,442 router violations halfway through the second pass (runs/top-clock-leaves.rst).
+$(call results,fbd_top,clock)/6_1_fill.odb: $(call results,fbd_top,base)/6_final.odb \
+    $(ROOT)/flow/scripts/top_clock_leaves.tcl $(ROOT)/flow/scripts/reroute_changed.tcl
+	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=clock \
+	  run RUN_SCRIPT=$(ROOT)/flow/scripts/top_clock_leaves.tcl RUN_LOG_NAME_STEM=7_clock
+fbd_top-clock: fbd_top-finish
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile $(call results,fbd_top,clock)/6_1_fill.odb
 
 # Partition views for the top, abstract LEF and one Liberty file a corner, remade whenever the
 # partition's database is newer. Each corner has a session of its own, so that the fast view keeps

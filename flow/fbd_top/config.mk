@@ -65,6 +65,12 @@ export FBD_PARTITION_TRUNK = 1
 export PRE_CTS_TCL = $(FBD_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FBD_SCRIPTS)/top_post_cts.tcl
 export FBD_MAX_BUFFER_PERCENT = 40
+# The routed top's clock stage (flow/scripts/top_clock_leaves.tcl) splits clock nets whose loads stand
+# more than this far (um) from their driver, and moves the listed registers to an earlier clock net:
+# the core reset synchronizer's last stage drives the partitions' resets and the command port, and
+# was clocked 53.3 ps after the mean of the port registers, against 47.2 ps, at the slow corner.
+export CLOCK_LEAF_RADIUS = 25
+export CLOCK_EARLIER = u_reset_control/u_core_sync/stage[2]$$_DFF_PN0_
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7

@@ -1,5 +1,6 @@
 """Writes runs/signoff.csv, the figures that sign-off's record check holds each level's run to,
-from the report of each level's last full run in build/signoff."""
+from the report of each level's last full run in build/signoff. An argument NAME=FOLDER takes the
+report of NAME from FOLDER instead (the mode-11 revision signs off in its own copy of the tree)."""
 import csv
 import json
 import pathlib
@@ -16,8 +17,9 @@ FIGURES = [
 def main():
     root = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else ".")
     rows = []
-    for level in sys.argv[2:] or ["fbd_header", "fbd_slice", "fbd_top"]:
-        report = root / "build" / "signoff" / level / "report.json"
+    for argument in sys.argv[2:] or ["fbd_header", "fbd_slice", "fbd_top"]:
+        level, _, folder = argument.partition("=")
+        report = (root / folder if folder else root / "build" / "signoff" / level) / "report.json"
         if not report.exists():
             sys.exit(f"no full run of {level}: {report} is missing")
         figures = json.loads(report.read_text())["figures"]
