@@ -66,6 +66,14 @@ eco-slice: $(ECO_SLICE_SOURCE) $(ECO_SLICE_NETLIST)
 $(ECO_TREE)/build/flow/fbd_slice/results/asap7/fbd_slice/base/1_2_yosys.v:
 	$(MAKE) eco-synth
 
+# Scan shift through every chain of the revision's slice, each chain held to the length that the
+# ECO stage printed for it (the new flops lengthen one chain)
+eco_log = $(ECO_SLICE_BUILD)/fbd_slice/logs/asap7/fbd_slice/eco/7_eco.log
+eco-scan:
+	lengths=$$(sed -n 's/^ECO scan chain \([0-9]*\): \([0-9]*\) registers$$/+length\1=\2/p' $(eco_log)); \
+	  [ -n "$$lengths" ] || { echo "eco-scan: no chain lengths in $(eco_log)"; exit 1; }; \
+	  tests/scan/scan_shift.sh fbd_slice $(ECO_SLICE_BUILD)/fbd_slice/results/asap7/fbd_slice/eco/6_final.odb $$lengths
+
 # Sign-off of the revision's slice, inside the copy, on the revision's RTL and vectors
 eco-slice-signoff:
 	cd $(ECO_TREE) && signoff run signoff/fbd_slice_eco.toml --out build/signoff/fbd_slice_eco
@@ -78,7 +86,7 @@ ECO_VIEWS = $(CURDIR)/$(ECO_TREE)/build/views
 ECO_TOP_RESULTS = $(ECO_TREE)/build/flow/fbd_top/results/asap7/fbd_top/eco
 TOP_RESULTS = build/flow/fbd_top/results/asap7/fbd_top/repair
 
-.PHONY: eco-slice eco-slice-signoff eco-views eco-top eco-top-signoff
+.PHONY: eco-slice eco-scan eco-slice-signoff eco-views eco-top eco-top-signoff
 eco-views:
 	$(MAKE) --no-print-directory -f flow/Makefile $(ECO_VIEWS)/fbd_slice/fbd_slice.lef NUM_CORES=$(THREADS) \
 	  BUILD=$(abspath $(ECO_SLICE_BUILD)) VIEW_VARIANT=eco VIEWS=$(ECO_VIEWS)

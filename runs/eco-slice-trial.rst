@@ -207,3 +207,50 @@ repairs the new logic on placement parasitics (commit 6e76dd1). Two runs gave th
 
 The first of those runs was stopped in routing; the second's routing (three threads) was still
 running at the end of the session. The -56.2 ps is a placement estimate, not a routed figure.
+
+Routed revision and its sign-off
+================================
+
+The same stage routed to the end (``make eco-slice THREADS=3``, commit a4063f2, every signal net
+routed again, no router violation), with extracted parasitics::
+
+  ECO nets: 38034 routed again (all signal nets, on their guides)
+  ECO after slack: design -63.7 ps, u_dequant -38.3 ps, tile buffer pins 144.6 ps
+  ECO | cells added or moved | | 488 of 757 allowed (37870 instances) |
+
+Placement parasitics had put the worst paths at -56.2 ps and u_dequant at +30.3 ps. The u_dequant
+path (``u_unpack/unp_parity`` to ``deq_residual[7]``) is an old path of +37.7 ps in the base with
+one new gate at its end (``eco_cell827``, 39.6 ps), behind old buffers that the stage holds
+(``u_dequant/place3861``, a BUFx3 at 114 ps with 23 old readers and no new one).
+
+``make eco-slice-signoff`` (``signoff run signoff/fbd_slice_eco.toml`` in the revision's copy)
+then gave SIGNOFF FAIL with 27 checks passed, among them::
+
+  equiv    4258 of 4258 registers' next states and 85 of 85 outputs proved equal to the revision's synthesised netlist
+  frozen   0 changes to ports, outline, pins, pin order, clock tree and placement
+  goals    eco_disturbance_pct 1.2758 (at most 2), cells_moved 0
+  routing, drc, lvs, clocks, electrical, ir (0.57% on VDD, 0.52% on VSS)
+
+and two failed::
+
+  slack    setup/func/SS -63.7 ps, u_request/lf_slot[0] to u_request/sel_size_error (42 of 8,938 endpoints, 610.8 ps in all);
+           hold at TT and FF -3.9 and -7.8 ps, u_field_port/fld_bits[63] to the new flop u_field_decode/g_ctx[1].midpoint_q's scan input
+  record   runs/signoff.csv had no row for fbd_slice_eco (make record now writes it)
+
+The stage repairs no hold, and the new flop's scan input hangs on an old net that the stage holds.
+Setup and hold of the revision stay open (signoff/pending, eco-timing).
+
+Scan shift of the revision
+==========================
+
+``make eco-scan`` runs the scan shift simulation on the revision's routed slice with each chain
+held to the length that the ECO stage printed::
+
+  chain 0: 1064 flops, not inverting, 256 bits compared
+  chain 1: 1064 flops, not inverting, 256 bits compared
+  chain 2: 1066 flops, not inverting, 256 bits compared
+  chain 3: 1064 flops, not inverting, 256 bits compared
+  SCAN SHIFT PASS
+
+Held to the base revision's lengths instead, the same run fails (``chain 2: 1066 flops, expected
+1064``, SCAN SHIFT FAIL).

@@ -98,7 +98,7 @@ derate, so they are estimates.
 | `make scan` | scan shift through every chain of the routed partitions and of the top (`SCAN_TOP_ODB` picks another top database) |
 | `make gray-check` | the crossing FIFOs' Gray pointers, checked in the top's bench outside sign-off |
 | `make eco-tree`, `eco-bench`, `eco-slice` | the mode-11 revision: the patched copy, its bench, and the ECO stage on the routed slice |
-| `make eco-signoff` | the revision after the base levels: its synthesis, the ECO stage, the slice's sign-off, the frozen top with the revision's slices and its sign-off |
+| `make eco-signoff` | the revision after the base levels: its synthesis, the ECO stage, the slice's sign-off and scan shift (`make eco-scan`), the frozen top with the revision's slices and its sign-off |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, with a manifest (`HANDOFF_REVISION=eco` for the revision) |
 | `make record`, `make pictures` | runs/signoff.csv from each level's last full sign-off run, and the routed pictures in runs/ |
 | `make signoff` | every level through the flow (the partitions side by side), a full `signoff run` of each, then the scan, four-state and Gray simulations, flat timing, the targets and the clock report, then `make eco-signoff` |
@@ -160,14 +160,15 @@ Each miss also stands in signoff/pending with its figure.
 - Crossings inside the return buffer's register files, which are written on `clk_fabric` and read
   on `clk_core`, are not searched by sign-off, because its crossing search stops at a macro's pins;
   the return buffer reads a word only behind the synchronized write pointer.
-- The mode-11 ECO: 467 cells added (488 with its timing repair) against 757 allowed; the first
-  routed result misses setup by 309.2 ps and the repaired run's routing did not end. Routing only
-  the changed nets stops with DRT-1231 on an untouched pin, so every signal net is routed again,
-  which the requirement's incremental routing does not allow. Equivalence, the frozen check and the
-  revision's sign-off in all four placements are not run. The stage's chain-length print counted
-  775, 140, 729 and 91 registers in chains of 1,064 when it followed any buffer; it now follows
-  buffers only towards a scan input and gives 1,064 for each chain of the signed-off slice, but has
-  not yet run inside the stage. The scan shift simulation is the check.
+- The mode-11 ECO (runs/eco-slice-trial.rst): 465 gates and 2 flops (488 cells with its timing
+  repair) against 757 allowed, routed with no violation. The revision's sign-off passes 27 checks,
+  equivalence, the frozen check, routing, DRC, LVS, clocks, electrical and IR among them, and
+  fails slack: setup -63.7 ps at SS on 42 endpoints in the request stage (copied cones behind late
+  old nets) and hold -7.8 ps at FF at the new flop's scan input, which the stage does not repair.
+  Routing only the changed nets stops with DRT-1231 on an untouched pin, so every signal net is
+  routed again, which the requirement's incremental routing does not allow. The stage's chain
+  print gives 1,064, 1,064, 1,066 and 1,064 registers (both new flops in chain 2), and `make
+  eco-scan` shifts every chain of the revision at those lengths (SCAN SHIFT PASS).
 - `make signoff` from a clean checkout has not been run on the frozen outline; from the stage times
   it would take seven hours or more, over the five-hour target.
 - Release 1.0 and the hand-off of the revision are not made.
