@@ -51,11 +51,11 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(l
 # (flow/scripts/post_route_repair.tcl): repair of setup, hold and slew with extracted parasitics,
 # legalization of the new and resized cells alone, and detailed routing again, in the flow variant
 # 'repair'. Rerouting only the touched nets stalled on the slice, so every signal net of a partition
-# is routed again on its kept guides. The top's first routing took nearly three hours, so there only
-# the touched nets and their neighbours are routed again.
+# is routed again on its kept guides. The top's too: routing only the touched nets and their
+# neighbours stopped there with DRT-1231 after two hours (runs/top-build-frozen-outline.rst).
 results = $(BUILD)/$(1)/results/asap7/$(1)/$(2)
 REPAIR_REROUTE ?= all
-TOP_REPAIR_REROUTE ?= changed
+TOP_REPAIR_REROUTE ?= all
 # With TOP_CLOCK_STAGE = 1 the top's repair starts from its clock stage (below); otherwise every
 # level's repair starts from its route.
 TOP_CLOCK_STAGE ?= 0

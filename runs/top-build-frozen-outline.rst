@@ -125,3 +125,26 @@ on the routed database before repair
 
 These are the misses that the top's post-route repair is there to mend (hold and slew on extracted
 parasitics), except the two clock items, which need the tree.
+
+Post-route repair of this build
+===============================
+
+``make -f flow/Makefile fbd_top NUM_CORES=12`` ran the repair stage on the routed database
+(``TOP_REPAIR_REROUTE=changed``, post_route_repair.tcl as of commit b24d634, twelve threads; an
+earlier start that was stopped gave the same figures up to routing)::
+
+  REPAIR before: setup +10.8 ps, hold -31.9 ps; slew up to 527.5 ps at hold21385/A
+  RSZ: 386 slew violations, 121 instances resized, 486 buffers in 355 nets; no setup violation
+  RSZ: 636 endpoints with hold violations, 1,386 hold buffers, ending at -7.6 ps against the 6 ps margin
+  REPAIR cells: 1872 added, 172 resized, 0 moved, 0 removed
+  REPAIR cells: 14617 beside them, whose nets are routed again
+  REPAIR nets: 17896 rerouted
+
+Detailed routing of those nets left 15,421 violations after its first pass (30 min), 1,945 after
+the second (41 min) and about 1,640 late in the third, where it stopped with
+``DRT-1231 Pin u_request_fifo/g_entry[5].entry[30]$_DFF_P_/D does not have access point`` after
+about two hours (FLW-0942). That is the same stop that routing only the changed nets met on the
+slice and in the ECO. The top's repair therefore now routes every signal net again on its kept
+guides (``TOP_REPAIR_REROUTE ?= all`` in flow/Makefile), as the partitions' does; that run was
+not made in this session (the top's first route took 2 h 19 min at twelve threads, so about as
+long again is expected), and the top's sign-off below stands on the database before repair.
