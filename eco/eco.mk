@@ -94,7 +94,7 @@ eco-views:
 	rsync -a --delete build/views/fbd_header/ $(ECO_VIEWS)/fbd_header/
 
 eco-top: eco-views
-	mkdir -p $(ECO_TOP_RESULTS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TREE)/build/flow/fbd_top/logs/asap7/fbd_top/eco
 	cp $(addprefix $(TOP_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.def 6_final.v) $(ECO_TOP_RESULTS)/
 	$(MAKE) --no-print-directory -f flow/Makefile fbd_top-orfs NUM_CORES=$(THREADS) FLOW_VARIANT=eco \
 	  BUILD=$(abspath $(ECO_TREE)/build/flow) FBD_VIEWS=$(ECO_VIEWS) TARGET=do-gds
