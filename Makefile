@@ -120,9 +120,12 @@ record:
 	  fbd_slice_eco=$(ECO_TREE)/build/signoff/fbd_slice_eco fbd_top_eco=$(ECO_TREE)/build/signoff/fbd_top_eco
 
 # runs/LEVEL_routed.png, the small layout pictures, from the flow's final picture of each level
+# (PICTURES_TOP_VARIANT picks the top's flow variant)
+PICTURES_TOP_VARIANT ?= repair
 pictures:
 	for level in $(LEVELS); do \
-	  convert build/flow/$$level/reports/asap7/$$level/repair/final_all.webp.png -resize 800x -colors 256 \
+	  variant=repair; if [ $$level = fbd_top ]; then variant=$(PICTURES_TOP_VARIANT); fi; \
+	  convert build/flow/$$level/reports/asap7/$$level/$$variant/final_all.webp.png -resize 800x -colors 256 \
 	    runs/$${level}_routed.png || exit 1; \
 	done
 

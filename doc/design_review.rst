@@ -321,8 +321,10 @@ repaired partitions (commit b24d634, through global route) is routed.
        Result at the tree on the old placement: partition registers within 6 ps at SS (estimate),
        register-file leads 41 to 61 ps. At the tree of the top built on the repaired partitions
        (commit b24d634): partition registers at 809.5 to 818.9 ps at SS (estimate), register-file
-       leads 45.7 to 55.9 ps from clk_core and 61.4 to 67.4 ps from clk_fabric. Open until the top
-       is routed and measured.
+       leads 45.7 to 55.9 ps from clk_core and 61.4 to 67.4 ps from clk_fabric. Routed, before its
+       repair (``make clock-report CLOCK_TOP_VARIANT=base``): flat skew between partitions 28.6 ps
+       at SS and 22.5 ps at FF, within 30; register-file leads 45.3 to 60.4 ps at SS (bank 3's write
+       clock 0.4 ps over the plan's 60) and 36.2 to 44.9 ps at FF.
    * - C3
      - Top hold: -47.1 ps at SS and -29.8 ps at FF on the header messages from the top's repeater
        into the slices (469 endpoints), flat hold -26.6 ps at FF. The hold repair ran on estimated
@@ -333,8 +335,11 @@ repaired partitions (commit b24d634, through global route) is routed.
        that the hold repair paid for.
      - runs/top-build-frozen-outline.rst
 
-       Result at global route (commit b24d634): hold -1.0 ps at one endpoint, setup met. Open until
-       the top is routed, repaired and signed off.
+       Result at global route (commit b24d634): hold -1.0 ps at one endpoint, setup met. Routed,
+       before repair, in sign-off: -31.9 ps at FF on 143 return-bus endpoints into slices 0 and 2,
+       -7.4 ps at TT on one. The repair's hold repair reached -7.6 ps against its 6 ps margin, but
+       its routing of the changed nets stopped with DRT-1231; open until the repair that routes
+       every net runs.
    * - C4
      - Top setup -17.5 ps into the destination list's clock gates, and flat setup -84.3 ps from
        ``pix3_ready`` into slice 3's link registers.
@@ -353,8 +358,8 @@ repaired partitions (commit b24d634, through global route) is routed.
 
        Result at global route (commit b24d634): setup +0.4 ps, no failing endpoint (placed
        +13.3 ps); the side trial of the same floorplan with the link leaves still in the band gave
-       -151.5 ps at global route on ``u_command_decoder/link_last_q[0]``. Open until the top is
-       routed and flat timing is run.
+       -151.5 ps at global route on ``u_command_decoder/link_last_q[0]``. Routed, before repair:
+       setup met at the top in sign-off (+10.8 ps); flat timing in ``make flat-timing``.
    * - C5
      - Top slew 479 ps on 127 pins; the reset leaves' clock pins at 191 ps of slew at TT and link
        0's leaf clocked 152 ps after the port registers.
@@ -364,7 +369,13 @@ repaired partitions (commit b24d634, through global route) is routed.
      - runs/top-trial-frozen-outline.rst
 
        Result at the tree on the old placement: the leaves within -1 to +28 ps of the register mean,
-       clock slew 8 to 10 ps.
+       clock slew 8 to 10 ps. Routed top of commit b24d634, before repair: slew 527.5 ps on 297
+       hold-buffer inputs (the repair mends 386 slew violations but did not finish routing); one
+       port register, the core reset synchronizer's last stage, 53.3 ps after the mean against
+       47.2; clock slew 97.0 ps at TT on 52 pins of leaf nets whose loads stand up to 150 um from
+       their driver. A clock stage that splits those nets after routing left 21,442 router
+       violations halfway through its second pass and is off (runs/top-clock-leaves.rst); the
+       split belongs at the tree stage of the next build.
    * - C6
      - Top static IR drop 10.9% on VSS at a register file, which one M5 strap of each rail crossed;
        one M4 spacing violation at a band strap.
@@ -375,7 +386,11 @@ repaired partitions (commit b24d634, through global route) is routed.
      - runs/top-power-grid.rst
 
        Result on the old placement: 2.79% at the worst register file and 3.13% at the worst cell
-       in sign-off (7.5 mW a file), 1.71% with our own report at the specification's 2 mW.
+       in sign-off (7.5 mW a file), 1.71% with our own report at the specification's 2 mW. On the
+       top of commit b24d634, before repair: sign-off 2.58% on VDD and 2.78% on VSS, at cells
+       beside the register files; our own report 1.34% and 1.37% at 2 mW, and 1.81% and 2.77% at
+       7.5 mW: on VSS it agrees with sign-off, on VDD it reads lower (its cells at the default
+       activity), so it does not show that VDD would pass at 2 mW. Open.
    * - C7
      - Flat timing's shift mode timed ``scan_en`` into the AXI reader's clock gate at -587.7 ps,
        a path that sign-off's shift mode does not have.

@@ -102,6 +102,9 @@ and the frozen top's database in the revision's copy of the tree::
       HANDOFF_SOURCE_fbd_slice=build/eco/tree/build/flow/fbd_slice/results/asap7/fbd_slice/eco/6_final.odb \
       HANDOFF_SOURCE_fbd_top=build/eco/tree/build/flow/fbd_top/results/asap7/fbd_top/eco/6_final.odb
 
+and ``make handoff-check HANDOFF_REVISION=eco`` takes the same two variables, since a view whose
+source differs is made again.
+
 A view is remade when its database, its script or its constraints change, and when another
 database is named for its level. Each session's make target is its run record, written after the
 session ends, so a session that stops midway is run again.

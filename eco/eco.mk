@@ -84,7 +84,8 @@ eco-slice-signoff:
 # ECO's database beside the base header unit's own.
 ECO_VIEWS = $(CURDIR)/$(ECO_TREE)/build/views
 ECO_TOP_RESULTS = $(ECO_TREE)/build/flow/fbd_top/results/asap7/fbd_top/eco
-TOP_RESULTS = build/flow/fbd_top/results/asap7/fbd_top/repair
+ECO_TOP_VARIANT ?= repair
+TOP_RESULTS = build/flow/fbd_top/results/asap7/fbd_top/$(ECO_TOP_VARIANT)
 
 .PHONY: eco-slice eco-scan eco-slice-signoff eco-views eco-top eco-top-signoff
 eco-views:
@@ -100,4 +101,4 @@ eco-top: eco-views
 	  BUILD=$(abspath $(ECO_TREE)/build/flow) FBD_VIEWS=$(ECO_VIEWS) TARGET=do-gds
 
 eco-top-signoff:
-	cd $(ECO_TREE) && signoff run signoff/fbd_top_eco.toml --out build/signoff/fbd_top_eco
+	cd $(ECO_TREE) && signoff run signoff/fbd_top_eco.toml -D top_variant=$(ECO_TOP_VARIANT) --out build/signoff/fbd_top_eco

@@ -372,6 +372,46 @@ tool's lines, the diagnosis and what followed.
      - 1,108 and 1,112 after pass 1
      - 957 and 902 cells added or moved (757 allowed)
      - eco-slice-trial
+   * - top on the repaired partitions of commit 1bf3e12, commit b24d634
+     - fbd_top
+     - detailed route, full sign-off before repair
+     - +10.8
+     - 0
+     - -31.9 (FF)
+     - 0
+     - 0 (router), deck passes
+     - die 118,320
+     - top-build-frozen-outline
+   * - its post-route repair, changed nets routed again
+     - fbd_top
+     - detailed route, stopped on DRT-1231 in its third pass
+     - n/a
+     - n/a
+     - -7.6 at repair (6 ps margin)
+     - n/a
+     - 15,421 after pass 0, 1,945 after pass 1
+     - 1,872 cells added, 172 resized
+     - top-build-frozen-outline
+   * - top clock stage on that database
+     - fbd_top
+     - detailed route, stopped midway through its second pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,878 after pass 0
+     - 56 driver copies, 16 drivers moved
+     - top-clock-leaves
+   * - mode-11 ECO on the signed-off slice, every net routed again, commit a4063f2
+     - fbd_slice (eco)
+     - detailed route, full sign-off
+     - -63.7
+     - -610.8
+     - -7.8 (FF)
+     - n/a
+     - 0 (router), deck passes
+     - 488 cells added or moved (757 allowed)
+     - eco-slice-trial
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

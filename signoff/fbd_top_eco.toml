@@ -10,6 +10,8 @@ patience = 4
 variant = "eco"
 base = "../.."
 results = "build/flow/fbd_top/results/asap7/fbd_top"
+# The base revision's flow variant whose database the revision's top copies (make eco-top)
+top_variant = "repair"
 
 [files]
 synth = "$base/flow/fbd_top/results/asap7/fbd_top/base/1_2_yosys.v"
@@ -216,5 +218,5 @@ sources.VSS = [
 # Nothing of the top changes. Its DEF stands for the base revision's database, which the variant
 # holds as an identical copy; the slices' LEF is the revision's, with the same outline and pins.
 [frozen]
-start = "$base/flow/fbd_top/results/asap7/fbd_top/repair/6_final.def"
+start = "$base/flow/fbd_top/results/asap7/fbd_top/$top_variant/6_final.def"
 keep = ["ports", "netlist", "outline", "pins", "pin_order", "clock_tree", "placement"]

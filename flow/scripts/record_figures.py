@@ -22,11 +22,20 @@ def main():
         report = (root / folder if folder else root / "build" / "signoff" / level) / "report.json"
         if not report.exists():
             sys.exit(f"no full run of {level}: {report} is missing")
-        figures = json.loads(report.read_text())["figures"]
+        data = json.loads(report.read_text())
+        figures = data["figures"]
         missing = [name for name in FIGURES if name not in figures]
         if missing:
             sys.exit(f"{report} has no {', '.join(missing)}")
-        for name in FIGURES:
+        # Any further figure that the run marks as recorded, such as a level's longest max delay
+        recorded = {name for check in data["checks"].values()
+                    for name, figure in (check.get("figures") or {}).items()
+                    if isinstance(figure, dict) and figure.get("recorded")}
+        extra = sorted(recorded - set(FIGURES))
+        absent = [name for name in extra if name not in figures]
+        if absent:
+            sys.exit(f"{report} marks {', '.join(absent)} as recorded but gives no value")
+        for name in FIGURES + extra:
             value = figures[name]
             rows.append((level, name, f"{value:.6g}" if isinstance(value, float) else str(value)))
     with open(root / "runs" / "signoff.csv", "w", newline="") as stream:

@@ -10,32 +10,32 @@ clock of 933 MHz.
 
 ![The top level routed: four slices and the header unit along the strip under the power grid, the band's routing along the north edge](runs/fbd_top_routed.png)
 
-*The top level as last routed (840 x 136 um, commit 46b5971, on the partitions of commit 2822e54):
-slices 0 and 1, the header unit and slices 2 and 3 along the strip with 6 um channels, and the
-band's logic and the return buffer's register files along the north edge. The partitions routed
-on the frozen outline are in runs/fbd_slice_routed.png and runs/fbd_header_routed.png.*
+*The top level as last routed (870 x 136 um, commit b24d634, on the partitions of commit 1bf3e12,
+before its post-route repair): slices 0 and 1, the header unit and slices 2 and 3 along the strip
+with 6 um channels, and the band's logic and the return buffer's register files along the north
+edge. The partitions routed on the frozen outline are in runs/fbd_slice_routed.png and
+runs/fbd_header_routed.png.*
 
 **Status: not signed off.** Both partitions are rebuilt on the frozen outline with the post-route
 repair stage as the last stage of their build (runs/partitions-frozen-outline.rst, commit 1bf3e12),
 and each full `signoff run` gives SIGNOFF PASS: `fbd_slice` and `fbd_header`, 29 checks passed
 each. Their scan shift passes through every chain. Of our own targets, the slice stands at 47.0%
 utilization against 46%, and two of the header unit's SRAM clock leads are 38.2 and 39.8 ps
-against 40. The top was rebuilt on their views (runs/top-build-frozen-outline.rst, commit b24d634)
-with the register files in one column under a placement density cap, the reset leaves beside the
-pins they serve, and the partitions' clock branches matched from a common point: at global route
-it meets setup (+0.4 ps) and misses hold at one endpoint by 1.0 ps, with no overflow, where the
-previous trial stood at -925.6 ps. Its detailed routing then ended with no violation, and
-sign-off's routing, slack, clock and electrical checks on that database before its post-route
-repair give: routing clean, setup met everywhere (+10.8 ps), hold -7.4 ps at TT and -31.9 ps at FF
-(143 endpoints into slices 0 and 2), slew up to 527.5 ps at hold-buffer inputs, port skew 53.3 ps
-and clock slew 97.0 ps at one synchronizer. The top's repair stage, full sign-off, flat timing and
-flat skew were not run in this session, so the full top figures below still stand on the build of
-commit 46b5971. The mode-11 revision's RTL, model, vectors and bench are done and pass. Its ECO stage
-now patches the changed signals in place (465 gates and 2 flops against 757 allowed, where whole
-cones took 957) and routes every net again, since routing only the changed nets stops with
-DRT-1231; its first routed result missed setup by 309.2 ps, and the run with timing repair of the
-new logic (-56.2 ps on placement parasitics) did not finish routing (runs/eco-slice-trial.rst).
-`make handoff` writes every level's views.
+against 40. The top is rebuilt on their views (runs/top-build-frozen-outline.rst, commit b24d634,
+870 x 136 um) and routed with no violation; its post-route repair, routing only the changed nets,
+stopped with DRT-1231 after two hours of detailed routing, so the top's figures below come from
+its routed database before repair, and the repair now routes every net again (not yet run). On
+that database the full sign-off (this session) passes routing, LVS, equivalence, the gate-level
+bench, crossings, constraints and power, and leaves open hold (-31.9 ps at FF on 143 return-bus
+endpoints), slew at hold-buffer inputs (527.5 ps on 297 pins), one late port register (53.3 ps
+against 47.2) and clock slew at TT (97.0 ps on 52 pins, leaf nets whose loads stand up to 150 um
+from their driver), and static IR drop (2.58% and 2.78% against 2%); setup is met everywhere.
+The flat skew between partitions is now 28.6 ps at SS and 22.5 ps at FF against 30, and every
+scan chain of the top shifts. A clock stage that splits the far leaf nets after routing did not
+converge in routing and is off (runs/top-clock-leaves.rst). The mode-11 revision is routed and
+signed off in its copy with every check but slack passing (setup -63.7 ps, hold -7.8 ps;
+runs/eco-slice-trial.rst). `make handoff` wrote the views of both revisions, the top's from its
+database before repair.
 
 ## RTL freeze
 
@@ -50,39 +50,39 @@ unit, a start rule for a slice that has run dry, and the slice's return-bus port
 
 Partition figures are from full `signoff run`s of the repaired databases of commit 1bf3e12 (setup at
 SS with 5% OCV and 30 ps uncertainty, hold at each corner, extracted parasitics). Top and flat
-figures are from the top of commit 46b5971, built on the partitions of commit 2822e54, and are
-superseded once the top is rebuilt. SRAM paths rest on the typical-only SRAM Liberty with a 10%
-derate, so they are estimates.
+figures are from the top of commit b24d634, built on those partitions and routed, before its
+post-route repair, whose routing stopped (runs/top-build-frozen-outline.rst). SRAM paths rest on
+the typical-only SRAM Liberty with a 10% derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 943.4 ps at SS with OCV | setup +11.7 ps, hold +3.5 ps at FF | slice repaired, commit 1bf3e12 |
 | core clock, header unit | 943.4 ps at SS with OCV | setup +6.1 ps, hold +6.1 ps at FF | header unit repaired, commit 1bf3e12 |
-| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup -17.5 ps (16 endpoints); hold -47.1 ps at SS and -29.8 ps at FF (469 endpoints) | top routed, commit 46b5971 |
-| flat timing across the hierarchy | as above | func setup -84.3 ps at SS, hold -26.6 ps at FF; shift setup +556.4 ps, hold -26.6 ps | `make flat-timing`, top routed, commit 46b5971 (shift as of commit a1197c4) |
-| flat skew between partitions | 30 ps | 41.5 ps at SS, 84.9 ps at FF | `make clock-report`, top routed, commit 46b5971 |
-| SRAM clock leads | 40 to 60 ps (plan) | slice 47.4 to 48.4 ps; header unit 38.2 to 40.9 ps; top 4.5 to 79.5 ps | `make clock-report` (partitions commit 1bf3e12, top commit 46b5971) |
+| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +10.8 ps; hold -31.9 ps at FF (143 endpoints) and -7.4 ps at TT (1), before repair | top routed, commit b24d634 |
+| flat timing across the hierarchy | as above | func setup -52.8 ps at SS on input ports (the flat run counts port budgets from the mean over every register), hold -33.3 ps at FF from the link reset leaves into slices 1 and 3; shift setup +518.5 ps | `make flat-timing`, top routed, commit b24d634, before repair |
+| flat skew between partitions | 30 ps | 28.6 ps at SS, 22.5 ps at FF | `make clock-report CLOCK_TOP_VARIANT=base`, top routed, commit b24d634 |
+| SRAM clock leads | 40 to 60 ps (plan) | slice 47.4 to 48.4 ps; header unit 38.2 to 40.9 ps; top 45.3 to 60.4 ps | `make clock-report` (partitions commit 1bf3e12, top commit b24d634) |
 | throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128 | bench, `+case=workload` and `+case=exact27`, commit 57819b0 |
 | latency tolerance | 128 fabric cycles of memory latency (plan) | 8000/128 up to 160 fabric cycles, with the slice's port register | runs/bench-throughput.rst |
 | header-hit latency | 11 core cycles | 9 edges, held by RTL assertions in every bench run | bench |
 | scan shift clock | 10 ns | shift setup and hold met in the partitions' shift mode | partitions repaired, commit 1bf3e12 |
 | uncertainty | 30 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes in both partitions | partitions repaired |
-| SLVT share | at most 28% | slice 1.8%, header unit 9.9%, top 0.7% | `make targets` |
+| SLVT share | at most 28% | slice 1.8%, header unit 9.9%, top 1.9% | `make targets` (top before repair) |
 | utilization, slice | 46% | 47.0% (miss) | `make -f flow/Makefile fbd_slice-check`, repaired, commit 1bf3e12 |
 | utilization, header unit | 52% | 51.6% | `make -f flow/Makefile fbd_header-check`, repaired, commit 1bf3e12 |
-| outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456 and 15,272 um2; top 870 x 136 um in the build of commit b24d634, through global route (the routed top is still 840 x 136) | sign-off goals; top build |
-| global-route overflow | 0 in every partition | 0 in both partitions and in the top build of commit b24d634 | `make targets`; runs/top-build-frozen-outline.rst |
+| outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456, 15,272 and 118,320 um2 (870 x 136 um) | sign-off goals |
+| global-route overflow | 0 in every partition | 0 in both partitions and at the top | `make targets`; runs/top-build-frozen-outline.rst |
 | SRAM pins on track | every pin | slice 797 of 797, header unit 1030 of 1030, top 832 of 832 | `make targets` |
-| channels | at most 10 um | 6 um | top trial |
+| channels | at most 10 um | 5.98 to 6.00 um | `make targets`, top commit b24d634 |
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
-| static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 10.9% on the routed grid of commit 46b5971, 2.79% at the worst register file and 3.13% at the worst cell with the new grid on that placement | sign-off; runs/top-power-grid.rst |
-| DRC, LVS | no class of error beyond a stock block's | both partitions pass; top LVS passes, DRC has 2 M4.S.1 markers at one strap (cause fixed in the grid, not yet routed) | every level routed |
+| static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 2.58% on VDD and 2.78% on VSS with each register file at 7.5 mW (sign-off), 1.34% and 1.37% at the specification's 2 mW (our own report, which agrees with sign-off on VSS and reads lower on VDD) | sign-off; flow/scripts/top_ir_report.tcl, top routed, commit b24d634 |
+| DRC, LVS | no class of error beyond a stock block's | every level passes | sign-off, top routed, commit b24d634 |
 | size, slice | about 22,000 cells | 33,304 after synthesis | slice repaired |
 | size, header unit | about 19,000 cells | 25,252 after synthesis | header unit repaired |
 | size, top's own logic | about 10,000 cells | 17,060 with the four register files | top placement record |
 | bench coverage | 90% of lines and branches | passes at every level | sign-off at each level |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; survivors shown unobservable and unreachable | runs/bench-assertions.rst |
-| scan chains | four a partition | all 26 of the top shift clean (commit 46b5971) | `make scan` |
+| scan chains | four a partition | all 26 of the top shift clean; the revision's slice too | `make scan`, `make eco-scan` (top commit b24d634) |
 
 ## Using the repository
 
@@ -133,25 +133,28 @@ project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`
 
 Each miss also stands in signoff/pending with its figure.
 
-- The top rebuilt on the repaired partitions (commit b24d634) is routed with no violation; before
-  its post-route repair, sign-off gives setup met, hold -31.9 ps at FF on 143 endpoints and -7.4 ps
-  at TT, slew up to 527.5 ps on 297 pins, port skew 53.3 ps against 47.2 and clock slew 97.0 ps on
-  52 pins (runs/top-build-frozen-outline.rst). Its repair stage and full sign-off are not done. The last routed top
-  (commit 46b5971, 840 x 136 um) misses setup by 17.5 ps and hold by up to 47.1 ps, slew on 127
-  pins, port-register skew and clock slew, static IR drop and one M4 spacing rule; flat timing
-  misses setup by 84.3 ps and hold by 26.6 ps, and the flat skew between partitions is 41.5 ps at
-  SS and 84.9 ps at FF.
-- The top's register files' clock leads at the tree of this build: 45.7 to 55.9 ps from clk_core,
-  61.4 to 67.4 ps from clk_fabric against the planned 40 to 60 (the tree keeps up to 8 ps over the
-  range rather than add a 15 ps stage); to be measured again after routing.
+- The top of commit b24d634 is routed with no violation, and its full sign-off before repair
+  passes routing, DRC, LVS, placement, the function checks and the constraint checks. Open: hold
+  -31.9 ps at FF on 143 return-bus endpoints and -7.4 ps at TT, slew up to 527.5 ps on 297
+  hold-buffer inputs, one port register 53.3 ps after the mean against 47.2, clock slew at TT up
+  to 97.0 ps on 52 pins of leaf nets whose loads stand up to 150 um from their driver, and static
+  IR drop. The post-route repair that mends hold and slew stopped in routing the changed nets with
+  DRT-1231 after two hours; it now routes every net again, which was not run. The clock stage that
+  splits the far leaf nets after routing did not converge (runs/top-clock-leaves.rst); the split
+  belongs at the tree stage of the next build.
+- Flat timing misses setup by 52.8 ps at SS on input-port paths that the top's own sign-off meets,
+  because the flat run counts port budgets from the mean over every register of the flat design;
+  and hold by 33.3 ps at FF from the link reset leaves into slices 1 and 3.
+- The top's register-file clock leads are 45.3 to 60.4 ps at SS, one 0.4 ps over the plan's 60.
 - Slice utilization 47.0% against 46%: hold buffers take 283 um2, most of them on the
   header-message inputs (10% input hold floor with a 10 ps hold margin) and on the payload
   buffer's read data (the SRAM clock lead), and the return-bus register added about 85 um2.
 - Header unit SRAM clock leads of 38.2 and 39.8 ps at SS against 40 (the tree aims at 52 to 60).
-- Static IR drop at the top: with the new grid on the old placement, sign-off reads 2.79% at the
-  worst register file and 3.13% at the worst cell against 2%. Sign-off counts each register file
-  at 7.5 mW (its Liberty power on the workload plus the 2 mW that the locked limits add), where the
-  specification asks for 2 mW; at 2 mW our own report gives 1.71%.
+- Static IR drop at the top: 2.58% on VDD and 2.78% on VSS against 2%, at cells beside the
+  register files. Sign-off counts each register file at 7.5 mW (its Liberty power on the workload
+  plus the 2 mW that the locked limits add), where the specification asks for 2 mW; our own
+  report gives 1.34% and 1.37% at 2 mW, but reads lower than sign-off on VDD at the same power, so
+  it does not show a pass.
 - The top's Liberty view from `make handoff` has clock-tree arcs whose minimum exceeds the maximum;
   doc/handoff.rst gives the measured insertion instead.
 - Sign-off's design check refuses a bench that reaches inside the design, so the Gray coding of
@@ -171,6 +174,9 @@ Each miss also stands in signoff/pending with its figure.
   eco-scan` shifts every chain of the revision at those lengths (SCAN SHIFT PASS).
 - `make signoff` from a clean checkout has not been run on the frozen outline; from the stage times
   it would take seven hours or more, over the five-hour target.
-- Release 1.0 and the hand-off of the revision are not made.
+- `make handoff` wrote the views of both revisions (runs/handoff-manifest-base.csv and
+  runs/handoff-manifest-eco.csv, 33 files each), the top's from its database before repair
+  (`HANDOFF_VARIANT_fbd_top=base`). Release 1.0 is not made: `signoff run --release` needs every
+  check passed at every level.
 - Cell counts are over the estimates (see runs/synthesis-sizes.rst); the outlines are sized from
   the measured areas, and `PIXELS_PER_CYCLE` stays 2.
