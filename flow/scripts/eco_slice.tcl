@@ -109,33 +109,13 @@ report_checks -path_delay max -to [get_pins u_dequant/deq_residual*/D] -digits 1
 
 # STATE BEFORE THE ECO
 remove_fillers
-proc instance_state {block} {
-  set state {}
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+# instance_state, net_pins and routed_net_pins, shared with the top's clock stage
+source [file join [file dirname [info script]] reroute_changed.tcl]
 proc physical {inst} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
 }
 set before [instance_state $block]
-set net_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    dict set net_before [$net getName] [net_pins $net]
-  }
-}
+set net_before [routed_net_pins $block]
 set instances 0
 foreach inst [$block getInsts] {
   if {![physical $inst]} {

@@ -2,7 +2,8 @@
 # State before a change, legalization of the changed cells alone, and routing of the changed nets and
 # of the nets of the cells beside them, with the router's fresh guides for those nets. Used by the
 # top's clock stage (top_clock_leaves.tcl); the partitions' post-route repair keeps its own copy of
-# the same steps, so that its databases stay current.
+# the same steps, so that its databases stay current. The ECO stage (eco_slice.tcl) takes the state
+# procedures from here.
 
 proc instance_state {block} {
   set state {}
