@@ -33,20 +33,57 @@ fbd_header,setup_slack_ns,0.006058
 fbd_header,synth_cells,25252
 fbd_header,timed_endpoints,21634
 fbd_header,wire_length_um,254994
-fbd_top,bench_cycles,34555
+fbd_top,bench_cycles,34800
 fbd_top,bench_pixels_per_kcycle,8000
 fbd_top,bench_superblock_cycles,128
-fbd_top,bench_window_end_ns,16977
-fbd_top,bench_window_start_ns,1520
-fbd_top,cell_area_um2,4569.44
-fbd_top,core_area_um2,112600
-fbd_top,die_area_um2,114240
+fbd_top,bench_window_end_ns,17224
+fbd_top,bench_window_start_ns,1767
+fbd_top,cell_area_um2,4863.64
+fbd_top,core_area_um2,116629
+fbd_top,die_area_um2,118320
 fbd_top,excepted_endpoints,328
 fbd_top,exceptions,12
-fbd_top,hold_slack_ns,-0.047122
+fbd_top,hold_slack_ns,-0.031866
 fbd_top,period_ns,0.9434
-fbd_top,power_mw,184.29
-fbd_top,setup_slack_ns,-0.017549
+fbd_top,power_mw,187.673
+fbd_top,setup_slack_ns,0.010776
 fbd_top,synth_cells,17067
 fbd_top,timed_endpoints,28386
-fbd_top,wire_length_um,607992
+fbd_top,wire_length_um,631768
+fbd_top,max_delays_ns,0.9434
+fbd_slice_eco,bench_cycles,34800
+fbd_slice_eco,bench_pixels_per_kcycle,8000
+fbd_slice_eco,bench_superblock_cycles,128
+fbd_slice_eco,bench_window_end_ns,17224
+fbd_slice_eco,bench_window_start_ns,1767
+fbd_slice_eco,cell_area_um2,4803.24
+fbd_slice_eco,core_area_um2,15071.8
+fbd_slice_eco,die_area_um2,15456
+fbd_slice_eco,excepted_endpoints,0
+fbd_slice_eco,exceptions,2
+fbd_slice_eco,hold_slack_ns,-0.007761
+fbd_slice_eco,period_ns,0.9434
+fbd_slice_eco,power_mw,29.0046
+fbd_slice_eco,setup_slack_ns,-0.063718
+fbd_slice_eco,synth_cells,33813
+fbd_slice_eco,timed_endpoints,18054
+fbd_slice_eco,wire_length_um,252754
+fbd_slice_eco,eco_disturbance_pct,1.27575
+fbd_top_eco,bench_cycles,34800
+fbd_top_eco,bench_pixels_per_kcycle,8000
+fbd_top_eco,bench_superblock_cycles,128
+fbd_top_eco,bench_window_end_ns,17224
+fbd_top_eco,bench_window_start_ns,1767
+fbd_top_eco,cell_area_um2,4863.64
+fbd_top_eco,core_area_um2,116629
+fbd_top_eco,die_area_um2,118320
+fbd_top_eco,excepted_endpoints,328
+fbd_top_eco,exceptions,12
+fbd_top_eco,hold_slack_ns,-0.033291
+fbd_top_eco,period_ns,0.9434
+fbd_top_eco,power_mw,189.05
+fbd_top_eco,setup_slack_ns,0.010776
+fbd_top_eco,synth_cells,17067
+fbd_top_eco,timed_endpoints,28386
+fbd_top_eco,wire_length_um,631768
+fbd_top_eco,max_delays_ns,0.9434

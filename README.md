@@ -171,7 +171,14 @@ Each miss also stands in signoff/pending with its figure.
   Routing only the changed nets stops with DRT-1231 on an untouched pin, so every signal net is
   routed again, which the requirement's incremental routing does not allow. The stage's chain
   print gives 1,064, 1,064, 1,066 and 1,064 registers (both new flops in chain 2), and `make
-  eco-scan` shifts every chain of the revision at those lengths (SCAN SHIFT PASS).
+  eco-scan` shifts every chain of the revision at those lengths (SCAN SHIFT PASS). The revision's
+  top (the base top's database before repair, with the revision's slice views; `make eco-top
+  ECO_TOP_VARIANT=base`, `make eco-top-signoff ECO_TOP_VARIANT=base`) passes 23 checks, DRC and
+  LVS among them, and fails the base top's open items and two of its own: the frozen check cannot
+  read the base top's DEF (OpenROAD's reader stops on the partial placement blockage beside the
+  register files), and the levels check finds the revision's slice failing and the header unit
+  signed off before the patch. That run was made before the top's pending rows were widened to
+  the revision's top, so it reads FAIL where the committed rows list those items as open.
 - `make signoff` from a clean checkout has not been run on the frozen outline; from the stage times
   it would take seven hours or more, over the five-hour target.
 - `make handoff` wrote the views of both revisions (runs/handoff-manifest-base.csv and
