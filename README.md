@@ -91,7 +91,7 @@ the typical-only SRAM Liberty with a 10% derate, so they are estimates.
 | `make test` | model self-check and vector check, then lock, design and bench at every level |
 | `make ci` | what CI runs on every landing (`.ci/run`): the above, the Gray check, mutants, the mode-11 revision's vectors, bench and mutants, the slice through placement, the early sign-off of every level and the floorplan check |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make -f flow/Makefile fbd_slice` | one level through the flow to its post-route repair stage (`fbd_header`, `fbd_top` likewise; `-synth`, `-place`, `-report`, `-check` for parts) |
+| `make -f flow/Makefile fbd_slice` | one level through the flow to its post-route repair stage (`fbd_header`, `fbd_top` likewise; `-synth`, `-place`, `-report`, `-check` for parts; `TOP_CLOCK_STAGE=1` puts the top's post-route clock stage ahead of its repair) |
 | `make -f flow/Makefile fbd_slice-targets` | the specification targets that sign-off does not measure, on a level's repaired database (SLVT share, overflow, SRAM pins on track, clock figures; outline and channels at the top) |
 | `make clock-report` | insertion, skew and SRAM clock leads of every level at SS and FF, and the flat skew between partitions |
 | `make flat-timing` | setup at SS and hold at FF across the whole hierarchy in sta, both modes, from each level's sign-off netlist and SPEF |
@@ -107,7 +107,7 @@ The flow's rules go by file dates. Before it makes anything, `flow/scripts/sourc
 every committed, unchanged file the date of the last commit that changed it, so a fresh checkout
 redoes a stage only where an input's content changed since the stage was made.
 
-The test command is `make ci`; a clean clone of commit 8e8368e ran it in 19 minutes (17 checks passed) on the 15-core build machine, beside the top's twelve-thread routing run and a three-thread ECO run (commit c533312: 12 minutes beside one six-thread routing run).
+The test command is `make ci`; a clean clone of commit bc18ffb ran `.ci/run` with an empty HOME in 15 minutes (17 checks passed) on the 15-core build machine, beside a sign-off run of the revision's top (commit 8e8368e: 19 minutes beside the top's twelve-thread routing run and a three-thread ECO run).
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
