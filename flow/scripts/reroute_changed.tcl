@@ -1,4 +1,4 @@
-# ECO HELPERS FOR A ROUTED DATABASE
+# ECO PROCEDURES FOR A ROUTED DATABASE
 # State before a change, legalization of the changed cells alone, and routing of the changed nets and
 # of the nets of the cells beside them, with the router's fresh guides for those nets. Used by the
 # top's clock stage (top_clock_leaves.tcl); the partitions' post-route repair keeps its own copy of
