@@ -61,9 +61,33 @@ foreach {instance level} {u_slice0 fbd_slice u_slice1 fbd_slice u_slice2 fbd_sli
 }
 
 # CONSTRAINTS
-# The port budgets count from the propagated clock arrival at the registers, as in sign-off.
+# The port budgets count from the propagated clock arrival at the registers, as in sign-off. The top's
+# sign-off takes the partitions as macros, so its mean arrival is over the top's own registers, while
+# here the partitions' registers are flat too. The session reads a copy of the top's constraints in
+# which the arrival helper leaves out the registers inside the partition instances.
+set copies $::env(FLAT_REPORTS)/constraints.$mode.$corner
+file mkdir $copies
+foreach file [glob constraints/fbd_top*.sdc] {
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set helper [lsearch -exact $lines "source /opt/signoff/sdc.tcl"]
+  if {[file tail $file] eq "fbd_top.sdc"} {
+    if {$helper < 0} {
+      puts "FLAT $mode $corner FAIL: $file does not source the clock arrival helper"
+      exit 1
+    }
+    set lines [linsert $lines $helper+1 "source [file normalize [file join [file dirname [info script]] flat_top_registers.tcl]]"]
+  }
+  set stream [open [file join $copies [file tail $file]] w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
+}
 set clock_tree_built 1
-source constraints/fbd_top_$mode.sdc
+source $copies/fbd_top_$mode.sdc
+if {![info exists ::flat_top_registers] || $::flat_top_registers == 0} {
+  lappend problems "the port budgets' mean arrival was not taken over the top's own registers"
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 # The top's constraints derate only its own register files. The partitions' SRAM views are typical
