@@ -117,4 +117,103 @@ foreach clock [all_clocks] {
   }
 }
 close $report
+
+# CLOCK TREE PATH ARCS
+# At the top, write_timing_model took the latest partition clock pin as the maximum and a derated
+# flop arrival as the minimum, so the maximum came out below the minimum. Each clock port's arcs are
+# written again from the arrivals above, over every flop and SRAM clock pin and, behind each
+# partition pin, the partition's own arcs from its view of the same corner.
+proc tree_arc_positions {text pin type} {
+  set start [string first "pin(\"$pin\") \{" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set arc [string first "timing_type : $type;" $text $start]
+  if {$arc < 0 || $arc > $end} {
+    return {}
+  }
+  set positions {}
+  set from $arc
+  foreach table {cell_rise cell_fall} {
+    set table_start [string first "$table\(scalar\)" $text $from]
+    if {$table_start < 0 || $table_start > $end} {
+      return {}
+    }
+    set value_start [expr {[string first "values(\"" $text $table_start] + 8}]
+    set value_end [expr {[string first "\"" $text $value_start] - 1}]
+    lappend positions $value_start $value_end
+    set from $value_end
+  }
+  return $positions
+}
+proc tree_arcs {text pin} {
+  set arcs {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set positions [tree_arc_positions $text $pin $type]
+    if {![llength $positions]} {
+      utl::error FLW 967 "No $type arc on pin $pin"
+    }
+    lassign $positions rise_start rise_end fall_start fall_end
+    dict set arcs $type rise [string range $text $rise_start $rise_end]
+    dict set arcs $type fall [string range $text $fall_start $fall_end]
+  }
+  return $arcs
+}
+set partition_arcs {}
+set stream [open $lib_file]
+set text [read $stream]
+close $stream
+foreach clock [all_clocks] {
+  set sinks {min_clock_tree_path {rise {} fall {}} max_clock_tree_path {rise {} fall {}}}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      continue
+    }
+    set inner {min_clock_tree_path {rise 0 fall 0} max_clock_tree_path {rise 0 fall 0}}
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      set partition [$master getName]
+      if {![dict exists $partition_arcs $partition]} {
+        set view $::env(FBD_VIEWS)/$partition/${partition}_$corner.lib
+        if {![file readable $view]} {
+          utl::error FLW 968 "No view $view for the clock tree behind [get_full_name $pin]"
+        }
+        set view_stream [open $view]
+        dict set partition_arcs $partition [tree_arcs [read $view_stream] [get_property $pin lib_pin_name]]
+        close $view_stream
+      }
+      set inner [dict get $partition_arcs $partition]
+    }
+    foreach {type side} {min_clock_tree_path min max_clock_tree_path max} {
+      foreach edge {rise fall} {
+        dict with sinks $type {
+          lappend $edge [expr {[get_property $pin arrival_${side}_$edge] - [sta::time_sta_ui [$clock time $edge]]
+            + [dict get $inner $type $edge]}]
+        }
+      }
+    }
+  }
+  foreach port [get_property $clock sources] {
+    set name [get_full_name $port]
+    foreach {type pick} {min_clock_tree_path min max_clock_tree_path max} {
+      set positions [tree_arc_positions $text $name $type]
+      if {![llength $positions]} {
+        utl::error FLW 969 "No $type arc on clock port $name in $lib_file"
+      }
+      lassign $positions rise_start rise_end fall_start fall_end
+      set rise [format %.5f [tcl::mathfunc::$pick {*}[dict get $sinks $type rise]]]
+      set fall [format %.5f [tcl::mathfunc::$pick {*}[dict get $sinks $type fall]]]
+      set text [string replace $text $fall_start $fall_end $fall]
+      set text [string replace $text $rise_start $rise_end $rise]
+      puts "HANDOFF $name $type: rise $rise ps, fall $fall ps"
+    }
+  }
+}
+set stream [open $lib_file w]
+puts -nonewline $stream $text
+close $stream
 file rename -force $lib_file [file rootname $lib_file]
