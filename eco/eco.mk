@@ -60,8 +60,13 @@ eco_slice = $(MAKE) --no-print-directory -f flow/Makefile fbd_slice-orfs NUM_COR
 
 eco-slice: $(ECO_SLICE_SOURCE) $(ECO_SLICE_NETLIST)
 	$(eco_slice) TARGET="run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slice.tcl RUN_LOG_NAME_STEM=7_eco"
+	$(MAKE) eco-slice-timing
 	$(eco_slice) TARGET=do-6_report
 	$(eco_slice) TARGET=do-gds
+
+# Setup on the routed patch's extracted wires, by threshold voltage alone
+eco-slice-timing:
+	$(eco_slice) TARGET="run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slice_timing.tcl RUN_LOG_NAME_STEM=7_eco_timing"
 
 $(ECO_TREE)/build/flow/fbd_slice/results/asap7/fbd_slice/base/1_2_yosys.v:
 	$(MAKE) eco-synth
@@ -78,6 +83,14 @@ eco-scan:
 eco-slice-signoff:
 	cd $(ECO_TREE) && signoff run signoff/fbd_slice_eco.toml --out build/signoff/fbd_slice_eco
 
+# The header unit is the same layout in both revisions, but the revision's RTL files are part of its
+# design, so it is signed off again inside the copy, on the base revision's build folder, which the
+# copy's build/flow links to.
+eco-header-signoff:
+	mkdir -p $(ECO_TREE)/build/flow
+	ln -sfn $(CURDIR)/build/flow/fbd_header $(ECO_TREE)/build/flow/fbd_header
+	cd $(ECO_TREE) && signoff run signoff/fbd_header.toml --out build/signoff/fbd_header
+
 # FROZEN TOP WITH THE REVISION'S SLICES
 # The top's routed database stays as it is. Its flow variant 'eco' in the copy holds that database
 # and a GDS merged with the revision's slice, whose views (LEF, Liberty, GDS) are written from the
@@ -87,7 +100,7 @@ ECO_TOP_RESULTS = $(ECO_TREE)/build/flow/fbd_top/results/asap7/fbd_top/eco
 ECO_TOP_VARIANT ?= repair
 TOP_RESULTS = build/flow/fbd_top/results/asap7/fbd_top/$(ECO_TOP_VARIANT)
 
-.PHONY: eco-slice eco-scan eco-slice-signoff eco-views eco-top eco-top-signoff
+.PHONY: eco-slice eco-slice-timing eco-scan eco-slice-signoff eco-header-signoff eco-views eco-top eco-top-signoff
 eco-views:
 	$(MAKE) --no-print-directory -f flow/Makefile $(ECO_VIEWS)/fbd_slice/fbd_slice.lef NUM_CORES=$(THREADS) \
 	  BUILD=$(abspath $(ECO_SLICE_BUILD)) VIEW_VARIANT=eco VIEWS=$(ECO_VIEWS)

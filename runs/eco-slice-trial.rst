@@ -254,3 +254,77 @@ held to the length that the ECO stage printed::
 
 Held to the base revision's lengths instead, the same run fails (``chain 2: 1066 flops, expected
 1064``, SCAN SHIFT FAIL).
+
+Hold at the new scan input, and setup on the routed wires
+=========================================================
+
+Two changes to the stage (``make eco-slice THREADS=4``, on the same slice and netlist):
+
+- Each new flop reads its scan chain link through a buffer of its own (``eco_scan_buffer1`` and
+  ``2``, BUFx2), so that hold repair can pad that new net while the old link net stays held. Hold
+  repair runs on the new nets after setup repair.
+- Placement parasitics read the copied cones 70 to 80 ps faster than they came out after routing,
+  so the stage now ends with a timing step on the routed patch's extracted wires
+  (flow/scripts/eco_slice_timing.tcl, ``make eco-slice-timing``). It swaps the cells of every path
+  within 25 ps of failing to their SLVT twins, in place, and times again, for up to four rounds.
+  An SLVT twin has the footprint and pins of the cell it replaces, so no cell moves and no wire
+  changes.
+
+From the stage's logs::
+
+  ECO swapped slack: design -40.1 ps, u_dequant 30.3 ps, tile buffer pins 127.5 ps   (placement parasitics)
+  ECO cells: 489 gates and 2 flops added, 0 moved, 91 resized, 103 removed
+  ECO disturbance: 491 cells added or moved, against 757 (2% of 37870 instances)
+  ECO after slack: design -70.5 ps, u_dequant -43.6 ps, tile buffer pins 140.7 ps  (routed, extracted)
+  ECO TIMING before: setup -70.5 ps, hold -5.5 ps
+  SLVT swap: 274 cells on paths within 25.0 ps, share now 2.9% of 38035 cells
+  ECO TIMING round 1: setup -25.6 ps, hold -5.5 ps
+  SLVT swap: 11 cells on paths within 25.0 ps, share now 3.0% of 38035 cells
+  ECO TIMING round 2: setup -0.5 ps, hold -5.5 ps
+  SLVT swap: 5 cells on paths within 25.0 ps, share now 3.0% of 38035 cells
+  ECO TIMING round 3: setup 8.7 ps, hold -5.5 ps
+
+The -5.5 ps of hold in the flow's own timing is at the new flop's scan enable, which the flow's
+constraints leave free; both sign-off modes hold ``scan_en`` constant, so sign-off has no such
+check. The routing step ran with the stage writing its result as 6_1_fill.odb; that file was
+copied to 7_eco_route.odb, the name the stage now gives it, and the timing step ran on it.
+
+``make eco-slice-signoff`` on the result passed every check but ``slack`` and ``record``, and
+``slack`` failed only because the pending row for the revision's slack had nothing left to cover::
+
+  slack    fail pending/*: nothing fails under the pending row fbd_slice_eco:slack: remove the row
+  record   fail setup_slack_ns: 0.00875, recorded as -0.063718
+  frozen   7 of 7 items passed
+  goals    eco_disturbance_pct 1.2835 (at most 2)
+  figures: setup_slack_ns=0.00875 hold_slack_ns=0.004719
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - previous run (commit a4063f2)
+     - this run
+   * - worst setup slack, sign-off, SS
+     - +11.7 ps
+     - -63.7 ps
+     - +8.8 ps
+   * - worst hold slack, sign-off
+     - +3.5 ps
+     - -7.8 ps (FF)
+     - +4.7 ps
+   * - worst setup slack into ``u_dequant.deq_residual`` (flow)
+     - +37.7 ps
+     - -38.3 ps
+     - met (design +8.7 ps)
+   * - cells added or moved
+     -
+     - 488 of 757
+     - 491 of 757
+   * - cells swapped to SLVT in place
+     -
+     - 0
+     - 96 on placement parasitics (91 of them old), 290 on the routed wires
+
+Routing is still not incremental: every signal net is routed again (``eco-routing`` in
+signoff/pending).

@@ -412,6 +412,16 @@ tool's lines, the diagnosis and what followed.
      - 0 (router), deck passes
      - 488 cells added or moved (757 allowed)
      - eco-slice-trial
+   * - mode-11 ECO with the scan-input buffer and the routed timing step
+     - fbd_slice (eco)
+     - GDS, full sign-off (PASS)
+     - +8.8
+     - 0
+     - +4.7
+     - n/a
+     - 0 (router), deck passes
+     - 491 cells added or moved (757 allowed)
+     - eco-slice-trial
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

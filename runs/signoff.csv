@@ -56,19 +56,19 @@ fbd_slice_eco,bench_pixels_per_kcycle,8000
 fbd_slice_eco,bench_superblock_cycles,128
 fbd_slice_eco,bench_window_end_ns,17224
 fbd_slice_eco,bench_window_start_ns,1767
-fbd_slice_eco,cell_area_um2,4803.24
+fbd_slice_eco,cell_area_um2,4803.48
 fbd_slice_eco,core_area_um2,15071.8
 fbd_slice_eco,die_area_um2,15456
 fbd_slice_eco,excepted_endpoints,0
 fbd_slice_eco,exceptions,2
-fbd_slice_eco,hold_slack_ns,-0.007761
+fbd_slice_eco,hold_slack_ns,0.004719
 fbd_slice_eco,period_ns,0.9434
-fbd_slice_eco,power_mw,29.0046
-fbd_slice_eco,setup_slack_ns,-0.063718
+fbd_slice_eco,power_mw,29.0198
+fbd_slice_eco,setup_slack_ns,0.00875
 fbd_slice_eco,synth_cells,33813
 fbd_slice_eco,timed_endpoints,18054
-fbd_slice_eco,wire_length_um,252754
-fbd_slice_eco,eco_disturbance_pct,1.27575
+fbd_slice_eco,wire_length_um,252746
+fbd_slice_eco,eco_disturbance_pct,1.28349
 fbd_top_eco,bench_cycles,34800
 fbd_top_eco,bench_pixels_per_kcycle,8000
 fbd_top_eco,bench_superblock_cycles,128

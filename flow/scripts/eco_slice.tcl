@@ -289,6 +289,7 @@ proc chain_links {block} {
   }
   return $links
 }
+set scan_buffers 0
 foreach flop $new_flops {
   set best ""
   foreach link [chain_links $block] {
@@ -304,8 +305,19 @@ foreach flop $new_flops {
   lassign $best detour previous next
   set link_net [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
-  [$flop findITerm SI] connect $link_net
   [$next findITerm SI] connect [[$flop findITerm QN] getNet]
+
+  # The link net is held through the repair below, so the new flop reads it through a buffer of its
+  # own, whose output net hold repair can then pad.
+  incr scan_buffers
+  set scan_net [odb::dbNet_create $block "eco_scan_net$scan_buffers"]
+  set scan_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_scan_buffer$scan_buffers"]
+  [$scan_buffer findITerm A] connect $link_net
+  [$scan_buffer findITerm Y] connect $scan_net
+  [$flop findITerm SI] connect $scan_net
+  $scan_buffer setLocation {*}[$flop getLocation]
+  $scan_buffer setPlacementStatus PLACED
+  lappend new_cells $scan_buffer
   puts "ECO scan: [$flop getName] between [$previous getName] and [$next getName]"
 }
 
@@ -360,8 +372,8 @@ foreach bterm [$block getBTerms] {
 # their own, so that the old driver sees one more load, not dozens. Then every cell and net of the
 # base revision is held (dont_touch), and repair sizes the new cells, swaps their threshold voltage
 # and buffers the new nets, on placement parasitics. The resizer refuses a buffer in front of a held
-# reader (RSZ-3006), so a repair that stops on that is reported and the stage goes on. Hold is left
-# to the sign-off's check. ECO_REPAIR = 0 leaves all this out.
+# reader (RSZ-3006), so a repair that stops on that is reported and the stage goes on. Hold is
+# repaired on the new nets alone. ECO_REPAIR = 0 leaves all this out.
 if {[setting ECO_REPAIR 1]} {
   set isolate_readers [setting ECO_ISOLATE_READERS 12]
   set isolation_master [$db findMaster BUFx4f_ASAP7_75t_L]
@@ -432,7 +444,8 @@ if {[setting ECO_REPAIR 1]} {
   puts "ECO repair: [llength $held_cells] cells and [llength $held_nets] nets held"
   estimate_parasitics -placement
   report_round placed
-  foreach step {repair_design {repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning}} {
+  foreach step {repair_design {repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning}
+      {repair_timing -hold -hold_margin 6}} {
     if {[catch {{*}$step} message]} {
       puts "ECO repair: [lindex $step 0] stopped: $message"
     }
@@ -444,6 +457,12 @@ if {[setting ECO_REPAIR 1]} {
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
+
+  # The copied cones read old nets that arrive late. Old cells on the paths that stay short are
+  # swapped to their SLVT twins in place, which moves no cell and keeps the placement frozen.
+  source [file join [file dirname [info script]] slvt_critical.tcl]
+  swap_critical_to_slvt $::env(FBD_SLVT_SLACK) $::env(FBD_SLVT_SHARE) {estimate_parasitics -placement}
+  report_round swapped
 }
 
 # LEGALIZATION
@@ -582,9 +601,8 @@ check_placement -verbose
 global_connect
 
 # RESULTS
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+# The routed patch goes to the timing stage (eco_slice_timing.tcl), which writes the flow's 6_1_fill.
+write_db $::env(RESULTS_DIR)/7_eco_route.odb
 
 # TIMING ON THE NEW ROUTING
 set spef_after [file join $::env(RESULTS_DIR) 7_eco_after.spef]
