@@ -100,6 +100,7 @@ eco-signoff:
 	$(MAKE) eco-slice THREADS=$(THREADS)
 	status=0; \
 	$(MAKE) eco-slice-signoff || status=1; \
+	$(MAKE) eco-header-signoff || status=1; \
 	$(MAKE) eco-scan || status=1; \
 	$(MAKE) eco-top THREADS=$(THREADS) || status=1; \
 	$(MAKE) eco-top-signoff || status=1; \

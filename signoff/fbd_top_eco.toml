@@ -55,7 +55,8 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
 # The revision's slice in all four instances, from the ECO's database; the header unit's views are
-# the base revision's, copied beside them, and its report is the base revision's run.
+# the base revision's, copied beside them, and its report is its sign-off inside the copy
+# (make eco-header-signoff).
 [[macro]]
 name = "fbd_slice"
 lef = "build/views/fbd_slice/fbd_slice.lef"
@@ -68,7 +69,7 @@ name = "fbd_header"
 lef = "build/views/fbd_header/fbd_header.lef"
 gds = "build/views/fbd_header/fbd_header.gds"
 lib = { slow = "build/views/fbd_header/fbd_header_slow.lib", fast = "build/views/fbd_header/fbd_header_fast.lib", typical = "build/views/fbd_header/fbd_header_typical.lib" }
-report = "$base/signoff/fbd_header/report.json"
+report = "build/signoff/fbd_header/report.json"
 
 [[macro]]
 name = "fakeregfile_64x64"
