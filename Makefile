@@ -6,7 +6,7 @@ LEVELS := fbd_slice fbd_header fbd_top
 THREADS ?= 6
 
 .PHONY: all test ci lock bench mutants fourstate gray-check scan place-slice synth-top early floorplan-check flow signoff \
-  flat-timing targets record pictures placed-picture clean eco-signoff
+  flat-timing targets record pictures placed-picture clean eco-signoff release
 
 all: test
 
@@ -41,7 +41,7 @@ gray-check:
 
 # Scan shift through every chain of the routed partitions and the top. SCAN_TOP_ODB can point the
 # top's run at another of its databases, such as its placed 3_place.odb.
-SCAN_TOP_ODB ?= build/flow/fbd_top/results/asap7/fbd_top/repair/6_final.odb
+SCAN_TOP_ODB ?= build/flow/fbd_top/results/asap7/fbd_top/timing/6_final.odb
 
 scan:
 	for level in fbd_slice fbd_header; do \
@@ -106,6 +106,17 @@ eco-signoff:
 	$(MAKE) eco-top-signoff || status=1; \
 	exit $$status
 
+# Release bars at every level of both revisions, on the databases that the runs above judged
+release:
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --release --out build/signoff/release/$$level || status=1; \
+	done; \
+	cd $(ECO_TREE) && signoff run signoff/fbd_slice_eco.toml --release --out build/signoff/release/fbd_slice_eco || status=1; \
+	signoff run signoff/fbd_top_eco.toml --release -D top_variant=$(ECO_TOP_VARIANT) \
+	  --out build/signoff/release/fbd_top_eco || status=1; \
+	exit $$status
+
 # Timing across the hierarchy in sta, from each level's sign-off netlist and parasitics
 flat-timing:
 	flow/scripts/flat_timing.sh build/flat_timing
@@ -122,7 +133,7 @@ record:
 
 # runs/LEVEL_routed.png, the small layout pictures, from the flow's final picture of each level
 # (PICTURES_TOP_VARIANT picks the top's flow variant)
-PICTURES_TOP_VARIANT ?= repair
+PICTURES_TOP_VARIANT ?= timing
 pictures:
 	for level in $(LEVELS); do \
 	  variant=repair; if [ $$level = fbd_top ]; then variant=$(PICTURES_TOP_VARIANT); fi; \

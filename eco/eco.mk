@@ -64,9 +64,12 @@ eco-slice: $(ECO_SLICE_SOURCE) $(ECO_SLICE_NETLIST)
 	$(eco_slice) TARGET=do-6_report
 	$(eco_slice) TARGET=do-gds
 
-# Setup on the routed patch's extracted wires, by threshold voltage alone
+# Setup on the routed patch's extracted wires, by threshold voltage alone. Placement parasitics read
+# the copied cones 70 to 80 ps faster than their routing came out.
+eco_routed = $(abspath $(ECO_SLICE_BUILD))/fbd_slice/results/asap7/fbd_slice/eco
 eco-slice-timing:
-	$(eco_slice) TARGET="run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slice_timing.tcl RUN_LOG_NAME_STEM=7_eco_timing"
+	$(eco_slice) ROUTED_ODB=$(eco_routed)/7_eco_route.odb ROUTED_SPEF=$(eco_routed)/7_eco_after.spef \
+	  TARGET="run RUN_SCRIPT=$(CURDIR)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_eco_timing"
 
 $(ECO_TREE)/build/flow/fbd_slice/results/asap7/fbd_slice/base/1_2_yosys.v:
 	$(MAKE) eco-synth
@@ -97,7 +100,7 @@ eco-header-signoff:
 # ECO's database beside the base header unit's own.
 ECO_VIEWS = $(CURDIR)/$(ECO_TREE)/build/views
 ECO_TOP_RESULTS = $(ECO_TREE)/build/flow/fbd_top/results/asap7/fbd_top/eco
-ECO_TOP_VARIANT ?= repair
+ECO_TOP_VARIANT ?= timing
 TOP_RESULTS = build/flow/fbd_top/results/asap7/fbd_top/$(ECO_TOP_VARIANT)
 
 .PHONY: eco-slice eco-slice-timing eco-scan eco-slice-signoff eco-header-signoff eco-views eco-top eco-top-signoff

@@ -30,12 +30,13 @@ orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all $(LEVELS) $(foreach level,$(LEVELS),$(level)-synth $(STAGES:%=$(level)-%) $(level)-orfs \
-  $(level)-report $(level)-check $(level)-targets $(level)-abstract) fbd_top-clock
+  $(level)-report $(level)-check $(level)-targets $(level)-abstract) fbd_top-clock fbd_top-timing
 
 all: fbd_top
 
 PARTITIONS = fbd_slice fbd_header
-$(LEVELS): %: %-repair
+$(PARTITIONS): %: %-repair
+fbd_top: fbd_top-timing
 
 $(LEVELS:%=%-synth): %-synth:
 	$(call orfs,$*) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -72,6 +73,21 @@ $(1)-repair: $(1)-finish
 	$$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile $(call results,$(1),repair)/6_final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call repair_rule,$(level))))
+
+# SLVT ON THE ROUTED TOP
+# The top's build ends with a setup fix on the repaired database's extracted wires
+# (flow/scripts/routed_slvt.tcl), in the flow variant 'timing': cells on paths within the SLVT
+# slack take their SLVT twins in place, so no cell moves and no wire changes. The repair's hold
+# buffers on the return bus's long wires into slice 2 left setup at -157.5 ps there
+# (runs/top-build-frozen-outline.rst).
+$(call results,fbd_top,timing)/6_final.odb: $(call results,fbd_top,repair)/6_final.odb $(ROOT)/flow/scripts/routed_slvt.tcl
+	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing \
+	  ROUTED_ODB=$(call results,fbd_top,repair)/6_final.odb ROUTED_SPEF=$(call results,fbd_top,repair)/6_final.spef \
+	  run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_timing
+	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-6_report
+	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-gds
+fbd_top-timing: fbd_top-repair
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile $(call results,fbd_top,timing)/6_final.odb
 
 # TOP CLOCK LEAVES
 # A clock ECO of the routed top in the flow variant 'clock' (flow/scripts/top_clock_leaves.tcl):
@@ -125,8 +141,8 @@ $(LEVELS:%=%-check): %-check:
 	$(call orfs,$*) $(call keep_synth,$*) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(ODB)
 
-# Every level is judged on its repaired database.
-target_odb = $(call results,$(1),repair)/6_final.odb
+# Every level is judged on its last stage's database.
+target_odb = $(call results,$(1),$(if $(filter fbd_top,$(1)),timing,repair))/6_final.odb
 $(LEVELS:%=%-targets): %-targets:
 	$(call orfs,$*) $(call keep_synth,$*) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/scripts/check_targets.tcl \
 	  RUN_LOG_NAME_STEM=check_targets CHECK_ODB=$(call target_odb,$*)

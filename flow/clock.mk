@@ -2,7 +2,7 @@
 # Clock figures of every level on its routed database, one openroad session a corner on one thread,
 # both corners of a level at once. The partitions run first, because the top reads their insertion.
 CLOCK_VARIANT ?= repair
-CLOCK_TOP_VARIANT ?= repair
+CLOCK_TOP_VARIANT ?= timing
 CLOCK_REPORTS ?= build/clock_report
 CLOCK_VIEWS ?= build/views
 

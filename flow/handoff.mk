@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 # REVISION AND SOURCES
-# Every level ends in the post-route repair stage's variant.
+# The partitions end in the post-route repair stage's variant, the top in the routed SLVT step's (timing).
 # HANDOFF_VARIANT sets the variant of every level, HANDOFF_VARIANT_LEVEL that of one level, and
 # HANDOFF_SOURCE_LEVEL names any other final database. A partition's GDS is taken from beside its
 # database unless HANDOFF_GDS_LEVEL names it.
@@ -13,7 +13,7 @@ HANDOFF_MANIFEST ?= $(HANDOFF_ROOT)/runs/handoff-manifest-$(HANDOFF_REVISION).cs
 
 HANDOFF_VARIANT_fbd_slice ?= $(or $(HANDOFF_VARIANT),repair)
 HANDOFF_VARIANT_fbd_header ?= $(or $(HANDOFF_VARIANT),repair)
-HANDOFF_VARIANT_fbd_top ?= $(or $(HANDOFF_VARIANT),repair)
+HANDOFF_VARIANT_fbd_top ?= $(or $(HANDOFF_VARIANT),timing)
 handoff_results = $(HANDOFF_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))
 HANDOFF_SOURCE_fbd_slice ?= $(call handoff_results,fbd_slice)/6_final.odb
 HANDOFF_SOURCE_fbd_header ?= $(call handoff_results,fbd_header)/6_final.odb

@@ -265,7 +265,7 @@ Two changes to the stage (``make eco-slice THREADS=4``, on the same slice and ne
   repair runs on the new nets after setup repair.
 - Placement parasitics read the copied cones 70 to 80 ps faster than they came out after routing,
   so the stage now ends with a timing step on the routed patch's extracted wires
-  (flow/scripts/eco_slice_timing.tcl, ``make eco-slice-timing``). It swaps the cells of every path
+  (flow/scripts/routed_slvt.tcl, ``make eco-slice-timing``). It swaps the cells of every path
   within 25 ps of failing to their SLVT twins, in place, and times again, for up to four rounds.
   An SLVT twin has the footprint and pins of the cell it replaces, so no cell moves and no wire
   changes.
@@ -283,6 +283,10 @@ From the stage's logs::
   ECO TIMING round 2: setup -0.5 ps, hold -5.5 ps
   SLVT swap: 5 cells on paths within 25.0 ps, share now 3.0% of 38035 cells
   ECO TIMING round 3: setup 8.7 ps, hold -5.5 ps
+
+The step ran as flow/scripts/eco_slice_timing.tcl, which printed the ``ECO TIMING`` lines above; it
+is now the generic flow/scripts/routed_slvt.tcl, the same code with its source named by
+``ROUTED_ODB`` and ``ROUTED_SPEF``, which the top's last stage uses too.
 
 The -5.5 ps of hold in the flow's own timing is at the new flop's scan enable, which the flow's
 constraints leave free; both sign-off modes hold ``scan_en`` constant, so sign-off has no such

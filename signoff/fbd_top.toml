@@ -2,9 +2,9 @@ include = "signoff/fbd_top.limits.toml"
 design = "designs/fbd_top.json"
 patience = 4
 
-# The flow variant whose databases are judged: repair, the build's last stage, or base before it
+# The flow variant whose databases are judged: timing, the build's last stage, or repair or base before it
 [vars]
-variant = "repair"
+variant = "timing"
 
 [files]
 synth = "build/flow/fbd_top/results/asap7/fbd_top/base/1_2_yosys.v"

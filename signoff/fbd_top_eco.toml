@@ -11,7 +11,7 @@ variant = "eco"
 base = "../.."
 results = "build/flow/fbd_top/results/asap7/fbd_top"
 # The base revision's flow variant whose database the revision's top copies (make eco-top)
-top_variant = "repair"
+top_variant = "timing"
 
 [files]
 synth = "$base/flow/fbd_top/results/asap7/fbd_top/base/1_2_yosys.v"

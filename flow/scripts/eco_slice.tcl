@@ -601,7 +601,7 @@ check_placement -verbose
 global_connect
 
 # RESULTS
-# The routed patch goes to the timing stage (eco_slice_timing.tcl), which writes the flow's 6_1_fill.
+# The routed patch goes to the timing step (routed_slvt.tcl), which writes the flow's 6_1_fill.
 write_db $::env(RESULTS_DIR)/7_eco_route.odb
 
 # TIMING ON THE NEW ROUTING

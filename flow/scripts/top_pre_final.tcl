@@ -21,3 +21,14 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 951 "$renamed nets renamed apart from cells"
+
+# PLACEMENT BLOCKAGES
+# The floorplan's blockages steer placement only. The partial one beside the register files is
+# written to DEF with its maximum density, which OpenROAD's DEF reader refuses (DEFPARS-6543), so the
+# final DEF could not be read back. After routing they have served their purpose and are removed.
+set blockages [$block getBlockages]
+set removed_blockages [llength $blockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+utl::info FLW 952 "$removed_blockages placement blockages removed after routing"

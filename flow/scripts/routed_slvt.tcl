@@ -2,16 +2,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# ROUTED PATCH
-# Placement parasitics read the copied cones 70 to 80 ps faster than their routing came out, so the
-# last setup fix is made here, on the extracted wires of the routed patch. Only threshold voltage
+# ROUTED DATABASE
+# The last setup fix of a routed database is made on its extracted wires. Only threshold voltage
 # changes: an SLVT twin has the same footprint and pins, so no cell moves and no wire changes.
-set routed $::env(RESULTS_DIR)/7_eco_route.odb
-set spef $::env(RESULTS_DIR)/7_eco_after.spef
+set routed $::env(ROUTED_ODB)
+set spef $::env(ROUTED_SPEF)
 foreach file [list $routed $spef] {
   if {![file exists $file]} {
-    utl::error FLW 970 "There is no $file from the ECO's routing"
+    utl::error FLW 970 "There is no $file"
   }
+}
+if {[file normalize [file dirname $routed]] eq [file normalize $::env(RESULTS_DIR)]
+    && [file tail $routed] in {6_1_fill.odb 6_final.odb}} {
+  utl::error FLW 971 "The step must not write over its source $routed"
 }
 read_db $routed
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -26,7 +29,7 @@ read_sdc $::env(FBD_SDC)
 set_propagated_clock [all_clocks]
 
 proc report_round {stage} {
-  puts "ECO TIMING $stage: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  puts "ROUTED SLVT $stage: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
   report_tns -digits 1
 }
@@ -36,7 +39,7 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1
 # SLVT ON THE FAILING PATHS
 # Each round swaps the cells of every path within the flow's SLVT slack, then times again.
 source [file join [file dirname [info script]] slvt_critical.tcl]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 5}]
 for {set round 1} {$round <= 4} {incr round} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_margin} {
     break
