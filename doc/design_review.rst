@@ -338,8 +338,12 @@ repaired partitions (commit b24d634, through global route) is routed.
        Result at global route (commit b24d634): hold -1.0 ps at one endpoint, setup met. Routed,
        before repair, in sign-off: -31.9 ps at FF on 143 return-bus endpoints into slices 0 and 2,
        -7.4 ps at TT on one. The repair's hold repair reached -7.6 ps against its 6 ps margin, but
-       its routing of the changed nets stopped with DRT-1231; open until the repair that routes
-       every net runs.
+       its routing of the changed nets stopped with DRT-1231. The repair that routes every net
+       again finished clean, and came out worse: setup -157.5 ps and hold -37.5 ps in its own
+       timing, on the return bus's data into slice 2, where hold buffers now drive long routes.
+       Hold at the slice pins pays for the slice's own insertion delay with buffers on the top's
+       wires, so the fix belongs to the clock plan (the slices' port registers earlier, or the
+       return bus's registers later). Open; the database before repair stays the top of record.
    * - C4
      - Top setup -17.5 ps into the destination list's clock gates, and flat setup -84.3 ps from
        ``pix3_ready`` into slice 3's link registers.
@@ -399,7 +403,10 @@ repaired partitions (commit b24d634, through global route) is routed.
        times with.
      - ``make flat-timing``
 
-       Result: shift setup +556.4 ps, as sign-off.
+       Result: shift setup +556.4 ps, as sign-off. The flat run also counted its port budgets
+       from the mean clock arrival over every register, the partitions' included, where the top's
+       sign-off sees the partitions as macros; it now takes the top's own registers, and func
+       setup on the top before repair went from -52.8 ps to +10.8 ps, the top's own figure.
    * - C8
      - Throughput margin (V3): a surface at exactly 27 bits a pixel gave 7975 and 188.
      - moderate

@@ -85,7 +85,8 @@ variable                       default                    use
 =============================  =========================  ==========================================
 ``HANDOFF_REVISION``           ``base``                   output folder and manifest name
 ``HANDOFF_VARIANT``            (unset)                    flow variant of every level
-``HANDOFF_VARIANT_LEVEL``      ``repair``                 flow variant of one level
+``HANDOFF_VARIANT_LEVEL``      ``repair``, the top's      flow variant of one level
+                               ``timing``
 ``HANDOFF_SOURCE_LEVEL``       ``build/flow/LEVEL/        final database of one level, for example
                                results/asap7/LEVEL/       the ECO revision's slice
                                VARIANT/6_final.odb``
@@ -278,10 +279,11 @@ abstract and SPEF are rebuilt from the same database and equal the base revision
 Figures
 =======
 
-The figures below come from ``make -j3 handoff HANDOFF_VARIANT=base HANDOFF_THREADS=1`` (commit
-a1ef52a with uncommitted changes) on the routed databases of the flow variant ``base``: the
-partitions of the run at commit 2822e54 and the top of commit 46b5971, which is built on them.
-They are the ones to refresh after each rebuild. The run took 5 min 26 s from an empty folder.
+The figures below come from ``make handoff`` and ``make handoff-check`` (commit d9b7776) on the
+final databases: the partitions' ``repair`` variant of commit 1bf3e12 and the top's ``timing``
+variant, the last stage of its build on those partitions. They are the ones to refresh after each
+rebuild. The base revision's run took about ten minutes with the partitions' layout sessions
+already made.
 
 Insertion delay (ps), the late arrival of the rising edge at the clock pins from an ideal edge at
 the clock port, without on-chip variation and with routed parasitics, as in the timing models.
@@ -291,53 +293,67 @@ Each cell gives the earliest, the mean and the latest pin.
 ======================================  ===================  ===================  ===================
 pins                                    SS                   TT                   FF
 ======================================  ===================  ===================  ===================
-slice, 3998 flops                       215.4, 244.4, 264.8  168.6, 191.0, 208.7  142.3, 160.3, 176.7
-slice, 3 SRAMs                          184.0, 191.1, 199.3  144.7, 150.4, 158.0  121.6, 126.4, 133.4
-header unit, 4748 flops                 233.4, 263.8, 290.5  179.0, 204.3, 228.6  148.3, 170.6, 192.9
-header unit, 4 SRAMs                    227.1, 231.1, 236.9  174.4, 178.0, 182.8  144.3, 147.5, 151.7
-top ``clk_core``, 4834 flops            601.9, 644.6, 794.1  467.7, 502.5, 637.1  391.3, 422.1, 549.5
-top ``clk_core``, 4 register files      603.4, 613.0, 625.1  468.8, 474.6, 482.1  391.4, 396.1, 404.6
-top ``clk_fabric``, 431 flops           323.0, 327.2, 332.4  256.1, 261.3, 267.6  219.2, 225.0, 231.9
-top, ``u_header/clk``                   475.6                367.5                304.3
-top, ``u_slice0/clk``                   510.6                370.6                289.2
-top, ``u_slice1/clk``                   520.1                390.8                315.0
-top, ``u_slice2/clk``                   530.9                420.7                355.6
-top, ``u_slice3/clk``                   538.6                436.7                376.3
+slice, 4256 flops                       214.8, 248.3, 262.0  167.8, 194.6, 206.1  141.4, 163.9, 175.2
+slice, 3 SRAMs                          189.9, 190.7, 192.0  149.0, 151.3, 155.6  125.3, 128.0, 133.6
+header unit, 4774 flops                 228.9, 248.3, 267.5  176.5, 192.1, 208.3  146.6, 160.3, 176.2
+header unit, 4 SRAMs                    202.3, 205.4, 208.9  155.4, 158.5, 161.3  128.6, 131.6, 134.1
+top ``clk_core``, 4834 flops            644.3, 689.5, 750.4  500.6, 541.5, 586.0  419.6, 457.9, 499.9
+top ``clk_core``, 4 register files      677.4, 683.0, 688.1  522.1, 526.2, 527.8  435.3, 438.5, 440.4
+top ``clk_fabric``, 431 flops           325.1, 336.5, 354.1  254.9, 267.6, 286.6  216.5, 229.8, 249.6
+top, ``u_header/clk``                   521.8                434.9                382.4
+top, ``u_slice0/clk``                   553.1                459.5                403.3
+top, ``u_slice1/clk``                   532.9                441.5                386.6
+top, ``u_slice2/clk``                   548.3                455.1                399.2
+top, ``u_slice3/clk``                   538.0                446.4                391.2
 ======================================  ===================  ===================  ===================
 
-The latest top flops on ``clk_core`` are the reset leaves of links 0 and 1 and of partitions 0 and
-1, then the message repeater's credit and valid registers. A partition's registers are reached at
-its pin's arrival plus its own insertion delay.
+A partition's registers are reached at its pin's arrival plus its own insertion delay, so the top's
+latest ``clk_core`` register is a slice flop at about 815 ps at SS. The views' clock tree path
+arcs give exactly that: ``write_timing_model`` took the top's maximum from the partition pins
+alone, below its minimum, so each clock port's two arcs are written again from these arrivals,
+the partition pins with the partition's own arcs added (``flow/scripts/handoff_timing.tcl``).
 
 Timing views, from ``make handoff-check`` on the same views. Clock-to-output is at the tables'
-smallest load (1.44 fF), over every output.
+smallest load (1.44 fF), over every output. The clock tree path arcs are the rising edge's.
 
 ===========  ==================  ==================  ==================
 level        SS (ps)             TT (ps)             FF (ps)
 ===========  ==================  ==================  ==================
-slice        326.9 to 395.6      247.3 to 294.2      200.6 to 236.1
-header unit  312.0 to 513.2      237.1 to 387.0      194.2 to 316.8
-top          432.5 to 1661.7     336.1 to 1326.0     281.1 to 1132.8
+slice        334.9 to 393.7      259.5 to 298.0      211.8 to 243.5
+header unit  329.9 to 457.2      246.5 to 345.0      198.4 to 281.5
+top          439.6 to 1770.9     340.8 to 1439.7     284.9 to 1238.4
 ===========  ==================  ==================  ==================
 
-Every clock-to-output and clock tree arc is ordered FF < TT < SS at every point of its table, and
-no output changes before its clock reaches the earliest register. The longest arcs at the top are
-the scan outputs of the chains that cross the strip, which are timed at 10 ns. Every abstract read
-back on the technology LEF alone (slice 162 x 92 um with 660 signal pins, header unit 160 x 92 um
-with 1284, top 840 x 136 um with 790, each with VDD and VSS), with exactly the signal ports of its
-three timing views. The manifest lists 33 files, which all match.
+=================================  ===============  ===============  ===============
+clock tree path, min and max (ps)  SS               TT               FF
+=================================  ===============  ===============  ===============
+slice ``clk``                      182.7, 262.0     143.2, 206.1     120.4, 175.2
+header unit ``clk``                195.7, 267.5     150.4, 208.3     124.3, 176.2
+top ``clk_core``                   619.4, 815.1     481.8, 665.6     404.7, 578.4
+top ``clk_fabric``                 310.8, 354.1     244.7, 286.6     208.2, 249.6
+=================================  ===============  ===============  ===============
 
-The views were also read back in OpenSTA as an integrator would, netlist, SS timing model, mode SDC
-and SS SPEF together, and give sign-off's own figures: the slice's functional setup is -14.8 ps
-(sign-off -14.7 ps), and the top's is -17.55 ps with hold -47.12 ps at SS (sign-off -17.5 and
--47.1 ps).
+Every clock-to-output and clock tree arc is ordered FF < TT < SS at every point of its table, the
+maximum of each clock tree is above its minimum, and no output changes before its clock reaches
+the earliest register. The longest arcs at the top are the scan outputs of the chains that cross
+the strip, which are timed at 10 ns. Every abstract read back on the technology LEF alone (slice
+168 x 92 um with 660 signal pins, header unit 166 x 92 um with 1284, top 870 x 136 um with 790,
+each with VDD and VSS), with exactly the signal ports of its three timing views. Each manifest
+lists 33 files, which all match (``HANDOFF VIEW CHECK PASS`` for both revisions).
+
+The ECO revision's views differ from these only in the slice and in the top's timing views, which
+read the ECO slice's: slice clock-to-output 334.7 to 394.4 ps at SS, top 439.6 to 1771.2 ps.
+
+The read-back of the views in OpenSTA as an integrator would do it (netlist, SS timing model, mode
+SDC and SS SPEF together) was made on the views of commit a1ef52a, where it gave sign-off's own
+figures to 0.1 ps; it was not repeated on these views.
 
 
 Open items
 ==========
 
-Every miss of the design also stands in ``signoff/pending`` with its figure. The block is not
-signed off.
+Every miss of the design also stands in ``signoff/pending`` with its figure. The partitions and
+the ECO revision's slice are signed off; the top is not.
 
 .. list-table::
    :header-rows: 1
@@ -346,72 +362,28 @@ signed off.
    * - item
      - figure
      - run
-   * - slice setup, ``ret_valid`` to the payload buffer's write pointer
-     - -14.7 ps at SS, 60 endpoints
-     - slice, 2822e54
-   * - slice slew, one net of the field request
-     - 336 ps against 320 ps
-     - slice, 2822e54
-   * - header unit setup, fill table and ``hdr_west_msg`` outputs
-     - -9.5 ps (41 endpoints) and -13.1 ps (4); -8.0 ps (4) after the post-route repair stage
-     - header unit, 2822e54; repair variant, a2f2601
-   * - header unit slew, and ``scan_out`` without port buffers
-     - 346 ps against 320 ps on 7 pins, 4 ports; both mended by the repair stage
-     - header unit, 2822e54
-   * - utilization on the outlines sized at placement
-     - slice 47.6% (46%), header unit 53.7% (52%)
-     - partitions, 2822e54
-   * - top setup into the destination list's clock gates
-     - -17.5 ps at SS, 16 endpoints
-     - top, 46b5971
-   * - top hold, header messages into the slices
-     - -47.1 ps at SS, -34.4 ps at TT, -29.8 ps at FF, 469 endpoints
-     - top, 46b5971
-   * - top port-register spread, link 0's reset leaf
-     - 152 ps at SS against 47 ps
-     - top, 46b5971
-   * - top clock slew at the partition reset leaves
-     - 191 ps at TT against 60 ps
-     - top, 46b5971
-   * - top slew, with no post-route repair at the top
-     - 479 ps against 320 ps on 127 pins
-     - top, 46b5971
-   * - top static IR drop at bank 3's register file
-     - 5.34% on VDD and 10.9% on VSS against 2%
-     - top, 46b5971
-   * - top M4 spacing at (427.47, 133.90) um
-     - 1 violation, 2 M4.S.1 markers
-     - top, 46b5971
-   * - register-file clock lead at the top
-     - 7 to 87 ps against 40 to 60 ps
-     - top, 46b5971
-   * - flat timing across the hierarchy
-     - setup -84.3 ps at SS (248 endpoints), hold -26.6 ps at FF (1,216)
-     - ``make flat-timing``, top routed
-   * - flat timing in shift mode, ``scan_en`` to the AXI reader's clock gate
-     - -587.7 ps, a path that sign-off holds by case analysis
-     - ``make flat-timing``, top routed
-   * - flat skew between partitions
-     - 40.5 ps at SS and 86.9 ps at FF against 30 ps
-     - ``make -f flow/Makefile fbd_top-targets``
+   * - top hold, return bus into slice 2 and the header unit
+     - -37.5 ps at FF on 22 endpoints, -1.5 ps at TT on 2 (``pix0_ready``)
+     - top, timing variant, d9b7776
+   * - top slew at hold-buffer inputs
+     - 395.8 ps against 320 ps on 154 pins at SS
+     - top, timing variant, d9b7776
+   * - top port register, the core reset synchronizer's last stage
+     - 53.7 ps after the mean at SS against 47.2 ps
+     - top, timing variant, d9b7776
+   * - top clock slew on leaf nets with far loads
+     - 96.2 ps at TT against 60 ps on 46 pins
+     - top, timing variant, d9b7776
+   * - top static IR drop beside the register files
+     - 2.58% on VDD and 2.78% on VSS against 2%, with each register file at 7.5 mW
+     - top, timing variant, d9b7776
+   * - flat hold across the hierarchy
+     - see ``signoff/pending`` (flat-timing)
+     - ``make flat-timing``
    * - crossings inside the register files
-     - not searched by sign-off, and no assertion checks the Gray coding
-     - none
-   * - throughput margin
-     - 7994 pixels a kilocycle and 133 cycles a superblock at exactly 27 bits a pixel
-     - bench
-   * - mutant survivors at the top
-     - 26 of 30 killed
-     - top sign-off
-   * - top ``clk_core`` clock tree arcs of the timing views
-     - min 577.3 ps above max 538.6 ps at SS (449.9 and 436.7 ps at TT, 377.3 and 376.3 ps at FF), so ``make handoff-check`` fails. Use the insertion delays under Figures.
-     - ``make handoff-check``
-   * - the partitions' ``repair`` databases
-     - the slice's was not written, since its routing was stopped, so ``make handoff`` stops at the slice until it is, unless ``HANDOFF_VARIANT=base`` is given
-     - none
-   * - the top is routed on the unrepaired partitions
-     - the header unit's repaired abstract has the same outline and pins as the base one (all 1286 pins compared); the slice's is not known yet
-     - ``make handoff`` of the header unit's repair variant into a scratch folder
-   * - the ECO revision
-     - not started
-     - none
+     - not searched by sign-off; our own ``make gray-check`` holds the Gray coding of both FIFOs'
+       pointers
+     - ``make gray-check``
+   * - slice utilization
+     - 47.0% against 46%
+     - slice, 1bf3e12

@@ -422,6 +422,26 @@ tool's lines, the diagnosis and what followed.
      - 0 (router), deck passes
      - 491 cells added or moved (757 allowed)
      - eco-slice-trial
+   * - top repair, every net routed again, commit 1adc865
+     - fbd_top
+     - GDS, sign-off stopped before DRC and LVS (variant repair)
+     - -157.5
+     - -814.1
+     - -37.5 (FF)
+     - n/a
+     - 0 (router), deck passes
+     - 1,872 cells added, 172 resized
+     - top-build-frozen-outline
+   * - top SLVT step on the repaired database, commit d9b7776
+     - fbd_top
+     - GDS, full sign-off (variant timing, OPEN)
+     - +25.4
+     - 0
+     - -37.5 (FF)
+     - n/a
+     - 0 (router), deck passes
+     - 238 cells swapped in place
+     - top-build-frozen-outline
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

@@ -148,3 +148,114 @@ slice and in the ECO. The top's repair therefore now routes every signal net aga
 guides (``TOP_REPAIR_REROUTE ?= all`` in flow/Makefile), as the partitions' does; that run was
 not made in this session (the top's first route took 2 h 19 min at twelve threads, so about as
 long again is expected), and the top's sign-off below stands on the database before repair.
+
+Post-route repair with every net routed again
+=============================================
+
+``make -f flow/Makefile fbd_top`` ran the repair stage again with ``TOP_REPAIR_REROUTE=all``
+(eleven threads; a first start at twelve threads was killed by the kernel's out-of-memory handler
+in its first routing pass, while a sign-off run and the slice's ECO routing shared the machine).
+Repair made the same changes as before, and routing every signal net again on its kept guides ended
+clean::
+
+  REPAIR cells: 1872 added, 172 resized, 0 moved, 0 removed
+  REPAIR nets: 34337 rerouted
+  DRT: 16,211 violations after pass 0 (24 min), 1,918 (35 min), 1,056 (32 min), 22 (20 min), 3, 3, 0
+  DRT-0267 elapsed time = 01:57:04, peak = 21267.49 (MB)
+
+The stage's own timing on the new routing, all corners in one session, is worse than before it::
+
+  REPAIR after: setup -157.5 ps, TNS -816.6 ps, hold -37.5 ps; slew up to 505.7 ps (load_slew25382/A)
+
+  Startpoint: u_return_bus/east_data[116]$_DFF_P_
+  Endpoint: u_slice2 (ret_data[116])
+   60.2  793.1 v u_return_bus/east_data[116]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   32.6  825.7 v hold25645/Y (BUFx2_ASAP7_75t_R)       ... ten BUFx2 hold buffers in series ...
+   60.7 1193.1 ^ hold25465/Y (BUFx2_ASAP7_75t_R)
+   98.1 1291.2 ^ wire25211/Y (BUFx2_ASAP7_75t_L)
+  271.0 1562.2 ^ hold25466/Y (BUFx2_ASAP7_75t_R)
+  131.4 1693.6 ^ load_slew25210/Y (BUFx2_ASAP7_75t_L)
+   75.2 1768.8 ^ hold22385/Y (BUFx2_ASAP7_75t_R)
+        -157.5   slack (VIOLATED)
+
+The tree stage's hold repair had already put chains of BUFx2 on the return bus's data into
+slice 2, and this repair added more, one of which now drives a long route (271 ps, 457 ps of
+slew). Hold at the slice pins pays for the slice's own insertion delay behind its clock pin (its
+flops are reached 215 to 265 ps after the pin at SS) with buffers on the top's wires, and each
+buffer added on a long wire costs setup at SS more than it gains hold at FF. The fix belongs to
+the clock plan rather than to repair: the slices' port registers need their clock earlier, or the
+return bus's registers later, so that hold at the slice pins is met without delay on the wire.
+Sign-off of the repaired database (``signoff run signoff/fbd_top.toml -D variant=repair``, stopped
+after its timing, clock and power checks, before DRC and LVS had ended) agreed with the stage: setup -157.5 ps at SS on 13 endpoints into slice 2, hold -37.5 ps at FF on 19
+endpoints and -0.3 ps at TT on one, slew up to 505.7 ps on 168 pins, and the same clock and IR
+items as before repair.
+
+SLVT step on the routed wires
+=============================
+
+The repaired database's setup misses lie on paths whose cells can take their SLVT twins in place,
+so the top's build now ends with the step that closed the ECO's setup
+(flow/scripts/routed_slvt.tcl, flow variant ``timing``), run on the repair's extracted SPEF::
+
+  ROUTED SLVT before: setup -157.5 ps, hold -37.5 ps
+  SLVT swap: 238 cells on paths within 25.0 ps, share now 2.7% of 35990 cells
+  ROUTED SLVT round 1: setup 25.4 ps, hold -37.5 ps
+
+Because the final report of the database before repair was made again at this commit (to drop the
+placement blockages from its DEF, the only change), make took the repair's result as older than
+its source; the step was run with ``make -o`` on the repair's database rather than repeating the
+two-hour repair.
+
+Full sign-off of the ``timing`` variant (``signoff run signoff/fbd_top.toml``, commit d9b7776)::
+
+  OPEN  electrical   slew/func/SS: 154 pins over; worst hold15421/A 0.3958 ns (at most 0.32)
+  OPEN  slack        hold/func/FF: -0.037456 ns, u_return_bus/east_data[90] to u_slice2/ret_data[90]; 22 of 13789 endpoints
+                     hold/func/TT: -0.001514 ns, pix0_ready to u_slice0/pix_ready; 2 endpoints
+  OPEN  clocks       port_skew/func/SS/clk_core: 0.053667 ns (at most 0.04717), u_reset_control/u_core_sync/stage[2]
+                     slew/func/TT: 96.179 ps (at most 60), u_request_fifo/write_binary[2]/CLK; 46 of 5265 pins
+  OPEN  ir           drop/VDD 2.5847 %, drop/VSS 2.7814 % (at most 2)
+  PASS  drc, lvs, routing, levels, goals, equiv, rtl, gatesim, mutants and the rest (25 checks)
+  figures: setup_slack_ns=0.025399 hold_slack_ns=-0.037456 cell_area_um2=5003.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - before repair
+     - repaired, every net routed again
+     - with the SLVT step
+   * - setup at SS
+     - +10.8 ps
+     - -157.5 ps (13 endpoints)
+     - +25.4 ps
+   * - hold at FF
+     - -31.9 ps (143 endpoints)
+     - -37.5 ps (19)
+     - -37.5 ps (22)
+   * - hold at TT
+     - -7.4 ps (1)
+     - -0.3 ps (1)
+     - -1.5 ps (2)
+   * - slew over 320 ps at SS
+     - 297 pins, up to 527.5 ps
+     - 168 pins, up to 505.7 ps
+     - 154 pins, up to 395.8 ps
+   * - clock slew over 60 ps at TT
+     - 52 pins
+     - 46 pins
+     - 46 pins
+
+The ``timing`` variant is the top of record. Its scan shift passes through all 26 chains, ``make
+-f flow/Makefile fbd_top-targets`` meets every target (SLVT share 2.6%, partition skew 27.3 ps
+at SS and 20.4 ps at FF), and ``make clock-report`` gives flat skew between partitions of 28.6 ps
+at SS and 23.0 ps at FF and register-file leads of 45.2 to 60.3 ps at SS. The stage swapped hold
+buffers on setup-critical port paths too (``pix0_ready``'s chain is SLVT now), which costs hold
+there; a later step should keep hold buffers out of the swap.
+
+Flat timing (``make flat-timing``) on this top meets setup at SS (+25.2 ps) and misses hold at FF
+by 41.1 ps on 258 endpoints, where the top's own sign-off sees the same pins within 1.5 ps. On
+``pix0_ready`` into slice 0's ``u_link.skid_valid``, flat timing puts the register's clock at
+615.3 ps at FF, while the slice's timing view counts its clock pin (403.3 ps) plus its own
+insertion at FF without derates or the top's clock pin slew. The views are nominal, so the top's
+hold at partition pins is optimistic by up to about 40 ps, and the top needs that margin on paths
+into the partitions, or views that carry it.
