@@ -324,7 +324,9 @@ repaired partitions (commit b24d634, through global route) is routed.
        leads 45.7 to 55.9 ps from clk_core and 61.4 to 67.4 ps from clk_fabric. Routed, before its
        repair (``make clock-report CLOCK_TOP_VARIANT=base``): flat skew between partitions 28.6 ps
        at SS and 22.5 ps at FF, within 30; register-file leads 45.3 to 60.4 ps at SS (bank 3's write
-       clock 0.4 ps over the plan's 60) and 36.2 to 44.9 ps at FF.
+       clock 0.4 ps over the plan's 60) and 36.2 to 44.9 ps at FF. Top of record (commit d9b7776):
+       flat skew 28.6 ps at SS and 23.0 ps at FF; leads 45.2 to 60.3 ps at SS (bank 3's write clock
+       0.3 ps over, open).
    * - C3
      - Top hold: -47.1 ps at SS and -29.8 ps at FF on the header messages from the top's repeater
        into the slices (469 endpoints), flat hold -26.6 ps at FF. The hold repair ran on estimated
@@ -343,7 +345,9 @@ repaired partitions (commit b24d634, through global route) is routed.
        timing, on the return bus's data into slice 2, where hold buffers now drive long routes.
        Hold at the slice pins pays for the slice's own insertion delay with buffers on the top's
        wires, so the fix belongs to the clock plan (the slices' port registers earlier, or the
-       return bus's registers later). Open; the database before repair stays the top of record.
+       return bus's registers later). An SLVT step on the repaired database's extracted wires
+       then took setup to +25.4 ps; its sign-off (commit d9b7776) leaves hold at -37.5 ps at FF on
+       22 endpoints and -1.5 ps at TT on 2. Open.
    * - C4
      - Top setup -17.5 ps into the destination list's clock gates, and flat setup -84.3 ps from
        ``pix3_ready`` into slice 3's link registers.
@@ -363,7 +367,8 @@ repaired partitions (commit b24d634, through global route) is routed.
        Result at global route (commit b24d634): setup +0.4 ps, no failing endpoint (placed
        +13.3 ps); the side trial of the same floorplan with the link leaves still in the band gave
        -151.5 ps at global route on ``u_command_decoder/link_last_q[0]``. Routed, before repair:
-       setup met at the top in sign-off (+10.8 ps); flat timing in ``make flat-timing``.
+       setup met at the top in sign-off (+10.8 ps). Top of record (repair and SLVT step, commit
+       d9b7776): setup +25.4 ps at the top and +25.2 ps in flat timing. Closed.
    * - C5
      - Top slew 479 ps on 127 pins; the reset leaves' clock pins at 191 ps of slew at TT and link
        0's leaf clocked 152 ps after the port registers.
@@ -379,7 +384,9 @@ repaired partitions (commit b24d634, through global route) is routed.
        47.2; clock slew 97.0 ps at TT on 52 pins of leaf nets whose loads stand up to 150 um from
        their driver. A clock stage that splits those nets after routing left 21,442 router
        violations halfway through its second pass and is off (runs/top-clock-leaves.rst); the
-       split belongs at the tree stage of the next build.
+       split belongs at the tree stage of the next build. Top of record (commit d9b7776): slew
+       395.8 ps on 154 pins, now at the repair's own hold buffers on long wires; the port register
+       53.7 ps; clock slew 96.2 ps on 46 pins. Open.
    * - C6
      - Top static IR drop 10.9% on VSS at a register file, which one M5 strap of each rail crossed;
        one M4 spacing violation at a band strap.
@@ -394,7 +401,8 @@ repaired partitions (commit b24d634, through global route) is routed.
        top of commit b24d634, before repair: sign-off 2.58% on VDD and 2.78% on VSS, at cells
        beside the register files; our own report 1.34% and 1.37% at 2 mW, and 1.81% and 2.77% at
        7.5 mW: on VSS it agrees with sign-off, on VDD it reads lower (its cells at the default
-       activity), so it does not show that VDD would pass at 2 mW. Open.
+       activity), so it does not show that VDD would pass at 2 mW. The top of record (commit
+       d9b7776) reads the same 2.58% and 2.78% in sign-off. Open.
    * - C7
      - Flat timing's shift mode timed ``scan_en`` into the AXI reader's clock gate at -587.7 ps,
        a path that sign-off's shift mode does not have.
