@@ -46,16 +46,21 @@ figures come from.
      - SIGNOFF PASS
    * - ``fbd_top``
      - timing variant, commit d9b7776
-     - RELEASE_TOP_FULL
-     - RELEASE_TOP_RELEASE
+     - SIGNOFF OPEN: 26 passed; open: ir, slack, clocks, electrical
+     - not completed: the kernel's out-of-memory handler stopped it, with three top-level runs on the machine (see below)
    * - ``fbd_slice_eco``
      - the ECO stage's slice, commit 1adc865
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - ``fbd_top_eco``
      - the top's timing variant with the revision's slice views
-     - RELEASE_ECO_FULL
-     - RELEASE_ECO_RELEASE
+     - 26 checks passed and the same four open; record failed on the table before it was rewritten, and the revision's release run passes it
+     - SIGNOFF FAIL: 26 passed; failed: ir, slack, clocks, electrical
+
+The top's release run judges the same database as the revision's top release run, whose only
+failures are the four items that the top's full run lists as open, so its verdict is expected to
+be the same; it has to be run again (``make release``, one top-level run at a time) before the
+release record is complete.
 
 Targets
 =======

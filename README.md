@@ -107,7 +107,7 @@ The flow's rules go by file dates. Before it makes anything, `flow/scripts/sourc
 every committed, unchanged file the date of the last commit that changed it, so a fresh checkout
 redoes a stage only where an input's content changed since the stage was made.
 
-The test command is `make ci`; a clean clone of commit bc18ffb ran `.ci/run` with an empty HOME in 15 minutes (17 checks passed) on the 15-core build machine, beside a sign-off run of the revision's top (commit 8e8368e: 19 minutes beside the top's twelve-thread routing run and a three-thread ECO run).
+The test command is `make ci`; a clean clone of commit 2ebe78c ran `.ci/run` with an empty HOME in 8 minutes 32 seconds (17 checks passed) on the 15-core build machine, beside two top-level sign-off runs.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
@@ -134,8 +134,10 @@ project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`
 Release 1.0 (doc/release-1.0.rst) delivers both revisions: this repository, and the hand-off
 views that `make handoff` builds for each, whose manifests are in runs/. `signoff run --release`
 (`make release`) gives SIGNOFF PASS for `fbd_slice`, `fbd_header` and the revision's slice, and
-fails for the top in both revisions on the items below, which the release lists as open. A clean
-`make signoff` was not timed for this release.
+fails for the revision's top on the top's items below, which the release lists as open. The base
+top's full run gives SIGNOFF OPEN on the same items; its release run was stopped by the kernel's
+out-of-memory handler (three top-level runs at once) and has to be run again. A clean `make
+signoff` was not timed for this release.
 
 ## Open items
 
