@@ -47,7 +47,7 @@ figures come from.
    * - ``fbd_top``
      - timing variant, commit d9b7776
      - SIGNOFF OPEN: 26 passed; open: ir, slack, clocks, electrical
-     - not completed: the kernel's out-of-memory handler stopped it, with three top-level runs on the machine (see below)
+     - SIGNOFF FAIL: 26 passed; failed: ir, slack, clocks, electrical (run again alone at commit ae68b2a, after an earlier start was stopped by the kernel's out-of-memory handler with three top-level runs on the machine)
    * - ``fbd_slice_eco``
      - the ECO stage's slice, commit 1adc865
      - SIGNOFF PASS
@@ -57,10 +57,8 @@ figures come from.
      - 26 checks passed and the same four open; record failed on the table before it was rewritten, and the revision's release run passes it
      - SIGNOFF FAIL: 26 passed; failed: ir, slack, clocks, electrical
 
-The top's release run judges the same database as the revision's top release run, whose only
-failures are the four items that the top's full run lists as open, so its verdict is expected to
-be the same; it has to be run again (``make release``, one top-level run at a time) before the
-release record is complete.
+The top's release run, run again on its own, fails on the same four items as the revision's top
+release run and as its own full run lists open; nothing else fails.
 
 Targets
 =======

@@ -135,9 +135,9 @@ Release 1.0 (doc/release-1.0.rst) delivers both revisions: this repository, and 
 views that `make handoff` builds for each, whose manifests are in runs/. `signoff run --release`
 (`make release`) gives SIGNOFF PASS for `fbd_slice`, `fbd_header` and the revision's slice, and
 fails for the revision's top on the top's items below, which the release lists as open. The base
-top's full run gives SIGNOFF OPEN on the same items; its release run was stopped by the kernel's
-out-of-memory handler (three top-level runs at once) and has to be run again. A clean `make
-signoff` was not timed for this release.
+top's full run gives SIGNOFF OPEN on the same items, and its release run (run alone, after a
+first start was stopped by the kernel's out-of-memory handler) fails on those four and nothing
+else. A clean `make signoff` was not timed for this release.
 
 ## Open items
 
