@@ -75,18 +75,24 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call repair_rule,$(level))))
 
 # SLVT ON THE ROUTED TOP
-# The top's build ends with a setup fix on the repaired database's extracted wires
+# The top's build ends with a setup fix on its routed database's extracted wires
 # (flow/scripts/routed_slvt.tcl), in the flow variant 'timing': cells on paths within the SLVT
-# slack take their SLVT twins in place, so no cell moves and no wire changes. The repair's hold
-# buffers on the return bus's long wires into slice 2 left setup at -157.5 ps there
+# slack take their SLVT twins in place, so no cell moves and no wire changes, and hold buffers and
+# cells on paths near a hold miss keep their flavour. Since the top's tree shares the partitions'
+# feed and its global route repairs slew after hold, the step starts from the route itself
+# (TOP_REPAIR = 0); with TOP_REPAIR = 1 it starts from the post-route repair above, whose hold
+# buffers on the return bus's long wires into slice 2 had left setup at -157.5 ps there
 # (runs/top-build-frozen-outline.rst).
-$(call results,fbd_top,timing)/6_final.odb: $(call results,fbd_top,repair)/6_final.odb $(ROOT)/flow/scripts/routed_slvt.tcl
+TOP_REPAIR ?= 0
+top_timing_source = $(call results,fbd_top,$(if $(filter 1,$(TOP_REPAIR)),repair,base))
+$(call results,fbd_top,timing)/6_final.odb: $(top_timing_source)/6_final.odb \
+    $(ROOT)/flow/scripts/routed_slvt.tcl $(ROOT)/flow/scripts/slvt_critical.tcl
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing \
-	  ROUTED_ODB=$(call results,fbd_top,repair)/6_final.odb ROUTED_SPEF=$(call results,fbd_top,repair)/6_final.spef \
+	  ROUTED_ODB=$(top_timing_source)/6_final.odb ROUTED_SPEF=$(top_timing_source)/6_final.spef \
 	  run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_timing
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-6_report
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-gds
-fbd_top-timing: fbd_top-repair
+fbd_top-timing: $(if $(filter 1,$(TOP_REPAIR)),fbd_top-repair,fbd_top-finish)
 	$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile $(call results,fbd_top,timing)/6_final.odb
 
 # TOP CLOCK LEAVES
@@ -95,7 +101,8 @@ fbd_top-timing: fbd_top-repair
 # registers listed in the top's CLOCK_EARLIER move to an earlier net. Off by default: its first run
 # left 21,442 router violations halfway through the second pass (runs/top-clock-leaves.rst).
 $(call results,fbd_top,clock)/6_1_fill.odb: $(call results,fbd_top,base)/6_final.odb \
-    $(ROOT)/flow/scripts/top_clock_leaves.tcl $(ROOT)/flow/scripts/reroute_changed.tcl
+    $(ROOT)/flow/scripts/top_clock_leaves.tcl $(ROOT)/flow/scripts/clock_leaves_lib.tcl \
+    $(ROOT)/flow/scripts/reroute_changed.tcl
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=clock \
 	  run RUN_SCRIPT=$(ROOT)/flow/scripts/top_clock_leaves.tcl RUN_LOG_NAME_STEM=7_clock
 fbd_top-clock: fbd_top-finish

@@ -65,12 +65,23 @@ export FBD_PARTITION_TRUNK = 1
 export PRE_CTS_TCL = $(FBD_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FBD_SCRIPTS)/top_post_cts.tcl
 export FBD_MAX_BUFFER_PERCENT = 40
-# The routed top's clock stage (flow/scripts/top_clock_leaves.tcl) splits clock nets whose loads stand
-# more than this far (um) from their driver, and moves the listed registers to an earlier clock net:
-# the core reset synchronizer's last stage drives the partitions' resets and the command port, and
-# was clocked 53.3 ps after the mean of the port registers, against 47.2 ps, at the slow corner.
+# The tree stage (post_cts.tcl) splits clock nets whose loads stand more than this far (um) from their
+# driver, and moves the listed registers to a clock net about CLOCK_EARLIER_BY (ps) earlier: the core
+# reset synchronizer's last stage drives the partitions' resets and the command port, and was clocked
+# 53.3 ps after the mean of the port registers, against 47.2 ps, at the slow corner. The routed top's
+# clock stage (flow/scripts/top_clock_leaves.tcl) takes the same settings.
+export FBD_TREE_CLOCK_LEAVES = 1
 export CLOCK_LEAF_RADIUS = 25
 export CLOCK_EARLIER = u_reset_control/u_core_sync/stage[2]$$_DFF_PN0_
+export CLOCK_EARLIER_BY = 20
+# Hold at the fast corner on the routed top came out up to 31 ps worse than the global route's
+# estimate after its repair (-31.9 ps against -1.0 ps, runs/top-build-frozen-outline.rst), on the
+# return bus's long wires into the partitions, so the top's hold repair aims that much higher.
+export HOLD_SLACK_MARGIN = 25
+
+# GLOBAL ROUTE
+# Design repair runs again after the global route's hold repair (flow/scripts/top_post_grt.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(FBD_SCRIPTS)/top_post_grt.tcl
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7

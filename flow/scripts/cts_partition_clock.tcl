@@ -5,8 +5,14 @@
 # buffers, so the branches stay matched at every corner, where wire and buffer delay scale
 # differently. A branch to a nearer pin first runs away from it and then folds back, with a buffer at
 # the fold. Partitions with a shorter insertion of their own then get whole buffer stages at their
-# pin, which scale with the corner as the partitions' own trees do. The top's own tree is delayed at
-# its root, or the feed is, until the top's registers meet the partitions' registers.
+# pin, which scale with the corner as the partitions' own trees do. The top's own tree hangs on the
+# feed's end at the common point, so that every path between a top register and a partition shares
+# the feed's clock path and timing credits the feed's derates back (clock reconvergence pessimism):
+# with the tree fed from the port apart from the trunk, the only common point was the port, and hold
+# from the return bus into the partitions at the fast corner paid 5% early derate on the launch
+# clock and 5% late on the capture clock over their whole length. The top's tree is then delayed at
+# its root, or the partitions' branches are, until the top's registers meet the partitions'
+# registers.
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set stage_buffer BUFx16f_ASAP7_75t_L
@@ -184,6 +190,39 @@ foreach arrival $arrivals partition $::fbd_partitions {
 }
 puts "partition clock stages added at the pins: $delays"
 
+# The top's own tree moves from the port to the feed's end. The repeaters that the clock net repair
+# put between the port and the tree's root go, and the root takes the common point's net.
+set common_net [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $::branch_inputs 0]]] findITerm A] getNet]
+set heads {}
+set removed 0
+foreach load $tree_loads {
+  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $load]] findITerm [get_property $load lib_pin_name]]
+  while {[string match wire* [[$iterm getInst] getName]] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set repeater [$iterm getInst]
+    set out_net [[$repeater findITerm Y] getNet]
+    set next [lmap other [$out_net getITerms] { if {![$other isInputSignal]} continue; set other }]
+    if {[llength $next] != 1} {
+      break
+    }
+    foreach pin [$repeater getITerms] {
+      $pin disconnect
+    }
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $out_net
+    incr removed
+    set iterm [lindex $next 0]
+  }
+  $iterm disconnect
+  $iterm connect $common_net
+  lappend heads $iterm
+}
+set tree_loads [lmap iterm $heads { pin_of [$iterm getInst] [[$iterm getMTerm] getName] }]
+set head_box [[[lindex $heads 0] getInst] getBBox]
+set head_x [expr {double([$head_box xMin]) / $microns}]
+set head_y [expr {double([$head_box yMin]) / $microns}]
+puts [format "top clock tree: root %s on the common point's net %s, %d repeaters from the port removed" \
+  [join [lmap iterm $heads {[$iterm getInst] getName}]] [$common_net getName] $removed]
+
 # Delay the top's own tree until its registers meet the partitions' registers
 proc top_register_arrival {root_clock} {
   estimate_parasitics -placement
@@ -206,16 +245,17 @@ set target [mean [partition_arrivals]]
 set root_delays 0
 while {[set top_arrival [top_register_arrival $root_clock]] < $target - $balance_tolerance && $root_delays < 40} {
   set tree_loads [list [insert_ahead $delay_buffer $tree_loads \
-    [list [expr {$port_x + 1.5 * $root_delays}] $port_y] top_clock_delay]]
+    [list [expr {$head_x - 1.5 * $root_delays}] $head_y] top_clock_delay]]
   incr root_delays
 }
 
-# Or delay the partitions' trunk, if the top's tree is the later
+# Or delay the partitions' branches, behind the common point, if the top's tree is the later
 set trunk_delays 0
+set branch_loads $::branch_inputs
 while {$top_arrival > [set target [mean [partition_arrivals]]] + $balance_tolerance && $trunk_delays < 40} {
-  set trunk_input [insert_ahead $delay_buffer [list $trunk_input] \
-    [list [expr {$port_x + 1.5 * $trunk_delays}] [expr {$port_y - 2.0}]] partition_trunk_delay]
+  set branch_loads [list [insert_ahead $delay_buffer $branch_loads \
+    [list [expr {$common_x - 1.5 * $trunk_delays}] [expr {$trunk_y + 2 * $fold_offset}]] partition_trunk_delay]]
   incr trunk_delays
 }
-puts [format "top registers at %.1f ps against partition registers at %.1f ps, %d delay buffers at the tree's root, %d at the trunk's" \
+puts [format "top registers at %.1f ps against partition registers at %.1f ps, %d delay buffers at the tree's root, %d behind the common point" \
   $top_arrival $target $root_delays $trunk_delays]

@@ -4,6 +4,26 @@ if {[llength $::partition_clock_pins]} {
 }
 source [file join [file dirname [info script]] cts_sram_clock.tcl]
 
+# CLOCK LEAVES
+# The top's registers are sparse along the band, so the tree builder's sink clusters reach up to
+# 150 um from their leaf buffer (clock slew up to 97 ps at the typical corner against 60), and the core
+# reset synchronizer's last stage ends the slowest branch of the register tree (53.3 ps after the mean
+# of the port registers at the slow corner, against 47.2): leaf nets are split and the listed
+# registers move to an earlier net here, at the tree stage (flow/scripts/clock_leaves_lib.tcl), rather
+# than on the routed database, where routing the changes again did not converge
+# (runs/top-clock-leaves.rst).
+if {[info exists ::env(FBD_TREE_CLOCK_LEAVES)] && $::env(FBD_TREE_CLOCK_LEAVES)} {
+  source [file join [file dirname [info script]] clock_leaves_lib.tcl]
+  set ::clock_tree_built 1
+  read_sdc $::env(FBD_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set hooks [clock_leaf_hooks [ord::get_db_block] $::env(CLOCK_EARLIER) $::env(CLOCK_LEAF_RADIUS) \
+    $::env(CLOCK_EARLIER_BY)]
+  clock_leaf_split [ord::get_db_block] $::env(CLOCK_LEAF_RADIUS)
+  clock_leaf_apply $hooks
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port delays count from the mean clock arrival at the registers, which exists only now that the
 # tree is built, so the constraints are read again before timing repair.
