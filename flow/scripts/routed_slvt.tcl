@@ -42,7 +42,9 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1
 # top's first step swapped pix0_ready's hold buffers and took its hold margin away.
 source [file join [file dirname [info script]] slvt_critical.tcl]
 set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 5}]
-set hold_floor [expr {[info exists ::env(ROUTED_HOLD_FLOOR)] ? $::env(ROUTED_HOLD_FLOOR) : 10}]
+# ROUTED_HOLD_FLOOR (ps) turns on the hold guard and the two steps below it (the top's build sets
+# it); without it the step swaps as the ECO's timing step always did.
+set hold_floor [expr {[info exists ::env(ROUTED_HOLD_FLOOR)] ? $::env(ROUTED_HOLD_FLOOR) : ""}]
 for {set round 1} {$round <= 4} {incr round} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_margin} {
     break
@@ -51,13 +53,100 @@ for {set round 1} {$round <= 4} {incr round} {
   report_round "round $round"
 }
 
+# HOLD BUFFERS ON SETUP MISSES
+# Where setup still fails on a path padded for hold, as on the top's command inputs whose registers
+# are clocked early, a few of its hold buffers take their SLVT twins, each counted as 8 ps gained at
+# SS and 5 ps lost at FF: a path takes as many as its setup miss needs, and no more than its hold
+# slack above the floor pays for.
+set hold_gain_ss 8.0
+set hold_cost_ff 5.0
+for {set round 1} {$hold_floor ne "" && $round <= 3} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_margin} {
+    break
+  }
+  set plans {}
+  foreach path [find_timing_paths -path_delay max -slack_max [expr {$setup_margin - 0.001}] \
+      -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set need [expr {$setup_margin - [sta::time_sta_ui [$path slack]]}]
+    set buffers {}
+    foreach pin [[$path path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [string match hold* [lindex [split [get_full_name $inst] /] end]]
+          && [regexp {^(.*)_ASAP7_75t_[RL]$} [get_property $inst ref_name] -> stem]
+          && [lsearch -exact $buffers $inst] < 0} {
+        lappend buffers $inst
+      }
+    }
+    lappend plans [list $need $buffers]
+  }
+  set swaps {}
+  set taken {}
+  foreach plan $plans {
+    lassign $plan need buffers
+    if {![llength $buffers]} {
+      continue
+    }
+    set hold [tcl::mathfunc::min {*}[lmap inst $buffers {hold_slack_ps $inst}]]
+    set count [expr {min([llength $buffers], int(ceil($need / $hold_gain_ss)),
+      int(floor(($hold - $hold_floor) / $hold_cost_ff)))}]
+    foreach inst [lrange $buffers 0 [expr {$count - 1}]] {
+      set name [get_full_name $inst]
+      if {![dict exists $taken $name]} {
+        dict set taken $name 1
+        regexp {^(.*)_ASAP7_75t_[RL]$} [get_property $inst ref_name] -> stem
+        lappend swaps [list $inst [lindex [get_lib_cells */${stem}_ASAP7_75t_SL] 0]]
+      }
+    }
+  }
+  if {![llength $swaps]} {
+    break
+  }
+  foreach swap $swaps {
+    replace_cell {*}$swap
+  }
+  read_corners $spef
+  puts "ROUTED SLVT hold buffers on setup misses: [llength $swaps] swapped"
+  report_round "hold buffers $round"
+}
+
 # SLEW
 # Drivers of nets over the slew limit take their SLVT twins too, where hold allows.
 puts "ROUTED SLVT slew violations before: [sta::max_slew_violation_count]"
-if {[sta::max_slew_violation_count] > 0} {
+if {$hold_floor ne "" && [sta::max_slew_violation_count] > 0} {
   swap_slew_drivers_to_slvt $hold_floor [list read_corners $spef]
   report_round "slew"
   puts "ROUTED SLVT slew violations after: [sta::max_slew_violation_count]"
+}
+
+# PORT REGISTER CLOCKS
+# The tree stage moves each register in CLOCK_EARLIER to an earlier clock net; the driver of that net
+# takes its SLVT twin too, for the last picoseconds against the port registers' mean: the core reset
+# synchronizer's last stage stood 48.4 ps after it at SS, against 47.2, on the first build with the
+# hook at the tree stage.
+if {$hold_floor ne "" && [info exists ::env(CLOCK_EARLIER)]} {
+  foreach name $::env(CLOCK_EARLIER) {
+    set inst [ord::get_db_block]
+    set inst [$inst findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 975 "CLOCK_EARLIER names $name, which is not an instance of the top"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {[regexp {^(.*)_ASAP7_75t_[RL]$} [[$driver getMaster] getName] -> stem]} {
+        replace_cell [$driver getName] [lindex [get_lib_cells */${stem}_ASAP7_75t_SL] 0]
+        puts "ROUTED SLVT clock driver [$driver getName] of $name takes ${stem}_ASAP7_75t_SL"
+      }
+    }
+  }
+  read_corners $spef
+  report_round "port register clocks"
 }
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
