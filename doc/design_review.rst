@@ -347,7 +347,14 @@ repaired partitions (commit b24d634, through global route) is routed.
        wires, so the fix belongs to the clock plan (the slices' port registers earlier, or the
        return bus's registers later). An SLVT step on the repaired database's extracted wires
        then took setup to +25.4 ps; its sign-off (commit d9b7776) leaves hold at -37.5 ps at FF on
-       22 endpoints and -1.5 ps at TT on 2. Open.
+       22 endpoints and -1.5 ps at TT on 2.
+
+       The cause was in the clock plan after all, though not in the insertion: the top's tree and
+       the partitions' trunk parted at the clock port, so every path between a top register and a
+       partition paid 5% OCV on both whole clock paths with nothing credited back
+       (runs/top-tree-common-point.rst). The top's tree now hangs on the feed's end at the common
+       point, and the top was built again from its tree (hold margin 25 ps, no post-route repair).
+       Sign-off of that top (commit 31f00f0): hold met at every corner, setup met. Closed.
    * - C4
      - Top setup -17.5 ps into the destination list's clock gates, and flat setup -84.3 ps from
        ``pix3_ready`` into slice 3's link registers.
@@ -368,7 +375,11 @@ repaired partitions (commit b24d634, through global route) is routed.
        +13.3 ps); the side trial of the same floorplan with the link leaves still in the band gave
        -151.5 ps at global route on ``u_command_decoder/link_last_q[0]``. Routed, before repair:
        setup met at the top in sign-off (+10.8 ps). Top of record (repair and SLVT step, commit
-       d9b7776): setup +25.4 ps at the top and +25.2 ps in flat timing. Closed.
+       d9b7776): setup +25.4 ps at the top and +25.2 ps in flat timing. Closed at the top. On the
+       top built again from its tree (commit 31f00f0) the top meets setup, and flat timing misses
+       it by 9.5 ps on ``pix0_ready`` into slice 0's link registers, a path padded for hold at the
+       top whose capture register the flat run sees 77 ps before the port budget's reference; it
+       stands in signoff/pending (flat-timing).
    * - C5
      - Top slew 479 ps on 127 pins; the reset leaves' clock pins at 191 ps of slew at TT and link
        0's leaf clocked 152 ps after the port registers.
@@ -386,7 +397,13 @@ repaired partitions (commit b24d634, through global route) is routed.
        violations halfway through its second pass and is off (runs/top-clock-leaves.rst); the
        split belongs at the tree stage of the next build. Top of record (commit d9b7776): slew
        395.8 ps on 154 pins, now at the repair's own hold buffers on long wires; the port register
-       53.7 ps; clock slew 96.2 ps on 46 pins. Open.
+       53.7 ps; clock slew 96.2 ps on 46 pins.
+
+       The top built again from its tree (commit 31f00f0, runs/top-tree-common-point.rst) splits
+       the leaf nets and hooks the port register at the tree stage, repairs slew again after the
+       global route's hold repair, and ends with drivers of slew violations on SLVT: clock slew
+       and port skew pass, and slew is over on 10 pins of 7 long nets (343.3 ps), whose drivers
+       are already SLVT or are flops; those need larger drivers and routing again. Open.
    * - C6
      - Top static IR drop 10.9% on VSS at a register file, which one M5 strap of each rail crossed;
        one M4 spacing violation at a band strap.
@@ -402,7 +419,11 @@ repaired partitions (commit b24d634, through global route) is routed.
        beside the register files; our own report 1.34% and 1.37% at 2 mW, and 1.81% and 2.77% at
        7.5 mW: on VSS it agrees with sign-off, on VDD it reads lower (its cells at the default
        activity), so it does not show that VDD would pass at 2 mW. The top of record (commit
-       d9b7776) reads the same 2.58% and 2.78% in sign-off. Open.
+       d9b7776) reads the same 2.58% and 2.78% in sign-off. The bump array had no VSS row along
+       the band's north edge, where the register files and the logic around them draw; the row at
+       128 um completes the array, and on the top of commit 31f00f0 sign-off reads 2.50% on VDD and
+       1.72% on VSS. VDD's nearest row stands 22 um below the hot spot, so what is left is in the
+       band's lower grid around the register-file column. Open.
    * - C7
      - Flat timing's shift mode timed ``scan_en`` into the AXI reader's clock gate at -587.7 ps,
        a path that sign-off's shift mode does not have.

@@ -87,9 +87,9 @@ variable                       default                    use
 ``HANDOFF_VARIANT``            (unset)                    flow variant of every level
 ``HANDOFF_VARIANT_LEVEL``      ``repair``, the top's      flow variant of one level
                                ``timing``
-``HANDOFF_SOURCE_LEVEL``       ``build/flow/LEVEL/        final database of one level, for example
-                               results/asap7/LEVEL/       the ECO revision's slice
-                               VARIANT/6_final.odb``
+``HANDOFF_SOURCE_LEVEL``       ``build/flow/LEVEL/        final database of one level (with
+                               results/asap7/LEVEL/       ``HANDOFF_REVISION=eco``, the ECO
+                               VARIANT/6_final.odb``      stage's slice and top)
 ``HANDOFF_GDS_LEVEL``          beside the database        a partition's GDS
 ``HANDOFF_THREADS``            4                          threads of each OpenROAD session
 ``HANDOFF_DIR``                ``build/handoff``          output and log folder
@@ -97,14 +97,15 @@ variable                       default                    use
 
 The sessions of one level are independent once its layout session has run, so ``make -j3 handoff
 HANDOFF_THREADS=1`` keeps to three threads. The ECO revision is built from the ECO stage's slice
-and the frozen top's database in the revision's copy of the tree::
+and the frozen top's database in the revision's copy of the tree, which ``HANDOFF_REVISION=eco``
+names by default (flow/handoff.mk)::
 
-    make handoff HANDOFF_REVISION=eco \
-      HANDOFF_SOURCE_fbd_slice=build/eco/tree/build/flow/fbd_slice/results/asap7/fbd_slice/eco/6_final.odb \
-      HANDOFF_SOURCE_fbd_top=build/eco/tree/build/flow/fbd_top/results/asap7/fbd_top/eco/6_final.odb
+    make handoff HANDOFF_REVISION=eco
+    make handoff-check HANDOFF_REVISION=eco
 
-and ``make handoff-check HANDOFF_REVISION=eco`` takes the same two variables, since a view whose
-source differs is made again.
+Every target of a revision must read the same databases, since a view whose source differs is made
+again: before the eco sources were the default, a check run without them made the revision's
+views again from the base's databases.
 
 A view is remade when its database, its script or its constraints change, and when another
 database is named for its level. Each session's make target is its run record, written after the
@@ -279,9 +280,9 @@ abstract and SPEF are rebuilt from the same database and equal the base revision
 Figures
 =======
 
-The figures below come from ``make handoff`` and ``make handoff-check`` (commit d9b7776) on the
+The figures below come from ``make handoff`` and ``make handoff-check`` (commit 31f00f0) on the
 final databases: the partitions' ``repair`` variant of commit 1bf3e12 and the top's ``timing``
-variant, the last stage of its build on those partitions. They are the ones to refresh after each
+variant, the last stage of its build on those partitions (runs/top-tree-common-point.rst). They are the ones to refresh after each
 rebuild. The base revision's run took about ten minutes with the partitions' layout sessions
 already made.
 
@@ -297,18 +298,18 @@ slice, 4256 flops                       214.8, 248.3, 262.0  167.8, 194.6, 206.1
 slice, 3 SRAMs                          189.9, 190.7, 192.0  149.0, 151.3, 155.6  125.3, 128.0, 133.6
 header unit, 4774 flops                 228.9, 248.3, 267.5  176.5, 192.1, 208.3  146.6, 160.3, 176.2
 header unit, 4 SRAMs                    202.3, 205.4, 208.9  155.4, 158.5, 161.3  128.6, 131.6, 134.1
-top ``clk_core``, 4834 flops            644.3, 689.5, 750.4  500.6, 541.5, 586.0  419.6, 457.9, 499.9
-top ``clk_core``, 4 register files      677.4, 683.0, 688.1  522.1, 526.2, 527.8  435.3, 438.5, 440.4
-top ``clk_fabric``, 431 flops           325.1, 336.5, 354.1  254.9, 267.6, 286.6  216.5, 229.8, 249.6
-top, ``u_header/clk``                   521.8                434.9                382.4
-top, ``u_slice0/clk``                   553.1                459.5                403.3
-top, ``u_slice1/clk``                   532.9                441.5                386.6
-top, ``u_slice2/clk``                   548.3                455.1                399.2
-top, ``u_slice3/clk``                   538.0                446.4                391.2
+top ``clk_core``, 4834 flops            723.6, 779.8, 862.6  591.0, 635.3, 700.4  513.7, 551.6, 607.6
+top ``clk_core``, 4 register files      775.1, 779.8, 782.1  623.6, 626.9, 630.2  534.9, 539.4, 543.1
+top ``clk_fabric``, 431 flops           324.5, 335.8, 364.7  254.3, 266.8, 294.5  215.9, 229.0, 255.0
+top, ``u_header/clk``                   558.4                469.2                415.0
+top, ``u_slice0/clk``                   576.9                481.8                424.4
+top, ``u_slice1/clk``                   556.8                463.5                407.4
+top, ``u_slice2/clk``                   566.0                471.8                415.1
+top, ``u_slice3/clk``                   553.4                460.9                405.1
 ======================================  ===================  ===================  ===================
 
 A partition's registers are reached at its pin's arrival plus its own insertion delay, so the top's
-latest ``clk_core`` register is a slice flop at about 815 ps at SS. The views' clock tree path
+latest ``clk_core`` registers are its own and the slices' at about 820 to 860 ps at SS. The views' clock tree path
 arcs give exactly that: ``write_timing_model`` took the top's maximum from the partition pins
 alone, below its minimum, so each clock port's two arcs are written again from these arrivals,
 the partition pins with the partition's own arcs added (``flow/scripts/handoff_timing.tcl``).
@@ -321,7 +322,7 @@ level        SS (ps)             TT (ps)             FF (ps)
 ===========  ==================  ==================  ==================
 slice        334.9 to 393.7      259.5 to 298.0      211.8 to 243.5
 header unit  329.9 to 457.2      246.5 to 345.0      198.4 to 281.5
-top          439.6 to 1770.9     340.8 to 1439.7     284.9 to 1238.4
+top          434.4 to 1746.6     336.1 to 1431.0     280.3 to 1237.3
 ===========  ==================  ==================  ==================
 
 =================================  ===============  ===============  ===============
@@ -329,8 +330,8 @@ clock tree path, min and max (ps)  SS               TT               FF
 =================================  ===============  ===============  ===============
 slice ``clk``                      182.7, 262.0     143.2, 206.1     120.4, 175.2
 header unit ``clk``                195.7, 267.5     150.4, 208.3     124.3, 176.2
-top ``clk_core``                   619.4, 815.1     481.8, 665.6     404.7, 578.4
-top ``clk_fabric``                 310.8, 354.1     244.7, 286.6     208.2, 249.6
+top ``clk_core``                   693.5, 862.6     567.9, 700.4     493.9, 607.6
+top ``clk_fabric``                 310.1, 364.7     244.0, 294.5     207.6, 255.0
 =================================  ===============  ===============  ===============
 
 Every clock-to-output and clock tree arc is ordered FF < TT < SS at every point of its table, the
@@ -342,7 +343,7 @@ each with VDD and VSS), with exactly the signal ports of its three timing views.
 lists 33 files, which all match (``HANDOFF VIEW CHECK PASS`` for both revisions).
 
 The ECO revision's views differ from these only in the slice and in the top's timing views, which
-read the ECO slice's: slice clock-to-output 334.7 to 394.4 ps at SS, top 439.6 to 1771.2 ps.
+read the ECO slice's: slice clock-to-output 334.7 to 394.4 ps at SS, top 434.4 to 1746.9 ps.
 
 The read-back of the views in OpenSTA as an integrator would do it (netlist, SS timing model, mode
 SDC and SS SPEF together) was made on the views of commit a1ef52a, where it gave sign-off's own
@@ -362,23 +363,15 @@ the ECO revision's slice are signed off; the top is not.
    * - item
      - figure
      - run
-   * - top hold, return bus into slice 2 and the header unit
-     - -37.5 ps at FF on 22 endpoints, -1.5 ps at TT on 2 (``pix0_ready``)
-     - top, timing variant, d9b7776
-   * - top slew at hold-buffer inputs
-     - 395.8 ps against 320 ps on 154 pins at SS
-     - top, timing variant, d9b7776
-   * - top port register, the core reset synchronizer's last stage
-     - 53.7 ps after the mean at SS against 47.2 ps
-     - top, timing variant, d9b7776
-   * - top clock slew on leaf nets with far loads
-     - 96.2 ps at TT against 60 ps on 46 pins
-     - top, timing variant, d9b7776
+   * - top slew on long nets whose drivers are already SLVT or are flops
+     - 343.3 ps against 320 ps on 10 pins of 7 nets at SS
+     - top, timing variant, 31f00f0
    * - top static IR drop beside the register files
-     - 2.58% on VDD and 2.78% on VSS against 2%, with each register file at 7.5 mW
-     - top, timing variant, d9b7776
-   * - flat hold across the hierarchy
-     - see ``signoff/pending`` (flat-timing)
+     - 2.50% on VDD against 2% (VSS 1.72%), with each register file at 7.5 mW
+     - top, timing variant, 31f00f0
+   * - flat timing across the hierarchy
+     - setup -9.5 ps at SS on 121 endpoints, hold -5.1 ps at FF on 4; see ``signoff/pending``
+       (flat-timing)
      - ``make flat-timing``
    * - crossings inside the register files
      - not searched by sign-off; our own ``make gray-check`` holds the Gray coding of both FIFOs'

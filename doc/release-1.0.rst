@@ -171,6 +171,16 @@ every level through the flow (the partitions side by side, then the top on their
 full sign-off of each, the scan, four-state and Gray simulations, flat timing, the targets and the
 clock report, then the revision: its patched copy, synthesis, the ECO stage on the routed slice,
 its sign-off, the header unit's sign-off inside the copy and the frozen top with the revision's
-slices. ``make handoff`` and ``make handoff HANDOFF_REVISION=eco`` (with the two source variables
-given in doc/handoff.rst) then write the views, and ``make release`` the release runs. A clean
+slices. ``make handoff`` and ``make handoff HANDOFF_REVISION=eco`` then write the views, and ``make release`` the release runs. A clean
 ``make signoff`` was not timed for this release.
+
+After release 1.0
+=================
+
+The top was built again after this release, from its clock tree (runs/top-tree-common-point.rst,
+commit 31f00f0): its tree now hangs on the partitions' feed at their common point, so that timing
+between the top's registers and the partitions credits the shared clock path's derates back. Its
+full sign-off passes the top's hold, setup and clock checks, which this release lists open, and
+leaves slew on 10 pins and static IR drop on VDD (2.50%) open; the bump array gained its VSS row
+along the north edge. The tables above stay as the release's record: the rebuilt top has not had a
+release run, and the hand-off manifests in runs/ are now those of the rebuilt top.

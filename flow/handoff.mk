@@ -11,6 +11,13 @@ HANDOFF_THREADS ?= 4
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_MANIFEST ?= $(HANDOFF_ROOT)/runs/handoff-manifest-$(HANDOFF_REVISION).csv
 
+# The mode-11 revision's slice and top are the ECO stage's, in its copy of the tree, so that every
+# target of that revision (the views, the manifest and the check) reads the same databases without
+# naming them; a check run without them had made the revision's views again from the base's.
+ifeq ($(HANDOFF_REVISION),eco)
+HANDOFF_SOURCE_fbd_slice ?= build/eco/tree/build/flow/fbd_slice/results/asap7/fbd_slice/eco/6_final.odb
+HANDOFF_SOURCE_fbd_top ?= build/eco/tree/build/flow/fbd_top/results/asap7/fbd_top/eco/6_final.odb
+endif
 HANDOFF_VARIANT_fbd_slice ?= $(or $(HANDOFF_VARIANT),repair)
 HANDOFF_VARIANT_fbd_header ?= $(or $(HANDOFF_VARIANT),repair)
 HANDOFF_VARIANT_fbd_top ?= $(or $(HANDOFF_VARIANT),timing)

@@ -442,6 +442,36 @@ tool's lines, the diagnosis and what followed.
      - 0 (router), deck passes
      - 238 cells swapped in place
      - top-build-frozen-outline
+   * - top built again from its tree on the partitions' common point, first SLVT step, commit b4a299e
+     - fbd_top
+     - GDS, sign-off's timing, clock and electrical checks (run stopped)
+     - -13.8
+     - -159.2
+     - met (every corner)
+     - 0
+     - 0 (router)
+     - 6,299 hold buffers at the tree; 137 + 212 SLVT swaps
+     - top-tree-common-point
+   * - the same with hold-buffer swaps on setup misses and the hooked register's clock driver, commit 31f00f0
+     - fbd_top
+     - GDS, full sign-off (ir and electrical open; record on the old table)
+     - +6.8
+     - 0
+     - +2.3
+     - 0
+     - 0 (router), deck passes
+     - 59 hold buffers and one clock buffer more to SLVT
+     - top-tree-common-point
+   * - side build of the same tree with a 20% slew margin in the global route's repair
+     - fbd_top
+     - global route
+     - -5.6
+     - n/a
+     - +6.4
+     - 0
+     - n/a
+     - 0 slew violations on the estimate (48 before)
+     - top-tree-common-point
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

@@ -157,7 +157,10 @@ modes = ["func"]
 reason = "scan input, read by the partitions' chains only while scan enable is high"
 
 # Bumps on a 40 um pitch for each rail, each on a crossing of its own rail's M8 and M9 straps, the
-# two rails 2.4 um apart along the strip and 20 um apart across it.
+# two rails 2.4 um apart along the strip and 20 um apart across it: rows of VSS at 8, 48, 88 and
+# 128 um and of VDD at 28, 68 and 108 um from the die's bottom edge, 22 columns each. The VSS row at
+# 128 um completes the array along the band's north edge, where the register files draw (static drop
+# on VSS 2.86% without it, 1.72% with it, on the top of commit 31f00f0).
 [power]
 sources.VDD = [
   ["M9", 12.832, 28.0], ["M9", 12.832, 68.0], ["M9", 12.832, 108.0],
@@ -206,4 +209,26 @@ sources.VSS = [
   ["M9", 770.432, 8.0], ["M9", 770.432, 48.0], ["M9", 770.432, 88.0],
   ["M9", 810.432, 8.0], ["M9", 810.432, 48.0], ["M9", 810.432, 88.0],
   ["M9", 850.432, 8.0], ["M9", 850.432, 48.0], ["M9", 850.432, 88.0],
+  ["M9", 10.432, 128.0],
+  ["M9", 50.432, 128.0],
+  ["M9", 90.432, 128.0],
+  ["M9", 130.432, 128.0],
+  ["M9", 170.432, 128.0],
+  ["M9", 210.432, 128.0],
+  ["M9", 250.432, 128.0],
+  ["M9", 290.432, 128.0],
+  ["M9", 330.432, 128.0],
+  ["M9", 370.432, 128.0],
+  ["M9", 410.432, 128.0],
+  ["M9", 450.432, 128.0],
+  ["M9", 490.432, 128.0],
+  ["M9", 530.432, 128.0],
+  ["M9", 570.432, 128.0],
+  ["M9", 610.432, 128.0],
+  ["M9", 650.432, 128.0],
+  ["M9", 690.432, 128.0],
+  ["M9", 730.432, 128.0],
+  ["M9", 770.432, 128.0],
+  ["M9", 810.432, 128.0],
+  ["M9", 850.432, 128.0],
 ]

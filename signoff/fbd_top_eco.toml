@@ -166,8 +166,11 @@ to = ["u_header.scan_in", "u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan input, read by the partitions' chains only while scan enable is high"
 
-# Bumps on a 40 um pitch for each rail, on the M9 straps: one VDD and one VSS strap pair every
-# 40 um along the strip, with the two rails' bumps 20 um apart along the straps.
+# Bumps on a 40 um pitch for each rail, each on a crossing of its own rail's M8 and M9 straps, the
+# two rails 2.4 um apart along the strip and 20 um apart across it: rows of VSS at 8, 48, 88 and
+# 128 um and of VDD at 28, 68 and 108 um from the die's bottom edge, 22 columns each. The VSS row at
+# 128 um completes the array along the band's north edge, where the register files draw (static drop
+# on VSS 2.86% without it, 1.72% with it, on the top of commit 31f00f0).
 [power]
 sources.VDD = [
   ["M9", 12.832, 28.0], ["M9", 12.832, 68.0], ["M9", 12.832, 108.0],
@@ -191,6 +194,7 @@ sources.VDD = [
   ["M9", 732.832, 28.0], ["M9", 732.832, 68.0], ["M9", 732.832, 108.0],
   ["M9", 772.832, 28.0], ["M9", 772.832, 68.0], ["M9", 772.832, 108.0],
   ["M9", 812.832, 28.0], ["M9", 812.832, 68.0], ["M9", 812.832, 108.0],
+  ["M9", 852.832, 28.0], ["M9", 852.832, 68.0], ["M9", 852.832, 108.0],
 ]
 sources.VSS = [
   ["M9", 10.432, 8.0], ["M9", 10.432, 48.0], ["M9", 10.432, 88.0],
@@ -214,6 +218,29 @@ sources.VSS = [
   ["M9", 730.432, 8.0], ["M9", 730.432, 48.0], ["M9", 730.432, 88.0],
   ["M9", 770.432, 8.0], ["M9", 770.432, 48.0], ["M9", 770.432, 88.0],
   ["M9", 810.432, 8.0], ["M9", 810.432, 48.0], ["M9", 810.432, 88.0],
+  ["M9", 850.432, 8.0], ["M9", 850.432, 48.0], ["M9", 850.432, 88.0],
+  ["M9", 10.432, 128.0],
+  ["M9", 50.432, 128.0],
+  ["M9", 90.432, 128.0],
+  ["M9", 130.432, 128.0],
+  ["M9", 170.432, 128.0],
+  ["M9", 210.432, 128.0],
+  ["M9", 250.432, 128.0],
+  ["M9", 290.432, 128.0],
+  ["M9", 330.432, 128.0],
+  ["M9", 370.432, 128.0],
+  ["M9", 410.432, 128.0],
+  ["M9", 450.432, 128.0],
+  ["M9", 490.432, 128.0],
+  ["M9", 530.432, 128.0],
+  ["M9", 570.432, 128.0],
+  ["M9", 610.432, 128.0],
+  ["M9", 650.432, 128.0],
+  ["M9", 690.432, 128.0],
+  ["M9", 730.432, 128.0],
+  ["M9", 770.432, 128.0],
+  ["M9", 810.432, 128.0],
+  ["M9", 850.432, 128.0],
 ]
 
 # Nothing of the top changes. Its DEF stands for the base revision's database, which the variant

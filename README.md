@@ -10,29 +10,29 @@ clock of 933 MHz.
 
 ![The top level routed: four slices and the header unit along the strip under the power grid, the band's routing along the north edge](runs/fbd_top_routed.png)
 
-*The top level as signed off (870 x 136 um, its build of commit b24d634's floorplan on the
-partitions of commit 1bf3e12, repaired with every net routed again and its SLVT step, commit
-d9b7776): slices 0 and 1, the header unit and slices 2 and 3 along the strip with 6 um channels,
-and the band's logic and the return buffer's register files along the north edge. The partitions
-routed on the frozen outline are in runs/fbd_slice_routed.png and runs/fbd_header_routed.png.*
+*The top level as signed off (870 x 136 um, its placement of commit b24d634's floorplan on the
+partitions of commit 1bf3e12, built again from its clock tree with the tree on the partitions'
+common point and its SLVT step, commit 31f00f0): slices 0 and 1, the header unit and slices 2 and 3
+along the strip with 6 um channels, and the band's logic and the return buffer's register files
+along the north edge. The partitions routed on the frozen outline are in runs/fbd_slice_routed.png
+and runs/fbd_header_routed.png.*
 
 **Status: not signed off.** Both partitions are built on the frozen outline with the post-route
 repair stage as the last stage of their build (runs/partitions-frozen-outline.rst, commit 1bf3e12),
 and each full `signoff run` gives SIGNOFF PASS, as does `signoff run --release` (29 checks passed
 each). The mode-11 revision's slice, made by the scripted ECO on that routed slice, gives SIGNOFF
 PASS and passes the release run (491 cells added against 757 allowed, setup +8.8 ps, hold +4.7 ps;
-runs/eco-slice-trial.rst). The top is built on the partitions' views (runs/top-build-frozen-outline.rst):
-its post-route repair now routes every net again and ends clean, and an SLVT step on the repaired
-database's extracted wires takes its setup from -157.5 ps to +25.4 ps. Its full sign-off passes
-routing, DRC, LVS, equivalence, the gate-level bench, crossings, constraints and power, and leaves
-open hold at FF (-37.5 ps on 22 endpoints into slice 2, the header unit and slice 0's link), slew
-at hold-buffer inputs (395.8 ps on 154 pins), one late port register (53.7 ps against 47.2), clock
-slew at TT (96.2 ps on 46 pins of leaf nets with far loads) and static IR drop (2.58% and 2.78%
-against 2%). The revision's top, the same database with the revision's slice views, passes its
-frozen and levels checks and leaves the same items open. Flat timing meets setup and misses hold
-at FF by 41.1 ps at partition pins, because the partitions' timing views are nominal. `make
-handoff` writes both revisions' views, and the view check passes for both. Release 1.0
-(doc/release-1.0.rst) goes out with the top's items open.
+runs/eco-slice-trial.rst). The top is built on the partitions' views; its clock tree now hangs on
+the partitions' feed at their common point, so that timing between the top's registers and the
+partitions credits the shared clock path's derates back (runs/top-tree-common-point.rst). Built
+again from its tree with that change (detailed routing 1 h 13 min, no post-route repair), its full
+sign-off passes setup (+6.8 ps) and hold (+2.3 ps) at every corner, the clock checks, routing,
+DRC, LVS, equivalence, the gate-level bench, crossings, constraints and power, and leaves open slew
+on 10 pins of 7 long nets (343.3 ps against 320) and static IR drop on VDD (2.50% against 2%; VSS
+1.72%). The revision's top, the same database with the revision's slice views, leaves the same
+items open. Flat timing misses setup by 9.5 ps on `pix0_ready` into slice 0 and hold by 5.1 ps on
+4 endpoints. `make handoff` writes both revisions' views, and the view check passes for both.
+Release 1.0 (doc/release-1.0.rst) went out with the previous top and its items open.
 
 ## RTL freeze
 
@@ -47,41 +47,41 @@ unit, a start rule for a slice that has run dry, and the slice's return-bus port
 
 Partition figures are from full `signoff run`s of the repaired databases of commit 1bf3e12 (setup at
 SS with 5% OCV and 30 ps uncertainty, hold at each corner, extracted parasitics). Top and flat
-figures are from the top's last stage (flow variant `timing`, commit d9b7776), built on those
-partitions (runs/top-build-frozen-outline.rst). SRAM paths rest on the typical-only SRAM Liberty
+figures are from the top's last stage (flow variant `timing`, commit 31f00f0), built on those
+partitions (runs/top-tree-common-point.rst). SRAM paths rest on the typical-only SRAM Liberty
 with a 10% derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 943.4 ps at SS with OCV | setup +11.7 ps, hold +3.5 ps at FF | slice repaired, commit 1bf3e12 |
 | core clock, header unit | 943.4 ps at SS with OCV | setup +6.1 ps, hold +6.1 ps at FF | header unit repaired, commit 1bf3e12 |
-| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +25.4 ps; hold -37.5 ps at FF (22 endpoints) and -1.5 ps at TT (2) | top, timing variant, commit d9b7776 |
+| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +6.8 ps, hold +2.3 ps | top, timing variant, commit 31f00f0 |
 | core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +8.8 ps, hold +4.7 ps | revision's slice, commit 1adc865 |
-| flat timing across the hierarchy | as above | setup +25.2 ps at SS (func), +519.0 ps (shift); hold -41.1 ps at FF on 258 endpoints at partition pins | `make flat-timing`, top timing variant, commit d9b7776 |
-| flat skew between partitions | 30 ps | 28.6 ps at SS, 23.0 ps at FF | `make clock-report`, top timing variant, commit d9b7776 |
-| SRAM clock leads | 40 to 60 ps (plan) | slice 47.4 to 48.4 ps; header unit 38.2 to 40.9 ps; top 45.2 to 60.3 ps | `make clock-report` (partitions commit 1bf3e12, top commit d9b7776) |
+| flat timing across the hierarchy | as above | setup -9.5 ps at SS (func, 121 endpoints), +513.3 ps (shift); hold -5.1 ps at FF on 4 endpoints | `make flat-timing`, top timing variant, commit 31f00f0 |
+| flat skew between partitions | 30 ps | 23.2 ps at SS, 19.1 ps at FF | `make clock-report`, top timing variant, commit 31f00f0 |
+| SRAM clock leads | 40 to 60 ps (plan) | slice 47.4 to 48.4 ps; header unit 38.2 to 40.9 ps; top 53.6 to 65.3 ps | `make clock-report` (partitions commit 1bf3e12, top commit 31f00f0) |
 | throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128 | bench, `+case=workload` and `+case=exact27`, commit 57819b0 |
 | latency tolerance | 128 fabric cycles of memory latency (plan) | 8000/128 up to 160 fabric cycles, with the slice's port register | runs/bench-throughput.rst |
 | header-hit latency | 11 core cycles | 9 edges, held by RTL assertions in every bench run | bench |
 | scan shift clock | 10 ns | shift setup and hold met in the partitions' shift mode | partitions repaired, commit 1bf3e12 |
 | uncertainty | 30 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes in both partitions | partitions repaired |
-| SLVT share | at most 28% | slice 1.8%, header unit 9.9%, top 2.6%, revision's slice 3.0% | `make targets`; the ECO's timing step |
+| SLVT share | at most 28% | slice 1.8%, header unit 9.9%, top 3.1%, revision's slice 3.0% | `make targets`; the ECO's timing step |
 | utilization, slice | 46% | 47.0% (miss) | `make -f flow/Makefile fbd_slice-check`, repaired, commit 1bf3e12 |
 | utilization, header unit | 52% | 51.6% | `make -f flow/Makefile fbd_header-check`, repaired, commit 1bf3e12 |
 | outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456, 15,272 and 118,320 um2 (870 x 136 um) | sign-off goals |
-| global-route overflow | 0 in every partition | 0 in both partitions and at the top | `make targets`; runs/top-build-frozen-outline.rst |
+| global-route overflow | 0 in every partition | 0 in both partitions and at the top | `make targets`; runs/top-tree-common-point.rst |
 | SRAM pins on track | every pin | slice 797 of 797, header unit 1030 of 1030, top 832 of 832 | `make targets` |
-| channels | at most 10 um | 5.98 to 6.00 um | `make targets`, top commit d9b7776 |
+| channels | at most 10 um | 5.98 to 6.00 um | `make targets`, top commit 31f00f0 |
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
-| static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 2.58% on VDD and 2.78% on VSS with each register file at 7.5 mW (sign-off), 1.34% and 1.37% at the specification's 2 mW (our own report on the database before repair, which agrees with sign-off on VSS and reads lower on VDD) | sign-off, top commit d9b7776; flow/scripts/top_ir_report.tcl, commit b24d634 |
-| DRC, LVS | no class of error beyond a stock block's | every level passes, both revisions | sign-off, top commit d9b7776 |
+| static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 2.50% on VDD (miss) and 1.72% on VSS with each register file at 7.5 mW (sign-off); 1.34% and 1.37% at the specification's 2 mW with our own report on an earlier top (commit b24d634, before the VSS bump row; it agrees with sign-off on VSS and reads lower on VDD) | sign-off, top commit 31f00f0; flow/scripts/top_ir_report.tcl, commit b24d634 |
+| DRC, LVS | no class of error beyond a stock block's | every level passes, both revisions | sign-off, top commit 31f00f0 |
 | ECO disturbance | under 2% of the slice's instances | 491 cells added, 0 moved (1.28%) | revision's slice, commit 1adc865 |
 | size, slice | about 22,000 cells | 33,304 after synthesis | slice repaired |
 | size, header unit | about 19,000 cells | 25,252 after synthesis | header unit repaired |
 | size, top's own logic | about 10,000 cells | 17,060 with the four register files | top placement record |
 | bench coverage | 90% of lines and branches | passes at every level | sign-off at each level |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; survivors shown unobservable and unreachable | runs/bench-assertions.rst |
-| scan chains | four a partition | all 26 of the top shift clean; the revision's slice too | `make scan`, `make eco-scan` (top commit d9b7776) |
+| scan chains | four a partition | all 26 of the top shift clean; the revision's slice too | `make scan`, `make eco-scan` (top commit 31f00f0) |
 
 ## Using the repository
 
@@ -90,7 +90,7 @@ with a 10% derate, so they are estimates.
 | `make test` | model self-check and vector check, then lock, design and bench at every level |
 | `make ci` | what CI runs on every landing (`.ci/run`): the above, the Gray check, mutants, the mode-11 revision's vectors, bench and mutants, the slice through placement, the early sign-off of every level and the floorplan check |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make -f flow/Makefile fbd_slice` | one level through the flow to its post-route repair stage (`fbd_header` likewise; `fbd_top` on to its SLVT step on the routed wires; `-synth`, `-place`, `-report`, `-check` for parts; `TOP_CLOCK_STAGE=1` puts the top's post-route clock stage ahead of its repair) |
+| `make -f flow/Makefile fbd_slice` | one level through the flow to its post-route repair stage (`fbd_header` likewise; `fbd_top` on to its SLVT step on the routed wires, straight from its route (`TOP_REPAIR=1` puts its post-route repair ahead); `-synth`, `-place`, `-report`, `-check` for parts; `TOP_CLOCK_STAGE=1` puts the top's post-route clock stage ahead of its repair) |
 | `make -f flow/Makefile fbd_slice-targets` | the specification targets that sign-off does not measure, on a level's final database (SLVT share, overflow, SRAM pins on track, clock figures; outline and channels at the top) |
 | `make clock-report` | insertion, skew and SRAM clock leads of every level at SS and FF, and the flat skew between partitions |
 | `make flat-timing` | setup at SS and hold at FF across the whole hierarchy in sta, both modes, from each level's sign-off netlist and SPEF |
@@ -143,30 +143,29 @@ else. A clean `make signoff` was not timed for this release.
 
 Each miss also stands in signoff/pending with its figure.
 
-- Top hold: -37.5 ps at FF on 22 endpoints (the return bus's data into slice 2 and the header
-  unit, and `pix0_ready` into slice 0) and -1.5 ps at TT on 2. Hold at the slice pins pays for
-  the slice's own insertion delay behind its clock pin with delay on the top's long wires; the
-  repair that does so costs setup at SS and slew, so the fix belongs to the clock plan (the
-  slices' port registers earlier, or the return bus's registers later). The SLVT step also swaps
-  hold buffers on setup-critical port paths, which a later step should leave alone.
-- Top slew at hold-buffer inputs: 395.8 ps against 320 ps on 154 pins at SS.
-- Top clocks: the core reset synchronizer's last stage 53.7 ps after the mean of the port
-  registers against 47.2, and clock slew at TT up to 96.2 ps on 46 pins of leaf nets whose loads
-  stand up to 150 um from their driver. The clock stage that splits those nets after routing did
-  not converge (runs/top-clock-leaves.rst); the split belongs at the tree stage of the next build.
-- Flat hold misses by 41.1 ps at FF on 258 endpoints at partition pins that the top's own
-  sign-off sees within 1.5 ps: the partitions' timing views are nominal (no derates, no clock pin
-  slew from the top), so the top needs that margin into the partitions, or views that carry it.
-- The top's register-file clock leads are 45.2 to 60.3 ps at SS, one 0.3 ps over the plan's 60.
+- Top slew: 343.3 ps against 320 ps at SS on 10 pins of 7 nets of about 90 to 200 um, whose
+  drivers are already SLVT (placement buffers, the message repeater's east outputs) or are flops
+  (`u_message_repeater/west_msg[200]`, `u_return_bus/east_data[2]`). Each needs a larger driver or
+  a buffer and its net routed again. The global route's design repair had left 48 slew
+  violations on its own estimate without changing a cell; run again on that database with a 20%
+  slew margin (`repair_design -slew_margin 20`, a probe outside the build) it mended all 48,
+  resizing 204 cells and adding 215 buffers, which is the change for the next build of the top.
+- Flat timing: setup -9.5 ps at SS on 121 endpoints (`pix0_ready` into slice 0's link registers,
+  padded for hold at the top while the flat run sees their clock 77 ps before the port budget's
+  reference), hold -5.1 ps at FF on 4 (the message repeater into slice 2's queue); the top's own
+  sign-off meets both on the partitions' views.
+- The top's register-file clock leads are 53.6 to 65.3 ps at SS, two over the plan's 60 (bank 1's
+  read clock, bank 3's write clock).
 - Slice utilization 47.0% against 46%: hold buffers take 283 um2, most of them on the
   header-message inputs (10% input hold floor with a 10 ps hold margin) and on the payload
   buffer's read data (the SRAM clock lead), and the return-bus register added about 85 um2.
 - Header unit SRAM clock leads of 38.2 and 39.8 ps at SS against 40 (the tree aims at 52 to 60).
-- Static IR drop at the top: 2.58% on VDD and 2.78% on VSS against 2%, at cells beside the
-  register files. Sign-off counts each register file at 7.5 mW (its Liberty power on the workload
-  plus the 2 mW that the locked limits add), where the specification asks for 2 mW; our own
-  report gives 1.34% and 1.37% at 2 mW, but reads lower than sign-off on VDD at the same power, so
-  it does not show a pass.
+- Static IR drop at the top: 2.50% on VDD against 2% (VSS 1.72%), at cells beside the register
+  files. Sign-off counts each register file at 7.5 mW (its Liberty power on the workload plus the
+  2 mW that the locked limits add), where the specification asks for 2 mW; that limit is listed as
+  pending. The bump array's VSS row along the north edge took VSS from 2.86% to 1.72%; VDD's
+  nearest row is 22 um below the hot spot, so what is left lies in the band's lower grid around
+  the register-file column, for the next floorplan.
 - Sign-off's design check refuses a bench that reaches inside the design, so the Gray coding of
   the crossing FIFOs' pointers is checked by our own `make gray-check` rather than in the judged
   bench (tried again with sign-off 1.6d this session, same refusal).
@@ -178,6 +177,8 @@ Each miss also stands in signoff/pending with its figure.
   stopped with DRT-1231 on an untouched pin in three runs on two patches. No cell of the base
   revision moves; cells on the failing paths take their SLVT twins in place (386 swaps).
 - `make signoff` from a clean checkout has not been run on the frozen outline; from the stage times
-  it would take about nine hours with the revision, over the five-hour target.
+  it would take about eight hours with the revision (the top's build is now about 2 h 15 min, its
+  detailed routing 1 h 13 min at fourteen threads with no post-route repair), over the five-hour
+  target.
 - Cell counts are over the estimates (see runs/synthesis-sizes.rst); the outlines are sized from
   the measured areas, and `PIXELS_PER_CYCLE` stays 2.
