@@ -454,7 +454,7 @@ tool's lines, the diagnosis and what followed.
      - top-tree-common-point
    * - the same with hold-buffer swaps on setup misses and the hooked register's clock driver, commit 31f00f0
      - fbd_top
-     - GDS, full sign-off (ir and electrical open; record on the old table)
+     - GDS, full sign-off (OPEN: ir, electrical)
      - +6.8
      - 0
      - +2.3

@@ -115,8 +115,8 @@ The step with both additions (commit 31f00f0)::
 Full sign-off (``signoff run signoff/fbd_top.toml``), and the revision's top on the same database
 with the revision's slice views (``make eco-top``, ``make eco-top-signoff``)::
 
-  fbd_top      27 passed; open: ir, electrical; failed: record (the table still held the previous top's figures)
-  fbd_top_eco  27 passed; open: ir, electrical; failed: record (the same)
+  fbd_top      SIGNOFF OPEN: 28 passed; open: ir, electrical
+  fbd_top_eco  27 passed; open: ir, electrical; failed: record (the table still held the previous top's figures)
   PASS  slack        setup +6.8 ps at SS, hold +2.3 ps (+2.2 ps in the revision), every mode and corner
   PASS  clocks       port skew and clock slew within their limits
   OPEN  electrical   slew/SS: 10 pins over; worst u_message_repeater/_1152_/A 343.3 ps (at most 320)
@@ -125,7 +125,9 @@ with the revision's slice views (``make eco-top``, ``make eco-top-signoff``)::
   PASS  drc, lvs, routing, equiv, gatesim, bench, crossings, power and the rest
   figures: setup_slack_ns=0.006843 hold_slack_ns=0.00232 cell_area_um2=4872.6 wire_length_um=6.232e+05
 
-``make record`` then wrote runs/signoff.csv from these runs. The remaining slew is on seven nets
+The first full runs of both configurations failed record too, on the table that still held the
+previous top's figures; ``make record`` wrote runs/signoff.csv from them, and the top's full run
+made again on the same database gives the verdict above. The remaining slew is on seven nets
 of about 90 to 200 um: five driven by BUFx2 and INVx2 cells that are already SLVT, two by a flop's
 QN (flops stay LVT). The IR check with the extra bump row was first run on its own (``--only ir``)
 on a copy of the configuration, then the row went into both top configurations, whose bump lists
@@ -152,4 +154,7 @@ build from the same tree with ``SLEW_MARGIN=20`` (a side folder, four threads, 3
   POST GRT after design repair: setup -4.2 ps, hold 3.2 ps, 0 slew violations
   POST GRT after hold repair: setup -5.6 ps, hold 6.4 ps, 0 slew violations
 
-Timing at global route is unchanged, so the margin is the change for the top's next build.
+Timing at global route is unchanged, so the margin is the change for the top's next build. Its
+detailed routing was started at ten threads beside the sign-off runs and stopped late in its first
+pass (9,744 violations at 90%), since it could not end and be judged before the end of the session;
+whether the routed slews stay under the limit is for that build to show.

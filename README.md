@@ -26,7 +26,8 @@ runs/eco-slice-trial.rst). The top is built on the partitions' views; its clock 
 the partitions' feed at their common point, so that timing between the top's registers and the
 partitions credits the shared clock path's derates back (runs/top-tree-common-point.rst). Built
 again from its tree with that change (detailed routing 1 h 13 min, no post-route repair), its full
-sign-off passes setup (+6.8 ps) and hold (+2.3 ps) at every corner, the clock checks, routing,
+sign-off gives SIGNOFF OPEN (28 checks passed): it passes setup (+6.8 ps) and hold (+2.3 ps) at
+every corner, the clock checks, routing,
 DRC, LVS, equivalence, the gate-level bench, crossings, constraints and power, and leaves open slew
 on 10 pins of 7 long nets (343.3 ps against 320) and static IR drop on VDD (2.50% against 2%; VSS
 1.72%). The revision's top, the same database with the revision's slice views, leaves the same
@@ -107,7 +108,7 @@ The flow's rules go by file dates. Before it makes anything, `flow/scripts/sourc
 every committed, unchanged file the date of the last commit that changed it, so a fresh checkout
 redoes a stage only where an input's content changed since the stage was made.
 
-The test command is `make ci`; a clean clone of commit 2ebe78c ran `.ci/run` with an empty HOME in 8 minutes 32 seconds (17 checks passed) on the 15-core build machine, beside two top-level sign-off runs.
+The test command is `make ci`; a clean clone of commit 787fdfc ran `.ci/run` with an empty HOME and a bare environment in 17 minutes 12 seconds (17 checks passed) on the 15-core build machine, beside two top-level sign-off runs.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
@@ -134,10 +135,10 @@ project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`
 Release 1.0 (doc/release-1.0.rst) delivers both revisions: this repository, and the hand-off
 views that `make handoff` builds for each, whose manifests are in runs/. `signoff run --release`
 (`make release`) gives SIGNOFF PASS for `fbd_slice`, `fbd_header` and the revision's slice, and
-fails for the revision's top on the top's items below, which the release lists as open. The base
-top's full run gives SIGNOFF OPEN on the same items, and its release run (run alone, after a
-first start was stopped by the kernel's out-of-memory handler) fails on those four and nothing
-else. A clean `make signoff` was not timed for this release.
+failed for the release's top (commit d9b7776) and the revision's top on the four top items that
+the release listed as open (hold, slew, clocks and IR drop), and on nothing else. The top was built
+again after the release (see Status); that top has had no release run. A clean `make signoff` was
+not timed for this release.
 
 ## Open items
 
