@@ -116,7 +116,7 @@ Full sign-off (``signoff run signoff/fbd_top.toml``), and the revision's top on 
 with the revision's slice views (``make eco-top``, ``make eco-top-signoff``)::
 
   fbd_top      SIGNOFF OPEN: 28 passed; open: ir, electrical
-  fbd_top_eco  27 passed; open: ir, electrical; failed: record (the table still held the previous top's figures)
+  fbd_top_eco  SIGNOFF OPEN: 28 passed; open: ir, electrical
   PASS  slack        setup +6.8 ps at SS, hold +2.3 ps (+2.2 ps in the revision), every mode and corner
   PASS  clocks       port skew and clock slew within their limits
   OPEN  electrical   slew/SS: 10 pins over; worst u_message_repeater/_1152_/A 343.3 ps (at most 320)
@@ -127,7 +127,7 @@ with the revision's slice views (``make eco-top``, ``make eco-top-signoff``)::
 
 The first full runs of both configurations failed record too, on the table that still held the
 previous top's figures; ``make record`` wrote runs/signoff.csv from them, and the top's full run
-made again on the same database gives the verdict above. The remaining slew is on seven nets
+and the revision's top's, made again on the same databases, give the verdicts above. The remaining slew is on seven nets
 of about 90 to 200 um: five driven by BUFx2 and INVx2 cells that are already SLVT, two by a flop's
 QN (flops stay LVT). The IR check with the extra bump row was first run on its own (``--only ir``)
 on a copy of the configuration, then the row went into both top configurations, whose bump lists

@@ -30,8 +30,8 @@ sign-off gives SIGNOFF OPEN (28 checks passed): it passes setup (+6.8 ps) and ho
 every corner, the clock checks, routing,
 DRC, LVS, equivalence, the gate-level bench, crossings, constraints and power, and leaves open slew
 on 10 pins of 7 long nets (343.3 ps against 320) and static IR drop on VDD (2.50% against 2%; VSS
-1.72%). The revision's top, the same database with the revision's slice views, leaves the same
-items open. Flat timing misses setup by 9.5 ps on `pix0_ready` into slice 0 and hold by 5.1 ps on
+1.72%). The revision's top, the same database with the revision's slice views, gives SIGNOFF OPEN
+on the same two items. Flat timing misses setup by 9.5 ps on `pix0_ready` into slice 0 and hold by 5.1 ps on
 4 endpoints. `make handoff` writes both revisions' views, and the view check passes for both.
 Release 1.0 (doc/release-1.0.rst) went out with the previous top and its items open.
 
