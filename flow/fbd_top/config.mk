@@ -60,7 +60,19 @@ export POST_GLOBAL_PLACE_TCL = $(FBD_SCRIPTS)/top_reset_leaves.tcl
 
 # CLOCK TREE
 # The partitions leave the tree and get a trunk of their own along the band (cts_partition_clock.tcl).
-export FBD_PARTITION_TRUNK = 1
+# A register file's clock pin buffer is the one of these that brings its lead nearest the middle of
+# FBD_SRAM_CLOCK_LEAD (cts_sram_clock.tcl): on the register file's clock pin their delays run from
+# 9.5 ps under that of BUFx6f to 21 ps over it. The fabric clocks' only early enough tap is the
+# root, which led by 61.4 to 67.4 ps with BUFx6f at the tree stage and by up to 65.3 ps routed, and
+# a delay stage takes about 15 ps (runs/top-tree-common-point.rst). The SRAM clocks are tuned after
+# the clock leaf split below (post_cts.tcl), on the tree as it stays. Routed, the fabric clocks' leads
+# came out 2 to 9 ps shorter than the tree's and the core clocks' 3 to 14 ps longer, so the top aims
+# at the middle of the plan's 40 to 60 ps, give or take 4.
+export FBD_SRAM_CLOCK_LEAD = 48 56
+export FBD_SRAM_CLOCK_PIN_CELLS = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_SL \
+  BUFx5_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+  BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 # The reset leaves leave the tree too, and each gets a clock leaf of its own next to it.
 export PRE_CTS_TCL = $(FBD_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FBD_SCRIPTS)/top_post_cts.tcl
@@ -80,7 +92,10 @@ export CLOCK_EARLIER_BY = 20
 export HOLD_SLACK_MARGIN = 25
 
 # GLOBAL ROUTE
-# Design repair runs again after the global route's hold repair (flow/scripts/top_post_grt.tcl).
+# Design repair at global route aims 20% under the slew limit (flow/scripts/top_pre_grt.tcl), and runs
+# again after the global route's hold repair (flow/scripts/top_post_grt.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FBD_SCRIPTS)/top_pre_grt.tcl
+export FBD_GRT_SLEW_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(FBD_SCRIPTS)/top_post_grt.tcl
 
 # ROUTING

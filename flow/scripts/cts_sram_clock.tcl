@@ -142,6 +142,25 @@ foreach entry $::sram_clock_pins {
     estimate_parasitics -placement
     incr delays
   }
+  # With FBD_SRAM_CLOCK_PIN_CELLS set, the pin buffer becomes whichever of those buffers puts the
+  # lead nearest the middle of the range. The pin's load is large, so their delays differ in steps of
+  # 2 to 4 ps, finer than a delay stage.
+  if {[info exists ::env(FBD_SRAM_CLOCK_PIN_CELLS)]} {
+    set pin_instance [get_cells [[[[$iterm getNet] getFirstOutput] getInst] getName]]
+    set best {}
+    foreach cell $::env(FBD_SRAM_CLOCK_PIN_CELLS) {
+      replace_cell $pin_instance $cell
+      estimate_parasitics -placement
+      set lead [expr {$writer_arrival - [get_property $clock_pin arrival_max_rise]}]
+      if {$best eq "" || abs($lead - $middle) < abs([lindex $best 0] - $middle)} {
+        set best [list $lead $cell]
+      }
+    }
+    replace_cell $pin_instance [lindex $best 1]
+    estimate_parasitics -placement
+    set lead [expr {$writer_arrival - [get_property $clock_pin arrival_max_rise]}]
+    puts [format "SRAM clock %s: pin buffer %s" [get_full_name $macro] [lindex $best 1]]
+  }
   puts [format "SRAM clock %s: tap %s, writers %d at %.1f ps, SRAM at %.1f ps, lead %.1f ps, %d delay buffers" \
     [get_full_name $macro] [$net getName] [llength $writer_clocks] $writer_arrival \
     [get_property $clock_pin arrival_max_rise] $lead $delays]

@@ -2,7 +2,11 @@
 if {[llength $::partition_clock_pins]} {
   source [file join [file dirname [info script]] cts_partition_clock.tcl]
 }
-source [file join [file dirname [info script]] cts_sram_clock.tcl]
+# With clock leaves split below, the SRAM clocks are tuned after the split, on the tree as it stays.
+set leaves_split [expr {[info exists ::env(FBD_TREE_CLOCK_LEAVES)] && $::env(FBD_TREE_CLOCK_LEAVES)}]
+if {!$leaves_split} {
+  source [file join [file dirname [info script]] cts_sram_clock.tcl]
+}
 
 # CLOCK LEAVES
 # The top's registers are sparse along the band, so the tree builder's sink clusters reach up to
@@ -12,7 +16,7 @@ source [file join [file dirname [info script]] cts_sram_clock.tcl]
 # registers move to an earlier net here, at the tree stage (flow/scripts/clock_leaves_lib.tcl), rather
 # than on the routed database, where routing the changes again did not converge
 # (runs/top-clock-leaves.rst).
-if {[info exists ::env(FBD_TREE_CLOCK_LEAVES)] && $::env(FBD_TREE_CLOCK_LEAVES)} {
+if {$leaves_split} {
   source [file join [file dirname [info script]] clock_leaves_lib.tcl]
   set ::clock_tree_built 1
   read_sdc $::env(FBD_SDC)
@@ -22,6 +26,7 @@ if {[info exists ::env(FBD_TREE_CLOCK_LEAVES)] && $::env(FBD_TREE_CLOCK_LEAVES)}
     $::env(CLOCK_EARLIER_BY)]
   clock_leaf_split [ord::get_db_block] $::env(CLOCK_LEAF_RADIUS)
   clock_leaf_apply $hooks
+  source [file join [file dirname [info script]] cts_sram_clock.tcl]
 }
 
 # CONSTRAINTS ON THE BUILT TREE

@@ -9,11 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # BAND GRID
 # Rails and M6 straps as in the partitions. The M5 straps of the two rails stand half a pitch apart
 # rather than in pairs: a pair leaves an 88 nm M4 slot between its rails' M2-M5 via stacks, exactly a
-# signal via with its spacing on both sides, and a router patch on such a via broke M4 spacing.
+# signal via with its spacing on both sides, and a router patch on such a via broke M4 spacing. They
+# stand 2.7 um apart a rail (5.4 um before): the rails between two VDD straps beside the register
+# files carried the cells' current 2.7 um along M1 and M2, and static drop on VDD there went from
+# 1.97% to 1.70% (runs/top-power-grid.rst, section Register-file column).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -58,11 +61,19 @@ set m5_pairs [expr {int(($bank_width - 2 * $bank_margin - $m5_pair) / $m5_pitch)
 set m7_pair 1.216 ;# two 0.544 straps with their 0.128 gap
 set m7_pitch [expr {2 * $m5_pitch}]
 set m7_pairs [expr {int(($bank_width - 2 * $bank_margin - $m7_pair) / $m7_pitch) + 1}]
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo [lrepeat 4 $bank_halo]
+# Along the files' north and south edges the grid's halo is half the placement halo: pdngen keeps the
+# band's straps a halo away from a macro, and with the whole halo the M5 straps stopped short of the
+# first rail beyond it, so that rail took its current along M1 and M2 from the straps either side of
+# the column (static drop 2.50% on VDD at its middle, runs/top-power-grid.rst).
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo [list $bank_halo 0.54 $bank_halo 0.54]
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -number_of_straps $m5_pairs \
   -offset [expr {($bank_width - ($m5_pairs - 1) * $m5_pitch - $m5_pair) / 2 + 0.06}]
 add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -number_of_straps $m7_pairs \
   -offset [expr {($bank_width - ($m7_pairs - 1) * $m7_pitch - $m7_pair) / 2 + 0.272}]
+# M6 straps across each file join its M5 and M7 straps at every crossing, where only stacked vias
+# through M6 did before.
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.9
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
