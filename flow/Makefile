@@ -89,6 +89,7 @@ $(call results,fbd_top,timing)/6_final.odb: $(top_timing_source)/6_final.odb \
     $(ROOT)/flow/scripts/routed_slvt.tcl $(ROOT)/flow/scripts/slvt_critical.tcl
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing \
 	  ROUTED_ODB=$(top_timing_source)/6_final.odb ROUTED_SPEF=$(top_timing_source)/6_final.spef ROUTED_HOLD_FLOOR=10 \
+	  ROUTED_PARTITION_SETUP_MARGIN=25 ROUTED_PARTITION_HOLD_FLOOR=20 \
 	  run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_timing
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-6_report
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-gds

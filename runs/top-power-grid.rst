@@ -156,6 +156,60 @@ rails' stacks. Each rail keeps its 5.4 um pitch and stack count. It costs about 
 (a clock buffer above bank 0); the register files do not change. The partitions keep their pairs,
 which routed clean.
 
+Register-file column
+====================
+
+The top of commit 31f00f0 (runs/top-tree-common-point.rst) read 2.50% on VDD and 1.72% on VSS in
+its full sign-off. Its voltage map (sign-off's ``VDD.voltage.csv``) put the worst cells on one
+rail: y = 130.14 um over banks 0 and 1 (0.6825 V, 109 cells between x = 411 and 451 um) and
+y = 99.90 um under banks 2 and 3 (0.6850 V), each the first rail beyond a register file's halo.
+The band's VDD M5 straps there began at 130.657 um, above the rail: pdngen keeps the band's
+straps a halo (1.08 um) away from the macro, and the rail lies 20 nm beyond it, so it had no
+M2-M5 stack between x = 408.4 and 435.4 um and took its current 13 um along M1 and M2. The next
+worst cells stood in the 7.8 um column between banks 1 and 2, on rails 4 um from the one VDD
+M5 strap there, in a drop of about 10 mV that the four register files (7.5 mW each in sign-off)
+make around them.
+
+Each candidate grid was built on that routed database with its VDD and VSS special wires removed
+(the method above) and judged by sign-off's IR check alone (``signoff run signoff/fbd_top.toml
+--only ir`` with the variant pointed at the scratch database, about 6 min each):
+
+.. list-table:: Static drop, sign-off's IR check, routed top of commit 31f00f0
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - as built (full sign-off)
+     - 2.50%
+     - 1.72%
+   * - B: register files' grid halo 0.54 um north and south (band straps reach the first rail)
+     - 2.02%
+     - 1.72%
+   * - C: B, and M6 pairs every 2.7 um across each register file
+     - 1.97%
+     - 1.58%
+   * - D: C, and the VDD bumps moved 20 um along the strip (21 columns)
+     - 1.97%
+     - 1.58%
+   * - E: C with the M6 pairs every 1.35 um
+     - 1.93%
+     - 1.51%
+   * - F: C, and the band's M5 straps 2.7 um apart a rail (5.4 um before)
+     - 1.70%
+     - 1.58%
+   * - G: F with the M6 pairs every 1.35 um
+     - 1.61%
+     - not read
+
+F is the new grid of ``top_pdn.tcl``. Its worst VDD point is a register file itself (bank 1,
+0.6881 V), so what remains is the drop of the mesh around the column rather than of a rail. G
+halves M6 over the register files, where the return bus crosses them, for 0.09% more, and was not
+taken. D had no gain and would have cost the array a column. The band's M5 power straps now take
+8.9% of M5 (4.4% before); the global route of commit 31f00f0 used 9.0% of M5 and 10.8% of M3 for
+signals. Whether the new grid routes clean, and what the rebuilt top reads, is for its build
+(runs/top-tree-common-point.rst, section Rebuild on the new grid).
+
 Not checked
 ===========
 

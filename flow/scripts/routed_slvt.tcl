@@ -58,16 +58,40 @@ for {set round 1} {$round <= 4} {incr round} {
 # are clocked early, a few of its hold buffers take their SLVT twins, each counted as 8 ps gained at
 # SS and 5 ps lost at FF: a path takes as many as its setup miss needs, and no more than its hold
 # slack above the floor pays for.
+# A path that starts or ends at a partition counts as missing below ROUTED_PARTITION_SETUP_MARGIN
+# (ps) when that is set: a partition's timing view gives its inner clock and data delays without
+# the 5% OCV of its own constraints, so the top sees such paths about 20 ps better than the flat
+# timing does (pix0_ready into slice 0's link registers: +11.0 ps at the top, -9.5 ps flat, on the
+# top of commit 31f00f0). Hold on such a path is seen about 10 ps better than flat too, so its hold
+# buffers keep ROUTED_PARTITION_HOLD_FLOOR (ps) of hold slack rather than the floor above.
 set hold_gain_ss 8.0
 set hold_cost_ff 5.0
-for {set round 1} {$hold_floor ne "" && $round <= 3} {incr round} {
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_margin} {
-    break
+set partition_margin [expr {[info exists ::env(ROUTED_PARTITION_SETUP_MARGIN)] ?
+  $::env(ROUTED_PARTITION_SETUP_MARGIN) : $setup_margin}]
+set partition_floor [expr {[info exists ::env(ROUTED_PARTITION_HOLD_FLOOR)] ?
+  $::env(ROUTED_PARTITION_HOLD_FLOOR) : $hold_floor}]
+proc at_partition {path} {
+  foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if {[catch {get_cells -quiet -of_objects $point} inst] || $inst eq ""} {
+      continue
+    }
+    if {[get_property $inst ref_name] in {fbd_slice fbd_header}} {
+      return 1
+    }
   }
+  return 0
+}
+for {set round 1} {$hold_floor ne "" && $round <= 3} {incr round} {
   set plans {}
-  foreach path [find_timing_paths -path_delay max -slack_max [expr {$setup_margin - 0.001}] \
+  foreach path [find_timing_paths -path_delay max -slack_max [expr {max($setup_margin, $partition_margin) - 0.001}] \
       -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set need [expr {$setup_margin - [sta::time_sta_ui [$path slack]]}]
+    set partition [at_partition $path]
+    set margin [expr {$partition ? max($setup_margin, $partition_margin) : $setup_margin}]
+    set floor [expr {$partition ? max($hold_floor, $partition_floor) : $hold_floor}]
+    set need [expr {$margin - [sta::time_sta_ui [$path slack]]}]
+    if {$need <= 0} {
+      continue
+    }
     set buffers {}
     foreach pin [[$path path] pins] {
       set inst [$pin instance]
@@ -77,18 +101,18 @@ for {set round 1} {$hold_floor ne "" && $round <= 3} {incr round} {
         lappend buffers $inst
       }
     }
-    lappend plans [list $need $buffers]
+    lappend plans [list $need $buffers $floor]
   }
   set swaps {}
   set taken {}
   foreach plan $plans {
-    lassign $plan need buffers
+    lassign $plan need buffers floor
     if {![llength $buffers]} {
       continue
     }
     set hold [tcl::mathfunc::min {*}[lmap inst $buffers {hold_slack_ps $inst}]]
     set count [expr {min([llength $buffers], int(ceil($need / $hold_gain_ss)),
-      int(floor(($hold - $hold_floor) / $hold_cost_ff)))}]
+      int(floor(($hold - $floor) / $hold_cost_ff)))}]
     foreach inst [lrange $buffers 0 [expr {$count - 1}]] {
       set name [get_full_name $inst]
       if {![dict exists $taken $name]} {
