@@ -134,10 +134,25 @@ for {set round 1} {$hold_floor ne "" && $round <= 3} {incr round} {
 }
 
 # SLEW
-# Drivers of nets over the slew limit take their SLVT twins too, where hold allows.
+# Drivers of nets over the slew limit take their SLVT twins too, where hold allows: the worst hold
+# path through the driver keeps the hold floor, and a path that starts or ends at a partition keeps
+# the partition's floor after the swap's cost. On the top of commit 31f00f0 this step took the
+# top's worst hold from 8.6 to 2.3 ps, among others with an INVx2 on the message repeater's east
+# output into slice 2, where flat timing read -5.1 ps; with the partition's floor it keeps 20 of
+# the 212 drivers and hold at 8.6 ps, and leaves 40 slew violations of 254 rather than 10.
+proc partition_hold_allows {inst} {
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  foreach path [find_timing_paths -path_delay min -through $outputs -group_path_count 20 \
+      -endpoint_path_count 1 -slack_max [expr {$::partition_floor + $::hold_cost_ff - 0.001}]] {
+    if {[at_partition $path]} {
+      return 0
+    }
+  }
+  return 1
+}
 puts "ROUTED SLVT slew violations before: [sta::max_slew_violation_count]"
 if {$hold_floor ne "" && [sta::max_slew_violation_count] > 0} {
-  swap_slew_drivers_to_slvt $hold_floor [list read_corners $spef]
+  swap_slew_drivers_to_slvt $hold_floor [list read_corners $spef] partition_hold_allows
   report_round "slew"
   puts "ROUTED SLVT slew violations after: [sta::max_slew_violation_count]"
 }

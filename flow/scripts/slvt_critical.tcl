@@ -109,7 +109,8 @@ proc is_clock_instance {inst} {
 # The driver of each net whose slew is over the limit takes its SLVT twin, which drives the same wire
 # with a sharper edge, again in place. A driver on a path within the hold floor (ps) of a hold miss
 # keeps its flavour.
-proc swap_slew_drivers_to_slvt {hold_floor_ps parasitics} {
+# With hold_check given, a driver is swapped only where that command, given the instance, returns 1.
+proc swap_slew_drivers_to_slvt {hold_floor_ps parasitics {hold_check ""}} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 1
   set text [sta::redirect_string_end]
@@ -147,7 +148,7 @@ proc swap_slew_drivers_to_slvt {hold_floor_ps parasitics} {
     if {$twin eq ""} {
       continue
     }
-    if {[hold_slack_ps $inst] < $hold_floor_ps} {
+    if {[hold_slack_ps $inst] < $hold_floor_ps || ($hold_check ne "" && ![{*}$hold_check $inst])} {
       incr held
       continue
     }
