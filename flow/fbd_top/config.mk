@@ -60,6 +60,7 @@ export POST_GLOBAL_PLACE_TCL = $(FBD_SCRIPTS)/top_reset_leaves.tcl
 
 # CLOCK TREE
 # The partitions leave the tree and get a trunk of their own along the band (cts_partition_clock.tcl).
+export FBD_PARTITION_TRUNK = 1
 # A register file's clock pin buffer is the one of these that brings its lead nearest the middle of
 # FBD_SRAM_CLOCK_LEAD (cts_sram_clock.tcl): on the register file's clock pin their delays run from
 # 9.5 ps under that of BUFx6f to 21 ps over it. The fabric clocks' only early enough tap is the
