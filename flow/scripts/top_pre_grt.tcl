@@ -7,3 +7,10 @@
 # route). The earlier stages keep their own repair as it was.
 set ::env(SLEW_MARGIN) $::env(FBD_GRT_SLEW_MARGIN)
 puts "Global route repair with a slew margin of $::env(SLEW_MARGIN)%"
+
+# M7 CAPACITY
+# The band's M5 straps at 2.7 um a rail moved vertical demand to M7 (1.2% used), and the first global
+# route on them ended with one overflow on M7 at the west edge of bank 2 (441.2, 126.5 um), where the
+# register file's own M7 strap leaves two tracks in the cell at the platform's 25% reduction. M7 keeps
+# a 10% reduction instead.
+set_global_routing_layer_adjustment M7 0.10
