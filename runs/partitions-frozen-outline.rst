@@ -93,6 +93,52 @@ buffers in place of 3,583, about 78 um2 less, half of the 154 um2 over the limit
 what a block loses in flat timing (4 to 6 ps), so it cannot go lower on its own; sharing the
 header-message inputs' hold padding ahead of their four slot registers is the next lever.
 
+Scan order and hold buffers
+===========================
+
+A later count on the repaired slice's database found the hold buffers elsewhere than the paragraph
+above says. Of its 4,020 hold buffers (293 um2, 3,583 from the tree stage and 437 from routing),
+3,269 drive scan inputs only, and tracing the chains puts 3,475 on scan links. The 1,491 counted in
+the message queue are links between its slot registers (``slot_msg[578]`` to ``slot_msg[882]``,
+for example), and the 973 in the window are the window's own links; none sits on the
+header-message inputs or on the payload buffer's read data. The chains are stitched by location
+before the tree exists, so most links join registers under different clock gates. After the tree
+a link within one clock leaf needed no hold buffer (1,008 links), a link between leaves of one
+branch 0.29 on average (376) and any other link 1.08 (2,820).
+
+A study in a separate folder stitched each chain again after the tree, through the leaves of one
+branch before the next, keeping each chain's registers, length and ends. From the slice's own
+placement, single-threaded, with the flow's own reports:
+
+.. list-table:: Slice tree stage, chains stitched again by clock leaf
+   :header-rows: 1
+
+   * - 
+     - as built
+     - stitched by leaf
+   * - utilization at the tree stage
+     - 46.80%
+     - 45.39%
+   * - hold buffers (endpoints)
+     - 3,583 (2,977)
+     - 664 (455)
+   * - setup at SS, hold at FF (tree stage)
+     - +19.7 ps, +6.2 ps
+     - +19.6 ps, +8.0 ps
+   * - scan links between leaves, scan wire
+     - 3,233, 11.8 mm
+     - 511, 17.5 mm
+   * - utilization at global route, overflow
+     - 46.8% (estimate), 0
+     - 45.48%, 0
+
+The same list-driven pin buffer that the top now uses for its register files (``cts_sram_clock.tcl``)
+put the header unit's four SRAM clock leads at 58.9 to 61.7 ps at the tree stage with a range of
+56 to 64 ps, against 46.3 to 53.3 ps before and 38.2 to 40.9 ps routed; setup and hold after the
+tree stage's repair did not change. Neither change was routed, repaired, signed off or
+scan-simulated, and the ECO's splice into re-stitched chains was not tried, so both wait for the
+partitions' next build.
+
 Not checked
 ===========
 
