@@ -129,7 +129,7 @@ placement, single-threaded, with the flow's own reports:
      - 3,233, 11.8 mm
      - 511, 17.5 mm
    * - utilization at global route, overflow
-     - 46.8% (estimate), 0
+     - not measured
      - 45.48%, 0
 
 The same list-driven pin buffer that the top now uses for its register files (``cts_sram_clock.tcl``)
