@@ -187,6 +187,17 @@ if {$hold_floor ne "" && [info exists ::env(CLOCK_EARLIER)]} {
   read_corners $spef
   report_round "port register clocks"
 }
+
+# LAST ROUND
+# The hold-buffer swaps and the port register's clock driver leave other paths as the worst, which
+# the rounds above never saw within the SLVT slack (u_header/pay_valid[3] into a payload queue's
+# clock gate, -1.7 ps behind five RVT repeaters with 383 ps of hold slack, on the build of commit
+# bf7a7ab), so they get one more round.
+if {$hold_floor ne "" && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+  swap_critical_to_slvt $::env(FBD_SLVT_SLACK) $::env(FBD_SLVT_SHARE) [list read_corners $spef] $hold_floor
+  report_round "last round"
+}
+
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 
