@@ -45,6 +45,7 @@ set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED
 # ROUTED_HOLD_FLOOR (ps) turns on the hold guard and the two steps below it (the top's build sets
 # it); without it the step swaps as the ECO's timing step always did.
 set hold_floor [expr {[info exists ::env(ROUTED_HOLD_FLOOR)] ? $::env(ROUTED_HOLD_FLOOR) : ""}]
+set ::slvt_escaped_lookup [expr {$hold_floor ne ""}]
 for {set round 1} {$round <= 4} {incr round} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_margin} {
     break

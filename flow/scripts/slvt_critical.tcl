@@ -91,8 +91,17 @@ proc hold_slack_ps {inst} {
   return $worst
 }
 
+# The database keeps brackets in hierarchical names escaped, so a plain lookup misses every cell under
+# a generate block and took it for a clock instance. With ::slvt_escaped_lookup set (the top's routed
+# step) the escaped name is tried too; the other steps keep the plain lookup, so that the databases
+# signed off with it are made again as they were.
+set ::slvt_escaped_lookup [expr {[info exists ::slvt_escaped_lookup] ? $::slvt_escaped_lookup : 0}]
 proc is_clock_instance {inst} {
-  set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  set name [get_full_name $inst]
+  set db_inst [[ord::get_db_block] findInst $name]
+  if {$db_inst eq "NULL" && $::slvt_escaped_lookup} {
+    set db_inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if {$db_inst eq "NULL"} {
     return 1
   }
