@@ -87,6 +87,8 @@ export FBD_TREE_CLOCK_LEAVES = 1
 export CLOCK_LEAF_RADIUS = 25
 export CLOCK_EARLIER = u_reset_control/u_core_sync/stage[2]$$_DFF_PN0_
 export CLOCK_EARLIER_BY = 20
+# The routed SLVT step gives the clock driver of each register in CLOCK_LATER its RVT twin.
+export CLOCK_LATER = u_reset_control/g_link[3].u_leaf/q$$_DFF_PN0_
 # Hold at the fast corner on the routed top came out up to 31 ps worse than the global route's
 # estimate after its repair (-31.9 ps against -1.0 ps, runs/top-build-frozen-outline.rst), on the
 # return bus's long wires into the partitions, so the top's hold repair aims that much higher.

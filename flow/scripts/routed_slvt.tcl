@@ -189,6 +189,35 @@ if {$hold_floor ne "" && [info exists ::env(CLOCK_EARLIER)]} {
   report_round "port register clocks"
 }
 
+# LATE PORT REGISTER CLOCKS
+# The clock driver of each register in CLOCK_LATER takes its RVT twin, for the last picoseconds on
+# the early side of the port registers' mean: the reset leaf of the slice 3 link stood 48.6 ps before
+# it at SS, against 47.2, on the build of commit bf7a7ab.
+if {$hold_floor ne "" && [info exists ::env(CLOCK_LATER)]} {
+  foreach name $::env(CLOCK_LATER) {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 976 "CLOCK_LATER names $name, which is not an instance of the top"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {[regexp {^(.*)_ASAP7_75t_L$} [[$driver getMaster] getName] -> stem]} {
+        replace_cell [$driver getName] [lindex [get_lib_cells */${stem}_ASAP7_75t_R] 0]
+        puts "ROUTED SLVT clock driver [$driver getName] of $name takes ${stem}_ASAP7_75t_R"
+      }
+    }
+  }
+  read_corners $spef
+  report_round "late port register clocks"
+}
+
 # LAST ROUND
 # The hold-buffer swaps and the port register's clock driver leave other paths as the worst, which
 # the rounds above never saw within the SLVT slack (u_header/pay_valid[3] into a payload queue's
