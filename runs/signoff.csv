@@ -38,18 +38,18 @@ fbd_top,bench_pixels_per_kcycle,8000
 fbd_top,bench_superblock_cycles,128
 fbd_top,bench_window_end_ns,17224
 fbd_top,bench_window_start_ns,1767
-fbd_top,cell_area_um2,4872.56
+fbd_top,cell_area_um2,5100.65
 fbd_top,core_area_um2,116629
 fbd_top,die_area_um2,118320
 fbd_top,excepted_endpoints,328
 fbd_top,exceptions,12
-fbd_top,hold_slack_ns,0.00232
+fbd_top,hold_slack_ns,0.006227
 fbd_top,period_ns,0.9434
-fbd_top,power_mw,188.075
-fbd_top,setup_slack_ns,0.006843
+fbd_top,power_mw,188.108
+fbd_top,setup_slack_ns,0.014889
 fbd_top,synth_cells,17067
 fbd_top,timed_endpoints,28386
-fbd_top,wire_length_um,623199
+fbd_top,wire_length_um,663483
 fbd_top,max_delays_ns,0.9434
 fbd_slice_eco,bench_cycles,34800
 fbd_slice_eco,bench_pixels_per_kcycle,8000
@@ -74,16 +74,16 @@ fbd_top_eco,bench_pixels_per_kcycle,8000
 fbd_top_eco,bench_superblock_cycles,128
 fbd_top_eco,bench_window_end_ns,17224
 fbd_top_eco,bench_window_start_ns,1767
-fbd_top_eco,cell_area_um2,4872.56
+fbd_top_eco,cell_area_um2,5100.65
 fbd_top_eco,core_area_um2,116629
 fbd_top_eco,die_area_um2,118320
 fbd_top_eco,excepted_endpoints,328
 fbd_top_eco,exceptions,12
-fbd_top_eco,hold_slack_ns,0.002188
+fbd_top_eco,hold_slack_ns,0.006404
 fbd_top_eco,period_ns,0.9434
-fbd_top_eco,power_mw,189.513
-fbd_top_eco,setup_slack_ns,0.006843
+fbd_top_eco,power_mw,189.546
+fbd_top_eco,setup_slack_ns,0.016442
 fbd_top_eco,synth_cells,17067
 fbd_top_eco,timed_endpoints,28386
-fbd_top_eco,wire_length_um,623199
+fbd_top_eco,wire_length_um,663483
 fbd_top_eco,max_delays_ns,0.9434
