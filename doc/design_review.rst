@@ -380,6 +380,13 @@ repaired partitions (commit b24d634, through global route) is routed.
        it by 9.5 ps on ``pix0_ready`` into slice 0's link registers, a path padded for hold at the
        top whose capture register the flat run sees 77 ps before the port budget's reference; it
        stands in signoff/pending (flat-timing).
+
+       The partitions' views appear to leave out the 5% OCV of a partition's inner paths (22.5 ps
+       on that pin), so the routed SLVT step now holds partition paths to 25 ps of setup and 20 ps
+       of hold. On the top built again on the register-file grid (commit 3647c84,
+       runs/top-rebuild-grid.rst) the top meets setup by 14.9 ps, and flat timing misses it by
+       68.0 ps on the message repeater's west outputs into slices 0 and 1, long top nets whose
+       slew at the slice pins the views do not carry. Open, in signoff/pending (flat-timing).
    * - C5
      - Top slew 479 ps on 127 pins; the reset leaves' clock pins at 191 ps of slew at TT and link
        0's leaf clocked 152 ps after the port registers.
@@ -403,7 +410,12 @@ repaired partitions (commit b24d634, through global route) is routed.
        the leaf nets and hooks the port register at the tree stage, repairs slew again after the
        global route's hold repair, and ends with drivers of slew violations on SLVT: clock slew
        and port skew pass, and slew is over on 10 pins of 7 long nets (343.3 ps), whose drivers
-       are already SLVT or are flops; those need larger drivers and routing again. Open.
+       are already SLVT or are flops; those need larger drivers and routing again.
+
+       The top built again on the register-file grid (commit 3647c84) repairs slew at global route
+       20% under the limit (135 violations on its estimate to none) and ends with 7 pins over
+       (358.1 ps), six of them drivers of header messages into slices 2 and 3 that keep their
+       flavour for the partitions' hold floor. Port skew and clock slew pass. Open.
    * - C6
      - Top static IR drop 10.9% on VSS at a register file, which one M5 strap of each rail crossed;
        one M4 spacing violation at a band strap.
@@ -423,7 +435,14 @@ repaired partitions (commit b24d634, through global route) is routed.
        the band's north edge, where the register files and the logic around them draw; the row at
        128 um completes the array, and on the top of commit 31f00f0 sign-off reads 2.50% on VDD and
        1.72% on VSS. VDD's nearest row stands 22 um below the hot spot, so what is left is in the
-       band's lower grid around the register-file column. Open.
+       band's lower grid around the register-file column.
+
+       The hot spot was one rail: the first row beyond a register file's halo had no M2-M5 stack
+       over the column, since pdngen kept the band's straps a halo away. The register files' grid
+       halo is now halved along their north and south edges, each register file has M6 straps of
+       its own, and the band's M5 straps stand 2.7 um apart a rail (runs/top-power-grid.rst). The
+       top built again on that grid (commit 3647c84) reads 1.72% on VDD and 1.59% on VSS in
+       sign-off, at 7.5 mW a register file. Closed.
    * - C7
      - Flat timing's shift mode timed ``scan_en`` into the AXI reader's clock gate at -587.7 ps,
        a path that sign-off's shift mode does not have.

@@ -184,3 +184,9 @@ full sign-off passes the top's hold, setup and clock checks, which this release 
 leaves slew on 10 pins and static IR drop on VDD (2.50%) open; the bump array gained its VSS row
 along the north edge. The tables above stay as the release's record: the rebuilt top has not had a
 release run, and the hand-off manifests in runs/ are now those of the rebuilt top.
+
+It was built once more from its power grid (runs/top-rebuild-grid.rst, commit 3647c84), with a
+denser grid around the register files. Its full sign-off passes static IR drop as well, and leaves
+only slew on 7 pins open; flat timing misses setup by 68.0 ps on the message repeater's long nets
+into slices 0 and 1. That top has not had a release run either, and the hand-off manifests in
+runs/ are now its own.

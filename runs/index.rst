@@ -473,5 +473,35 @@ tool's lines, the diagnosis and what followed.
      - 0 slew violations on the estimate (48 before)
      - top-tree-common-point
 
+   * - top on the register-file grid, first tree stage without the partition trunk setting, commit b3e8450
+     - fbd_top
+     - global route (stopped)
+     - -162.1 before repair
+     - n/a
+     - -104.9 before repair
+     - n/a
+     - n/a
+     - partitions balanced as macros, 113 delay buffers
+     - top-rebuild-grid
+   * - top on the register-file grid, global route at 25% on M7, commit bf7a7ab
+     - fbd_top
+     - global route (failed)
+     - n/a
+     - n/a
+     - n/a
+     - 1 (M7, bank 2)
+     - n/a
+     - n/a
+     - top-rebuild-grid
+   * - top on the register-file grid with its routed SLVT step, commit 3647c84
+     - fbd_top
+     - GDS, full sign-off (OPEN: electrical)
+     - +14.9
+     - 0
+     - +6.2
+     - 0
+     - 0 (router), deck passes
+     - IR 1.72% / 1.59%; flat setup -68.0
+     - top-rebuild-grid
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

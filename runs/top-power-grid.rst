@@ -207,8 +207,9 @@ F is the new grid of ``top_pdn.tcl``. Its worst VDD point is a register file its
 halves M6 over the register files, where the return bus crosses them, for 0.09% more, and was not
 taken. D had no gain and would have cost the array a column. The band's M5 power straps now take
 8.9% of M5 (4.4% before); the global route of commit 31f00f0 used 9.0% of M5 and 10.8% of M3 for
-signals. Whether the new grid routes clean, and what the rebuilt top reads, is for its build
-(runs/top-tree-common-point.rst, section Rebuild on the new grid).
+signals. The top built again on this grid (runs/top-rebuild-grid.rst, commit 3647c84) routed with no
+violation after M7's reduction at global route was taken from 25% to 10%, and its full sign-off
+reads 1.72% on VDD and 1.59% on VSS; the IR check passes.
 
 Not checked
 ===========

@@ -10,30 +10,30 @@ clock of 933 MHz.
 
 ![The top level routed: four slices and the header unit along the strip under the power grid, the band's routing along the north edge](runs/fbd_top_routed.png)
 
-*The top level as signed off (870 x 136 um, its placement of commit b24d634's floorplan on the
-partitions of commit 1bf3e12, built again from its clock tree with the tree on the partitions'
-common point and its SLVT step, commit 31f00f0): slices 0 and 1, the header unit and slices 2 and 3
-along the strip with 6 um channels, and the band's logic and the return buffer's register files
-along the north edge. The partitions routed on the frozen outline are in runs/fbd_slice_routed.png
-and runs/fbd_header_routed.png.*
+*The top level as signed off (870 x 136 um, on the partitions of commit 1bf3e12, built again from
+its power grid with the register-file column's grid, commit 3647c84): slices 0 and 1, the header
+unit and slices 2 and 3 along the strip with 6 um channels, and the band's logic and the return
+buffer's register files along the north edge. The partitions routed on the frozen outline are in
+runs/fbd_slice_routed.png and runs/fbd_header_routed.png.*
 
 **Status: not signed off.** Both partitions are built on the frozen outline with the post-route
 repair stage as the last stage of their build (runs/partitions-frozen-outline.rst, commit 1bf3e12),
 and each full `signoff run` gives SIGNOFF PASS, as does `signoff run --release` (29 checks passed
 each). The mode-11 revision's slice, made by the scripted ECO on that routed slice, gives SIGNOFF
 PASS and passes the release run (491 cells added against 757 allowed, setup +8.8 ps, hold +4.7 ps;
-runs/eco-slice-trial.rst). The top is built on the partitions' views; its clock tree now hangs on
-the partitions' feed at their common point, so that timing between the top's registers and the
-partitions credits the shared clock path's derates back (runs/top-tree-common-point.rst). Built
-again from its tree with that change (detailed routing 1 h 13 min, no post-route repair), its full
-sign-off gives SIGNOFF OPEN (28 checks passed): it passes setup (+6.8 ps) and hold (+2.3 ps) at
-every corner, the clock checks, routing,
-DRC, LVS, equivalence, the gate-level bench, crossings, constraints and power, and leaves open slew
-on 10 pins of 7 long nets (343.3 ps against 320) and static IR drop on VDD (2.50% against 2%; VSS
-1.72%). The revision's top, the same database with the revision's slice views, gives SIGNOFF OPEN
-on the same two items. Flat timing misses setup by 9.5 ps on `pix0_ready` into slice 0 and hold by 5.1 ps on
-4 endpoints. `make handoff` writes both revisions' views, and the view check passes for both.
-Release 1.0 (doc/release-1.0.rst) went out with the previous top and its items open.
+runs/eco-slice-trial.rst). The top is built on the partitions' views, with its clock tree on the
+partitions' feed at their common point (runs/top-tree-common-point.rst). It was built again from
+its power grid (runs/top-rebuild-grid.rst, commit 3647c84) with a denser grid around the return
+buffer's register files, a 20% slew margin at global route, register-file clock leads tuned on
+the final tree, and partition margins in its routed SLVT step. Its full sign-off gives
+SIGNOFF OPEN (29 checks passed): setup (+14.9 ps) and hold (+6.2 ps) at every corner, static IR
+drop, the clock checks, routing, DRC, LVS, equivalence, the gate-level bench, crossings,
+constraints and power pass, and slew on 7 pins (358.1 ps against 320) is open. The revision's top,
+the same database with the revision's slice views, gives the same verdict. Flat timing misses
+setup by 68.0 ps at SS on 66 endpoints (the message repeater's long nets into slices 0 and 1) and
+hold by 1.2 ps on one; the partitions' views do not show either. `make handoff` writes both
+revisions' views, and the view check passes for both. Release 1.0 (doc/release-1.0.rst) went out
+with an earlier top and its items open.
 
 ## RTL freeze
 
@@ -48,41 +48,41 @@ unit, a start rule for a slice that has run dry, and the slice's return-bus port
 
 Partition figures are from full `signoff run`s of the repaired databases of commit 1bf3e12 (setup at
 SS with 5% OCV and 30 ps uncertainty, hold at each corner, extracted parasitics). Top and flat
-figures are from the top's last stage (flow variant `timing`, commit 31f00f0), built on those
-partitions (runs/top-tree-common-point.rst). SRAM paths rest on the typical-only SRAM Liberty
+figures are from the top's last stage (flow variant `timing`, commit 3647c84), built on those
+partitions (runs/top-rebuild-grid.rst). SRAM paths rest on the typical-only SRAM Liberty
 with a 10% derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 943.4 ps at SS with OCV | setup +11.7 ps, hold +3.5 ps at FF | slice repaired, commit 1bf3e12 |
 | core clock, header unit | 943.4 ps at SS with OCV | setup +6.1 ps, hold +6.1 ps at FF | header unit repaired, commit 1bf3e12 |
-| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +6.8 ps, hold +2.3 ps | top, timing variant, commit 31f00f0 |
+| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +14.9 ps, hold +6.2 ps | top, timing variant, commit 3647c84 |
 | core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +8.8 ps, hold +4.7 ps | revision's slice, commit 1adc865 |
-| flat timing across the hierarchy | as above | setup -9.5 ps at SS (func, 121 endpoints), +513.3 ps (shift); hold -5.1 ps at FF on 4 endpoints | `make flat-timing`, top timing variant, commit 31f00f0 |
-| flat skew between partitions | 30 ps | 23.2 ps at SS, 19.1 ps at FF | `make clock-report`, top timing variant, commit 31f00f0 |
-| SRAM clock leads | 40 to 60 ps (plan) | slice 47.4 to 48.4 ps; header unit 38.2 to 40.9 ps; top 53.6 to 65.3 ps | `make clock-report` (partitions commit 1bf3e12, top commit 31f00f0) |
+| flat timing across the hierarchy | as above | setup -68.0 ps at SS (func, 66 endpoints), +506.5 ps (shift); hold -1.2 ps at FF on 1 endpoint | `make flat-timing`, top timing variant, commit 3647c84 |
+| flat skew between partitions | 30 ps | 17.9 ps at SS, 13.8 ps at FF | `make clock-report`, top timing variant, commit 3647c84 |
+| SRAM clock leads | 40 to 60 ps (plan) | slice 47.4 to 48.4 ps; header unit 38.2 to 40.9 ps; top 41.5 to 59.7 ps | `make clock-report` (partitions commit 1bf3e12, top commit 3647c84) |
 | throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128 | bench, `+case=workload` and `+case=exact27`, commit 57819b0 |
 | latency tolerance | 128 fabric cycles of memory latency (plan) | 8000/128 up to 160 fabric cycles, with the slice's port register | runs/bench-throughput.rst |
 | header-hit latency | 11 core cycles | 9 edges, held by RTL assertions in every bench run | bench |
 | scan shift clock | 10 ns | shift setup and hold met in the partitions' shift mode | partitions repaired, commit 1bf3e12 |
 | uncertainty | 30 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes in both partitions | partitions repaired |
-| SLVT share | at most 28% | slice 1.8%, header unit 9.9%, top 3.1%, revision's slice 3.0% | `make targets`; the ECO's timing step |
+| SLVT share | at most 28% | slice 1.8%, header unit 9.9%, top 3.6%, revision's slice 3.0% | `make targets`; the ECO's timing step |
 | utilization, slice | 46% | 47.0% (miss) | `make -f flow/Makefile fbd_slice-check`, repaired, commit 1bf3e12 |
 | utilization, header unit | 52% | 51.6% | `make -f flow/Makefile fbd_header-check`, repaired, commit 1bf3e12 |
 | outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456, 15,272 and 118,320 um2 (870 x 136 um) | sign-off goals |
-| global-route overflow | 0 in every partition | 0 in both partitions and at the top | `make targets`; runs/top-tree-common-point.rst |
+| global-route overflow | 0 in every partition | 0 in both partitions and at the top | `make targets`; runs/top-rebuild-grid.rst |
 | SRAM pins on track | every pin | slice 797 of 797, header unit 1030 of 1030, top 832 of 832 | `make targets` |
-| channels | at most 10 um | 5.98 to 6.00 um | `make targets`, top commit 31f00f0 |
+| channels | at most 10 um | 5.98 to 6.00 um | `make targets`, top commit 3647c84 |
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
-| static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 2.50% on VDD (miss) and 1.72% on VSS with each register file at 7.5 mW (sign-off); 1.34% and 1.37% at the specification's 2 mW with our own report on an earlier top (commit b24d634, before the VSS bump row; it agrees with sign-off on VSS and reads lower on VDD) | sign-off, top commit 31f00f0; flow/scripts/top_ir_report.tcl, commit b24d634 |
-| DRC, LVS | no class of error beyond a stock block's | every level passes, both revisions | sign-off, top commit 31f00f0 |
+| static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 1.72% on VDD and 1.59% on VSS with each register file at 7.5 mW (sign-off) | sign-off, top commit 3647c84; grid trials in runs/top-power-grid.rst |
+| DRC, LVS | no class of error beyond a stock block's | every level passes, both revisions | sign-off, top commit 3647c84 |
 | ECO disturbance | under 2% of the slice's instances | 491 cells added, 0 moved (1.28%) | revision's slice, commit 1adc865 |
 | size, slice | about 22,000 cells | 33,304 after synthesis | slice repaired |
 | size, header unit | about 19,000 cells | 25,252 after synthesis | header unit repaired |
 | size, top's own logic | about 10,000 cells | 17,060 with the four register files | top placement record |
 | bench coverage | 90% of lines and branches | passes at every level | sign-off at each level |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; survivors shown unobservable and unreachable | runs/bench-assertions.rst |
-| scan chains | four a partition | all 26 of the top shift clean; the revision's slice too | `make scan`, `make eco-scan` (top commit 31f00f0) |
+| scan chains | four a partition | all 26 of the top shift clean; the revision's slice too | `make scan`, `make eco-scan` (top commit 3647c84) |
 
 ## Using the repository
 
@@ -144,32 +144,29 @@ not timed for this release.
 
 Each miss also stands in signoff/pending with its figure.
 
-- Top slew: 343.3 ps against 320 ps at SS on 10 pins of 7 nets of about 90 to 200 um, whose
-  drivers are already SLVT (placement buffers, the message repeater's east outputs) or are flops
-  (`u_message_repeater/west_msg[200]`, `u_return_bus/east_data[2]`). Each needs a larger driver or
-  a buffer and its net routed again. The global route's design repair had left 48 slew
-  violations on its own estimate without changing a cell; run again on that database with a 20%
-  slew margin (`repair_design -slew_margin 20`, a probe outside the build) it mended all 48,
-  resizing 204 cells and adding 215 buffers, which is the change for the next build of the top.
-- Flat timing: setup -9.5 ps at SS on 121 endpoints (`pix0_ready` into slice 0's link registers,
-  padded for hold at the top while the flat run sees their clock 77 ps before the port budget's
-  reference), hold -5.1 ps at FF on 4 (the message repeater into slice 2's queue); the top's own
-  sign-off meets both on the partitions' views.
-- The top's register-file clock leads are 53.6 to 65.3 ps at SS, two over the plan's 60 (bank 1's
-  read clock, bank 3's write clock).
-- Slice utilization 47.0% against 46%: hold buffers take 283 um2, most of them on the
-  header-message inputs (10% input hold floor with a 10 ps hold margin) and on the payload
-  buffer's read data (the SRAM clock lead), and the return-bus register added about 85 um2.
-- Header unit SRAM clock leads of 38.2 and 39.8 ps at SS against 40 (the tree aims at 52 to 60).
-- Static IR drop at the top: 2.50% on VDD against 2% (VSS 1.72%), at cells beside the register
-  files. Sign-off counts each register file at 7.5 mW (its Liberty power on the workload plus the
-  2 mW that the locked limits add), where the specification asks for 2 mW; that limit is listed as
-  pending. The bump array's VSS row along the north edge took VSS from 2.86% to 1.72%; VDD's
-  nearest row is 22 um below the hot spot, so what is left lies in the band's lower grid around
-  the register-file column, for the next floorplan.
+- Top slew: 358.1 ps against 320 ps at SS on 7 pins. Six are the BUFx2 and INVx3 drivers of
+  header messages that the message repeater broadcasts to slices 2 and 3 (about 110 um to each
+  slice), which the routed SLVT step keeps in their flavour because their hold slack into the
+  partitions (16.5 to 24.0 ps at the top) is under the partitions' floor after a swap. Each needs
+  a larger driver or a buffer and its net routed again.
+- Flat timing: setup -68.0 ps at SS on 66 endpoints, all on the message repeater's west outputs
+  into the message queues of slices 0 and 1, where the last top buffer drives about 72 fF over some
+  300 um and the slice's input buffer arrives 466 ps later; hold -1.2 ps at FF on one endpoint (the
+  east outputs into slice 2). The top's own sign-off, which times the slices by their views, meets
+  both. The views appear to give a slice's inner paths without their 5% OCV and take the pin's
+  slew only as far as they were characterized, so the top must keep the slew at the partitions'
+  pins small as well; the routed SLVT step now holds partition paths to 25 ps of setup and 20 ps of hold
+  (runs/top-rebuild-grid.rst). The previous top missed by 9.5 ps and 5.1 ps.
+- Slice utilization 47.0% against 46%. Of its 4,020 hold buffers, 3,475 sit on scan links, because
+  the chains are stitched by location before the tree. A study that stitches them again by clock
+  leaf after the tree took the tree stage from 46.80% to 45.39% (runs/partitions-frozen-outline.rst);
+  it is for the partitions' next build.
+- Header unit SRAM clock leads of 38.2 and 39.8 ps at SS against 40. The list-driven pin buffer
+  that the top uses put them at 58.9 to 61.7 ps at the tree stage in a study, for the header unit's
+  next build.
 - Sign-off's design check refuses a bench that reaches inside the design, so the Gray coding of
   the crossing FIFOs' pointers is checked by our own `make gray-check` rather than in the judged
-  bench (tried again with sign-off 1.6d this session, same refusal).
+  bench (tried again with sign-off 1.6d, same refusal).
 - Crossings inside the return buffer's register files, which are written on `clk_fabric` and read
   on `clk_core`, are not searched by sign-off, because its crossing search stops at a macro's pins;
   the return buffer reads a word only behind the synchronized write pointer.
@@ -178,8 +175,11 @@ Each miss also stands in signoff/pending with its figure.
   stopped with DRT-1231 on an untouched pin in three runs on two patches. No cell of the base
   revision moves; cells on the failing paths take their SLVT twins in place (386 swaps).
 - `make signoff` from a clean checkout has not been run on the frozen outline; from the stage times
-  it would take about eight hours with the revision (the top's build is now about 2 h 15 min, its
-  detailed routing 1 h 13 min at fourteen threads with no post-route repair), over the five-hour
-  target.
+  it would take eight hours or more with the revision (the top's last build took 16 min for its
+  tree, 34 min for global route and 1 h 42 min for detailed routing at fourteen threads), over the
+  five-hour target.
+- The locked limits count each register file at its Liberty power plus 2 mW (7.5 mW in all),
+  where the specification asks to take 2 mW. The top's IR check passes at 7.5 mW, so no row is
+  pending for it.
 - Cell counts are over the estimates (see runs/synthesis-sizes.rst); the outlines are sized from
   the measured areas, and `PIXELS_PER_CYCLE` stays 2.
