@@ -159,48 +159,16 @@ if {$hold_floor ne "" && [sta::max_slew_violation_count] > 0} {
 }
 
 # PORT REGISTER CLOCKS
-# The tree stage moves each register in CLOCK_EARLIER to an earlier clock net; the driver of that net
-# takes its SLVT twin too, for the last picoseconds against the port registers' mean: the core reset
-# synchronizer's last stage stood 48.4 ps after it at SS, against 47.2, on the first build with the
-# hook at the tree stage.
-if {$hold_floor ne "" && [info exists ::env(CLOCK_EARLIER)]} {
-  foreach name $::env(CLOCK_EARLIER) {
-    set inst [ord::get_db_block]
-    set inst [$inst findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 975 "CLOCK_EARLIER names $name, which is not an instance of the top"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
-        continue
-      }
-      set driver [[$net getFirstOutput] getInst]
-      if {[regexp {^(.*)_ASAP7_75t_[RL]$} [[$driver getMaster] getName] -> stem]} {
-        replace_cell [$driver getName] [lindex [get_lib_cells */${stem}_ASAP7_75t_SL] 0]
-        puts "ROUTED SLVT clock driver [$driver getName] of $name takes ${stem}_ASAP7_75t_SL"
-      }
-    }
-  }
-  read_corners $spef
-  report_round "port register clocks"
-}
-
-# LATE PORT REGISTER CLOCKS
-# The clock driver of each register in CLOCK_LATER takes its RVT twin, for the last picoseconds on
-# the early side of the port registers' mean: the reset leaf of the slice 3 link stood 48.6 ps before
-# it at SS, against 47.2, on the build of commit bf7a7ab.
-if {$hold_floor ne "" && [info exists ::env(CLOCK_LATER)]} {
-  foreach name $::env(CLOCK_LATER) {
+# The clock driver of each register that a setting lists takes the twin of the given flavour, for the
+# last picoseconds against the port registers' mean.
+proc swap_clock_drivers {setting flavours twin} {
+  foreach name $::env($setting) {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
       set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
     }
     if {$inst eq "NULL"} {
-      utl::error FLW 976 "CLOCK_LATER names $name, which is not an instance of the top"
+      utl::error FLW 975 "$setting names $name, which is not an instance of the top"
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -208,12 +176,27 @@ if {$hold_floor ne "" && [info exists ::env(CLOCK_LATER)]} {
         continue
       }
       set driver [[$net getFirstOutput] getInst]
-      if {[regexp {^(.*)_ASAP7_75t_L$} [[$driver getMaster] getName] -> stem]} {
-        replace_cell [$driver getName] [lindex [get_lib_cells */${stem}_ASAP7_75t_R] 0]
-        puts "ROUTED SLVT clock driver [$driver getName] of $name takes ${stem}_ASAP7_75t_R"
+      if {[regexp "^(.*)_ASAP7_75t_($flavours)\$" [[$driver getMaster] getName] -> stem]} {
+        replace_cell [$driver getName] [lindex [get_lib_cells */${stem}_ASAP7_75t_$twin] 0]
+        puts "ROUTED SLVT clock driver [$driver getName] of $name takes ${stem}_ASAP7_75t_$twin"
       }
     }
   }
+}
+
+# The tree stage moves each register in CLOCK_EARLIER to an earlier clock net, and the driver of that
+# net takes its SLVT twin too: the core reset synchronizer's last stage stood 48.4 ps after the mean
+# at SS, against 47.2, on the first build with the hook at the tree stage.
+if {$hold_floor ne "" && [info exists ::env(CLOCK_EARLIER)]} {
+  swap_clock_drivers CLOCK_EARLIER R|L SL
+  read_corners $spef
+  report_round "port register clocks"
+}
+
+# The clock driver of each register in CLOCK_LATER takes its RVT twin: the reset leaf of the slice 3
+# link stood 48.6 ps before the mean at SS, against 47.2, on the build of commit bf7a7ab.
+if {$hold_floor ne "" && [info exists ::env(CLOCK_LATER)]} {
+  swap_clock_drivers CLOCK_LATER L R
   read_corners $spef
   report_round "late port register clocks"
 }
