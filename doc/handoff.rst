@@ -280,9 +280,9 @@ abstract and SPEF are rebuilt from the same database and equal the base revision
 Figures
 =======
 
-The figures below come from ``make handoff`` and ``make handoff-check`` (commit 31f00f0) on the
+The figures below come from ``make handoff`` and ``make handoff-check`` (commit 3fd0b80) on the
 final databases: the partitions' ``repair`` variant of commit 1bf3e12 and the top's ``timing``
-variant, the last stage of its build on those partitions (runs/top-tree-common-point.rst). They are the ones to refresh after each
+variant, the last stage of its build on those partitions (runs/top-rebuild-grid.rst). They are the ones to refresh after each
 rebuild. The base revision's run took about ten minutes with the partitions' layout sessions
 already made.
 
@@ -298,19 +298,19 @@ slice, 4256 flops                       214.8, 248.3, 262.0  167.8, 194.6, 206.1
 slice, 3 SRAMs                          189.9, 190.7, 192.0  149.0, 151.3, 155.6  125.3, 128.0, 133.6
 header unit, 4774 flops                 228.9, 248.3, 267.5  176.5, 192.1, 208.3  146.6, 160.3, 176.2
 header unit, 4 SRAMs                    202.3, 205.4, 208.9  155.4, 158.5, 161.3  128.6, 131.6, 134.1
-top ``clk_core``, 4834 flops            723.6, 779.8, 862.6  591.0, 635.3, 700.4  513.7, 551.6, 607.6
-top ``clk_core``, 4 register files      775.1, 779.8, 782.1  623.6, 626.9, 630.2  534.9, 539.4, 543.1
-top ``clk_fabric``, 431 flops           324.5, 335.8, 364.7  254.3, 266.8, 294.5  215.9, 229.0, 255.0
-top, ``u_header/clk``                   558.4                469.2                415.0
-top, ``u_slice0/clk``                   576.9                481.8                424.4
-top, ``u_slice1/clk``                   556.8                463.5                407.4
-top, ``u_slice2/clk``                   566.0                471.8                415.1
-top, ``u_slice3/clk``                   553.4                460.9                405.1
+top ``clk_core``, 4834 flops            675.2, 739.2, 798.8  537.7, 598.2, 656.4  457.2, 517.1, 578.6
+top ``clk_core``, 4 register files      689.9, 696.2, 702.3  544.7, 551.0, 556.1  461.7, 467.9, 472.3
+top ``clk_fabric``, 431 flops           319.4, 329.5, 339.1  251.7, 262.5, 271.2  214.5, 225.7, 233.9
+top, ``u_header/clk``                   475.1                392.1                342.2
+top, ``u_slice0/clk``                   490.1                401.8                348.9
+top, ``u_slice1/clk``                   492.8                404.6                352.0
+top, ``u_slice2/clk``                   493.9                405.6                352.6
+top, ``u_slice3/clk``                   493.1                404.7                352.0
 ======================================  ===================  ===================  ===================
 
-A partition's registers are reached at its pin's arrival plus its own insertion delay, so the top's
-latest ``clk_core`` registers are its own and the slices' at about 820 to 860 ps at SS. The views' clock tree path
-arcs give exactly that: ``write_timing_model`` took the top's maximum from the partition pins
+A partition's registers are reached at its pin's arrival plus its own insertion delay, so the
+slices' registers stand at about 705 to 756 ps at SS and the top's own reach 799 ps. The views'
+clock tree path arcs give exactly that: ``write_timing_model`` took the top's maximum from the partition pins
 alone, below its minimum, so each clock port's two arcs are written again from these arrivals,
 the partition pins with the partition's own arcs added (``flow/scripts/handoff_timing.tcl``).
 
@@ -322,7 +322,7 @@ level        SS (ps)             TT (ps)             FF (ps)
 ===========  ==================  ==================  ==================
 slice        334.9 to 393.7      259.5 to 298.0      211.8 to 243.5
 header unit  329.9 to 457.2      246.5 to 345.0      198.4 to 281.5
-top          434.4 to 1746.6     336.1 to 1431.0     280.3 to 1237.3
+top          431.0 to 2035.4     333.2 to 1657.5     277.4 to 1420.2
 ===========  ==================  ==================  ==================
 
 =================================  ===============  ===============  ===============
@@ -330,8 +330,8 @@ clock tree path, min and max (ps)  SS               TT               FF
 =================================  ===============  ===============  ===============
 slice ``clk``                      182.7, 262.0     143.2, 206.1     120.4, 175.2
 header unit ``clk``                195.7, 267.5     150.4, 208.3     124.3, 176.2
-top ``clk_core``                   693.5, 862.6     567.9, 700.4     493.9, 607.6
-top ``clk_fabric``                 310.1, 364.7     244.0, 294.5     207.6, 255.0
+top ``clk_core``                   645.8, 798.8     515.1, 656.4     438.3, 578.6
+top ``clk_fabric``                 304.9, 339.1     241.1, 271.2     206.1, 233.9
 =================================  ===============  ===============  ===============
 
 Every clock-to-output and clock tree arc is ordered FF < TT < SS at every point of its table, the
@@ -363,16 +363,13 @@ the ECO revision's slice are signed off; the top is not.
    * - item
      - figure
      - run
-   * - top slew on long nets whose drivers are already SLVT or are flops
-     - 343.3 ps against 320 ps on 10 pins of 7 nets at SS
-     - top, timing variant, 31f00f0
-   * - top static IR drop beside the register files
-     - 2.50% on VDD against 2% (VSS 1.72%), with each register file at 7.5 mW
-     - top, timing variant, 31f00f0
+   * - top slew on the message repeater's broadcast to slices 2 and 3
+     - 358.1 ps against 320 ps on 7 pins at SS
+     - top, timing variant, 3647c84
    * - flat timing across the hierarchy
-     - setup -9.5 ps at SS on 121 endpoints, hold -5.1 ps at FF on 4; see ``signoff/pending``
-       (flat-timing)
-     - ``make flat-timing``
+     - setup -68.0 ps at SS on 66 endpoints (long top nets into slices 0 and 1), hold -1.2 ps at
+       FF on 1; see ``signoff/pending`` (flat-timing)
+     - ``make flat-timing``, 3647c84
    * - crossings inside the register files
      - not searched by sign-off; our own ``make gray-check`` holds the Gray coding of both FIFOs'
        pointers
