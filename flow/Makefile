@@ -2,6 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 ROOT := $(abspath $(dir $(abspath $(lastword $(MAKEFILE_LIST))))..)
 BUILD ?= $(ROOT)/build/flow
 NUM_CORES ?= 6
+# The partitions' views for the top (PARTITION VIEWS below)
+VIEWS = $(ROOT)/build/views
 
 # SOURCE DATES
 # The flow's rules go by file dates, and a fresh checkout dates every file at the moment it was laid.
@@ -30,7 +32,7 @@ orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all $(LEVELS) $(foreach level,$(LEVELS),$(level)-synth $(STAGES:%=$(level)-%) $(level)-orfs \
-  $(level)-report $(level)-check $(level)-targets $(level)-abstract) fbd_top-clock fbd_top-timing
+  $(level)-report $(level)-check $(level)-targets $(level)-abstract) fbd_top-clock fbd_top-closure fbd_top-timing
 
 all: fbd_top
 
@@ -83,8 +85,25 @@ $(foreach level,$(LEVELS),$(eval $(call repair_rule,$(level))))
 # (TOP_REPAIR = 0); with TOP_REPAIR = 1 it starts from the post-route repair above, whose hold
 # buffers on the return bus's long wires into slice 2 had left setup at -157.5 ps there
 # (runs/top-build-frozen-outline.rst).
+#
+# TOP CLOSURE
+# Between the route and the SLVT step, the closure stage (flow/scripts/top_closure.tcl, flow variant
+# 'closure') repairs slew and capacitance on the extracted wires with the partitions' input pin
+# limits, holds paths into the partitions to their hold floor, repairs what is left of setup and
+# hold, and routes the changed nets and their neighbours again. TOP_CLOSURE = 0 leaves it out.
 TOP_REPAIR ?= 0
-top_timing_source = $(call results,fbd_top,$(if $(filter 1,$(TOP_REPAIR)),repair,base))
+TOP_CLOSURE ?= 1
+CLOSURE_THREADS ?= $(NUM_CORES)
+$(call results,fbd_top,closure)/6_final.odb: $(call results,fbd_top,base)/6_final.odb \
+    $(ROOT)/flow/scripts/top_closure.tcl $(ROOT)/flow/scripts/reroute_changed.tcl \
+    $(foreach level,fbd_slice fbd_header,$(VIEWS)/$(level)/$(level)_slow.lib $(VIEWS)/$(level)/$(level)_fast.lib)
+	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=closure \
+	  NUM_CORES=$(CLOSURE_THREADS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_closure.tcl RUN_LOG_NAME_STEM=7_closure
+	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=closure do-6_report
+	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=closure do-gds
+fbd_top-closure: fbd_top-finish
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile $(call results,fbd_top,closure)/6_final.odb
+top_timing_source = $(call results,fbd_top,$(if $(filter 1,$(TOP_REPAIR)),repair,$(if $(filter 1,$(TOP_CLOSURE)),closure,base)))
 $(call results,fbd_top,timing)/6_final.odb: $(top_timing_source)/6_final.odb \
     $(ROOT)/flow/scripts/routed_slvt.tcl $(ROOT)/flow/scripts/slvt_critical.tcl
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing \
@@ -93,7 +112,7 @@ $(call results,fbd_top,timing)/6_final.odb: $(top_timing_source)/6_final.odb \
 	  run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_timing
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-6_report
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-gds
-fbd_top-timing: $(if $(filter 1,$(TOP_REPAIR)),fbd_top-repair,fbd_top-finish)
+fbd_top-timing: $(if $(filter 1,$(TOP_REPAIR)),fbd_top-repair,$(if $(filter 1,$(TOP_CLOSURE)),fbd_top-closure,fbd_top-finish))
 	$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile $(call results,fbd_top,timing)/6_final.odb
 
 # TOP CLOCK LEAVES
@@ -113,14 +132,17 @@ fbd_top-clock: fbd_top-finish
 # partition's database is newer. Each corner has a session of its own, so that the fast view keeps
 # its own clock-to-output. The typical view serves sign-off's power corner, and its library list is
 # expanded in the flow, where the platform defines it.
+# Each timed input pin of a view carries VIEW_PIN_SLEW (ps) as its max_transition, the kit's own
+# default limit, so that the top repairs and checks the slew there (flow/scripts/view_pin_limits.tcl).
 ABSTRACT_SOURCE ?= 6_final
 VIEW_VARIANT ?= repair
-VIEWS = $(ROOT)/build/views
-views = FLOW_VARIANT=$(VIEW_VARIANT) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEWS_DIR=$(VIEWS)/$(1) run \
-  RUN_SCRIPT=$(ROOT)/flow/scripts/top_partition_views.tcl
+export VIEW_PIN_SLEW ?= 320
+views = FLOW_VARIANT=$(VIEW_VARIANT) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEWS_DIR=$(VIEWS)/$(1) \
+  FBD_VIEW_PIN_SLEW=$(VIEW_PIN_SLEW) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_partition_views.tcl
 define view_rule
 $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1)_slow.lib $(VIEWS)/$(1)/$(1)_fast.lib \
-    $(VIEWS)/$(1)/$(1)_typical.lib &: $(call results,$(1),$(VIEW_VARIANT))/$(ABSTRACT_SOURCE).odb
+    $(VIEWS)/$(1)/$(1)_typical.lib &: $(call results,$(1),$(VIEW_VARIANT))/$(ABSTRACT_SOURCE).odb \
+    $(ROOT)/flow/scripts/top_partition_views.tcl $(ROOT)/flow/scripts/view_pin_limits.tcl
 	$$(call orfs,$(1)) CORNERS=slow $$(call views,$(1)) RUN_LOG_NAME_STEM=views_slow
 	$$(call orfs,$(1)) CORNERS=fast $$(call views,$(1)) RUN_LOG_NAME_STEM=views_fast
 	$$(call orfs,$(1)) CORNERS=typical TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \

@@ -10,6 +10,9 @@ HANDOFF_REVISION ?= base
 HANDOFF_THREADS ?= 4
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_MANIFEST ?= $(HANDOFF_ROOT)/runs/handoff-manifest-$(HANDOFF_REVISION).csv
+# Every timed input pin of a view carries this max_transition (ps), as the partitions' views for the
+# top do (flow/scripts/view_pin_limits.tcl).
+VIEW_PIN_SLEW ?= 320
 
 # The mode-11 revision's slice and top are the ECO stage's, in its copy of the tree, so that every
 # target of that revision (the views, the manifest and the check) reads the same databases without
@@ -67,7 +70,8 @@ handoff_orfs = mkdir -p $(call handoff_work,$(1)) && cd $(call handoff_work,$(1)
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(HANDOFF_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(call handoff_work,$(1)) NUM_CORES=$(HANDOFF_THREADS) HANDOFF_SOURCE=$(call handoff_source,$(1)) \
   HANDOFF_VIEWS=$(call handoff_views,$(1)) HANDOFF_WORK=$(call handoff_work,$(1)) \
-  HANDOFF_CORNERS="$(handoff_corners)" FBD_VIEWS=$(HANDOFF_DIR)/$(HANDOFF_REVISION)
+  HANDOFF_CORNERS="$(handoff_corners)" FBD_VIEWS=$(HANDOFF_DIR)/$(HANDOFF_REVISION) \
+  FBD_VIEW_PIN_SLEW=$(VIEW_PIN_SLEW)
 handoff_script = RUN_SCRIPT=$(HANDOFF_ROOT)/flow/scripts/handoff_$(1).tcl
 handoff_record = python3 $(HANDOFF_ROOT)/flow/scripts/handoff_manifest.py record \
   --record $(call handoff_run,$(1),$(2)) --target handoff-$(1) --variant $(HANDOFF_VARIANT_$(1)) \
@@ -117,6 +121,7 @@ $(call handoff_run,fbd_top,gds): $(call handoff_run,fbd_top,layout) \
 define handoff_corner_rules
 $(call handoff_run,$(1),timing_$(2)): $(call handoff_run,$(1),layout) $(call handoff_source,$(1)) \
     $(HANDOFF_ROOT)/constraints/$(1).sdc $(HANDOFF_ROOT)/flow/scripts/handoff_timing.tcl \
+    $(HANDOFF_ROOT)/flow/scripts/view_pin_limits.tcl \
     $(if $(filter fbd_top,$(1)),$(call handoff_run,fbd_slice,timing_$(2)) $(call handoff_run,fbd_header,timing_$(2)))
 	$(call handoff_orfs,$(1)) CORNERS=$(2) $(call handoff_libs,$(1),$(2)) $(call handoff_script,timing) \
 	  RUN_LOG_NAME_STEM=handoff_timing_$(2) run

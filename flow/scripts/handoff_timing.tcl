@@ -75,6 +75,9 @@ regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$voltage_maps" text
 set stream [open $lib_file w]
 puts -nonewline $stream $text
 close $stream
+# Each timed input pin gets the library's slew limit (flow/scripts/view_pin_limits.tcl).
+source [file join [file dirname [info script]] view_pin_limits.tcl]
+limit_view_pin_slew $lib_file
 
 # CLOCK ARRIVALS
 # Late arrival of the rising edge at every register clock pin without the on-chip variation

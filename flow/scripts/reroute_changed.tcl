@@ -1,7 +1,8 @@
 # ECO PROCEDURES FOR A ROUTED DATABASE
 # State before a change, legalization of the changed cells alone, and routing of the changed nets and
 # of the nets of the cells beside them, with the router's fresh guides for those nets. Used by the
-# top's clock stage (top_clock_leaves.tcl); the partitions' post-route repair keeps its own copy of
+# top's clock stage (top_clock_leaves.tcl) and closure stage (top_closure.tcl), whose reports take
+# the stage's name (stem); the partitions' post-route repair keeps its own copy of
 # the same steps, so that its databases stay current. The ECO stage (eco_slice.tcl) takes the state
 # procedures from here.
 
@@ -57,7 +58,7 @@ proc legalize_changed {block before} {
 # 'global_route -start_incremental' called before the change. The
 # router stops with DRT-1231 on a pin of an untouched net whose access a changed cell now blocks,
 # hence the neighbours.
-proc reroute_changed {block before net_before margin} {
+proc reroute_changed {block before net_before margin {stem 7_clock}} {
   set changed {}
   dict for {name figures} [instance_state $block] {
     if {![dict exists $before $name] || [dict get $before $name] ne $figures} {
@@ -109,7 +110,7 @@ proc reroute_changed {block before net_before margin} {
     }
   }
   puts "REROUTE nets: $rerouted"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_[string map {7_ ""} $stem].rpt
 
   # Nets that keep their wires lose their guides, or the router would lay a second route over them.
   foreach net [$block getNets] {
@@ -117,11 +118,11 @@ proc reroute_changed {block before net_before margin} {
       $net clearGuides
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_clock_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -drc_report_iter_step 5 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   if {$violations != 0} {
-    utl::error FLW 975 "Detailed routing left $violations violations ($::env(REPORTS_DIR)/7_clock_drc.rpt)"
+    utl::error FLW 975 "Detailed routing left $violations violations ($::env(REPORTS_DIR)/${stem}_drc.rpt)"
   }
   if {![design_is_routed -verbose]} {
     utl::error FLW 976 "Detailed routing left unrouted nets"

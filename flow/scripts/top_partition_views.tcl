@@ -37,7 +37,9 @@ if {[string match 6_* $::env(ABSTRACT_SOURCE)]} {
 # VIEWS
 # One corner is loaded in each session, so the view carries that corner's clock-to-output.
 set_clock_latency -source 0 [all_clocks]
+source [file join [file dirname [info script]] view_pin_limits.tcl]
 foreach corner $::env(CORNERS) {
   write_timing_model -scene $corner $views/${design}_$corner.lib
+  limit_view_pin_slew $views/${design}_$corner.lib
 }
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
