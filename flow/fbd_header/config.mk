@@ -18,5 +18,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_TCL = $(FBD_SCRIPTS)/stitch_placed.tcl
 export PLACE_DENSITY = 0.55
 
+# CLOCK TREE
+# The header unit's routed SRAM leads came out 7 to 12 ps shorter than the tree's, so its tree aims at
+# 56 to 64 ps, and each SRAM clock pin buffer is the one of these that brings the lead nearest 60 ps.
+export FBD_SRAM_CLOCK_LEAD = 56 64
+export FBD_SRAM_CLOCK_PIN_CELLS = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_R \
+  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+
 # ROUTING
 export MAX_ROUTING_LAYER = M6

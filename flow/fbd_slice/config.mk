@@ -16,5 +16,9 @@ export PDN_TCL = $(FBD_SCRIPTS)/partition_pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FBD_SCRIPTS)/fbd_slice_pins.tcl
 export PLACE_DENSITY = 0.50
 
+# CLOCK TREE
+# Scan chains are stitched again leaf by leaf once the tree is built (scan_leaf_order.tcl).
+export FBD_SCAN_LEAF_ORDER = 1
+
 # ROUTING
 export MAX_ROUTING_LAYER = M6

@@ -29,6 +29,11 @@ if {$leaves_split} {
   source [file join [file dirname [info script]] cts_sram_clock.tcl]
 }
 
+# SCAN ORDER BY CLOCK LEAF
+if {[info exists ::env(FBD_SCAN_LEAF_ORDER)] && $::env(FBD_SCAN_LEAF_ORDER)} {
+  source [file join [file dirname [info script]] scan_leaf_order.tcl]
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port delays count from the mean clock arrival at the registers, which exists only now that the
 # tree is built, so the constraints are read again before timing repair.

@@ -92,10 +92,10 @@ proc hold_slack_ps {inst} {
 }
 
 # The database keeps brackets in hierarchical names escaped, so a plain lookup misses every cell under
-# a generate block and took it for a clock instance. With ::slvt_escaped_lookup set (the top's routed
-# step) the escaped name is tried too; the other steps keep the plain lookup, so that the databases
-# signed off with it are made again as they were.
-set ::slvt_escaped_lookup [expr {[info exists ::slvt_escaped_lookup] ? $::slvt_escaped_lookup : 0}]
+# a generate block and took it for a clock instance. The escaped name is tried too, unless a step
+# sets ::slvt_escaped_lookup to 0: the routed SLVT step does where it runs without a hold floor (the
+# revision's slice), so that the revision's signed-off database is made again as it was.
+set ::slvt_escaped_lookup [expr {[info exists ::slvt_escaped_lookup] ? $::slvt_escaped_lookup : 1}]
 proc is_clock_instance {inst} {
   set name [get_full_name $inst]
   set db_inst [[ord::get_db_block] findInst $name]
