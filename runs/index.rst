@@ -503,5 +503,36 @@ tool's lines, the diagnosis and what followed.
      - 0 (router), deck passes
      - IR 1.72% / 1.59%; flat setup -68.0
      - top-rebuild-grid
+   * - slice study build with the scan order by clock leaf, commit fe010ea's flow
+     - fbd_slice
+     - post-route repair (not signed off)
+     - +6.8 (flow)
+     - 0 (flow)
+     - +6.5 (flow)
+     - 0
+     - 0 (router)
+     - utilization 45.5%
+     - partitions-frozen-outline
+   * - header unit study build with the pin buffer list, commit fe010ea's flow
+     - fbd_header
+     - detailed route; repair stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - SRAM leads 49.2 to 52.5 ps
+     - partitions-frozen-outline
+   * - top closure stage on the route of commit 3647c84, seven threads
+     - fbd_top
+     - detailed route, pass 2 (stopped by the kernel at 21 GB)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,083 at 80% of pass 2
+     - 2,488 cells changed
+     - top-closure
+
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

@@ -135,9 +135,40 @@ placement, single-threaded, with the flow's own reports:
 The same list-driven pin buffer that the top now uses for its register files (``cts_sram_clock.tcl``)
 put the header unit's four SRAM clock leads at 58.9 to 61.7 ps at the tree stage with a range of
 56 to 64 ps, against 46.3 to 53.3 ps before and 38.2 to 40.9 ps routed; setup and hold after the
-tree stage's repair did not change. Neither change was routed, repaired, signed off or
-scan-simulated, and the ECO's splice into re-stitched chains was not tried, so both wait for the
-partitions' next build.
+tree stage's repair did not change.
+
+Both changes in a full build (study folder)
+-------------------------------------------
+
+Both changes went into the flow for the partitions' next build (commit fe010ea), with the escaped
+name lookup of the SLVT swaps on in every step. Before that commit, a study folder built both
+partitions from the flow with both changes, from synthesis, side by side at four threads each:
+
+.. list-table:: Partitions built with the scan order by clock leaf and the header's pin buffer list
+   :header-rows: 1
+
+   * - 
+     - slice
+     - header unit
+   * - stages reached
+     - through the post-route repair, 2 h 13 min
+     - detailed route; the repair was stopped in its detailed route to free memory for the top
+   * - routed utilization (``fbd_slice-check`` on the repaired database)
+     - 45.5% (target 46%; 47.0% on the partitions of record)
+     - not measured
+   * - flow timing after the repair
+     - setup +6.8 ps, hold +6.5 ps
+     - not reached
+   * - SRAM clock leads at SS (``clock_report.tcl``, routed database before repair)
+     - not measured
+     - 49.2 to 52.5 ps (38.2 to 39.8 ps on the partitions of record)
+   * - scan shift (``tests/scan/scan_shift.sh fbd_slice``)
+     - all four chains pass
+     - not run
+
+Neither study database was signed off, the top was not built on them, and the mode-11 ECO's splice
+into re-stitched chains (``eco_slice.tcl``) was not tried; the partitions of record stay those of
+commit 1bf3e12 until the next build.
 
 Not checked
 ===========

@@ -1,0 +1,79 @@
+=====================================
+Partition pin slew and the top's closure stage
+=====================================
+
+Flat timing on the top of commit 3647c84 (runs/top-rebuild-grid.rst) missed setup by 68.0 ps at SS
+on 66 endpoints, all behind the message repeater's west outputs into slices 0 and 1, while the top's
+own sign-off met those paths. This record finds the cause, changes the partitions' views and adds a
+closure stage to the top's build.
+
+Cause
+=====
+
+Read with the flat timing's own session (``flow/scripts/flat_timing.tcl``, func, SS), the worst path
+runs from ``u_message_repeater/west_msg[15]`` through ``place10137`` (BUFx5 SLVT), whose net
+``net10129`` carries 70.8 fF of wire to ``hdr_msg[15]`` of slices 0 and 1::
+
+  place10137/Y (BUFx5_ASAP7_75t_SL)        slew   31.8 ps           1234.6 ps
+  u_slice0/input290/A (BUFx2_ASAP7_75t_L)  slew  991.1 ps  +329.2   1563.8 ps
+  u_slice0/input290/Y                      slew   49.0 ps  +137.2   1701.1 ps
+  slack                                                              -68.0 ps
+
+The top's extraction gives the branch to slice 0 a segment of 3,141 ohm with 17.8 fF of coupling to
+one neighbour. The slice's view (``write_timing_model``) gives ``hdr_msg[15]`` scalar setup and
+hold constraints, taken at the pin's ideal slew, and no ``max_transition``, so neither the top's
+design repair nor its sign-off's slew check looked at the slew there, and the top's timing takes
+the slice's input buffer at its ideal-slew delay rather than the 137 ps that 991 ps of slew costs.
+
+Read at SS in a session of sign-off's own top files (its netlist, extraction and constraints, with
+the views), 1,418 of the 2,769 partition input pins stood over 300 ps: the scan inputs of slices 2
+and 3 and of the header unit at 2.1 to 6.6 ns (driven by BUFx12f repeaters across the strip), and
+the return bus's and message repeater's outputs into the slices up to 1,363 ps. Flat timing met all
+but the 66 endpoints above, since most of those paths have slack to spare; the slew itself was
+never judged.
+
+Fix
+===
+
+- Views (``flow/scripts/view_pin_limits.tcl``, commit 6a01b54): every timed input pin of a
+  partition's view, for the top and in the hand-off, carries the kit's own
+  ``default_max_transition``, 320 ps, as its ``max_transition``. Clock pins, supply pins and inputs
+  without a timing arc (the header unit's unread ``ret_data`` bits) get none. The views of the
+  partitions of commit 1bf3e12 were written again and differ from the earlier ones only by those
+  lines (570 pins of the slice, 420 of the header unit). The top's design repair and its sign-off's
+  slew check now see those pins as they see every cell pin.
+- Closure stage (``flow/scripts/top_closure.tcl``, flow variant ``closure``, between the route and
+  the routed SLVT step): design repair at a 10% slew margin on the extracted wires, then every path
+  into a partition pin held to the partitions' hold floor of 20 ps with their setup margin of 25 ps
+  (``rsz::repair_hold_pin`` a pin at a time), setup and hold repair at 5 and 2 ps, legalization of
+  the new and resized cells alone, and detailed routing of their nets and of the nets of every cell
+  within 2 um (``flow/scripts/reroute_changed.tcl``). The SLVT step then starts from its database.
+
+The next build of the top sees the limits from its placement on, so its closure stage should find
+far less to do.
+
+First run (fourteen threads)
+============================
+
+From the routed database of commit 3647c84 before its SLVT step (flow extraction)::
+
+  CLOSURE before: setup -80.7 ps, hold 6.2 ps, slew violations 1405, capacitance violations 0, partition pins over their limit 1319 (worst 6609.3 ps)
+  [INFO RSZ-0038] Inserted 1809 buffers in 1017 nets.
+  CLOSURE design repair: setup -80.7 ps, hold -26.2 ps, slew violations 13, capacitance violations 0, partition pins over their limit 6 (worst 523.4 ps)
+  CLOSURE round 1: 249 partition pins under the hold floor
+  CLOSURE round 2: 0 partition pins under the hold floor
+  CLOSURE timing repair: setup 5.1 ps, hold 10.8 ps, slew violations 13, capacitance violations 0, partition pins over their limit 6 (worst 523.4 ps)
+  REROUTE cells changed: 2488
+  REROUTE cells beside them: 10167
+  REROUTE nets: 16255
+
+The partition pins' hold repair added 387 buffers (up to five a pin): the repeaters took the slow
+wires out of those paths, and the views ask 225 to 236 ps of hold at a slice's message pins. The
+setup and hold figures after the repair count the new nets without wires (EST-0027), as the
+partitions' post-route repair does; the SLVT step that follows times the routed database.
+
+A first attempt at seven threads was stopped by the kernel at 21 GB, 1 h 51 min in, in the second
+pass of detailed routing, while two partition study builds shared the machine (about 14 GB each);
+the header unit's study build was stopped, and the run above started again from the same
+database at fourteen threads while the slice's study build finished its last minutes; it gave the
+same counts to the line up to routing.

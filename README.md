@@ -91,7 +91,7 @@ with a 10% derate, so they are estimates.
 | `make test` | model self-check and vector check, then lock, design and bench at every level |
 | `make ci` | what CI runs on every landing (`.ci/run`): the above, the Gray check, mutants, the mode-11 revision's vectors, bench and mutants, the slice through placement, the early sign-off of every level and the floorplan check |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make -f flow/Makefile fbd_slice` | one level through the flow to its post-route repair stage (`fbd_header` likewise; `fbd_top` on to its SLVT step on the routed wires, straight from its route (`TOP_REPAIR=1` puts its post-route repair ahead); `-synth`, `-place`, `-report`, `-check` for parts; `TOP_CLOCK_STAGE=1` puts the top's post-route clock stage ahead of its repair) |
+| `make -f flow/Makefile fbd_slice` | one level through the flow to its post-route repair stage (`fbd_header` likewise; `fbd_top` on to its closure stage on the routed wires and then its SLVT step (`TOP_CLOSURE=0` leaves the closure out, `TOP_REPAIR=1` puts the post-route repair ahead instead); `-synth`, `-place`, `-report`, `-check` for parts; `TOP_CLOCK_STAGE=1` puts the top's post-route clock stage ahead of its repair) |
 | `make -f flow/Makefile fbd_slice-targets` | the specification targets that sign-off does not measure, on a level's final database (SLVT share, overflow, SRAM pins on track, clock figures; outline and channels at the top) |
 | `make clock-report` | insertion, skew and SRAM clock leads of every level at SS and FF, and the flat skew between partitions |
 | `make flat-timing` | setup at SS and hold at FF across the whole hierarchy in sta, both modes, from each level's sign-off netlist and SPEF |
@@ -158,13 +158,14 @@ Each miss also stands in signoff/pending with its figure.
   slew only as far as they were characterized, so the top must keep the slew at the partitions'
   pins small as well; the routed SLVT step now holds partition paths to 25 ps of setup and 20 ps of hold
   (runs/top-rebuild-grid.rst). The previous top missed by 9.5 ps and 5.1 ps.
-- Slice utilization 47.0% against 46%. Of its 4,020 hold buffers, 3,475 sit on scan links, because
-  the chains are stitched by location before the tree. A study that stitches them again by clock
-  leaf after the tree took the tree stage from 46.80% to 45.39% (runs/partitions-frozen-outline.rst);
-  it is for the partitions' next build.
-- Header unit SRAM clock leads of 38.2 and 39.8 ps at SS against 40. The list-driven pin buffer
-  that the top uses put them at 58.9 to 61.7 ps at the tree stage in a study, for the header unit's
-  next build.
+- Slice utilization 47.0% against 46% on the partitions of record. Of its 4,020 hold buffers, 3,475
+  sit on scan links, because the chains are stitched by location before the tree. The flow now
+  stitches them again by clock leaf after the tree (commit fe010ea); a study build of the slice from
+  that flow, through its post-route repair, reads 45.5% routed and shifts all four chains
+  (runs/partitions-frozen-outline.rst). It was not signed off, and the top was not built on it.
+- Header unit SRAM clock leads of 38.2 and 39.8 ps at SS against 40 on the partitions of record. The
+  list-driven pin buffer that the top uses is now in the header unit's flow too (commit fe010ea); a
+  study build from it read 49.2 to 52.5 ps on its routed database before repair.
 - Sign-off's design check refuses a bench that reaches inside the design, so the Gray coding of
   the crossing FIFOs' pointers is checked by our own `make gray-check` rather than in the judged
   bench (tried again with sign-off 1.6d, same refusal).
