@@ -90,9 +90,12 @@ $(foreach level,$(LEVELS),$(eval $(call repair_rule,$(level))))
 # Between the route and the SLVT step, the closure stage (flow/scripts/top_closure.tcl, flow variant
 # 'closure') repairs slew and capacitance on the extracted wires with the partitions' input pin
 # limits, holds paths into the partitions to their hold floor, repairs what is left of setup and
-# hold, and routes the changed nets and their neighbours again. TOP_CLOSURE = 0 leaves it out.
+# hold, and routes the changed nets and their neighbours again. Off by default (TOP_CLOSURE = 1 puts
+# it in): its first full run on the top of commit 3647c84 changed 2,488 cells, routed 16,255 nets
+# again and stopped with DRT-1231 on a register file's pin at the start of the router's third pass
+# (runs/top-closure.rst).
 TOP_REPAIR ?= 0
-TOP_CLOSURE ?= 1
+TOP_CLOSURE ?= 0
 CLOSURE_THREADS ?= $(NUM_CORES)
 $(call results,fbd_top,closure)/6_final.odb: $(call results,fbd_top,base)/6_final.odb \
     $(ROOT)/flow/scripts/top_closure.tcl $(ROOT)/flow/scripts/reroute_changed.tcl \

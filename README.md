@@ -91,7 +91,7 @@ with a 10% derate, so they are estimates.
 | `make test` | model self-check and vector check, then lock, design and bench at every level |
 | `make ci` | what CI runs on every landing (`.ci/run`): the above, the Gray check, mutants, the mode-11 revision's vectors, bench and mutants, the slice through placement, the early sign-off of every level and the floorplan check |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make -f flow/Makefile fbd_slice` | one level through the flow to its post-route repair stage (`fbd_header` likewise; `fbd_top` on to its closure stage on the routed wires and then its SLVT step (`TOP_CLOSURE=0` leaves the closure out, `TOP_REPAIR=1` puts the post-route repair ahead instead); `-synth`, `-place`, `-report`, `-check` for parts; `TOP_CLOCK_STAGE=1` puts the top's post-route clock stage ahead of its repair) |
+| `make -f flow/Makefile fbd_slice` | one level through the flow to its post-route repair stage (`fbd_header` likewise; `fbd_top` on to its SLVT step on the routed wires, straight from its route (`TOP_CLOSURE=1` puts the closure stage ahead of it, `TOP_REPAIR=1` the post-route repair); `-synth`, `-place`, `-report`, `-check` for parts; `TOP_CLOCK_STAGE=1` puts the top's post-route clock stage ahead of its repair) |
 | `make -f flow/Makefile fbd_slice-targets` | the specification targets that sign-off does not measure, on a level's final database (SLVT share, overflow, SRAM pins on track, clock figures; outline and channels at the top) |
 | `make clock-report` | insertion, skew and SRAM clock leads of every level at SS and FF, and the flat skew between partitions |
 | `make flat-timing` | setup at SS and hold at FF across the whole hierarchy in sta, both modes, from each level's sign-off netlist and SPEF |
