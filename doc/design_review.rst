@@ -387,6 +387,13 @@ repaired partitions (commit b24d634, through global route) is routed.
        runs/top-rebuild-grid.rst) the top meets setup by 14.9 ps, and flat timing misses it by
        68.0 ps on the message repeater's west outputs into slices 0 and 1, long top nets whose
        slew at the slice pins the views do not carry. Open, in signoff/pending (flat-timing).
+
+       The failing path reaches slice 0's ``hdr_msg[15]`` with 991 ps of slew, and the slice's
+       input buffer takes 137 ps there, where the view's scalar constraint assumes ideal slew
+       (runs/top-closure.rst). The views now carry the kit's 320 ps limit on every timed input pin,
+       so the top's repair and sign-off judge that slew; the top of record is over it on 1,274
+       partition pins, and the closure stage that repairs them on the routed top stopped in
+       detailed routing. Open.
    * - C5
      - Top slew 479 ps on 127 pins; the reset leaves' clock pins at 191 ps of slew at TT and link
        0's leaf clocked 152 ps after the port registers.
@@ -415,7 +422,9 @@ repaired partitions (commit b24d634, through global route) is routed.
        The top built again on the register-file grid (commit 3647c84) repairs slew at global route
        20% under the limit (135 violations on its estimate to none) and ends with 7 pins over
        (358.1 ps), six of them drivers of header messages into slices 2 and 3 that keep their
-       flavour for the partitions' hold floor. Port skew and clock slew pass. Open.
+       flavour for the partitions' hold floor. Port skew and clock slew pass. With the views'
+       input pin limits (commit 6a01b54) it is over on 1,281 pins at SS, 1,274 of them partition
+       inputs that no check had judged before (runs/top-closure.rst). Open.
    * - C6
      - Top static IR drop 10.9% on VSS at a register file, which one M5 strap of each rail crossed;
        one M4 spacing violation at a band strap.

@@ -533,6 +533,26 @@ tool's lines, the diagnosis and what followed.
      - 8,083 at 80% of pass 2
      - 2,488 cells changed
      - top-closure
+   * - top closure stage again, fourteen threads
+     - fbd_top
+     - detailed route, third pass (DRT-1231 on a register file's pin)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,081 after pass 2
+     - 1,809 repair and 387 hold buffers
+     - top-closure
+   * - top of commit 3647c84, electrical check with the limited views
+     - fbd_top
+     - sign-off, electrical only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - slew over on 1,281 pins at SS (6.609 ns)
+     - top-closure
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

@@ -1,6 +1,6 @@
-=====================================
+==============================================
 Partition pin slew and the top's closure stage
-=====================================
+==============================================
 
 Flat timing on the top of commit 3647c84 (runs/top-rebuild-grid.rst) missed setup by 68.0 ps at SS
 on 66 endpoints, all behind the message repeater's west outputs into slices 0 and 1, while the top's
@@ -52,8 +52,8 @@ Fix
 The next build of the top sees the limits from its placement on, so its closure stage should find
 far less to do.
 
-First run (fourteen threads)
-============================
+Runs
+====
 
 From the routed database of commit 3647c84 before its SLVT step (flow extraction)::
 
@@ -77,3 +77,54 @@ pass of detailed routing, while two partition study builds shared the machine (a
 the header unit's study build was stopped, and the run above started again from the same
 database at fourteen threads while the slice's study build finished its last minutes; it gave the
 same counts to the line up to routing.
+
+Detailed routing of those nets ended its first pass with 28,461 violations (49 min at seven
+threads, 26 min at fourteen) and its second with 3,081 (35 min), and then stopped at the start of
+the third::
+
+  [ERROR DRT-1231] Pin u_return_buffer/g_bank\[2\].u_bank/u_macro/wmask_in[59] does not have access point
+
+after 1 h 13 min in all. The pin lies on the register file's west edge (440.03, 124.85 um), on a
+constant net; a probe that made the same changes and legalized them wrote the database before
+routing, and no cell within 5 um of the pin was new or had moved. The reroute rule routes every net
+of a cell within 2 um of a changed one again, and a register file is such a cell as soon as any
+changed cell stands within 2 um of its outline, which would take every net on its pins; whether
+that happened here was not checked. The stage is off by default until a run finishes
+(``TOP_CLOSURE ?= 0``).
+
+What the design repair left
+---------------------------
+
+A probe that ran the stage as far as the design repair (same database and settings) listed the 13
+slew violations left behind, 6 of them at partition pins (``u_slice2/ret_data[58]`` 523.4 ps behind
+``place9485``, ``u_slice1/scan_in[0]`` 373.3 ps behind ``wire4691``, ``u_slice1/ret_data[175]``
+368.0 ps, and three under 331 ps). Those nets kept their routed wires: the design repair's own
+estimate of them was under the limit, while their extraction was over it. A stage that repairs on
+extracted wires needs a second round after the new route's extraction, or a tighter margin on
+routed nets.
+
+The top of record against the new views
+=======================================
+
+Sign-off's electrical check on the top of commit 3647c84 with the views of commit 6a01b54
+(``signoff run signoff/fbd_top.toml --only electrical``)::
+
+  fail slew/func/SS: 1281 pins over; worst u_slice3/scan_in[1] 6.609 ns (at most 0.32), u_slice3/scan_in[2] 5.042 ns (at most 0.32)
+  fail slew/func/TT: 952 pins over; worst u_slice3/scan_in[1] 6.562 ns (at most 0.32), u_slice3/scan_in[2] 5.005 ns (at most 0.32)
+  fail slew/func/FF: 817 pins over; worst u_slice3/scan_in[1] 6.539 ns (at most 0.32), u_slice3/scan_in[2] 4.987 ns (at most 0.32)
+
+1,274 of the 1,281 pins at SS are partition input pins; the other 7 are the earlier record's. The
+full sign-off of the top of record (runs/top-rebuild-grid.rst) ran on the views without the limits
+and stands as it was run; with the views as they are now, the top's electrical item fails on these
+pins.
+
+Next
+====
+
+- The top's next build reads the limited views from placement on, so its placement and global
+  route repair the nets into the partitions as they repair any other net, and the closure stage
+  keeps only what extraction shows after routing.
+- The closure stage's reroute: leave a macro out of the neighbour rule (route its nets again only
+  where they are touched), and after DRT-1231 take the named pin's net and its neighbours' wires
+  out and route again, the usual way past DRT-1231 on a routed block; then a second design repair
+  on the new route's extraction.

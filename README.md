@@ -31,7 +31,11 @@ drop, the clock checks, routing, DRC, LVS, equivalence, the gate-level bench, cr
 constraints and power pass, and slew on 7 pins (358.1 ps against 320) is open. The revision's top,
 the same database with the revision's slice views, gives the same verdict. Flat timing misses
 setup by 68.0 ps at SS on 66 endpoints (the message repeater's long nets into slices 0 and 1) and
-hold by 1.2 ps on one; the partitions' views do not show either. `make handoff` writes both
+hold by 1.2 ps on one. Its cause was a slew of 991 ps at a slice pin that no view limited; the
+partitions' views now give every timed input pin the kit's limit of 320 ps (runs/top-closure.rst),
+and against those views the top's electrical item fails on 1,281 pins at SS, 1,274 of them
+partition inputs (up to 6.6 ns on scan inputs). A closure stage that repairs them on the routed top
+stopped in detailed routing (DRT-1231); the top's next build takes the limits from placement on. `make handoff` writes both
 revisions' views, and the view check passes for both. Release 1.0 (doc/release-1.0.rst) went out
 with an earlier top and its items open.
 
@@ -145,6 +149,13 @@ not timed for this release.
 
 Each miss also stands in signoff/pending with its figure.
 
+- Partition pin slew: since the views carry the kit's limit on their input pins (commit 6a01b54),
+  the top of record is over it on 1,274 partition input pins at SS (2.1 to 6.6 ns on the scan
+  inputs of slices 2 and 3 and the header unit, up to 1.4 ns on return-bus and message nets), which
+  neither the top's repair nor its sign-off had judged. The closure stage (`TOP_CLOSURE=1`) took
+  them to 6 in its own timing with 1,809 buffers, but its routing of 16,255 nets stopped with
+  DRT-1231 on a register file's pin (runs/top-closure.rst); the top's next build repairs them from
+  placement on.
 - Top slew: 358.1 ps against 320 ps at SS on 7 pins. Six are the BUFx2 and INVx3 drivers of
   header messages that the message repeater broadcasts to slices 2 and 3 (about 110 um to each
   slice), which the routed SLVT step keeps in their flavour because their hold slack into the
@@ -154,10 +165,11 @@ Each miss also stands in signoff/pending with its figure.
   into the message queues of slices 0 and 1, where the last top buffer drives about 72 fF over some
   300 um and the slice's input buffer arrives 466 ps later; hold -1.2 ps at FF on one endpoint (the
   east outputs into slice 2). The top's own sign-off, which times the slices by their views, meets
-  both. The views appear to give a slice's inner paths without their 5% OCV and take the pin's
-  slew only as far as they were characterized, so the top must keep the slew at the partitions'
-  pins small as well; the routed SLVT step now holds partition paths to 25 ps of setup and 20 ps of hold
-  (runs/top-rebuild-grid.rst). The previous top missed by 9.5 ps and 5.1 ps.
+  both. The views appear to give a slice's inner paths without their 5% OCV, and their pin
+  constraints hold at ideal slew: the failing path reaches slice 0's `hdr_msg[15]` with 991 ps of
+  slew, and the slice's input buffer then takes 137 ps (runs/top-closure.rst). The routed SLVT step
+  holds partition paths to 25 ps of setup and 20 ps of hold (runs/top-rebuild-grid.rst), and the
+  views now limit the pins' slew (above). The previous top missed by 9.5 ps and 5.1 ps.
 - Slice utilization 47.0% against 46% on the partitions of record. Of its 4,020 hold buffers, 3,475
   sit on scan links, because the chains are stitched by location before the tree. The flow now
   stitches them again by clock leaf after the tree (commit fe010ea); a study build of the slice from
