@@ -58,7 +58,10 @@ proc legalize_changed {block before} {
 # 'global_route -start_incremental' called before the change. The
 # router stops with DRT-1231 on a pin of an untouched net whose access a changed cell now blocks,
 # hence the neighbours.
-proc reroute_changed {block before net_before margin {stem 7_clock}} {
+# With blocks_beside = 0 a macro or partition beside a changed cell does not count as a neighbour:
+# on the top, every partition and register file stands within 2 um of some changed cell, and the
+# rule then routed every net on their pins again (16,255 nets, runs/top-closure.rst).
+proc reroute_changed {block before net_before margin {stem 7_clock} {blocks_beside 1}} {
   set changed {}
   dict for {name figures} [instance_state $block] {
     if {![dict exists $before $name] || [dict get $before $name] ne $figures} {
@@ -75,6 +78,9 @@ proc reroute_changed {block before net_before margin {stem 7_clock}} {
   }
   set neighbours 0
   foreach inst [$block getInsts] {
+    if {!$blocks_beside && [[$inst getMaster] isBlock]} {
+      continue
+    }
     set box [$inst getBBox]
     foreach area $boxes {
       lassign $area x0 y0 x1 y1
@@ -118,13 +124,88 @@ proc reroute_changed {block before net_before margin {stem 7_clock}} {
       $net clearGuides
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -drc_report_iter_step 5 -verbose 1
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -drc_report_iter_step 5 -verbose 1]
+  # DRT-1231 names a pin left without an access point; its net and every net with a pin within
+  # 'margin' of it lose their wires and take fresh guides, and the router runs again, once a pin.
+  set retried {}
+  while {[catch {detailed_route {*}$route_args} message]} {
+    if {![regexp {DRT-1231} $message]} {
+      error $message
+    }
+    # The error carries only its number; the pin stands in the step's log.
+    set pin_name ""
+    set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+      [glob -nocomplain [file join $::env(LOG_DIR) *.log]]]
+    set log [lindex $logs end]
+    if {$log ne ""} {
+      set stream [open $log]
+      foreach line [split [read $stream] \n] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+      }
+      close $stream
+    }
+    if {$pin_name eq "" || $pin_name in $retried || [llength $retried] >= 5} {
+      error "Detailed routing stopped again ($message, pin '$pin_name')"
+    }
+    lappend retried $pin_name
+    puts "REROUTE DRT-1231 on $pin_name: its net and the nets beside it are routed again"
+    reroute_around_pin $block $pin_name $margin
+  }
   set violations [drt::detailed_route_num_drvs]
   if {$violations != 0} {
     utl::error FLW 975 "Detailed routing left $violations violations ($::env(REPORTS_DIR)/${stem}_drc.rpt)"
   }
   if {![design_is_routed -verbose]} {
     utl::error FLW 976 "Detailed routing left unrouted nets"
+  }
+}
+
+# Wires of the net on a pin (INSTANCE/MTERM, as the router names it) and of every net with a pin
+# within 'margin' (dbu) of it are taken out, and those nets get fresh guides.
+proc reroute_around_pin {block pin_name margin} {
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 names $pin_name, whose instance is not in the block"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set box [$iterm getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  global_route -start_incremental
+  set nets {}
+  foreach other [$block getInsts] {
+    set ibox [$other getBBox]
+    if {[$ibox xMax] < $x0 || [$ibox xMin] > $x1 || [$ibox yMax] < $y0 || [$ibox yMin] > $y1} {
+      continue
+    }
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set tbox [$term getBBox]
+      if {[$tbox xMax] >= $x0 && [$tbox xMin] <= $x1 && [$tbox yMax] >= $y0 && [$tbox yMin] <= $y1} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "REROUTE nets around $pin_name: [dict size $nets]"
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
   }
 }

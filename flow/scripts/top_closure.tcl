@@ -9,7 +9,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # on the builds before; the stage repairs slew and capacitance with the views' limits on the
 # extracted wires, holds every path into a partition pin to the partitions' hold floor, repairs what
 # is left of setup and hold, legalizes the new and resized cells alone, and routes their nets and
-# those of the cells beside them again (flow/scripts/reroute_changed.tcl). Margins are in ps.
+# those of the standard cells beside them again (flow/scripts/reroute_changed.tcl); a partition or
+# register file beside a changed cell keeps the wires of its untouched nets. Margins are in ps.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -170,7 +171,7 @@ report_round "timing repair"
 
 # LEGALIZATION AND ROUTING
 legalize_changed $block $before
-reroute_changed $block $before $net_before $neighbour_margin 7_closure
+reroute_changed $block $before $net_before $neighbour_margin 7_closure 0
 
 # Antenna check on the new wires, repaired as the flow's detailed route does.
 if {[check_antennas]} {
