@@ -51,9 +51,13 @@ Views
   gives 347.1 ps from ``clk`` to ``hdr_credit`` of the slice at 1.44 fF, against 347.6 ps
   underated and 365.0 ps with the 5% derate on the same database. The integrating level applies
   its own on-chip variation to the view's arcs, as to any cell.
-- Two things in the written Liberty are corrected in the same session. The cell's area becomes the
-  outline's (as in the LEF), with the semicolon that the tool leaves out, and VDD and VSS become
-  ``pg_pin`` groups at the corner's voltage, where the tool writes them as plain inputs.
+- Three things in the written Liberty are corrected in the same session. The cell's area becomes
+  the outline's (as in the LEF), with the semicolon that the tool leaves out, and VDD and VSS become
+  ``pg_pin`` groups at the corner's voltage, where the tool writes them as plain inputs. Every
+  timed input pin (not a clock, a supply or an unread input) gets ``max_transition : 320``, the
+  kit's ``default_max_transition``: the tool writes the pins' setup and hold constraints as scalars
+  taken at ideal slew and no limit, so an integrating level neither repaired nor checked the slew
+  there (runs/top-closure.rst).
 - The mode SDC names every port budget's reference register explicitly (``-reference_pin``), so it
   reads without our helper that picks the register nearest the mean clock arrival. The session has
   all three corners loaded, so that register is chosen once for all of them. Times are in ps and
