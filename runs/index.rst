@@ -553,6 +553,16 @@ tool's lines, the diagnosis and what followed.
      - n/a
      - slew over on 1,281 pins at SS (6.609 ns)
      - top-closure
+   * - top closure stage, blocks out of the neighbour rule and a DRT-1231 retry, commit 2219e64
+     - fbd_top
+     - detailed route (stopped at the session's end)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,910 halfway through the restarted router's third pass
+     - 15,199 nets routed again
+     - top-closure
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

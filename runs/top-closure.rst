@@ -92,6 +92,17 @@ changed cell stands within 2 um of its outline, which would take every net on it
 that happened here was not checked. The stage is off by default until a run finishes
 (``TOP_CLOSURE ?= 0``).
 
+Third run (commit 2219e64, fourteen threads): a partition or register file no longer counts as a
+neighbour, and after DRT-1231 the named pin's net and every net with a pin within 2 um of it lose
+their wires, take fresh guides, and the router runs again. The changes were the same (2,488 cells);
+10,161 cells beside them rather than 10,167, and 15,199 nets routed again rather than 16,255, so
+the neighbour rule's standard cells, not the blocks, make most of the reroute. The router ended its
+first pass with 29,444 violations and its second with 3,150 (37 min), and met DRT-1231 on the same
+pin at the start of the third; the retry took that pin's net and 55 nets beside it out and started
+the router again, whose passes then ended at 13,169 and 4,199, and whose third stood at 3,910
+halfway through, about an hour and a half into routing, when the run was stopped for this record's
+commit; its database was not written.
+
 What the design repair left
 ---------------------------
 
