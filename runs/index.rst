@@ -560,7 +560,7 @@ tool's lines, the diagnosis and what followed.
      - n/a
      - n/a
      - n/a
-     - 3,910 halfway through the restarted router's third pass
+     - 3,851 at 60% of the restarted router's third pass
      - 15,199 nets routed again
      - top-closure
 

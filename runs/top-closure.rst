@@ -99,8 +99,8 @@ their wires, take fresh guides, and the router runs again. The changes were the 
 the neighbour rule's standard cells, not the blocks, make most of the reroute. The router ended its
 first pass with 29,444 violations and its second with 3,150 (37 min), and met DRT-1231 on the same
 pin at the start of the third; the retry took that pin's net and 55 nets beside it out and started
-the router again, whose passes then ended at 13,169 and 4,199, and whose third stood at 3,910
-halfway through, about an hour and a half into routing, when the run was stopped for this record's
+the router again, whose passes then ended at 13,169 and 4,199, and whose third stood at 3,851
+at 60% of it, about an hour and a half into routing, when the run was stopped for this record's
 commit; its database was not written.
 
 What the design repair left

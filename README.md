@@ -155,7 +155,7 @@ Each miss also stands in signoff/pending with its figure.
   neither the top's repair nor its sign-off had judged. The closure stage (`TOP_CLOSURE=1`) took
   them to 6 in its own timing with 1,809 buffers, but its routing of 16,255 nets stopped with
   DRT-1231 on a register file's pin; a run that routes such a pin's nets again got past it and was
-  stopped at 3,910 violations (runs/top-closure.rst). The top's next build repairs them from
+  stopped at 3,851 violations (runs/top-closure.rst). The top's next build repairs them from
   placement on.
 - Top slew: 358.1 ps against 320 ps at SS on 7 pins. Six are the BUFx2 and INVx3 drivers of
   header messages that the message repeater broadcasts to slices 2 and 3 (about 110 um to each
