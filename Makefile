@@ -79,18 +79,33 @@ flow:
 	$(MAKE) -j2 -f flow/Makefile fbd_slice fbd_header NUM_CORES=$(THREADS)
 	$(MAKE) -f flow/Makefile fbd_top NUM_CORES=$(TOP_THREADS)
 
-# Sign-off of every level (the partitions side by side), then the project's own checks. Every step
-# runs, and any failure fails the target.
-signoff: flow
+# Sign-off of every level and of the revision, then the project's own checks. The partitions are
+# built side by side; while the top is built on their views (TOP_THREADS), the partitions' sign-offs,
+# their scan runs and the revision's slice (synthesis, ECO stage at ECO_THREADS, sign-off and scan)
+# run beside it, since none of them needs the top. Every step runs, and any failure fails the target.
+ECO_THREADS ?= 3
+signoff:
+	mkdir -p build/logs
+	$(MAKE) -j2 -f flow/Makefile fbd_slice fbd_header NUM_CORES=$(THREADS)
 	status=0; \
-	signoff run signoff/fbd_slice.toml --out build/signoff/fbd_slice > build/signoff-fbd_slice.log 2>&1 & slice=$$!; \
-	signoff run signoff/fbd_header.toml --out build/signoff/fbd_header > build/signoff-fbd_header.log 2>&1 & header=$$!; \
-	wait $$slice || status=1; \
-	wait $$header || status=1; \
-	tail -n 3 build/signoff-fbd_slice.log build/signoff-fbd_header.log; \
+	$(MAKE) -f flow/Makefile fbd_top NUM_CORES=$(TOP_THREADS) > build/logs/flow-fbd_top.log 2>&1 & top=$$!; \
+	for level in fbd_slice fbd_header; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/logs/signoff-$$level.log 2>&1 || status=1; \
+	  tail -n 1 build/logs/signoff-$$level.log; \
+	  tests/scan/scan_shift.sh $$level > build/logs/scan-$$level.log 2>&1 || status=1; \
+	done; \
+	$(MAKE) eco-synth THREADS=$(ECO_THREADS) > build/logs/eco-slice.log 2>&1 || status=1; \
+	$(MAKE) eco-slice THREADS=$(ECO_THREADS) >> build/logs/eco-slice.log 2>&1 || status=1; \
+	$(MAKE) eco-slice-signoff > build/logs/signoff-fbd_slice_eco.log 2>&1 || status=1; \
+	tail -n 1 build/logs/signoff-fbd_slice_eco.log; \
+	$(MAKE) eco-scan > build/logs/scan-fbd_slice_eco.log 2>&1 || status=1; \
+	wait $$top || { status=1; tail -n 20 build/logs/flow-fbd_top.log; }; \
 	signoff run signoff/fbd_top.toml --out build/signoff/fbd_top || status=1; \
-	$(MAKE) scan fourstate gray-check flat-timing targets clock-report || status=1; \
-	$(MAKE) eco-signoff THREADS=$(THREADS) || status=1; \
+	tests/scan/scan_shift.sh fbd_top $(SCAN_TOP_ODB) || status=1; \
+	$(MAKE) fourstate gray-check flat-timing targets clock-report || status=1; \
+	$(MAKE) eco-header-signoff || status=1; \
+	$(MAKE) eco-top THREADS=$(THREADS) || status=1; \
+	$(MAKE) eco-top-signoff || status=1; \
 	exit $$status
 
 # The mode-11 revision after the base levels: its synthesis in the patched copy, the ECO stage on

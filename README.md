@@ -106,7 +106,7 @@ with a 10% derate, so they are estimates.
 | `make release` | `signoff run --release` at every level of both revisions, into build/signoff/release/ |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, with a manifest (`HANDOFF_REVISION=eco` for the revision) |
 | `make record`, `make pictures` | runs/signoff.csv from each level's last full sign-off run, and the routed pictures in runs/ |
-| `make signoff` | every level through the flow (the partitions side by side), a full `signoff run` of each, then the scan, four-state and Gray simulations, flat timing, the targets and the clock report, then `make eco-signoff` |
+| `make signoff` | the partitions through the flow side by side; then the top's flow (`TOP_THREADS`) while the partitions' sign-offs and scan runs and the revision's slice (synthesis, ECO stage at `ECO_THREADS`, sign-off, scan) run beside it; then the top's sign-off and scan, the four-state and Gray simulations, flat timing, the targets, the clock report, and the revision's header unit and frozen top with their sign-offs; logs in build/logs/ |
 
 The flow's rules go by file dates. Before it makes anything, `flow/scripts/source_dates.sh` gives
 every committed, unchanged file the date of the last commit that changed it, so a fresh checkout
