@@ -25,6 +25,16 @@ export FBD_SRAM_CLOCK_LEAD = 56 64
 export FBD_SRAM_CLOCK_PIN_CELLS = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_R \
   BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# The tree builder clustered the parser's west message registers, which line the north edge, into
+# leaves up to 105 um wide: one leaf buffer at x = 55 um drove registers at 8 and 113 um, and where the
+# router took that net on M4 rather than M6 the far registers saw 86.6 ps of clock slew at the
+# typical corner against 60. The tree stage (post_cts.tcl) splits each leaf whose loads stand more
+# than 45 um from their buffer, with a copy of the buffer at each far group (three leaves, four
+# copies on this placement; at 25 or 35 um the split also takes the tree's delay nets).
+export FBD_TREE_CLOCK_LEAVES = 1
+export CLOCK_LEAF_RADIUS = 45
+export CLOCK_EARLIER =
+export CLOCK_EARLIER_BY = 0
 
 # ROUTING
 export MAX_ROUTING_LAYER = M6
