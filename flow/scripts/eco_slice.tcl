@@ -265,8 +265,14 @@ foreach flop $new_flops {
   }
   set leaf [[$nearest findITerm CLK] getNet]
   [$flop findITerm CLK] connect $leaf
-  [$flop findITerm SE] connect $scan_enable
-  puts "ECO clock: $name on leaf [$leaf getName], beside [$nearest getName]"
+  # Scan enable comes from the same branch as the neighbour's, which the base build padded for hold
+  # against this clock leaf; the port's own net reaches a leaf register 7 to 21 ps early.
+  set enable [[$nearest findITerm SE] getNet]
+  if {$enable eq "NULL"} {
+    set enable $scan_enable
+  }
+  [$flop findITerm SE] connect $enable
+  puts "ECO clock: $name on leaf [$leaf getName], scan enable on [$enable getName], beside [$nearest getName]"
 }
 
 # Chain links: each scan flop's input and the flop whose output drives it, with SDFHx1's QN feeding
