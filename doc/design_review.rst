@@ -307,6 +307,10 @@ repaired partitions (commit b24d634, through global route) is routed.
      - runs/partitions-frozen-outline.rst
 
        Result: slice setup +11.7 ps, hold +3.5 ps; header unit +6.1 ps and +6.1 ps (commit 1bf3e12).
+       Partitions built again (runs/partitions-rebuild.rst): slice +6.9 ps and +6.5 ps at 45.5%
+       utilization (scan chains stitched by clock leaf, flow of commit fe010ea), header unit
+       +11.2 ps and +6.6 ps (long clock leaves split at the tree, commit 131d390), both SIGNOFF
+       PASS. Closed at the partitions.
    * - C2
      - Top clock distribution: flat skew between partitions 40.5 ps at SS and 86.9 ps at FF, because
        the trunk balanced its branches with delay-buffer chains whose delay does not track the
@@ -394,6 +398,13 @@ repaired partitions (commit b24d634, through global route) is routed.
        so the top's repair and sign-off judge that slew; the top of record is over it on 1,274
        partition pins, and the closure stage that repairs them on the routed top stopped in
        detailed routing. Open.
+
+       A build of the top on the rebuilt partitions' views (runs/partitions-rebuild.rst) missed
+       setup by 119.3 ps at global route on the command port and the links' ready inputs: the
+       clock's arrival at the top's own registers spreads over 173 ps at SS (153 ps in the top of
+       record), and the port budgets count from its mean. It was stopped before detailed routing;
+       the top's tree (the message repeater's two gated trees, leaf copies far from their feed) is
+       the next fix. Open.
    * - C5
      - Top slew 479 ps on 127 pins; the reset leaves' clock pins at 191 ps of slew at TT and link
        0's leaf clocked 152 ps after the port registers.

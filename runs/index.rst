@@ -563,6 +563,56 @@ tool's lines, the diagnosis and what followed.
      - 3,851 at 60% of the restarted router's third pass
      - 15,199 nets routed again
      - top-closure
+   * - header unit, first repair on the study's route, commit fe010ea's flow, eight threads
+     - fbd_header
+     - sign-off
+     - +10.5
+     - 0
+     - +4.4
+     - 0
+     - pass
+     - clock slew 86.6 ps at TT on 6 pins (OPEN)
+     - partitions-rebuild
+   * - header unit with split clock leaves, commit 131d390, from the tree at six threads
+     - fbd_header
+     - sign-off
+     - +11.2
+     - 0
+     - +6.6
+     - 0
+     - pass
+     - 51.6%, SIGNOFF PASS
+     - partitions-rebuild
+   * - slice of commit fe010ea's flow (study build), signed off
+     - fbd_slice
+     - sign-off
+     - +6.9
+     - 0
+     - +6.5
+     - 0
+     - pass
+     - 45.5%, SIGNOFF PASS
+     - partitions-rebuild
+   * - mode-11 ECO on that slice, scan enable from the neighbour's branch, three threads
+     - fbd_slice_eco
+     - sign-off
+     - +4.3
+     - 0
+     - +5.9
+     - 0
+     - pass
+     - 491 cells added (1.40%), SIGNOFF PASS
+     - partitions-rebuild
+   * - top on those views, twelve threads
+     - fbd_top
+     - global route (stopped before detailed routing)
+     - -119.3
+     - n/a
+     - +10.9
+     - 0
+     - not run
+     - 3,736 slew buffers at placement; register clock spread 173 ps at SS
+     - partitions-rebuild
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

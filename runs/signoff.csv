@@ -4,35 +4,35 @@ fbd_slice,bench_pixels_per_kcycle,8000
 fbd_slice,bench_superblock_cycles,128
 fbd_slice,bench_window_end_ns,17224
 fbd_slice,bench_window_start_ns,1767
-fbd_slice,cell_area_um2,4765.01
+fbd_slice,cell_area_um2,4533.74
 fbd_slice,core_area_um2,15071.8
 fbd_slice,die_area_um2,15456
 fbd_slice,excepted_endpoints,0
 fbd_slice,exceptions,2
-fbd_slice,hold_slack_ns,0.003537
+fbd_slice,hold_slack_ns,0.006482
 fbd_slice,period_ns,0.9434
-fbd_slice,power_mw,28.6598
-fbd_slice,setup_slack_ns,0.011668
+fbd_slice,power_mw,28.6267
+fbd_slice,setup_slack_ns,0.006912
 fbd_slice,synth_cells,33304
 fbd_slice,timed_endpoints,18046
-fbd_slice,wire_length_um,246777
+fbd_slice,wire_length_um,253659
 fbd_header,bench_cycles,34800
 fbd_header,bench_pixels_per_kcycle,8000
 fbd_header,bench_superblock_cycles,128
 fbd_header,bench_window_end_ns,17224
 fbd_header,bench_window_start_ns,1767
-fbd_header,cell_area_um2,4355.72
+fbd_header,cell_area_um2,4359.27
 fbd_header,core_area_um2,14891.6
 fbd_header,die_area_um2,15272
 fbd_header,excepted_endpoints,0
 fbd_header,exceptions,2
-fbd_header,hold_slack_ns,0.006059
+fbd_header,hold_slack_ns,0.006616
 fbd_header,period_ns,0.9434
-fbd_header,power_mw,29.0164
-fbd_header,setup_slack_ns,0.006058
+fbd_header,power_mw,29.0464
+fbd_header,setup_slack_ns,0.011228
 fbd_header,synth_cells,25252
 fbd_header,timed_endpoints,21634
-fbd_header,wire_length_um,254994
+fbd_header,wire_length_um,255197
 fbd_top,bench_cycles,34800
 fbd_top,bench_pixels_per_kcycle,8000
 fbd_top,bench_superblock_cycles,128
@@ -56,19 +56,19 @@ fbd_slice_eco,bench_pixels_per_kcycle,8000
 fbd_slice_eco,bench_superblock_cycles,128
 fbd_slice_eco,bench_window_end_ns,17224
 fbd_slice_eco,bench_window_start_ns,1767
-fbd_slice_eco,cell_area_um2,4803.48
+fbd_slice_eco,cell_area_um2,4572.2
 fbd_slice_eco,core_area_um2,15071.8
 fbd_slice_eco,die_area_um2,15456
 fbd_slice_eco,excepted_endpoints,0
 fbd_slice_eco,exceptions,2
-fbd_slice_eco,hold_slack_ns,0.004719
+fbd_slice_eco,hold_slack_ns,0.005928
 fbd_slice_eco,period_ns,0.9434
-fbd_slice_eco,power_mw,29.0198
-fbd_slice_eco,setup_slack_ns,0.00875
+fbd_slice_eco,power_mw,28.9844
+fbd_slice_eco,setup_slack_ns,0.004282
 fbd_slice_eco,synth_cells,33813
 fbd_slice_eco,timed_endpoints,18054
-fbd_slice_eco,wire_length_um,252746
-fbd_slice_eco,eco_disturbance_pct,1.28349
+fbd_slice_eco,wire_length_um,259689
+fbd_slice_eco,eco_disturbance_pct,1.39958
 fbd_top_eco,bench_cycles,34800
 fbd_top_eco,bench_pixels_per_kcycle,8000
 fbd_top_eco,bench_superblock_cycles,128

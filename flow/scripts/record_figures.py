@@ -1,6 +1,7 @@
 """Writes runs/signoff.csv, the figures that sign-off's record check holds each level's run to,
 from the report of each level's last full run in build/signoff. An argument NAME=FOLDER takes the
-report of NAME from FOLDER instead (the mode-11 revision signs off in its own copy of the tree)."""
+report of NAME from FOLDER instead (the mode-11 revision signs off in its own copy of the tree), and
+NAME=keep keeps NAME's rows as runs/signoff.csv has them (a level whose database was not built again)."""
 import csv
 import json
 import pathlib
@@ -16,9 +17,17 @@ FIGURES = [
 
 def main():
     root = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else ".")
+    with open(root / "runs" / "signoff.csv", newline="") as stream:
+        kept = list(csv.reader(stream))[1:]
     rows = []
     for argument in sys.argv[2:] or ["fbd_header", "fbd_slice", "fbd_top"]:
         level, _, folder = argument.partition("=")
+        if folder == "keep":
+            old = [tuple(row) for row in kept if row[0] == level]
+            if not old:
+                sys.exit(f"runs/signoff.csv has no rows of {level} to keep")
+            rows.extend(old)
+            continue
         report = (root / folder if folder else root / "build" / "signoff" / level) / "report.json"
         if not report.exists():
             sys.exit(f"no full run of {level}: {report} is missing")

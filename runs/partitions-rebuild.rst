@@ -1,0 +1,204 @@
+=====================================================================
+Partitions built again, the revision's slice on them, the top stopped
+=====================================================================
+
+This record covers the partitions built from the flow that stitches the slice's scan chains by
+clock leaf and buffers the header unit's SRAM clock pins from a list (commit fe010ea), the header
+unit's tree with its long leaves split (commit 131d390), the mode-11 ECO on the new slice, and a
+build of the top on their views that was stopped before detailed routing.
+
+How the databases were made
+===========================
+
+- Slice: the study build of runs/partitions-frozen-outline.rst ("Both changes in a full build"),
+  synthesis to post-route repair at four threads in 2 h 13 min. Its flow files are those of this
+  commit in content (later commits changed only comments in ``slvt_critical.tcl`` and
+  ``scan_leaf_order.tcl``), so the database stands for this commit's slice; it was copied into the
+  build folder rather than built again there.
+- Header unit: the same study build through its route (four threads), then built again from its
+  tree with commit 131d390's leaf split, routed and repaired at six threads (tree to repair
+  1 h 48 min). Its first repair, at eight threads on the study's route, is described below.
+- Mode-11 slice: ``make eco-slice`` on the new slice (three threads, 1 h 22 min), after the change
+  to ``eco_slice.tcl`` below.
+- Views of both partitions written again from their repaired databases (``VIEW_PIN_SLEW`` 320 ps).
+
+Header unit: clock slew at the west message registers
+=====================================================
+
+The first repair of the header unit (+9.1 ps setup, +4.4 ps hold in the flow) failed one sign-off
+item, clock slew at the typical corner::
+
+    FAIL  clocks  slew/func/TT: 86.585 ps (at most 60), u_parser/hdr_west_msg[171]$_DFF_P_/CLK; 6 of 4774 pins over
+
+The six registers sit at x = 110 to 113 um on ``clknet_leaf_9_u_parser/u_west_gate.gated_clk``, a
+leaf that the tree builder stretched from x = 8.5 to 113 um along the north edge, with its BUFx24 at
+x = 54.8 um. The partition of commit 1bf3e12 has the same leaf and passed; read from both databases,
+the new route took the long stretch on M4 (94.7 um of M4, none of M6) where the old one took it on
+M6 (52.5 um of M6, 40.8 um of M4), and the far registers went from 38.0 to 86.6 ps. The cause is the
+leaf's span, which leaves the slew to the router's choice of layer. The tree stage's clock leaf
+split (``clock_leaves_lib.tcl``, which the top already uses) was measured on the header unit's own
+tree at four radii:
+
+.. list-table::
+   :header-rows: 1
+
+   * - radius
+     - leaves split
+     - buffer copies
+     - what is split
+   * - 25 um
+     - 18
+     - 21
+     - leaves, the fill table's entry clocks and the tree's delay nets
+   * - 35 um
+     - 8
+     - 9
+     - as above, two delay nets among them
+   * - 45 um
+     - 3
+     - 4
+     - the west message leaf (three groups) and two fill beat leaves
+   * - 55 um
+     - 3
+     - 3
+     - the same leaves, the west leaf in two groups
+
+45 um is the smallest radius that leaves the delay nets alone (commit 131d390). Built again from the
+tree with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - header unit, first repair
+     - header unit, leaves split
+   * - flow setup / hold after repair
+     - +9.1 / +4.4 ps
+     - +11.2 / +6.6 ps
+   * - sign-off
+     - OPEN: clocks (86.6 ps at TT on 6 pins)
+     - SIGNOFF PASS, 29 checks
+   * - utilization (``fbd_header-check``)
+     - n/a
+     - 51.6% (target 52%)
+   * - SRAM clock leads at SS (``clock_report.tcl``)
+     - 49.2 to 52.5 ps before repair
+     - 43.9 to 50.9 ps (plan 40 to 60)
+   * - SLVT share
+     - n/a
+     - 10.2%
+
+Slice
+=====
+
+The slice's full sign-off on its repaired database passes every check but the record, whose rows
+were still those of commit 1bf3e12 (``runs/signoff.csv`` is written again from this run by
+``make record``'s script); flow setup +6.8 ps and hold +6.5 ps after repair, sign-off setup +6.9 ps
+and hold +6.5 ps, utilization 45.5% of the core (target 46%, 47.0% before), SLVT share 2.8%, SRAM
+leads 45.4 to 47.9 ps at SS, skew 45.0 ps at SS and 35.8 ps at FF, scan shift through all four
+chains (1,064 registers each).
+
+The revision's slice on the new slice
+=====================================
+
+The ECO spliced its two new registers into chains 0 and 1, which the slice now stitches by clock
+leaf (1,065, 1,065, 1,064 and 1,064 registers; ``make eco-scan`` passes). Its first run tied the
+new registers' scan enable to the port's own net, which reaches a register 7 to 21 ps earlier
+than the hold-padded branches that the base build gave every other register: the timing step's
+hold report showed -21.0 and -7.4 ps at their ``SE`` pins. Sign-off passed that database (its
+shift mode does not time ``scan_en`` into the registers), but the flow's own timing is the one the
+revision is built on, so each new register now takes the scan enable net of the neighbour whose
+clock leaf it takes. Second run: flow hold +5.9 ps, setup +4.3 ps after the timing step's SLVT
+rounds, 489 gates and 2 registers added, 491 cells added or moved of 693 allowed (1.40% of the
+slice's 34,697 instances), every signal net routed again.
+
+Top on the new views: stopped at global route
+=============================================
+
+The top was built from synthesis at twelve threads on the slice's final view and the header unit's
+first-repair view (the leaf split came after), and stopped at the start of detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - placement
+     - 10 min
+     - timing-driven placement repaired 1,420 slew violations with 3,736 buffers (the views' 320 ps
+       pin limits), 70% of the core
+   * - tree
+     - 23 min
+     - hold repair stopped (RSZ-0064) at ``u_slice0/pix_ready``, -59.9 ps, after 3,917 buffers
+   * - global route
+     - 62 min
+     - overflow 0; setup -234.9 ps repaired to -180.3 ps; hold on 2,662 endpoints repaired to
+       +10.9 ps; then setup -119.3 ps, 7 slew violations
+
+With setup more than 100 ps short, detailed routing (1 h 42 min at fourteen threads on the last
+build) was not started. The global route's database is kept in the build folder (``build/flow/fbd_top.global_route``, not
+committed), and the top of record's databases stay in ``build/flow/fbd_top``.
+
+Read on that database (placement parasitics, SS), the worst setup paths are the command port and
+the pixel links' ready inputs into the slices::
+
+    cmd_valid -> u_command_decoder/command_valid       -106.0 ps   12 hold buffers on the path
+    u_command_decoder/cmd_ready_q                        -87.4 ps
+    pix3_ready -> u_slice3/pix_ready                     -83.9 ps
+    pix0_ready -> u_slice0/pix_ready                     -68.0 ps
+
+The port budgets count from the mean clock arrival of the top's registers (sign-off's
+``at_mean_arrival``). That reference register's clock arrives about 120 ps after the command
+decoder's capture registers at SS, so a port path into them has about 120 ps less than its budget,
+and the hold side of the same budget (0 ps, against the same reference) had the global route's hold
+repair put 12 buffers on ``cmd_valid``'s path, which the setup side could not afford. The spread of the top's own registers' clock arrival is the cause, measured at SS
+on the tree stage's database with the same script for this build and the top of record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core registers (4,834)
+     - min
+     - 5th percentile
+     - mean
+     - 95th percentile
+     - max
+   * - this build
+     - 966 ps
+     - 987 ps
+     - 1,039 ps
+     - 1,101 ps
+     - 1,139 ps
+   * - top of record (commit 3647c84)
+     - 958 ps
+     - 974 ps
+     - 1,027 ps
+     - 1,077 ps
+     - 1,111 ps
+
+The latest leaves in both are the message repeater's west gate (1,082 ps in the top of record,
+1,111 to 1,135 ps here) and the leaf copies of the tree stage's split that stand far from their
+feeding net (``clock_leaf_copy_25`` 138 um away, 80 ps of input wire); the earliest are the message
+repeater's east gate (967 ps). The top of record had the same scheme with 20 ps less spread and
+met these paths; this build did not. The fix belongs to the tree: the message repeater's two gated
+trees balanced to each other and to the mean, and split copies fed from a point near their group.
+That is the next step for the top, judged at the tree stage with this spread figure before the
+global route.
+
+The slice's ``pix_ready`` hold window is narrow for the same reason: its view asks the data to
+arrive 126 ps after the slice's clock pin at FF (166 ps at SS), and the port budget allows 380 ps at
+SS from the late reference, so the hold buffers' delay at SS eats the setup room
+(``rsz::repair_hold_pin`` on the tree stage's database added one buffer and stopped at -30.4 ps at
+FF with 79 ps of setup left at SS).
+
+Commands
+========
+
+::
+
+    make -f flow/Makefile fbd_header NUM_CORES=6        # from the tree, after commit 131d390
+    make -f flow/Makefile $PWD/build/views/fbd_header/fbd_header.lef NUM_CORES=2
+    signoff run signoff/fbd_header.toml --out build/signoff/fbd_header
+    make eco-tree && make eco-slice THREADS=3 && make eco-scan && make eco-slice-signoff
+    make -f flow/Makefile fbd_top NUM_CORES=12          # stopped at detailed routing

@@ -10,34 +10,32 @@ clock of 933 MHz.
 
 ![The top level routed: four slices and the header unit along the strip under the power grid, the band's routing along the north edge](runs/fbd_top_routed.png)
 
-*The top level as signed off (870 x 136 um, on the partitions of commit 1bf3e12, built again from
+*The top level of record (870 x 136 um, on the partitions of commit 1bf3e12, built again from
 its power grid with the register-file column's grid, commit 3647c84): slices 0 and 1, the header
 unit and slices 2 and 3 along the strip with 6 um channels, and the band's logic and the return
-buffer's register files along the north edge. The partitions routed on the frozen outline are in
+buffer's register files along the north edge. The partitions as now built are in
 runs/fbd_slice_routed.png and runs/fbd_header_routed.png.*
 
-**Status: not signed off.** Both partitions are built on the frozen outline with the post-route
-repair stage as the last stage of their build (runs/partitions-frozen-outline.rst, commit 1bf3e12),
-and each full `signoff run` gives SIGNOFF PASS, as does `signoff run --release` (29 checks passed
-each). The mode-11 revision's slice, made by the scripted ECO on that routed slice, gives SIGNOFF
-PASS and passes the release run (491 cells added against 757 allowed, setup +8.8 ps, hold +4.7 ps;
-runs/eco-slice-trial.rst). The top is built on the partitions' views, with its clock tree on the
-partitions' feed at their common point (runs/top-tree-common-point.rst). It was built again from
-its power grid (runs/top-rebuild-grid.rst, commit 3647c84) with a denser grid around the return
-buffer's register files, a 20% slew margin at global route, register-file clock leads tuned on
-the final tree, and partition margins in its routed SLVT step. Its full sign-off gives
-SIGNOFF OPEN (29 checks passed): setup (+14.9 ps) and hold (+6.2 ps) at every corner, static IR
-drop, the clock checks, routing, DRC, LVS, equivalence, the gate-level bench, crossings,
-constraints and power pass, and slew on 7 pins (358.1 ps against 320) is open. The revision's top,
-the same database with the revision's slice views, gives the same verdict. Flat timing misses
-setup by 68.0 ps at SS on 66 endpoints (the message repeater's long nets into slices 0 and 1) and
-hold by 1.2 ps on one. Its cause was a slew of 991 ps at a slice pin that no view limited; the
-partitions' views now give every timed input pin the kit's limit of 320 ps (runs/top-closure.rst),
-and against those views the top's electrical item fails on 1,281 pins at SS, 1,274 of them
-partition inputs (up to 6.6 ns on scan inputs). A closure stage that repairs them on the routed top
-stopped in detailed routing (DRT-1231); the top's next build takes the limits from placement on. `make handoff` writes both
-revisions' views, and the view check passes for both. Release 1.0 (doc/release-1.0.rst) went out
-with an earlier top and its items open.
+**Status: not signed off.** Both partitions were built again (runs/partitions-rebuild.rst): the
+slice from the flow that stitches its scan chains by clock leaf after the tree (commit fe010ea), the
+header unit from the flow that also splits its longest clock leaves at the tree (commit 131d390),
+each ending in the post-route repair stage. Each full `signoff run` gives SIGNOFF PASS (29 checks):
+slice setup +6.9 ps and hold +6.5 ps at 45.5% utilization, header unit +11.2 ps and +6.6 ps with
+its SRAM clock leads at 43.9 to 50.9 ps. The mode-11 revision's slice, made by the scripted ECO on
+the new slice, gives SIGNOFF PASS too (491 cells added against 693 allowed, setup +4.3 ps, hold
++5.9 ps). The top of record is still the one built on the previous partitions (commit 1bf3e12's,
+runs/top-rebuild-grid.rst, commit 3647c84): its full sign-off gave SIGNOFF OPEN (29 checks passed),
+with setup (+14.9 ps) and hold (+6.2 ps) at every corner, static IR drop, clocks, routing, DRC,
+LVS, equivalence, the gate-level bench, crossings, constraints and power passing and slew on 7 pins
+(358.1 ps against 320) open; against views that carry the kit's 320 ps limit on the partitions'
+input pins (commit 6a01b54) its electrical item fails on 1,281 pins, and flat timing misses setup
+by 68.0 ps for the same cause (runs/top-closure.rst). A build of the top on the new partitions'
+views repaired those pins from placement on, but came out of global route 119.3 ps short of setup,
+because the arrival of the clock at its own registers spreads over 173 ps at SS (153 ps in the top
+of record) and the port budgets count from their mean; it was stopped before detailed routing
+(runs/partitions-rebuild.rst). `make handoff` wrote both revisions' views on the previous
+partitions and the top of record, and the view check passes for both. Release 1.0
+(doc/release-1.0.rst) went out with an earlier top and its items open.
 
 ## RTL freeze
 
@@ -50,29 +48,31 @@ unit, a start rule for a slice that has run dry, and the slice's return-bus port
 
 ## Targets and results
 
-Partition figures are from full `signoff run`s of the repaired databases of commit 1bf3e12 (setup at
-SS with 5% OCV and 30 ps uncertainty, hold at each corner, extracted parasitics). Top and flat
-figures are from the top's last stage (flow variant `timing`, commit 3647c84), built on those
-partitions (runs/top-rebuild-grid.rst). SRAM paths rest on the typical-only SRAM Liberty
+Partition figures are from full `signoff run`s of the repaired databases of the partitions' rebuild
+(slice from the flow of commit fe010ea, header unit of commit 131d390, revision's slice of commit
+6defb92; setup at SS with 5% OCV and 30 ps uncertainty, hold at each corner, extracted parasitics;
+runs/partitions-rebuild.rst). Top and flat figures are from the top of record's last stage (flow
+variant `timing`, commit 3647c84), built on the previous partitions of commit 1bf3e12
+(runs/top-rebuild-grid.rst). SRAM paths rest on the typical-only SRAM Liberty
 with a 10% derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943.4 ps at SS with OCV | setup +11.7 ps, hold +3.5 ps at FF | slice repaired, commit 1bf3e12 |
-| core clock, header unit | 943.4 ps at SS with OCV | setup +6.1 ps, hold +6.1 ps at FF | header unit repaired, commit 1bf3e12 |
-| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +14.9 ps, hold +6.2 ps | top, timing variant, commit 3647c84 |
-| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +8.8 ps, hold +4.7 ps | revision's slice, commit 1adc865 |
+| core clock, slice | 943.4 ps at SS with OCV | setup +6.9 ps, hold +6.5 ps | slice repaired, flow of commit fe010ea |
+| core clock, header unit | 943.4 ps at SS with OCV | setup +11.2 ps, hold +6.6 ps | header unit repaired, commit 131d390 |
+| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +14.9 ps, hold +6.2 ps (top of record); -119.3 ps setup at global route on the new partitions (miss) | top, timing variant, commit 3647c84; runs/partitions-rebuild.rst |
+| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +4.3 ps, hold +5.9 ps | revision's slice, commit 6defb92 |
 | flat timing across the hierarchy | as above | setup -68.0 ps at SS (func, 66 endpoints), +506.5 ps (shift); hold -1.2 ps at FF on 1 endpoint | `make flat-timing`, top timing variant, commit 3647c84 |
 | flat skew between partitions | 30 ps | 17.9 ps at SS, 13.8 ps at FF | `make clock-report`, top timing variant, commit 3647c84 |
-| SRAM clock leads | 40 to 60 ps (plan) | slice 47.4 to 48.4 ps; header unit 38.2 to 40.9 ps; top 41.5 to 59.7 ps | `make clock-report` (partitions commit 1bf3e12, top commit 3647c84) |
+| SRAM clock leads | 40 to 60 ps (plan) | slice 45.4 to 47.9 ps; header unit 43.9 to 50.9 ps; top 41.5 to 59.7 ps | `flow/scripts/clock_report.tcl` as `make clock-report` runs it, on the rebuilt partitions; top of record commit 3647c84 |
 | throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128 | bench, `+case=workload` and `+case=exact27`, commit 57819b0 |
 | latency tolerance | 128 fabric cycles of memory latency (plan) | 8000/128 up to 160 fabric cycles, with the slice's port register | runs/bench-throughput.rst |
 | header-hit latency | 11 core cycles | 9 edges, held by RTL assertions in every bench run | bench |
-| scan shift clock | 10 ns | shift setup and hold met in the partitions' shift mode | partitions repaired, commit 1bf3e12 |
+| scan shift clock | 10 ns | shift setup and hold met in the partitions' shift mode | rebuilt partitions, sign-off |
 | uncertainty | 30 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes in both partitions | partitions repaired |
-| SLVT share | at most 28% | slice 1.8%, header unit 9.9%, top 3.6%, revision's slice 3.0% | `make targets`; the ECO's timing step |
-| utilization, slice | 46% | 47.0% (miss) | `make -f flow/Makefile fbd_slice-check`, repaired, commit 1bf3e12 |
-| utilization, header unit | 52% | 51.6% | `make -f flow/Makefile fbd_header-check`, repaired, commit 1bf3e12 |
+| SLVT share | at most 28% | slice 2.8%, header unit 10.2%, top 3.6%, revision's slice 3.9% | `make targets` (top of record); the ECO's timing step |
+| utilization, slice | 46% | 45.5% | `make -f flow/Makefile fbd_slice-check`, repaired, flow of commit fe010ea |
+| utilization, header unit | 52% | 51.6% | `make -f flow/Makefile fbd_header-check`, repaired, commit 131d390 |
 | outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456, 15,272 and 118,320 um2 (870 x 136 um) | sign-off goals |
 | global-route overflow | 0 in every partition | 0 in both partitions and at the top | `make targets`; runs/top-rebuild-grid.rst |
 | SRAM pins on track | every pin | slice 797 of 797, header unit 1030 of 1030, top 832 of 832 | `make targets` |
@@ -80,13 +80,13 @@ with a 10% derate, so they are estimates.
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
 | static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 1.72% on VDD and 1.59% on VSS with each register file at 7.5 mW (sign-off) | sign-off, top commit 3647c84; grid trials in runs/top-power-grid.rst |
 | DRC, LVS | no class of error beyond a stock block's | every level passes, both revisions | sign-off, top commit 3647c84 |
-| ECO disturbance | under 2% of the slice's instances | 491 cells added, 0 moved (1.28%) | revision's slice, commit 1adc865 |
+| ECO disturbance | under 2% of the slice's instances | 491 cells added, 0 moved (1.40%) | revision's slice, commit 6defb92 |
 | size, slice | about 22,000 cells | 33,304 after synthesis | slice repaired |
 | size, header unit | about 19,000 cells | 25,252 after synthesis | header unit repaired |
 | size, top's own logic | about 10,000 cells | 17,060 with the four register files | top placement record |
 | bench coverage | 90% of lines and branches | passes at every level | sign-off at each level |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; survivors shown unobservable and unreachable | runs/bench-assertions.rst |
-| scan chains | four a partition | all 26 of the top shift clean; the revision's slice too | `make scan`, `make eco-scan` (top commit 3647c84) |
+| scan chains | four a partition | all 26 of the top of record shift clean; both rebuilt partitions and the revision's slice too | `make scan` (top commit 3647c84), `tests/scan/scan_shift.sh` per partition, `make eco-scan` |
 
 ## Using the repository
 
@@ -155,8 +155,9 @@ Each miss also stands in signoff/pending with its figure.
   neither the top's repair nor its sign-off had judged. The closure stage (`TOP_CLOSURE=1`) took
   them to 6 in its own timing with 1,809 buffers, but its routing of 16,255 nets stopped with
   DRT-1231 on a register file's pin; a run that routes such a pin's nets again got past it and was
-  stopped at 3,851 violations (runs/top-closure.rst). The top's next build repairs them from
-  placement on.
+  stopped at 3,851 violations (runs/top-closure.rst). The top's build on the rebuilt partitions
+  repaired them from placement on (1,420 violations, 3,736 buffers) and had 7 slew violations
+  left after global route, but missed setup there (below).
 - Top slew: 358.1 ps against 320 ps at SS on 7 pins. Six are the BUFx2 and INVx3 drivers of
   header messages that the message repeater broadcasts to slices 2 and 3 (about 110 um to each
   slice), which the routed SLVT step keeps in their flavour because their hold slack into the
@@ -171,28 +172,30 @@ Each miss also stands in signoff/pending with its figure.
   slew, and the slice's input buffer then takes 137 ps (runs/top-closure.rst). The routed SLVT step
   holds partition paths to 25 ps of setup and 20 ps of hold (runs/top-rebuild-grid.rst), and the
   views now limit the pins' slew (above). The previous top missed by 9.5 ps and 5.1 ps.
-- Slice utilization 47.0% against 46% on the partitions of record. Of its 4,020 hold buffers, 3,475
-  sit on scan links, because the chains are stitched by location before the tree. The flow now
-  stitches them again by clock leaf after the tree (commit fe010ea); a study build of the slice from
-  that flow, through its post-route repair, reads 45.5% routed and shifts all four chains
-  (runs/partitions-frozen-outline.rst). It was not signed off, and the top was not built on it.
-- Header unit SRAM clock leads of 38.2 and 39.8 ps at SS against 40 on the partitions of record. The
-  list-driven pin buffer that the top uses is now in the header unit's flow too (commit fe010ea); a
-  study build from it read 49.2 to 52.5 ps on its routed database before repair.
+- The top on the rebuilt partitions: built from synthesis on their views, it came out of global
+  route with setup at -119.3 ps (the command port into the command decoder, the pixel links' ready
+  inputs into the slices) and was stopped before detailed routing. The clock's arrival at the
+  top's own 4,834 core registers spreads from 966 to 1,139 ps at SS (the message repeater's west
+  gate latest, its east gate earliest, and tree-stage leaf copies that stand up to 138 um from the
+  net that feeds them), and the port budgets count from the mean arrival, so a port path into an
+  early register loses the difference. The top of record had 153 ps of spread and met those paths.
+  The next step is the top's tree: the message repeater's gated trees balanced to each other and to
+  the mean, judged at the tree stage by that spread before the global route
+  (runs/partitions-rebuild.rst).
 - Sign-off's design check refuses a bench that reaches inside the design, so the Gray coding of
   the crossing FIFOs' pointers is checked by our own `make gray-check` rather than in the judged
   bench (tried again with sign-off 1.6d, same refusal).
 - Crossings inside the return buffer's register files, which are written on `clk_fabric` and read
   on `clk_core`, are not searched by sign-off, because its crossing search stops at a macro's pins;
   the return buffer reads a word only behind the synchronized write pointer.
-- The mode-11 ECO routes every signal net of the slice again (38,034), where the requirement asks
+- The mode-11 ECO routes every signal net of the slice again (34,739), where the requirement asks
   for incremental routing of what changed: routing only the changed nets and their neighbours
   stopped with DRT-1231 on an untouched pin in three runs on two patches. No cell of the base
-  revision moves; cells on the failing paths take their SLVT twins in place (386 swaps).
+  revision moves; cells on the failing paths take their SLVT twins in place.
 - `make signoff` from a clean checkout has not been run on the frozen outline; from the stage times
-  it would take eight hours or more with the revision (the top's last build took 16 min for its
-  tree, 34 min for global route and 1 h 42 min for detailed routing at fourteen threads), over the
-  five-hour target.
+  it would take about six and a half hours (partitions about 2 h 15 min side by side, the top about
+  3 h 15 min, its sign-off 46 min), over the five-hour target. It now runs the partitions'
+  sign-offs and the revision's slice beside the top's build (commit da2c611).
 - The locked limits count each register file at its Liberty power plus 2 mW (7.5 mW in all),
   where the specification asks to take 2 mW. The top's IR check passes at 7.5 mW, so no row is
   pending for it.
