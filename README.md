@@ -112,8 +112,9 @@ The flow's rules go by file dates. Before it makes anything, `flow/scripts/sourc
 every committed, unchanged file the date of the last commit that changed it, so a fresh checkout
 redoes a stage only where an input's content changed since the stage was made.
 
-The test command is `make ci`; a clean clone of commit 164a250 ran `.ci/run` with an empty HOME
-and a bare environment in about 11 minutes (17 checks passed) on the 15-core build machine.
+The test command is `make ci`; a clean clone of commit 13aa37b ran `.ci/run` with an empty HOME
+and a bare environment in about 15 minutes (17 checks passed) on the 15-core build machine, beside
+other runs.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
@@ -139,11 +140,13 @@ project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`
 
 Release 1.0 (doc/release-1.0.rst) delivers both revisions: this repository, and the hand-off
 views that `make handoff` builds for each, whose manifests are in runs/. `signoff run --release`
-(`make release`) gives SIGNOFF PASS for `fbd_slice`, `fbd_header` and the revision's slice, and
+(`make release`) gave SIGNOFF PASS for `fbd_slice`, `fbd_header` and the revision's slice, and
 failed for the release's top (commit d9b7776) and the revision's top on the four top items that
 the release listed as open (hold, slew, clocks and IR drop), and on nothing else. The top was built
-again after the release (see Status); that top has had no release run. A clean `make signoff` was
-not timed for this release.
+again after the release (see Status); that top has had no release run. The partitions built again
+since (runs/partitions-rebuild.rst) and the revision's slice on them each give SIGNOFF PASS in
+`signoff run --release` too (29 checks each); the hand-off views have not been written from them
+yet. A clean `make signoff` was not timed for this release.
 
 ## Open items
 
