@@ -32,7 +32,8 @@ orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all $(LEVELS) $(foreach level,$(LEVELS),$(level)-synth $(STAGES:%=$(level)-%) $(level)-orfs \
-  $(level)-report $(level)-check $(level)-targets $(level)-abstract) fbd_top-clock fbd_top-closure fbd_top-timing
+  $(level)-report $(level)-check $(level)-targets $(level)-spread $(level)-abstract) fbd_top-clock fbd_top-closure \
+  fbd_top-timing
 
 all: fbd_top
 
@@ -173,6 +174,13 @@ ODB ?= 3_place.odb
 $(LEVELS:%=%-check): %-check:
 	$(call orfs,$*) $(call keep_synth,$*) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(ODB)
+
+# Clock arrival spread over a level's own registers at SS (flow/scripts/clock_spread.tcl), on the tree
+# stage's database unless SPREAD_ODB names another of the variant's (FLOW_VARIANT) databases
+SPREAD_ODB ?= 4_cts.odb
+$(LEVELS:%=%-spread): %-spread:
+	$(call orfs,$*) $(call keep_synth,$*) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(ROOT)/flow/scripts/clock_spread.tcl \
+	  RUN_LOG_NAME_STEM=clock_spread SPREAD_ODB=$(SPREAD_ODB)
 
 # Every level is judged on its last stage's database.
 target_odb = $(call results,$(1),$(if $(filter fbd_top,$(1)),timing,repair))/6_final.odb

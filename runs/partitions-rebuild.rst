@@ -186,6 +186,49 @@ trees balanced to each other and to the mean, and split copies fed from a point 
 That is the next step for the top, judged at the tree stage with this spread figure before the
 global route.
 
+Two trees were built on the same placement to tell the tree stage's leaf split from the tree itself
+(six threads each, tree stage only; figures by ``make -f flow/Makefile fbd_top-spread``, which
+reads the tree stage's database with placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - spread (min to max)
+     - 5th to 95th percentile
+     - message repeater, east gate's leaves
+     - message repeater, west gate's leaves
+     - tree stage's hold repair
+   * - top of record (commit 3647c84), split at 25 um
+     - 152.7 ps
+     - 103.4 ps
+     - 965 to 969 ps
+     - 1,082 to 1,085 ps
+     - met (+25.0 ps, 11,271 buffers)
+   * - this build, split at 25 um
+     - 172.9 ps
+     - 114.3 ps
+     - 967 to 976 ps
+     - 1,111 to 1,135 ps
+     - stopped at -59.9 ps (``u_slice0/pix_ready``), 3,917 buffers
+   * - this placement, split at 40 um
+     - 165.3 ps
+     - 102.6 ps
+     - 975 to 982 ps
+     - 1,106 to 1,109 ps
+     - stopped at -63.5 ps (``u_slice0/pix_ready``), 3,859 buffers
+   * - this placement, no split
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - stopped with RSZ-0060 (buffer limit) at 11,831 buffers, -68.2 ps; no database
+
+A wider split takes the far leaf copies out (15 leaves split rather than 38) but leaves the message
+repeater's two gated trees 124 to 134 ps apart, as they were by 113 to 120 ps in the top of record:
+the east gate's registers come first and the west gate's last in every tree. That structural gap
+is the cause to fix; the split only adds to it.
+
 The slice's ``pix_ready`` hold window is narrow for the same reason: its view asks the data to
 arrive 126 ps after the slice's clock pin at FF (166 ps at SS), and the port budget allows 380 ps at
 SS from the late reference, so the hold buffers' delay at SS eats the setup room
@@ -202,3 +245,4 @@ Commands
     signoff run signoff/fbd_header.toml --out build/signoff/fbd_header
     make eco-tree && make eco-slice THREADS=3 && make eco-scan && make eco-slice-signoff
     make -f flow/Makefile fbd_top NUM_CORES=12          # stopped at detailed routing
+    make -f flow/Makefile fbd_top-spread FLOW_VARIANT=base

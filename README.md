@@ -98,6 +98,7 @@ with a 10% derate, so they are estimates.
 | `make -f flow/Makefile fbd_slice` | one level through the flow to its post-route repair stage (`fbd_header` likewise; `fbd_top` on to its SLVT step on the routed wires, straight from its route (`TOP_CLOSURE=1` puts the closure stage ahead of it, `TOP_REPAIR=1` the post-route repair); `-synth`, `-place`, `-report`, `-check` for parts; `TOP_CLOCK_STAGE=1` puts the top's post-route clock stage ahead of its repair) |
 | `make -f flow/Makefile fbd_slice-targets` | the specification targets that sign-off does not measure, on a level's final database (SLVT share, overflow, SRAM pins on track, clock figures; outline and channels at the top) |
 | `make clock-report` | insertion, skew and SRAM clock leads of every level at SS and FF, and the flat skew between partitions |
+| `make -f flow/Makefile fbd_top-spread` | the clock's arrival over a level's own registers at SS on its tree stage's database (`SPREAD_ODB`, `FLOW_VARIANT` pick another), with the earliest and latest clock nets: the port budgets count from its mean |
 | `make flat-timing` | setup at SS and hold at FF across the whole hierarchy in sta, both modes, from each level's sign-off netlist and SPEF |
 | `make scan` | scan shift through every chain of the routed partitions and of the top (`SCAN_TOP_ODB` picks another top database) |
 | `make gray-check` | the crossing FIFOs' Gray pointers, checked in the top's bench outside sign-off |
