@@ -99,7 +99,7 @@ TOP_REPAIR ?= 0
 TOP_CLOSURE ?= 0
 CLOSURE_THREADS ?= $(NUM_CORES)
 $(call results,fbd_top,closure)/6_final.odb: $(call results,fbd_top,base)/6_final.odb \
-    $(ROOT)/flow/scripts/top_closure.tcl $(ROOT)/flow/scripts/reroute_changed.tcl \
+    $(ROOT)/flow/scripts/top_closure.tcl $(ROOT)/flow/scripts/reroute_changed.tcl $(ROOT)/flow/scripts/stage_setup.tcl \
     $(foreach level,fbd_slice fbd_header,$(VIEWS)/$(level)/$(level)_slow.lib $(VIEWS)/$(level)/$(level)_fast.lib)
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=closure \
 	  NUM_CORES=$(CLOSURE_THREADS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_closure.tcl RUN_LOG_NAME_STEM=7_closure
@@ -125,7 +125,7 @@ fbd_top-timing: $(if $(filter 1,$(TOP_REPAIR)),fbd_top-repair,$(if $(filter 1,$(
 # registers listed in the top's CLOCK_EARLIER move to an earlier net. Off by default: its first run
 # left 21,442 router violations halfway through the second pass (runs/top-clock-leaves.rst).
 $(call results,fbd_top,clock)/6_1_fill.odb: $(call results,fbd_top,base)/6_final.odb \
-    $(ROOT)/flow/scripts/top_clock_leaves.tcl $(ROOT)/flow/scripts/clock_leaves_lib.tcl \
+    $(ROOT)/flow/scripts/top_clock_leaves.tcl $(ROOT)/flow/scripts/clock_leaves_lib.tcl $(ROOT)/flow/scripts/stage_setup.tcl \
     $(ROOT)/flow/scripts/reroute_changed.tcl
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=clock \
 	  run RUN_SCRIPT=$(ROOT)/flow/scripts/top_clock_leaves.tcl RUN_LOG_NAME_STEM=7_clock

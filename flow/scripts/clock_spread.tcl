@@ -3,20 +3,13 @@
 # port budgets count from the mean arrival (sign-off's at_mean_arrival), so a register far from the
 # mean takes the difference out of every port path that ends or starts there. For each clock, the
 # count, the minimum, 5th percentile, mean, 95th percentile and maximum over the registers (clock
-# gates, partition and macro pins left out), and the clock nets whose registers come earliest and latest on average.
+# gates, partition and macro pins left out), and the clock nets whose registers come earliest and
+# latest on average.
 # SPREAD_ODB picks the database (default 4_cts.odb in the variant's results) and SPREAD_SDC its
 # constraints (default: the database's own .sdc beside it); with SPREAD_SPEF the wires come from that
 # extraction, otherwise from placement. Stops with an error where a clock has no register to measure.
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] stage_setup.tcl]
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 set odb_file [setting SPREAD_ODB 4_cts.odb]
 if {[file pathtype $odb_file] eq "relative"} {
   set odb_file [file join $::env(RESULTS_DIR) $odb_file]

@@ -1,7 +1,3 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
 # TOP CLOCK LEAVES
 # A scripted clock ECO of the routed top, between its route and its post-route repair. The top's
 # registers are sparse along the band, so the tree builder's sink clusters reach up to 150 um from
@@ -18,13 +14,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 #   for registers on port paths that sign-off finds clocked too far after the mean of such registers.
 # Only new and moved cells are legalized, and only their nets and those of the cells beside them are
 # routed again. The post-route repair then starts from this stage's database.
+source [file join [file dirname [info script]] stage_setup.tcl]
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 set base [file join [file dirname $::env(RESULTS_DIR)] base]
 set source_odb [setting CLOCK_SOURCE [file join $base 6_final.odb]]
 set source_spef [setting CLOCK_SOURCE_SPEF [file join $base 6_final.spef]]

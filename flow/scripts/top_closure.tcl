@@ -1,7 +1,3 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
 # TOP CLOSURE ON THE ROUTED DATABASE
 # A scripted ECO of the routed top, between its route and its routed SLVT step (flow variant
 # 'closure'). The partitions' views give each timed input pin a max_transition
@@ -11,12 +7,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # is left of setup and hold, legalizes the new and resized cells alone, and routes their nets and
 # those of the standard cells beside them again (flow/scripts/reroute_changed.tcl); a partition or
 # register file beside a changed cell keeps the wires of its untouched nets. Margins are in ps.
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] stage_setup.tcl]
 set base [file join [file dirname $::env(RESULTS_DIR)] base]
 set source_odb [setting CLOSURE_SOURCE [file join $base 6_final.odb]]
 set source_spef [setting CLOSURE_SOURCE_SPEF [file join $base 6_final.spef]]
