@@ -229,6 +229,20 @@ repeater's two gated trees 124 to 134 ps apart, as they were by 113 to 120 ps in
 the east gate's registers come first and the west gate's last in every tree. That structural gap
 is the cause to fix; the split only adds to it.
 
+Read further on the 40 um tree, the gap is in where the tree builder taps the clock gates, not in
+the gated trees themselves: each of the message repeater's gates has about 155 ps from its clock
+pin to its registers, but the east gate's clock pin sits on a main-tree net that arrives at
+832.2 ps and the west gate's on one that arrives at 942.6 ps (registers' means 986.9 and
+1,100.6 ps, against 1,035.7 ps over all registers). The tree builder balances a gate's clock pin as
+if it were a register and does not count the gated tree below it. The other large gates differ the
+same way: the return bus's three gates have 149 to 213 ps below them and sit at 828 to 859 ps.
+A gate's tap that meets the mean is the register mean less the latency below the gate (about
+880 ps for both message repeater gates). A first trial that moved each large gate's clock pin to the
+main-tree net nearest that arrival, without a buffer at the pin, did not work: the wire from a far
+tap added up to 100 ps, and one fabric-clock gate was moved onto the core clock's tree. A tap step
+for the gates as the SRAM clock pins have (a buffer beside the gate's pin, taps on the gate's own
+clock, each choice timed before it is kept) is the next build's tree change.
+
 The slice's ``pix_ready`` hold window is narrow for the same reason: its view asks the data to
 arrive 126 ps after the slice's clock pin at FF (166 ps at SS), and the port budget allows 380 ps at
 SS from the late reference, so the hold buffers' delay at SS eats the setup room
