@@ -243,6 +243,37 @@ tap added up to 100 ps, and one fabric-clock gate was moved onto the core clock'
 for the gates as the SRAM clock pins have (a buffer beside the gate's pin, taps on the gate's own
 clock, each choice timed before it is kept) is the next build's tree change.
 
+A tree-stage step then does that (``cts_gate_taps.tcl``, ``FBD_GATE_TAP_REGISTERS`` = 100 in the
+top's configuration): each gate with at least 100 registers below it whose registers' mean is more
+than 20 ps off its clock's mean goes onto a tap of its own clock's tree through a BUFx6f beside its
+pin, the tap chosen among the ten nearest by timing each, with delay buffers for what is still
+early. On the same placement (tree stage only, twelve threads) it moved three gates (the command
+decoder's lookup gate, the message repeater's east gate and the return bus's west gate), left the
+fabric clock's gate on its own clock, and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - spread (min to max)
+     - 5th to 95th percentile
+     - message repeater, east gate's registers
+     - message repeater, west gate's registers
+     - tree stage's hold repair
+   * - this placement, split at 25 um, gate taps
+     - 151.9 ps
+     - 97.3 ps
+     - mean 1,002.3 ps
+     - mean 1,101.0 ps
+     - stopped at -56.0 ps (``u_slice0/pix_ready``), 3,847 buffers
+
+The east gate now lands 39 ps under the mean rather than 49, but the west gate, which the step
+read 8 ps under its clock's mean and kept, ends 60 ps over it: the arrivals the step reads are
+about 200 ps under those of the finished tree stage's database, so something that runs after it
+in the tree stage (the SRAM clock taps, the hold repair's legalization or the constraints read
+again) moves the gates' relative arrival. Finding that is the next step; the spread is still over
+the top of record's.
+
 The slice's ``pix_ready`` hold window is narrow for the same reason: its view asks the data to
 arrive 126 ps after the slice's clock pin at FF (166 ps at SS), and the port budget allows 380 ps at
 SS from the late reference, so the hold buffers' delay at SS eats the setup room

@@ -87,6 +87,13 @@ export FBD_TREE_CLOCK_LEAVES = 1
 export CLOCK_LEAF_RADIUS = 25
 export CLOCK_EARLIER = u_reset_control/u_core_sync/stage[2]$$_DFF_PN0_
 export CLOCK_EARLIER_BY = 20
+# The tree stage puts each clock gate with at least this many registers below it, whose registers'
+# mean arrival is more than 20 ps off the mean of its clock's registers, on a tap of its own clock's
+# tree through a buffer beside its pin (cts_gate_taps.tcl): the tree builder balances a gate's pin as
+# if it were a register. On the placement of the build on the rebuilt partitions, the clock's
+# spread over the top's registers at the tree stage came out at 151.9 ps with it against 172.9 ps
+# without (runs/partitions-rebuild.rst).
+export FBD_GATE_TAP_REGISTERS = 100
 # The routed SLVT step gives the clock driver of each register in CLOCK_LATER its RVT twin.
 export CLOCK_LATER = u_reset_control/g_link[3].u_leaf/q$$_DFF_PN0_
 # Hold at the fast corner on the routed top came out up to 31 ps worse than the global route's

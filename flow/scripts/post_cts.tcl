@@ -26,6 +26,9 @@ if {$leaves_split} {
     $::env(CLOCK_EARLIER_BY)]
   clock_leaf_split [ord::get_db_block] $::env(CLOCK_LEAF_RADIUS)
   clock_leaf_apply $hooks
+  if {[info exists ::env(FBD_GATE_TAP_REGISTERS)] && $::env(FBD_GATE_TAP_REGISTERS) ne ""} {
+    source [file join [file dirname [info script]] cts_gate_taps.tcl]
+  }
   source [file join [file dirname [info script]] cts_sram_clock.tcl]
 }
 
