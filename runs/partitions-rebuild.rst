@@ -267,8 +267,9 @@ fabric clock's gate on its own clock, and gave:
      - mean 1,101.0 ps
      - stopped at -56.0 ps (``u_slice0/pix_ready``), 3,847 buffers
 
-The east gate now lands 39 ps under the mean rather than 49, but the west gate, which the step
-read 8 ps under its clock's mean and kept, ends 60 ps over it: the arrivals the step reads are
+Against the same tree without the step (east gate's registers 979.0 ps, west gate's 1,108.7 ps,
+mean 1,038.9 ps), the east gate now lands 39 ps under the mean rather than 60, but the west gate,
+which the step read 8 ps under its clock's mean and kept, still ends 60 ps over it (70 before): the arrivals the step reads are
 about 200 ps under those of the finished tree stage's database, so something that runs after it
 in the tree stage (the SRAM clock taps, the hold repair's legalization or the constraints read
 again) moves the gates' relative arrival. Finding that is the next step; the spread is still over
