@@ -613,6 +613,36 @@ tool's lines, the diagnosis and what followed.
      - not run
      - 3,736 slew buffers at placement; register clock spread 173 ps at SS
      - partitions-rebuild
+   * - top tree on the same placement, leaves split at 40 um
+     - fbd_top
+     - tree
+     - n/a
+     - n/a
+     - -63.5 (repair stopped)
+     - n/a
+     - not run
+     - register clock spread 165.3 ps at SS
+     - partitions-rebuild
+   * - top tree on the same placement, no leaf split
+     - fbd_top
+     - tree (stopped, RSZ-0060 buffer limit)
+     - n/a
+     - n/a
+     - -68.2
+     - n/a
+     - not run
+     - 11,831 hold buffers
+     - partitions-rebuild
+   * - top tree on the same placement, clock gate taps, commit acf8098
+     - fbd_top
+     - tree
+     - n/a
+     - n/a
+     - -56.0 (repair stopped)
+     - n/a
+     - not run
+     - register clock spread 151.9 ps at SS
+     - partitions-rebuild
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).
