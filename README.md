@@ -33,7 +33,9 @@ by 68.0 ps for the same cause (runs/top-closure.rst). A build of the top on the 
 views repaired those pins from placement on, but came out of global route 119.3 ps short of setup,
 because the arrival of the clock at its own registers spreads over 173 ps at SS (153 ps in the top
 of record) and the port budgets count from their mean; it was stopped before detailed routing
-(runs/partitions-rebuild.rst). `make handoff` wrote both revisions' views on the previous
+(runs/partitions-rebuild.rst). A tree-stage step that puts the large clock gates on taps of their
+own (now on in the top) brought that spread to 152 ps on the same placement; the message
+repeater's west gate still ends 60 ps late, and the top's next build starts from its tree. `make handoff` wrote both revisions' views on the previous
 partitions and the top of record, and the view check passes for both. Release 1.0
 (doc/release-1.0.rst) went out with an earlier top and its items open.
 
