@@ -275,6 +275,16 @@ in the tree stage (the SRAM clock taps, the hold repair's legalization or the co
 again) moves the gates' relative arrival. Finding that is the next step; the spread is still over
 the top of record's.
 
+The same gap shows at the partitions' clock pins. The tree stage's own log puts slice 0's pin at
+591.8 ps (596.0 ps in the top of record), while its finished database, read with either its written
+constraints or the source SDC, puts it at 892.9 ps (791.1 ps in the top of record): the partition
+trunk ends 301 ps later than the stage balanced it for, against 195 ps in the top of record, so
+the partitions' registers (pin plus the views' 226 ps) come 78 ps after the top's own mean here
+and 14 ps before it there. The trunk's BUFx2 delay buffer on slice 0's branch drives 37.4 fF at
+245 ps of slew in the finished database. The tree stage's balancing steps (reset leaves, partition
+trunk, SRAM and gate taps) all read arrivals before that change, so they must be timed again on
+the legalized tree, or the buffers they insert placed where legalization keeps them.
+
 The slice's ``pix_ready`` hold window is narrow for the same reason: its view asks the data to
 arrive 126 ps after the slice's clock pin at FF (166 ps at SS), and the port budget allows 380 ps at
 SS from the late reference, so the hold buffers' delay at SS eats the setup room
