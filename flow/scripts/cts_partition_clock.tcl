@@ -249,12 +249,24 @@ while {[set top_arrival [top_register_arrival $root_clock]] < $target - $balance
   incr root_delays
 }
 
-# Or delay the partitions' branches, behind the common point, if the top's tree is the later
+# Or delay the partitions' branches, behind the common point, if the top's tree is the later. Each
+# branch takes its own delay buffer beside its first stage, so the common point's net keeps its
+# strong driver: one BUFx2 at the common point driving all five branches' wires (about 37 fF) added
+# some 140 ps in one step, and left the partitions' registers 99 ps after the top's
+# (runs/partitions-rebuild.rst).
 set trunk_delays 0
 set branch_loads $::branch_inputs
 while {$top_arrival > [set target [mean [partition_arrivals]]] + $balance_tolerance && $trunk_delays < 40} {
-  set branch_loads [list [insert_ahead $delay_buffer $branch_loads \
-    [list [expr {$common_x - 1.5 * $trunk_delays}] [expr {$trunk_y + 2 * $fold_offset}]] partition_trunk_delay]]
+  set delayed {}
+  set branch 0
+  foreach load $branch_loads {
+    set load_box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+    lappend delayed [insert_ahead $delay_buffer [list $load] \
+      [list [expr {double([$load_box xMin]) / $microns}] [expr {double([$load_box yMin]) / $microns + 0.27}]] \
+      partition_trunk_delay_${trunk_delays}_$branch]
+    incr branch
+  }
+  set branch_loads $delayed
   incr trunk_delays
 }
 puts [format "top registers at %.1f ps against partition registers at %.1f ps, %d delay buffers at the tree's root, %d behind the common point" \
