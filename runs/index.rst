@@ -643,6 +643,26 @@ tool's lines, the diagnosis and what followed.
      - not run
      - register clock spread 151.9 ps at SS
      - partitions-rebuild
+   * - top tree on the same placement, per-branch trunk delay and gate taps, commit 0ed8185
+     - fbd_top
+     - tree (stopped, RSZ-0060 buffer limit at 40%)
+     - n/a
+     - n/a
+     - +3.0
+     - n/a
+     - not run
+     - 11,854 hold buffers
+     - partitions-rebuild
+   * - the same with the buffer share at 45%
+     - fbd_top
+     - tree
+     - n/a
+     - n/a
+     - +3.0
+     - n/a
+     - not run
+     - 12,326 hold buffers; register clock spread 171.7 ps at SS, partitions balanced to 4 ps
+     - partitions-rebuild
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

@@ -281,9 +281,47 @@ constraints or the source SDC, puts it at 892.9 ps (791.1 ps in the top of recor
 trunk ends 301 ps later than the stage balanced it for, against 195 ps in the top of record, so
 the partitions' registers (pin plus the views' 226 ps) come 78 ps after the top's own mean here
 and 14 ps before it there. The trunk's BUFx2 delay buffer on slice 0's branch drives 37.4 fF at
-245 ps of slew in the finished database. The tree stage's balancing steps (reset leaves, partition
-trunk, SRAM and gate taps) all read arrivals before that change, so they must be timed again on
-the legalized tree, or the buffers they insert placed where legalization keeps them.
+245 ps of slew in the finished database.
+
+That buffer is the cause of the partitions' lateness. The trunk step (``cts_partition_clock.tcl``)
+found the top's registers later than the partitions' (in its own log 852.7 against 951.5 ps after
+the step) and delayed the partitions' branches with one BUFx2 at the common point, which then drove
+all five branches' wires (about 37 fF) and added some 140 ps in one step; in the top of record the
+two stood within the step's 10 ps tolerance and it inserted nothing. Each branch now takes its own
+delay buffer beside its first stage (commit 0ed8185). On the same placement, with the gate taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - trunk step's own log
+     - slice 0's pin in the finished database
+     - tree stage's hold repair
+     - spread
+   * - one BUFx2 at the common point, gate taps
+     - top 852.7 ps, partitions 951.5 ps (one stage)
+     - 892.9 ps (partitions 78 ps after the top's mean)
+     - stopped at -56.0 ps on ``u_slice0/pix_ready``, 3,847 buffers
+     - 151.9 ps
+   * - per-branch delay, gate taps, buffer share 40%
+     - top 852.7 ps, partitions 846.0 ps (two stages)
+     - no database
+     - +3.0 ps when it stopped at its buffer limit (RSZ-0060, 11,854 buffers)
+     - not measured
+   * - per-branch delay, gate taps, buffer share 45%
+     - top 852.7 ps, partitions 846.0 ps (two stages)
+     - 827.1 ps (partitions about 4 ps after the top's mean)
+     - +3.0 ps at its end, 12,326 buffers (the top of record's took 11,271)
+     - 171.7 ps
+
+With the trunk balanced, the ``pix_ready`` hold that had blocked the repair is met and the repair
+finishes, at 45% of the instances rather than 40% (now in the top's configuration). The spread is
+back at 171.7 ps: the command decoder's lookup gate, which the gate tap step moved, now comes first
+(978 ps) and the message repeater's west gate last (1,133 to 1,137 ps), since the gate tap step
+still reads arrivals about 200 ps under those of the finished database. The tree stage's balancing
+steps (reset leaves, partition trunk, SRAM and gate taps) all read that earlier picture; finding
+what moves it after them, or timing them again at the stage's end, is the next step before the
+top's global route.
 
 The slice's ``pix_ready`` hold window is narrow for the same reason: its view asks the data to
 arrive 126 ps after the slice's clock pin at FF (166 ps at SS), and the port budget allows 380 ps at

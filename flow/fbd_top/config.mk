@@ -77,7 +77,11 @@ export FBD_SRAM_CLOCK_PIN_CELLS = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_A
 # The reset leaves leave the tree too, and each gets a clock leaf of its own next to it.
 export PRE_CTS_TCL = $(FBD_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FBD_SCRIPTS)/top_post_cts.tcl
-export FBD_MAX_BUFFER_PERCENT = 40
+# With the partition trunk balanced (cts_partition_clock.tcl's per-branch delay), the tree stage's
+# hold repair took 12,326 buffers to reach +3.0 ps on the placement of the build on the rebuilt
+# partitions, over 40% of the instances (it stopped with RSZ-0060 at 11,854); the top of record's took
+# 11,271 (runs/partitions-rebuild.rst).
+export FBD_MAX_BUFFER_PERCENT = 45
 # The tree stage (post_cts.tcl) splits clock nets whose loads stand more than this far (um) from their
 # driver, and moves the listed registers to a clock net about CLOCK_EARLIER_BY (ps) earlier: the core
 # reset synchronizer's last stage drives the partitions' resets and the command port, and was clocked
