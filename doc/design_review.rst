@@ -404,7 +404,10 @@ repaired partitions (commit b24d634, through global route) is routed.
        clock's arrival at the top's own registers spreads over 173 ps at SS (153 ps in the top of
        record), and the port budgets count from its mean. It was stopped before detailed routing;
        the top's tree (the message repeater's two gated trees, leaf copies far from their feed) is
-       the next fix. Open.
+       the next fix. Trials of the tree on that placement fixed the partition trunk's delay stage
+       (one BUFx2 driving five branches had left the partitions 78 ps late; now 4 ps) and added
+       gate taps; the spread stays 171.7 ps while the stage's balancing steps read arrivals about
+       200 ps under its finished database's. Open.
    * - C5
      - Top slew 479 ps on 127 pins; the reset leaves' clock pins at 191 ps of slew at TT and link
        0's leaf clocked 152 ps after the port registers.

@@ -33,9 +33,9 @@ by 68.0 ps for the same cause (runs/top-closure.rst). A build of the top on the 
 views repaired those pins from placement on, but came out of global route 119.3 ps short of setup,
 because the arrival of the clock at its own registers spreads over 173 ps at SS (153 ps in the top
 of record) and the port budgets count from their mean; it was stopped before detailed routing
-(runs/partitions-rebuild.rst). A tree-stage step that puts the large clock gates on taps of their
-own (now on in the top) brought that spread to 152 ps on the same placement; the message
-repeater's west gate still ends 60 ps late, and the top's next build starts from its tree. `make handoff` wrote both revisions' views on the previous
+(runs/partitions-rebuild.rst). Trials of the top's tree on the same placement found and fixed two
+causes (the partition trunk's delay stage, and clock gates balanced as registers); the spread is
+still 171.7 ps there, and the top's next build starts from its tree. `make handoff` wrote both revisions' views on the previous
 partitions and the top of record, and the view check passes for both. Release 1.0
 (doc/release-1.0.rst) went out with an earlier top and its items open.
 
@@ -184,9 +184,14 @@ Each miss also stands in signoff/pending with its figure.
   gate latest, its east gate earliest, and tree-stage leaf copies that stand up to 138 um from the
   net that feeds them), and the port budgets count from the mean arrival, so a port path into an
   early register loses the difference. The top of record had 153 ps of spread and met those paths.
-  The next step is the top's tree: the message repeater's gated trees balanced to each other and to
-  the mean, judged at the tree stage by that spread before the global route
-  (runs/partitions-rebuild.rst).
+  Two tree-stage causes were found and fixed on the same placement: the partition trunk's delay
+  went in as one BUFx2 at the common point driving all five branches, which left the partitions'
+  registers 78 ps after the top's and blocked the tree stage's hold repair at a slice's
+  `pix_ready` (now a delay buffer on each branch: 4 ps apart, hold repair to +3.0 ps with a 45%
+  buffer share), and the tree builder balances a clock gate's pin as a register (now a gate tap
+  step). The spread is still 171.7 ps, because the stage's balancing steps read arrivals about
+  200 ps under those of its finished database; that comes next, judged at the tree stage with
+  `make -f flow/Makefile fbd_top-spread` before the global route (runs/partitions-rebuild.rst).
 - Sign-off's design check refuses a bench that reaches inside the design, so the Gray coding of
   the crossing FIFOs' pointers is checked by our own `make gray-check` rather than in the judged
   bench (tried again with sign-off 1.6d, same refusal).
