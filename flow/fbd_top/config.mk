@@ -55,7 +55,9 @@ export FBD_SCAN_CHAINS = clk_core 20 23 clk_fabric 24 25
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
-# The reset leaves move to the band's first rows above the pins that they serve.
+# The register files' read and write registers are held beside their pins through global placement,
+# and the reset leaves move to the band's first rows above the pins that they serve.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FBD_SCRIPTS)/top_return_buffer_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FBD_SCRIPTS)/top_reset_leaves.tcl
 
 # CLOCK TREE

@@ -8,6 +8,16 @@ source [file join [file dirname [info script]] release_bands.tcl]
 # fence regions fail on a single cell (GPL-0304), so the leaves are moved once global placement is
 # done and fenced for the legalizer.
 set block [ord::get_db_block]
+
+# RETURN BUFFER REGISTERS
+# Held beside the register files' pins through global placement (top_return_buffer_registers.tcl),
+# legalized from here on like any other cell.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set site_origin [lindex [[lindex [$block getRows] 0] getOrigin] 0]
