@@ -109,10 +109,11 @@ fbd_top-closure: fbd_top-finish
 	$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile $(call results,fbd_top,closure)/6_final.odb
 top_timing_source = $(call results,fbd_top,$(if $(filter 1,$(TOP_REPAIR)),repair,$(if $(filter 1,$(TOP_CLOSURE)),closure,base)))
 $(call results,fbd_top,timing)/6_final.odb: $(top_timing_source)/6_final.odb \
-    $(ROOT)/flow/scripts/routed_slvt.tcl $(ROOT)/flow/scripts/slvt_critical.tcl
+    $(ROOT)/flow/scripts/routed_slvt.tcl $(ROOT)/flow/scripts/slvt_critical.tcl \
+    $(ROOT)/flow/scripts/partition_branches.tcl $(ROOT)/flow/scripts/clock_leaves_lib.tcl
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing \
 	  ROUTED_ODB=$(top_timing_source)/6_final.odb ROUTED_SPEF=$(top_timing_source)/6_final.spef ROUTED_HOLD_FLOOR=10 \
-	  ROUTED_PARTITION_SETUP_MARGIN=25 ROUTED_PARTITION_HOLD_FLOOR=20 \
+	  ROUTED_PARTITION_SETUP_MARGIN=25 ROUTED_PARTITION_HOLD_FLOOR=20 ROUTED_PORT_REGISTER_MARGIN=5 \
 	  run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_timing
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-6_report
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-gds

@@ -82,8 +82,9 @@ export POST_CTS_TCL = $(FBD_SCRIPTS)/top_post_cts.tcl
 # With the partition trunk balanced (cts_partition_clock.tcl's per-branch delay), the tree stage's
 # hold repair took 12,326 buffers to reach +3.0 ps on the placement of the build on the rebuilt
 # partitions, over 40% of the instances (it stopped with RSZ-0060 at 11,854); the top of record's took
-# 11,271 (runs/partitions-rebuild.rst).
-export FBD_MAX_BUFFER_PERCENT = 45
+# 11,271 (runs/partitions-rebuild.rst). With the port registers' hooks and the register files'
+# registers held at their pins, it stopped with RSZ-0060 at 13,313 buffers (runs/top-column-registers.rst).
+export FBD_MAX_BUFFER_PERCENT = 50
 # The tree stage (post_cts.tcl) splits clock nets whose loads stand more than this far (um) from their
 # driver, and moves the listed registers to a clock net about CLOCK_EARLIER_BY (ps) earlier: the core
 # reset synchronizer's last stage drives the partitions' resets and the command port, and was clocked
@@ -93,6 +94,19 @@ export FBD_TREE_CLOCK_LEAVES = 1
 export CLOCK_LEAF_RADIUS = 25
 export CLOCK_EARLIER = u_reset_control/u_core_sync/stage[2]$$_DFF_PN0_
 export CLOCK_EARLIER_BY = 20
+# Once the tree stands as it stays (gate and SRAM taps), every register on a port path clocked more
+# than the sign-off's limit less PORT_REGISTER_MARGIN (ps) after its clock's mean moves to an earlier
+# net by its own lateness (clock_leaves_lib.tcl). The margin is wide because routing put such
+# registers further off than the tree stage's estimate: the command decoder's link_last_q[0] stood
+# 46.7 ps after the core clock's mean at the first build's tree stage, and 102.2 ps after it on the
+# routed trial top, both read the same way (arrival at SS, late derate). The flow's constraints leave
+# scan shift on, so the ports that sign-off's functional mode holds are left out.
+export PORT_REGISTER_MARGIN = 30
+export PORT_REGISTER_EXCLUDED = scan_en scan_in*
+# The partitions' branches take faster or slower buffer twins until the partitions' registers lie
+# within this many ps of each other at both corners (partition_branches.tcl), against the
+# specification's 30 ps of flat skew.
+export PARTITION_BRANCH_AIM = 10
 # The tree stage puts each clock gate with at least this many registers below it, whose registers'
 # mean arrival is more than 20 ps off the mean of its clock's registers, on a tap of its own clock's
 # tree through a buffer beside its pin (cts_gate_taps.tcl): the tree builder balances a gate's pin as
@@ -100,8 +114,6 @@ export CLOCK_EARLIER_BY = 20
 # spread over the top's registers at the tree stage (clock wire on M5) came out at 133.1 ps with it
 # against 149.6 ps without (runs/partitions-rebuild.rst).
 export FBD_GATE_TAP_REGISTERS = 100
-# The routed SLVT step gives the clock driver of each register in CLOCK_LATER its RVT twin.
-export CLOCK_LATER = u_reset_control/g_link[3].u_leaf/q$$_DFF_PN0_
 # Hold at the fast corner on the routed top came out up to 31 ps worse than the global route's
 # estimate after its repair (-31.9 ps against -1.0 ps, runs/top-build-frozen-outline.rst), on the
 # return bus's long wires into the partitions, so the top's hold repair aims that much higher.

@@ -120,6 +120,61 @@ proc clock_leaf_hooks {block earlier radius earlier_by} {
   return $hooks
 }
 
+# Registers on port paths clocked further from their clock's mean of such registers than the
+# sign-off's limit (5% of the period, at least 30 ps) less margin (ps), as a list of a register's
+# name, its arrival less the mean and its clock pin for each. The registers are those that paths
+# from an input port end at in a setup check, or that paths to an output port start at, so that a
+# reset synchronizer's recovery check does not count. The flow's constraints leave scan shift on,
+# so the ports that sign-off's functional mode holds (excluded, a list of name patterns) are left out.
+proc port_register_outliers {margin excluded} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {![llength [lmap pattern $excluded {if {![string match $pattern $name]} continue; set pattern}]]} {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach {option ports} [list -from $inputs -to [all_outputs]] {
+    foreach path_end [find_timing_paths -path_delay max $option $ports -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [expr {$option eq "-from" ? [$path_end pin] : [[[$path_end path] start_path] pin]}]
+      if {[$pin is_top_level_port] || ($option eq "-from" && [$path_end check_role] ne "setup")} {
+        continue
+      }
+      set cell [$pin instance]
+      if {[string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        continue
+      }
+      foreach clock_pin [get_pins -of_objects $cell] {
+        if {[get_property $clock_pin is_register_clock]} {
+          dict set registers [get_full_name $cell] $clock_pin
+        }
+      }
+    }
+  }
+  set arrivals {}
+  dict for {name pin} $registers {
+    dict lappend arrivals [get_name [lindex [get_property $pin clocks] 0]] [list $name [get_property $pin arrival_max_rise] $pin]
+  }
+  set outliers {}
+  dict for {clock entries} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / double([llength $entries])}]
+    set limit [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
+    set count 0
+    foreach entry $entries {
+      lassign $entry name arrival pin
+      if {abs($arrival - $mean) > $limit - $margin} {
+        lappend outliers $name [expr {$arrival - $mean}] $pin
+        incr count
+      }
+    }
+    puts [format "CLOCK %s: %d port registers, mean %.1f ps, %d more than %.1f ps off it" $clock [llength $entries] \
+      $mean $count [expr {$limit - $margin}]]
+  }
+  return $outliers
+}
+
 # Clock net split; prints what it split
 proc clock_leaf_split {block radius} {
   set limit [ord::microns_to_dbu $radius]

@@ -22,26 +22,7 @@ set fold_offset 2.16
 set balance_tolerance 10.0
 estimate_parasitics -placement
 
-# A partition's insertion is the mean of the shortest and the longest clock path in its view.
-proc view_insertion {master files suffix} {
-  foreach file $files {
-    if {[file tail $file] ne "${master}_${suffix}.lib"} {
-      continue
-    }
-    set text [read [set channel [open $file]]]
-    close $channel
-    set paths {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set pattern "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[0-9.\]+)"
-      if {![regexp $pattern $text - value]} {
-        error "$file: no $type"
-      }
-      lappend paths $value
-    }
-    return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-  }
-  error "no $suffix view for $master"
-}
+source [file join [file dirname [info script]] partition_branches.tcl]
 
 proc pin_of {inst mterm_name} {
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {

@@ -30,6 +30,20 @@ if {$leaves_split} {
     source [file join [file dirname [info script]] cts_gate_taps.tcl]
   }
   source [file join [file dirname [info script]] cts_sram_clock.tcl]
+
+  # Registers on port paths still clocked late against their clock's mean, with the tree now as it
+  # stays, move to an earlier net each by its own lateness. Early ones are left to the routed top's
+  # timing step.
+  if {[info exists ::env(PORT_REGISTER_MARGIN)] && $::env(PORT_REGISTER_MARGIN) ne ""} {
+    estimate_parasitics -placement
+    set hooks {}
+    foreach {name offset pin} [port_register_outliers $::env(PORT_REGISTER_MARGIN) $::env(PORT_REGISTER_EXCLUDED)] {
+      if {$offset > 0} {
+        lappend hooks {*}[clock_leaf_hooks [ord::get_db_block] [list $name] [expr {2 * $::env(CLOCK_LEAF_RADIUS)}] $offset]
+      }
+    }
+    clock_leaf_apply $hooks
+  }
 }
 
 # SCAN ORDER BY CLOCK LEAF
@@ -67,3 +81,14 @@ if {[info exists ::env(FBD_MAX_BUFFER_PERCENT)]} {
 detailed_placement
 check_placement -verbose
 report_design_area
+
+# PARTITION BRANCHES
+# The trunk is balanced in whole stages before the gate and SRAM taps and the legalization above,
+# and stood 32 ps apart at the end of the trial top's tree stage, so the branches' buffers take their
+# flavours here, with the tree as it stays (partition_branches.tcl). The routed top's timing step
+# balances them again on the extracted wires.
+if {[llength $::partition_clock_pins]} {
+  source [file join [file dirname [info script]] partition_branches.tcl]
+  estimate_parasitics -placement
+  balance_partition_branches $::env(PARTITION_BRANCH_AIM) {estimate_parasitics -placement}
+}

@@ -40,6 +40,19 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1
 # Each round swaps the cells of every path within the flow's SLVT slack, then times again. Hold
 # buffers and cells on paths within ROUTED_HOLD_FLOOR (ps) of a hold miss keep their flavour: the
 # top's first step swapped pix0_ready's hold buffers and took its hold margin away.
+# PARTITION CLOCK BRANCHES
+# Routing parts the branches that the tree stage matched on estimated wires: on the routed trial top
+# the partitions' registers stood 64.4 ps apart at SS, against 32 ps at its tree stage. Their buffers
+# take their flavours again on the extracted wires (partition_branches.tcl), before the setup fix, as
+# every path into or out of a partition moves with them. On that top, 13 swaps left 20.2 ps at SS and
+# 20.8 ps at FF.
+if {[info exists ::env(PARTITION_BRANCH_AIM)]} {
+  source [file join [file dirname [info script]] partition_branches.tcl]
+  balance_partition_branches $::env(PARTITION_BRANCH_AIM)
+  read_corners $spef
+  report_round "partition branches"
+}
+
 source [file join [file dirname [info script]] slvt_critical.tcl]
 set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 5}]
 # ROUTED_HOLD_FLOOR (ps) turns on the hold guard and the two steps below it (the top's build sets
@@ -159,46 +172,41 @@ if {$hold_floor ne "" && [sta::max_slew_violation_count] > 0} {
 }
 
 # PORT REGISTER CLOCKS
-# The clock driver of each register that a setting lists takes the twin of the given flavour, for the
-# last picoseconds against the port registers' mean.
-proc swap_clock_drivers {setting flavours twin} {
-  foreach name $::env($setting) {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 975 "$setting names $name, which is not an instance of the top"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
-        continue
+# The clock driver of each register on a port path clocked further than the sign-off's limit less
+# ROUTED_PORT_REGISTER_MARGIN (ps) from its clock's mean (clock_leaves_lib.tcl) takes its next
+# faster twin if the register is late, or its next slower one if early, for the last picoseconds,
+# and so does every buffer above it that clocks nothing else, as a reset leaf's own delay buffers
+# and repeaters. The tree stage moved the late ones to earlier nets already, where it found one.
+if {$hold_floor ne "" && [info exists ::env(ROUTED_PORT_REGISTER_MARGIN)]} {
+  source [file join [file dirname [info script]] clock_leaves_lib.tcl]
+  set flavours {R L SL}
+  set swapped {}
+  foreach {name offset pin} [port_register_outliers $::env(ROUTED_PORT_REGISTER_MARGIN) $::env(PORT_REGISTER_EXCLUDED)] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set first 1
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set loads [llength [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]
+      if {!$first && $loads > 1} {
+        break
       }
-      set driver [[$net getFirstOutput] getInst]
-      if {[regexp "^(.*)_ASAP7_75t_($flavours)\$" [[$driver getMaster] getName] -> stem]} {
-        replace_cell [$driver getName] [lindex [get_lib_cells */${stem}_ASAP7_75t_$twin] 0]
-        puts "ROUTED SLVT clock driver [$driver getName] of $name takes ${stem}_ASAP7_75t_$twin"
+      set inst [$driver getInst]
+      if {![regexp {^(BUF.*)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour]} {
+        break
       }
+      set level [expr {[lsearch -exact $flavours $flavour] + ($offset > 0 ? 1 : -1)}]
+      if {$level >= 0 && $level < [llength $flavours] && ![dict exists $swapped [$inst getName]]} {
+        dict set swapped [$inst getName] 1
+        set twin ${stem}_ASAP7_75t_[lindex $flavours $level]
+        replace_cell [$inst getName] [lindex [get_lib_cells */$twin] 0]
+        puts [format "ROUTED SLVT clock buffer %s of %s (%+.1f ps off the mean) takes %s" [$inst getName] \
+          $name $offset $twin]
+      }
+      set first 0
+      set net [[$inst findITerm A] getNet]
     }
   }
-}
-
-# The tree stage moves each register in CLOCK_EARLIER to an earlier clock net, and the driver of that
-# net takes its SLVT twin too: the core reset synchronizer's last stage stood 48.4 ps after the mean
-# at SS, against 47.2, on the first build with the hook at the tree stage.
-if {$hold_floor ne "" && [info exists ::env(CLOCK_EARLIER)]} {
-  swap_clock_drivers CLOCK_EARLIER R|L SL
   read_corners $spef
   report_round "port register clocks"
-}
-
-# The clock driver of each register in CLOCK_LATER takes its RVT twin: the reset leaf of the slice 3
-# link stood 48.6 ps before the mean at SS, against 47.2, on the build of commit bf7a7ab.
-if {$hold_floor ne "" && [info exists ::env(CLOCK_LATER)]} {
-  swap_clock_drivers CLOCK_LATER L R
-  read_corners $spef
-  report_round "late port register clocks"
 }
 
 # LAST ROUND
