@@ -113,7 +113,11 @@ by a measurement.
        routing check finds one M4 spacing violation at a VDD strap near the column, at the north
        edge (runs/top-routed.rst). Reopened by the top built on the rebuilt partitions: its global
        route spent 31 minutes on overflow over the column's west pair, with the register files'
-       read data and the return bus's nets detoured round it (runs/top-rebuilt-partitions.rst)
+       read data and the return bus's nets detoured round it (runs/top-rebuilt-partitions.rst).
+       The placer had put the return bus's first registers on either side of the column, so bits
+       crossed a register file twice; the register files' read and write registers and their
+       gates are now held beside the pins through global placement, and the next build's global
+       route cleared in 2 min 10 s with 12 extra iterations (runs/top-column-registers.rst)
    * - R9
      - Prefetch followed linear indices only, so each row of a 960-pixel window into a 1920-pixel
        layer started in a group never fetched, about 7,400 pixels per kilocycle.
@@ -385,14 +389,14 @@ repaired partitions (commit b24d634, through global route) is routed.
        top built again from its tree (commit 31f00f0) the top meets setup, and flat timing misses
        it by 9.5 ps on ``pix0_ready`` into slice 0's link registers, a path padded for hold at the
        top whose capture register the flat run sees 77 ps before the port budget's reference; it
-       stands in signoff/pending (flat-timing).
+       stood in signoff/pending until the build below.
 
        The partitions' views appear to leave out the 5% OCV of a partition's inner paths (22.5 ps
        on that pin), so the routed SLVT step now holds partition paths to 25 ps of setup and 20 ps
        of hold. On the top built again on the register-file grid (commit 3647c84,
        runs/top-rebuild-grid.rst) the top meets setup by 14.9 ps, and flat timing misses it by
        68.0 ps on the message repeater's west outputs into slices 0 and 1, long top nets whose
-       slew at the slice pins the views do not carry. Open, in signoff/pending (flat-timing).
+       slew at the slice pins the views do not carry.
 
        The failing path reaches slice 0's ``hdr_msg[15]`` with 991 ps of slew, and the slice's
        input buffer takes 137 ps there, where the view's scalar constraint assumes ideal slew
@@ -410,7 +414,17 @@ repaired partitions (commit b24d634, through global route) is routed.
        +18.8 ps hold) but its global route cleared overflow over the register-file column only
        after 31 minutes, with the register files' read data and the return bus's nets detoured
        round it, and setup at -968.6 ps after repair. The column (case R8) is now what
-       stops the top. Open.
+       stops the top.
+
+       The placer had put the return bus's first registers on either side of the column, as wire
+       length did not care, so bits crossed a register file twice. The top now holds each register
+       file's read and write registers, with the gate between pin and register, beside their pins
+       through global placement (runs/top-column-registers.rst): nets across bank 1 fell from 634
+       to 408 at placement, and the build's global route cleared its overflow in 2 min 10 s and
+       ended at -1.0 ps of setup and +16.5 ps of hold. Routed (flow of commit 3d5b8f6), the top
+       meets setup and hold at every corner in sign-off, and flat timing passes: func setup
+       +10.2 ps at SS, hold +0.3 ps at FF in both modes, shift setup +519.9 ps. Closed for timing;
+       one partition pin stays at 320.9 ps of slew against 320 (signoff/pending).
    * - C5
      - Top slew 479 ps on 127 pins; the reset leaves' clock pins at 191 ps of slew at TT and link
        0's leaf clocked 152 ps after the port registers.

@@ -372,7 +372,7 @@ the ECO revision's slice are signed off; the top is not.
      - top, timing variant, 3647c84
    * - flat timing across the hierarchy
      - setup -68.0 ps at SS on 66 endpoints (long top nets into slices 0 and 1), hold -1.2 ps at
-       FF on 1; see ``signoff/pending`` (flat-timing)
+       FF on 1, on this top
      - ``make flat-timing``, 3647c84
    * - crossings inside the register files
      - not searched by sign-off; our own ``make gray-check`` holds the Gray coding of both FIFOs'

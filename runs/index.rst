@@ -713,6 +713,56 @@ tool's lines, the diagnosis and what followed.
      - pass
      - cells 5,455.1
      - top-rebuilt-partitions
+   * - top placement with the register files' registers held at their pins, four threads (trial)
+     - fbd_top
+     - placement
+     - +48.1
+     - 0.0
+     - -12.1 (ideal clocks)
+     - 0 (11 extra iterations)
+     - n/a
+     - 81,513
+     - top-column-registers
+   * - top from placement with registers and gates held at the pins, flow of commits ca864b0 and 3d5b8f6
+     - fbd_top
+     - tree (first run stopped in hold repair at the 45% buffer cap)
+     - +0.9 (clock on M5)
+     - 0.0
+     - +7.7
+     - n/a
+     - n/a
+     - 13,374 hold buffers; branches 9.9 / 9.8 ps
+     - top-column-registers
+   * - the same build's global route
+     - fbd_top
+     - global route
+     - -1.0
+     - n/a
+     - +16.5
+     - 0 after 2 min 10 s
+     - n/a
+     - 700,220 um of wire
+     - top-column-registers
+   * - the same build routed (fourteen threads) and its SLVT step, full sign-off
+     - fbd_top
+     - sign-off (SIGNOFF FAIL: clocks; electrical open)
+     - +10.2
+     - 0.0
+     - +2.9
+     - 0
+     - pass
+     - cells 5,082.0
+     - top-column-registers
+   * - the revision's top on that database
+     - fbd_top_eco
+     - sign-off (SIGNOFF FAIL: slack, clocks; electrical open)
+     - +10.2
+     - 0.0
+     - -0.3
+     - 0
+     - pass
+     - cells 5,082.0
+     - top-column-registers
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

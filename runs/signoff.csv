@@ -1,21 +1,4 @@
 name,figure,value
-fbd_slice,bench_cycles,34800
-fbd_slice,bench_pixels_per_kcycle,8000
-fbd_slice,bench_superblock_cycles,128
-fbd_slice,bench_window_end_ns,17224
-fbd_slice,bench_window_start_ns,1767
-fbd_slice,cell_area_um2,4533.74
-fbd_slice,core_area_um2,15071.8
-fbd_slice,die_area_um2,15456
-fbd_slice,excepted_endpoints,0
-fbd_slice,exceptions,2
-fbd_slice,hold_slack_ns,0.006482
-fbd_slice,period_ns,0.9434
-fbd_slice,power_mw,28.6267
-fbd_slice,setup_slack_ns,0.006912
-fbd_slice,synth_cells,33304
-fbd_slice,timed_endpoints,18046
-fbd_slice,wire_length_um,253659
 fbd_header,bench_cycles,34800
 fbd_header,bench_pixels_per_kcycle,8000
 fbd_header,bench_superblock_cycles,128
@@ -33,24 +16,23 @@ fbd_header,setup_slack_ns,0.011228
 fbd_header,synth_cells,25252
 fbd_header,timed_endpoints,21634
 fbd_header,wire_length_um,255197
-fbd_top,bench_cycles,34800
-fbd_top,bench_pixels_per_kcycle,8000
-fbd_top,bench_superblock_cycles,128
-fbd_top,bench_window_end_ns,17224
-fbd_top,bench_window_start_ns,1767
-fbd_top,cell_area_um2,5100.65
-fbd_top,core_area_um2,116629
-fbd_top,die_area_um2,118320
-fbd_top,excepted_endpoints,328
-fbd_top,exceptions,12
-fbd_top,hold_slack_ns,0.006227
-fbd_top,period_ns,0.9434
-fbd_top,power_mw,188.108
-fbd_top,setup_slack_ns,0.014889
-fbd_top,synth_cells,17067
-fbd_top,timed_endpoints,28386
-fbd_top,wire_length_um,663483
-fbd_top,max_delays_ns,0.9434
+fbd_slice,bench_cycles,34800
+fbd_slice,bench_pixels_per_kcycle,8000
+fbd_slice,bench_superblock_cycles,128
+fbd_slice,bench_window_end_ns,17224
+fbd_slice,bench_window_start_ns,1767
+fbd_slice,cell_area_um2,4533.74
+fbd_slice,core_area_um2,15071.8
+fbd_slice,die_area_um2,15456
+fbd_slice,excepted_endpoints,0
+fbd_slice,exceptions,2
+fbd_slice,hold_slack_ns,0.006482
+fbd_slice,period_ns,0.9434
+fbd_slice,power_mw,28.6267
+fbd_slice,setup_slack_ns,0.006912
+fbd_slice,synth_cells,33304
+fbd_slice,timed_endpoints,18046
+fbd_slice,wire_length_um,253659
 fbd_slice_eco,bench_cycles,34800
 fbd_slice_eco,bench_pixels_per_kcycle,8000
 fbd_slice_eco,bench_superblock_cycles,128
@@ -59,6 +41,7 @@ fbd_slice_eco,bench_window_start_ns,1767
 fbd_slice_eco,cell_area_um2,4572.2
 fbd_slice_eco,core_area_um2,15071.8
 fbd_slice_eco,die_area_um2,15456
+fbd_slice_eco,eco_disturbance_pct,1.39958
 fbd_slice_eco,excepted_endpoints,0
 fbd_slice_eco,exceptions,2
 fbd_slice_eco,hold_slack_ns,0.005928
@@ -68,7 +51,24 @@ fbd_slice_eco,setup_slack_ns,0.004282
 fbd_slice_eco,synth_cells,33813
 fbd_slice_eco,timed_endpoints,18054
 fbd_slice_eco,wire_length_um,259689
-fbd_slice_eco,eco_disturbance_pct,1.39958
+fbd_top,bench_cycles,34800
+fbd_top,bench_pixels_per_kcycle,8000
+fbd_top,bench_superblock_cycles,128
+fbd_top,bench_window_end_ns,17224
+fbd_top,bench_window_start_ns,1767
+fbd_top,cell_area_um2,5082.05
+fbd_top,core_area_um2,116629
+fbd_top,die_area_um2,118320
+fbd_top,excepted_endpoints,328
+fbd_top,exceptions,12
+fbd_top,hold_slack_ns,0.002872
+fbd_top,max_delays_ns,0.9434
+fbd_top,period_ns,0.9434
+fbd_top,power_mw,188.466
+fbd_top,setup_slack_ns,0.010204
+fbd_top,synth_cells,17067
+fbd_top,timed_endpoints,28386
+fbd_top,wire_length_um,650958
 fbd_top_eco,bench_cycles,34800
 fbd_top_eco,bench_pixels_per_kcycle,8000
 fbd_top_eco,bench_superblock_cycles,128
@@ -80,10 +80,10 @@ fbd_top_eco,die_area_um2,118320
 fbd_top_eco,excepted_endpoints,328
 fbd_top_eco,exceptions,12
 fbd_top_eco,hold_slack_ns,0.006404
+fbd_top_eco,max_delays_ns,0.9434
 fbd_top_eco,period_ns,0.9434
 fbd_top_eco,power_mw,189.546
 fbd_top_eco,setup_slack_ns,0.016442
 fbd_top_eco,synth_cells,17067
 fbd_top_eco,timed_endpoints,28386
 fbd_top_eco,wire_length_um,663483
-fbd_top_eco,max_delays_ns,0.9434

@@ -102,3 +102,108 @@ and in the routed timing step the clock driver of every one still more than the 
 takes its next faster or slower twin. The register list is read from the paths that start or end
 at ports, leaving out scan shift. These replace the lists of named registers that earlier builds
 kept.
+
+The build
+=========
+
+``make -f flow/Makefile fbd_top-orfs`` stage by stage from placement (synthesis and floorplan of the
+build on the partitions of record, flow of commits ca864b0 and 3d5b8f6; placement at ten threads,
+the tree stage and global route at twelve):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - tree stage, first run
+     - stopped in hold repair with RSZ-0060 at 13,313 buffers (45% cap). The port-register step
+       had also counted the reset synchronizers' recovery checks as port paths and moved their
+       registers up to 79 ps earlier; such a register is not one that sign-off's port check reads,
+       so the step now reads setup checks only, and the cap went to 50%
+   * - tree stage (25 min)
+     - port registers read from setup checks only: 71 of the core clock, 6 moved (the command
+       decoder's ``link_last_q[0..3]``, ``cmd_ready_q`` and ``command_valid``, 65 to 91 ps
+       earlier); hold repair 13,374 buffers (50% cap), worst hold +9.1 ps against its 25 ps
+       margin; the branches from 27.8 / 17.4 ps to 9.9 / 9.8 ps in 9 swaps. Read with the clock
+       on M5: setup +0.9 ps, hold +7.7 ps, partition pins 570.8 to 586.6 ps
+   * - global route (18 min 49 s)
+     - overflow cleared in 2 min 10 s (12 extra iterations, against 31 minutes on the first build),
+       700,220 um; repair from -92.0 ps to +0.2 ps of setup; after the hold repair and design
+       repair again, setup -1.0 ps, hold +16.5 ps and no slew violation on its own estimate
+   * - detailed route (fourteen threads, 2 h 5 min)
+     - 15,085 violations after the first pass, 94 after the fourth, 0 after the eighth; peak
+       21.3 GB
+   * - routed SLVT step
+     - setup +10.2 ps and hold +0.3 ps on the extracted wires before it; the branches from 29.6 /
+       27.9 ps to 14.8 / 15.9 ps in 6 swaps with timing unchanged; two port registers of the
+       core clock still over the limit less 5 ps on its own reading (the command decoder's
+       ``link_last_q[2..3]``, 59.2 ps after the mean), whose clock driver took its SLVT twin;
+       one slew violation left (the driver keeps its flavour for the partitions' hold floor)
+
+Sign-off
+========
+
+``signoff run signoff/fbd_top.toml --record --out build/signoff/fbd_top`` on the timing variant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - verdict
+     - SIGNOFF FAIL, 27 checks passed; failed: clocks; open: electrical
+   * - slack
+     - setup +10.2 ps at SS (func), hold +2.9 ps at FF, 28,386 timed endpoints
+   * - DRC, LVS, routing, IR drop
+     - pass; 0 router violations; static IR drop 1.968% (13.8 mV)
+   * - clocks
+     - ``u_reset_control/u_fabric_in_core_sync/stage[2]`` 62.0 ps after the core clock's
+       port-register mean at SS (47.2 allowed; 49.5 at TT), 1 of 76; clock slew 68.7 ps at TT on
+       ``cmd_ready_q`` and ``command_valid`` (60 allowed), the two registers that the tree stage
+       hooked onto a clock net 50 um away
+   * - electrical
+     - slew 320.9 ps on ``u_slice3/hdr_msg[102]`` at SS (320 allowed), in the pending list
+   * - area, wire
+     - cells 5,082.0 um2, 37,313 placed cells, 650,958 um of wire, SLVT 1.5% (``make -f
+       flow/Makefile fbd_top-targets``)
+
+``make clock-report``: flat skew between the partitions 13.4 ps at SS and 19.1 ps at FF (30 ps
+allowed), partition pins 549.5 to 563.1 ps at SS. It fails the top's SRAM read-clock leads: banks 1
+to 3 at 61.4, 5.8 and 23.8 ps against 40 to 60 ps (write clocks 43.4 to 46.5 ps). The tree stage had
+them at 47.7 to 52.2 ps; its port-register step then hung ``link_last_q[2]`` and ``link_last_q[3]``
+on bank 2's SRAM clock delay net, whose delay buffer now drives wire to the command decoder.
+
+``make flat-timing``: FLAT PASS, func setup +10.2 ps at SS, hold +0.3 ps at FF in both modes, shift
+setup +519.9 ps.
+
+The revision's top (``make eco-top eco-top-signoff``, the same database with the revision's slice
+views): the same clock and electrical items, and hold -0.3 ps at FF on one path, the message
+repeater's ``west_msg[224]`` into slice 1's ``hdr_msg[224]``.
+
+What is left and why
+====================
+
+- The port-register step reads setup checks only, and sign-off's port check counts a register whose
+  reset comes from a port too: the fabric reset's synchronizer in the core clock is such a
+  register. Its hooks may take any tree net within twice the leaf radius, which gave two registers
+  a 50 um clock wire (68.7 ps of slew at TT) and two others a bank's SRAM clock delay net. The next
+  version should count such registers, keep to the leaf radius or drive a far register through a
+  buffer of its own, and leave out nets that clock a register file. Not tried on this build,
+  since each try is a new tree and routing (about 3 hours).
+- The slew pin needs a stronger driver or a buffer, and its net routed again.
+- The hand-off views of the top and both manifests were not written from this build.
+
+Commands
+========
+
+::
+
+    make -f flow/Makefile fbd_top-orfs TARGET="clean_place place" NUM_CORES=10
+    make -f flow/Makefile fbd_top-orfs TARGET=cts NUM_CORES=12
+    make -f flow/Makefile fbd_top-orfs TARGET=grt NUM_CORES=12
+    make -f flow/Makefile fbd_top-orfs TARGET=route NUM_CORES=14
+    make -f flow/Makefile fbd_top-orfs TARGET=finish NUM_CORES=14
+    make -f flow/Makefile build/flow/fbd_top/results/asap7/fbd_top/timing/6_final.odb NUM_CORES=12
+    signoff run signoff/fbd_top.toml --record --out build/signoff/fbd_top
+    make clock-report flat-timing eco-top eco-top-signoff
+    make -f flow/Makefile fbd_top-report BUILD=... FLOW_VARIANT=...   # placed trials

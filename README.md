@@ -10,11 +10,10 @@ clock of 933 MHz.
 
 ![The top level routed: four slices and the header unit along the strip under the power grid, the band's routing along the north edge](runs/fbd_top_routed.png)
 
-*The top level of record (870 x 136 um, on the partitions of commit 1bf3e12, built again from
-its power grid with the register-file column's grid, commit 3647c84): slices 0 and 1, the header
-unit and slices 2 and 3 along the strip with 6 um channels, and the band's logic and the return
-buffer's register files along the north edge. The partitions as now built are in
-runs/fbd_slice_routed.png and runs/fbd_header_routed.png.*
+*The top level as now built (870 x 136 um, on the rebuilt partitions, flow of commit 3d5b8f6):
+slices 0 and 1, the header unit and slices 2 and 3 along the strip with 6 um channels, and the
+band's logic and the return buffer's register files along the north edge. The partitions as now
+built are in runs/fbd_slice_routed.png and runs/fbd_header_routed.png.*
 
 **Status: not signed off.** Both partitions were built again (runs/partitions-rebuild.rst): the
 slice from the flow that stitches its scan chains by clock leaf after the tree (commit fe010ea), the
@@ -23,28 +22,20 @@ each ending in the post-route repair stage. Each full `signoff run` gives SIGNOF
 slice setup +6.9 ps and hold +6.5 ps at 45.5% utilization, header unit +11.2 ps and +6.6 ps with its
 SRAM clock leads at 43.9 to 50.9 ps. The mode-11 revision's slice, made by the scripted ECO on the
 new slice, gives SIGNOFF PASS too (491 cells added against 693 allowed, setup +4.3 ps, hold +5.9
-ps). The top of record is still the one built on the previous partitions (commit 1bf3e12's,
-runs/top-rebuild-grid.rst, commit 3647c84): its full sign-off gave SIGNOFF OPEN (29 checks passed),
-with setup (+14.9 ps) and hold (+6.2 ps) at every corner, static IR drop, clocks, routing, DRC, LVS,
-equivalence, the gate-level bench, crossings, constraints and power passing and slew on 7 pins
-(358.1 ps against 320) open; against views that carry the kit's 320 ps limit on the partitions'
-input pins (commit 6a01b54) its electrical item fails on 1,281 pins, and flat timing misses setup by
-68.0 ps for the same cause (runs/top-closure.rst). A build of the top from synthesis on the rebuilt
-partitions' views (runs/top-rebuilt-partitions.rst) met timing at the tree stage (setup +6.7 ps,
-hold +18.8 ps, with the clock's wires estimated on M5 as the tree stage estimates them), but its
-global route spent 31 minutes clearing overflow over the register-file column and left setup at
--968.6 ps after its repair, because the register files' read data and the return bus's nets went
-round the column; it was stopped before detailed routing, and the column's floorplan is the next
-fix. The 173 ps clock spread reported for the earlier build was the measuring script's, which read
-the platform's clock wire (runs/partitions-rebuild.rst). A trial placement of the same netlist, made
-on the header unit's earlier views, routed globally in 199 s and was taken through detailed routing
-and the routed SLVT step; its sign-off on the views of record gave SIGNOFF FAIL with 27 checks
-passed, setup +12.1 ps and hold +0.6 ps, DRC and LVS passing, and port-register clock skew (74.3 ps
-against 47.2), slew on 27 pins and a flat skew of 68.4 ps between partitions left; it is not of
-record, since `make` gives the build above. `make handoff` wrote both revisions' views on the
-previous partitions and the top of record, and the view check passes for both; the partitions' views
-of both revisions have since been written again from the rebuilt partitions, the top's and the
-manifests not. Release 1.0 (doc/release-1.0.rst) went out with an earlier top and its items open.
+ps). The top is now built on those partitions' views, from the flow of commit 3d5b8f6
+(runs/top-column-registers.rst): the register files' read and write registers are held at their
+pins through placement, so its global route cleared in 2 min 10 s where the build before it
+detoured the return bus round the register-file column, and detailed routing ended with no
+violation. Its full sign-off gives SIGNOFF FAIL with setup and hold met at every corner (slack
+passes), DRC, LVS, static IR drop, routing, equivalence, the gate-level bench and power passing,
+and three items left: one port register of the core clock 62.0 ps after the port registers' mean
+at SS (47.2 allowed), clock slew of 68.7 ps at TT on two registers that the tree stage moved to an
+earlier clock net 50 um away (60 allowed), and one partition pin at 320.9 ps of slew (320
+allowed). Flat skew between the partitions is 13.4 ps at SS and 19.1 ps at FF against 30 ps. The
+revision's top (the same database with the revision's slice views) fails the same clock items and
+misses hold by 0.3 ps on one path into slice 1. The top built before, on the previous partitions
+(commit 3647c84), is kept in runs/top-rebuild-grid.rst. Release 1.0 (doc/release-1.0.rst) went out
+with an earlier top and its items open.
 
 ## RTL freeze
 
@@ -60,42 +51,42 @@ unit, a start rule for a slice that has run dry, and the slice's return-bus port
 Partition figures are from full `signoff run`s of the repaired databases of the partitions' rebuild
 (slice from the flow of commit fe010ea, header unit of commit 131d390, revision's slice of commit
 6defb92; setup at SS with 5% OCV and 30 ps uncertainty, hold at each corner, extracted parasitics;
-runs/partitions-rebuild.rst). Top and flat figures are from the top of record's last stage (flow
-variant `timing`, commit 3647c84), built on the previous partitions of commit 1bf3e12
-(runs/top-rebuild-grid.rst). SRAM paths rest on the typical-only SRAM Liberty
-with a 10% derate, so they are estimates.
+runs/partitions-rebuild.rst). Top and flat figures are from the top's last stage (flow variant
+`timing`) built on those partitions from the flow of commit 3d5b8f6 (runs/top-column-registers.rst),
+except where a row names the previous top (commit 3647c84, runs/top-rebuild-grid.rst). SRAM paths
+rest on the typical-only SRAM Liberty with a 10% derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 943.4 ps at SS with OCV | setup +6.9 ps, hold +6.5 ps | slice repaired, flow of commit fe010ea |
 | core clock, header unit | 943.4 ps at SS with OCV | setup +11.2 ps, hold +6.6 ps | header unit repaired, commit 131d390 |
-| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +14.9 ps, hold +6.2 ps (top of record); -968.6 ps setup after the global route's repair on the rebuilt partitions (miss) | top, timing variant, commit 3647c84; runs/top-rebuilt-partitions.rst |
+| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +10.2 ps, hold +2.9 ps; the revision's top misses hold by 0.3 ps on one path | sign-off, top timing variant, flow of commit 3d5b8f6 |
 | core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +4.3 ps, hold +5.9 ps | revision's slice, commit 6defb92 |
-| flat timing across the hierarchy | as above | setup -68.0 ps at SS (func, 66 endpoints), +506.5 ps (shift); hold -1.2 ps at FF on 1 endpoint | `make flat-timing`, top timing variant, commit 3647c84 |
-| flat skew between partitions | 30 ps | 17.9 ps at SS, 13.8 ps at FF | `make clock-report`, top timing variant, commit 3647c84 |
-| SRAM clock leads | 40 to 60 ps (plan) | slice 45.4 to 47.9 ps; header unit 43.9 to 50.9 ps; top 41.5 to 59.7 ps | `flow/scripts/clock_report.tcl` as `make clock-report` runs it, on the rebuilt partitions; top of record commit 3647c84 |
+| flat timing across the hierarchy | as above | setup +10.2 ps at SS (func), +519.9 ps (shift); hold +0.3 ps at FF in both modes | `make flat-timing`, top timing variant, flow of commit 3d5b8f6 |
+| flat skew between partitions | 30 ps | 13.4 ps at SS, 19.1 ps at FF | `make clock-report`, top timing variant, flow of commit 3d5b8f6 |
+| SRAM clock leads | 40 to 60 ps (plan) | slice 45.4 to 47.9 ps; header unit 43.9 to 50.9 ps; top write clocks 43.4 to 46.5 ps, read clocks 41.2, 61.4, 5.8 and 23.8 ps (miss, see open items) | `make clock-report`, on the rebuilt partitions and the top of flow commit 3d5b8f6 |
 | throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128 | bench, `+case=workload` and `+case=exact27`, commit 57819b0 |
 | latency tolerance | 128 fabric cycles of memory latency (plan) | 8000/128 up to 160 fabric cycles, with the slice's port register | runs/bench-throughput.rst |
 | header-hit latency | 11 core cycles | 9 edges, held by RTL assertions in every bench run | bench |
 | scan shift clock | 10 ns | shift setup and hold met in the partitions' shift mode | rebuilt partitions, sign-off |
 | uncertainty | 30 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes in both partitions | partitions repaired |
-| SLVT share | at most 28% | slice 2.8%, header unit 10.2%, top 3.6%, revision's slice 3.9% | `make targets` (top of record); the ECO's timing step |
+| SLVT share | at most 28% | slice 2.8%, header unit 10.2%, top 1.5%, revision's slice 3.9% | `make targets`; the ECO's timing step |
 | utilization, slice | 46% | 45.5% | `make -f flow/Makefile fbd_slice-check`, repaired, flow of commit fe010ea |
 | utilization, header unit | 52% | 51.6% | `make -f flow/Makefile fbd_header-check`, repaired, commit 131d390 |
 | outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456, 15,272 and 118,320 um2 (870 x 136 um) | sign-off goals |
-| global-route overflow | 0 in every partition | 0 in both partitions and at the top | `make targets`; runs/top-rebuild-grid.rst |
+| global-route overflow | 0 in every partition | 0 in both partitions and at the top (cleared in 2 min 10 s) | `make targets`; runs/top-column-registers.rst |
 | SRAM pins on track | every pin | slice 797 of 797, header unit 1030 of 1030, top 832 of 832 | `make targets` |
-| channels | at most 10 um | 5.98 to 6.00 um | `make targets`, top commit 3647c84 |
+| channels | at most 10 um | 5.98 to 6.00 um | `make -f flow/Makefile fbd_top-targets` |
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
-| static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 1.72% on VDD and 1.59% on VSS with each register file at 7.5 mW (sign-off) | sign-off, top commit 3647c84; grid trials in runs/top-power-grid.rst |
-| DRC, LVS | no class of error beyond a stock block's | every level passes, both revisions | sign-off, top commit 3647c84 |
+| static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 1.968% (13.8 mV) with each register file at 7.5 mW | sign-off, top of flow commit 3d5b8f6; grid trials in runs/top-power-grid.rst |
+| DRC, LVS | no class of error beyond a stock block's | every level passes, both revisions | sign-off, top of flow commit 3d5b8f6 |
 | ECO disturbance | under 2% of the slice's instances | 491 cells added, 0 moved (1.40%) | revision's slice, commit 6defb92 |
 | size, slice | about 22,000 cells | 33,304 after synthesis | slice repaired |
 | size, header unit | about 19,000 cells | 25,252 after synthesis | header unit repaired |
 | size, top's own logic | about 10,000 cells | 17,060 with the four register files | top placement record |
 | bench coverage | 90% of lines and branches | passes at every level | sign-off at each level |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; survivors shown unobservable and unreachable | runs/bench-assertions.rst |
-| scan chains | four a partition | all 26 of the top of record shift clean; both rebuilt partitions and the revision's slice too | `make scan` (top commit 3647c84), `tests/scan/scan_shift.sh` per partition, `make eco-scan` |
+| scan chains | four a partition | all 26 of the previous top shift clean (not run on the new top); both rebuilt partitions and the revision's slice too | `make scan` (top commit 3647c84), `tests/scan/scan_shift.sh` per partition, `make eco-scan` |
 
 ## Using the repository
 
@@ -161,48 +152,22 @@ yet. A clean `make signoff` was not timed for this release.
 
 Each miss also stands in signoff/pending with its figure.
 
-- Partition pin slew: since the views carry the kit's limit on their input pins (commit 6a01b54),
-  the top of record is over it on 1,274 partition input pins at SS (2.1 to 6.6 ns on the scan
-  inputs of slices 2 and 3 and the header unit, up to 1.4 ns on return-bus and message nets), which
-  neither the top's repair nor its sign-off had judged. The closure stage (`TOP_CLOSURE=1`) took
-  them to 6 in its own timing with 1,809 buffers, but its routing of 16,255 nets stopped with
-  DRT-1231 on a register file's pin; a run that routes such a pin's nets again got past it and was
-  stopped at 3,851 violations (runs/top-closure.rst). The top's build on the rebuilt partitions
-  repaired them from placement on (1,420 violations, 3,736 buffers) and had 7 slew violations
-  left after global route, but missed setup there (below).
-- Top slew: 358.1 ps against 320 ps at SS on 7 pins. Six are the BUFx2 and INVx3 drivers of
-  header messages that the message repeater broadcasts to slices 2 and 3 (about 110 um to each
-  slice), which the routed SLVT step keeps in their flavour because their hold slack into the
-  partitions (16.5 to 24.0 ps at the top) is under the partitions' floor after a swap. Each needs
-  a larger driver or a buffer and its net routed again.
-- Flat timing: setup -68.0 ps at SS on 66 endpoints, all on the message repeater's west outputs
-  into the message queues of slices 0 and 1, where the last top buffer drives about 72 fF over some
-  300 um and the slice's input buffer arrives 466 ps later; hold -1.2 ps at FF on one endpoint (the
-  east outputs into slice 2). The top's own sign-off, which times the slices by their views, meets
-  both. The views appear to give a slice's inner paths without their 5% OCV, and their pin
-  constraints hold at ideal slew: the failing path reaches slice 0's `hdr_msg[15]` with 991 ps of
-  slew, and the slice's input buffer then takes 137 ps (runs/top-closure.rst). The routed SLVT step
-  holds partition paths to 25 ps of setup and 20 ps of hold (runs/top-rebuild-grid.rst), and the
-  views now limit the pins' slew (above). The previous top missed by 9.5 ps and 5.1 ps.
-- The top on the rebuilt partitions (runs/top-rebuilt-partitions.rst): built from synthesis on
-  their views, it met timing at the tree stage (setup +6.7 ps, hold +18.8 ps, 12,771 hold buffers)
-  but its global route took 31 minutes to clear overflow over the register-file column's west pair
-  and left setup at -968.6 ps after repair (the register files' read data and the return bus's
-  nets detoured round the column, up to 2.7 ns of arrival), so it was stopped before detailed
-  routing. Three global routes alone on that tree (as in the flow; clock nets on M5 to M7; no
-  non-default rules) and a fourth with M6 over the column given a 5% reduction did not clear it
-  faster. A trial placement made on the header unit's earlier views crossed the west register
-  file with 40% fewer guides and routed globally in 199 s: the column is on the edge, and the
-  placer's choice of side for the return bus's logic decides. The column's floorplan (channel
-  width, which side each register file's pins face) or the placement of that logic is the next
-  fix, judged by the crossing count and a global route on the placed database.
-  The trial placement, taken through routing (2 h 19 min of detailed routing at ten threads) and
-  the routed SLVT step, signs off with setup +12.1 ps and hold +0.6 ps but fails port-register
-  clock skew (`link_last_q[0]` 74.3 ps after the core clock's port mean, `axi_arlen[0]` 63.9 ps
-  after the fabric clock's), leaves 27 pins over the slew limit and has 68.4 ps of flat skew
-  between partitions (the trunk's balance is taken before the tree stage's later steps and not
-  kept); flat timing on it passes (func setup +7.3 ps at SS, no hold violator);
-  runs/top-rebuilt-partitions.rst.
+- Top clocks (sign-off's clocks check fails): the fabric reset's synchronizer in the core clock
+  (`u_reset_control/u_fabric_in_core_sync/stage[2]`) is clocked 62.0 ps after the core clock's
+  port-register mean at SS (47.2 ps allowed), and the two command registers that the tree stage
+  moved to a clock net 50 um away (`cmd_ready_q`, `command_valid`) see 68.7 ps of clock slew at
+  TT (60 allowed). The same step hung two `link_last_q` registers on register file 2's SRAM clock
+  delay net, and the top's SRAM read-clock leads came out at 61.4, 5.8 and 23.8 ps for banks 1 to
+  3 against the plan's 40 to 60 ps (`make clock-report`). The step's next version should leave out
+  nets that clock a register file, keep to the leaf radius or give a far register a buffer of its
+  own, and count a register whose reset comes from a port, as sign-off's check does
+  (runs/top-column-registers.rst).
+- Partition pin slew: 320.9 ps against 320 ps at SS on `u_slice3/hdr_msg[102]`, whose driver the
+  routed SLVT step keeps in its flavour for the partitions' hold floor; it needs a stronger driver
+  or a buffer and its net routed again.
+- The revision's top (the same routed top with the revision's slice views) misses hold by 0.3 ps at
+  FF on one path, from the message repeater's `west_msg[224]` into slice 1's `hdr_msg[224]`, and
+  fails the same clock items.
 - Sign-off's design check refuses a bench that reaches inside the design, so the Gray coding of
   the crossing FIFOs' pointers is checked by our own `make gray-check` rather than in the judged
   bench (tried again with sign-off 1.6d, same refusal).
@@ -214,9 +179,12 @@ Each miss also stands in signoff/pending with its figure.
   stopped with DRT-1231 on an untouched pin in three runs on two patches. No cell of the base
   revision moves; cells on the failing paths take their SLVT twins in place.
 - `make signoff` from a clean checkout has not been run on the frozen outline; from the stage times
-  it would take about six and a half hours (partitions about 2 h 15 min side by side, the top about
-  3 h 15 min, its sign-off 46 min), over the five-hour target. It now runs the partitions'
-  sign-offs and the revision's slice beside the top's build (commit da2c611).
+  it would take about six and a half hours (partitions about 2 h 15 min side by side; the top about
+  3 h 20 min on this build, of which detailed routing took 2 h 5 min at fourteen threads; its
+  sign-off about 50 min), over the five-hour target. It runs the partitions' sign-offs and the
+  revision's slice beside the top's build (commit da2c611).
+- The top's hand-off views and both manifests are still those of the previous top (commit 3647c84);
+  the partitions' views of both revisions were written from the rebuilt partitions.
 - The locked limits count each register file at its Liberty power plus 2 mW (7.5 mW in all),
   where the specification asks to take 2 mW. The top's IR check passes at 7.5 mW, so no row is
   pending for it.
