@@ -288,7 +288,9 @@ The figures below come from ``make handoff`` and ``make handoff-check`` (commit 
 final databases: the partitions' ``repair`` variant of commit 1bf3e12 and the top's ``timing``
 variant, the last stage of its build on those partitions (runs/top-rebuild-grid.rst). They are the ones to refresh after each
 rebuild. The base revision's run took about ten minutes with the partitions' layout sessions
-already made.
+already made. The views of both revisions have since been written again from the rebuilt
+partitions and the top of flow commit 3d5b8f6 (runs/top-column-registers.rst), and both checks
+pass; the figures below were not read again from that run.
 
 Insertion delay (ps), the late arrival of the rising edge at the clock pins from an ideal edge at
 the clock port, without on-chip variation and with routed parasitics, as in the timing models.
@@ -357,8 +359,8 @@ figures to 0.1 ps; it was not repeated on these views.
 Open items
 ==========
 
-Every miss of the design also stands in ``signoff/pending`` with its figure. The partitions and
-the ECO revision's slice are signed off; the top is not.
+Every miss of the design stands in ``signoff/pending`` with its figure, or fails the top's
+sign-off. The partitions and the ECO revision's slice are signed off; the top is not.
 
 .. list-table::
    :header-rows: 1
@@ -367,17 +369,18 @@ the ECO revision's slice are signed off; the top is not.
    * - item
      - figure
      - run
-   * - top slew on the message repeater's broadcast to slices 2 and 3
-     - 358.1 ps against 320 ps on 7 pins at SS
-     - top, timing variant, 3647c84
-   * - flat timing across the hierarchy
-     - setup -68.0 ps at SS on 66 endpoints (long top nets into slices 0 and 1), hold -1.2 ps at
-       FF on 1, on this top
-     - ``make flat-timing``, 3647c84
+   * - top clocks
+     - one port register 62.0 ps after the core clock's mean at SS (47.2 allowed); clock slew
+       68.7 ps at TT on two registers (60 allowed); SRAM read-clock leads 5.8 to 61.4 ps against
+       the plan's 40 to 60
+     - sign-off and ``make clock-report``, top of flow commit 3d5b8f6
+   * - partition pin slew
+     - 320.9 ps against 320 ps on ``u_slice3/hdr_msg[102]`` at SS
+     - top, timing variant, flow commit 3d5b8f6
+   * - the revision's top, hold
+     - -0.3 ps at FF on one path into slice 1's ``hdr_msg[224]``
+     - ``make eco-top-signoff``
    * - crossings inside the register files
      - not searched by sign-off; our own ``make gray-check`` holds the Gray coding of both FIFOs'
        pointers
      - ``make gray-check``
-   * - slice utilization
-     - 47.0% against 46%
-     - slice, 1bf3e12

@@ -183,8 +183,9 @@ Each miss also stands in signoff/pending with its figure.
   3 h 20 min on this build, of which detailed routing took 2 h 5 min at fourteen threads; its
   sign-off about 50 min), over the five-hour target. It runs the partitions' sign-offs and the
   revision's slice beside the top's build (commit da2c611).
-- The top's hand-off views and both manifests are still those of the previous top (commit 3647c84);
-  the partitions' views of both revisions were written from the rebuilt partitions.
+- The hand-off views of both revisions were written again from this top and the rebuilt
+  partitions, with both manifests, and `make handoff-check` gives HANDOFF VIEW CHECK PASS for
+  each; they carry the top's open items above.
 - The locked limits count each register file at its Liberty power plus 2 mW (7.5 mW in all),
   where the specification asks to take 2 mW. The top's IR check passes at 7.5 mW, so no row is
   pending for it.
