@@ -86,7 +86,7 @@ rest on the typical-only SRAM Liberty with a 10% derate, so they are estimates.
 | size, top's own logic | about 10,000 cells | 17,060 with the four register files | top placement record |
 | bench coverage | 90% of lines and branches | passes at every level | sign-off at each level |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; survivors shown unobservable and unreachable | runs/bench-assertions.rst |
-| scan chains | four a partition | all 26 of the previous top shift clean (not run on the new top); both rebuilt partitions and the revision's slice too | `make scan` (top commit 3647c84), `tests/scan/scan_shift.sh` per partition, `make eco-scan` |
+| scan chains | four a partition | all 26 of the top shift clean; both rebuilt partitions and the revision's slice too | `make scan` (top of flow commit 3d5b8f6), `tests/scan/scan_shift.sh` per partition, `make eco-scan` |
 
 ## Using the repository
 
