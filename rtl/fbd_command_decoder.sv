@@ -9,7 +9,7 @@ module fbd_command_decoder
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  logic [63:0] cmd_data,
-  input  logic        cmd_enable,         // both synchronized resets released
+  input  logic        cmd_enable,         // core reset synchronizer released
   // fabric state
   input  logic        fabric_down_rst_n,
   input  logic        fabric_ready,       // fabric side up and drained, synchronized
@@ -35,6 +35,9 @@ module fbd_command_decoder
   logic        command_valid;
   logic [63:0] command;
 
+  // Only the core reset gates the port. The fabric reset reaches cmd_ready through cmd_ready_q and
+  // the fabric-lost state, because the port stays live through a fabric reset and must change at
+  // clk_core edges alone.
   assign cmd_ready = cmd_ready_q & cmd_enable;
   assign cmd_accept = cmd_valid & cmd_ready;
 

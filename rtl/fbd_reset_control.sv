@@ -7,7 +7,6 @@ module fbd_reset_control (
   output logic       core_sync_rst_n,        // gates the command port's handshake
   output logic [3:0] link_rst_n,             // gate pixel links 0..3
   output logic       fabric_sync_rst_n,      // gates AXI handshakes
-  output logic       fabric_in_core_sync_rst_n,
   output logic       core_rst_n,             // top core logic
   output logic [4:0] partition_rst_n,        // u_slice0..3, u_header
   output logic       fabric_rst_n,           // top fabric logic
@@ -15,6 +14,7 @@ module fbd_reset_control (
   output logic       core_down_rst_n         // core reset seen on clk_fabric
 );
 
+  logic fabric_in_core_sync_rst_n;
   logic core_in_fabric_sync_rst_n;
   logic core_tree_rst_n;
   logic fabric_tree_rst_n;

@@ -68,7 +68,6 @@ module fbd_top
   logic       core_sync_rst_n;
   logic [3:0] link_rst_n;
   logic       fabric_sync_rst_n;
-  logic       fabric_in_core_sync_rst_n;
   logic       core_rst_n;
   logic [4:0] partition_rst_n;
   logic       fabric_rst_n;
@@ -85,7 +84,6 @@ module fbd_top
     .core_sync_rst_n           (core_sync_rst_n),
     .link_rst_n                (link_rst_n),
     .fabric_sync_rst_n         (fabric_sync_rst_n),
-    .fabric_in_core_sync_rst_n (fabric_in_core_sync_rst_n),
     .core_rst_n                (core_rst_n),
     .partition_rst_n           (partition_rst_n),
     .fabric_rst_n              (fabric_rst_n),
@@ -164,7 +162,7 @@ module fbd_top
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),
     .cmd_data          (cmd_data),
-    .cmd_enable        (core_sync_rst_n & fabric_in_core_sync_rst_n),
+    .cmd_enable        (core_sync_rst_n),
     .fabric_down_rst_n (fabric_down_rst_n),
     .fabric_ready      (fabric_ready_core),
     .crossings_empty   (crossings_empty),
