@@ -19,6 +19,7 @@ class HeaderCacheModel:
         self.protect = [False] * SETS
         self.protect_way = [0] * SETS
         self.protect_layer = 0
+        self.held = None                       # set group of the protected group in use
         self.seen = [False] * NUM_LAYERS
         self.last_group = [0] * NUM_LAYERS
         self.last_y = [0] * NUM_LAYERS
@@ -30,6 +31,7 @@ class HeaderCacheModel:
         for way in range(WAYS):
             self.valid[way] = [False] * SETS
         self.protect = [False] * SETS
+        self.held = None
         self.seen = [False] * NUM_LAYERS
         self.row_target = [None] * NUM_LAYERS
 
@@ -42,13 +44,16 @@ class HeaderCacheModel:
                 found = way
         return found
 
-    def release(self, set_number, way):
+    def release(self):
+        """The layer's lookups have entered another group: the group in use loses its protection."""
+        if self.held is not None:
+            for member in range(self.held * GROUP_SIZE, (self.held + 1) * GROUP_SIZE):
+                self.protect[member] = False
+            self.held = None
+
+    def hit(self, set_number, way):
         if self.protect[set_number] and self.protect_way[set_number] == way:
-            first = set_number - set_number % GROUP_SIZE
-            for member in range(first, first + GROUP_SIZE):
-                if self.protect[member]:
-                    self.protect[member] = False
-                    self.lru[member] = 1 - self.protect_way[member]
+            self.held = set_number // GROUP_SIZE
         self.lru[set_number] = 1 - way
 
     # FILLS
@@ -82,21 +87,26 @@ class HeaderCacheModel:
                 self.protect_way[set_number] = way
         if row:
             self.protect_layer = layer
+            if self.held == group % (SETS // GROUP_SIZE):
+                self.held = None
 
     # REQUEST
     def request(self, layer, index, y, pitch, header_word):
         """Returns whether the request hits and the group addresses that it fetches."""
         if layer != self.protect_layer:
             self.protect = [False] * SETS
+            self.held = None
 
+        group = index // GROUP_SIZE
+        if not self.seen[layer] or self.last_group[layer] != group:
+            self.release()
         way = self.hit_way(layer, index)
         if way is None:
             self.misses += 1
         else:
             self.hits += 1
-            self.release(index % SETS, way)
+            self.hit(index % SETS, way)
 
-        group = index // GROUP_SIZE
         address = header_word // GROUP_SIZE
         row_index = index + pitch
         row_group = row_index // GROUP_SIZE

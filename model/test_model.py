@@ -320,8 +320,8 @@ class HeaderFills(unittest.TestCase):
                 misses += not hit
         self.assertEqual(misses, 1)
 
-    def test_released_group_becomes_most_recent(self):
-        # Group 76 is protected, released by its first hit, then two fills share its sets
+    def test_group_left_by_the_scan_is_released(self):
+        # Group 76 keeps its protection until the scan leaves it, then two fills share its sets
         for x, y in ((8, 2), (8, 3), (72, 3), (136, 3)):
             self.request(x, y)
         self.assertEqual(self.request(72, 3), (True, [85]))

@@ -68,6 +68,7 @@ module fbd_header
   logic        eval_valid;
   logic        eval_demand;
   logic        eval_next;
+  logic        eval_new_group;
   logic        eval_row;
   logic [2:0]  eval_layer;
   logic [20:0] eval_group;
@@ -114,6 +115,7 @@ module fbd_header
     .eval_valid        (eval_valid),
     .eval_demand       (eval_demand),
     .eval_next         (eval_next),
+    .eval_new_group    (eval_new_group),
     .eval_row          (eval_row),
     .eval_layer        (eval_layer),
     .eval_group        (eval_group),
@@ -160,6 +162,7 @@ module fbd_header
     .issue_key     (issue_key),
     .s1_valid      (s1_valid),
     .hit_update    (hit_update),
+    .new_group     (eval_new_group),
     .capture       (capture),
     .s2_hit        (s2_hit),
     .s2_header     (s2_header),

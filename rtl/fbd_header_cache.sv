@@ -11,6 +11,7 @@ module fbd_header_cache (
   input  logic [20:0]  issue_key,
   input  logic         s1_valid,
   input  logic         hit_update,
+  input  logic         new_group,    // evaluated request is the first of its layer's group
   input  logic         capture,
   output logic         s2_hit,
   output logic [191:0] s2_header,
@@ -33,9 +34,11 @@ module fbd_header_cache (
   // LINE STATE
   logic [63:0] line_valid [2];
   logic [63:0] lru;           // way to replace next
-  logic [63:0] protect;       // set holds a row prefetch not yet hit
+  logic [63:0] protect;       // set holds a protected next-row line
   logic [63:0] protect_way;
   logic [2:0]  protect_layer; // layer of the protected next-row groups
+  logic        held;          // a protected group has been hit and the scan is still in it
+  logic [2:0]  held_group;    // set group of that group
 
   // Victim for the fill set: an invalid way first, then the LRU way unless it is protected.
   always_comb begin
@@ -129,7 +132,13 @@ module fbd_header_cache (
   end
 
   // STATE UPDATE
-  // Later assignments win: hit, then beat write, then fill completion, then invalidate.
+  logic       protected_hit;
+  logic [2:0] in_use_group;   // held group after this cycle's hit
+
+  assign protected_hit = hit_update && protect[s2_set] && protect_way[s2_set] == s2_way;
+  assign in_use_group = protected_hit ? s2_set[5:3] : held_group;
+
+  // Later assignments win: release, hit, layer change, beat write, fill completion, invalidate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_valid[0] <= 64'd0;
@@ -138,18 +147,25 @@ module fbd_header_cache (
       protect <= 64'd0;
       protect_way <= 64'd0;
       protect_layer <= 3'd0;
+      held <= 1'b0;
+      held_group <= 3'd0;
     end else begin
-      // The first hit on a next-row group releases all eight of its sets and makes
-      // the group the most recent, so the following next-row fill does not evict it.
-      if (hit_update) begin
-        if (protect[s2_set] && protect_way[s2_set] == s2_way) begin
-          for (int b = 0; b < 8; b++) begin
-            if (protect[{s2_set[5:3], 3'(b)}]) begin
-              protect[{s2_set[5:3], 3'(b)}] <= 1'b0;
-              lru[{s2_set[5:3], 3'(b)}] <= !protect_way[{s2_set[5:3], 3'(b)}];
-            end
-          end
+      // A next-row group keeps its protection while the scan is inside it, because the unused
+      // group past the last row's edge and a next-row fill of this row can both land in its sets
+      // before the row is through it. It is released once the layer's lookups enter another group.
+      if (new_group && held) begin
+        for (int b = 0; b < 8; b++) begin
+          protect[{held_group, 3'(b)}] <= 1'b0;
         end
+        held <= 1'b0;
+      end
+
+      if (protected_hit) begin
+        held <= 1'b1;
+        held_group <= s2_set[5:3];
+      end
+
+      if (hit_update) begin
         lru[s2_set] <= !s2_way;
       end
 
@@ -157,6 +173,7 @@ module fbd_header_cache (
       // that two layers in use keep both ways of every set.
       if (issue_go && issue_key[20:18] != protect_layer) begin
         protect <= 64'd0;
+        held <= 1'b0;
       end
 
       if (fill_write) begin
@@ -172,8 +189,14 @@ module fbd_header_cache (
             protect_way[{install_group, 3'(b)}] <= install_ways[b];
           end
         end
+        // A newer next-row group takes the sets over, and its protection must outlive the scan
+        // of the group it replaces there. A hit in this cycle saw the older protection, so it
+        // is compared too.
         if (fill_row) begin
           protect_layer <= fill_key[20:18];
+          if (install_group == in_use_group) begin
+            held <= 1'b0;
+          end
         end
       end
 
@@ -181,6 +204,7 @@ module fbd_header_cache (
         line_valid[0] <= 64'd0;
         line_valid[1] <= 64'd0;
         protect <= 64'd0;
+        held <= 1'b0;
       end
     end
   end

@@ -29,6 +29,7 @@ module fbd_header_lookup
   output logic        eval_valid,
   output logic        eval_demand,
   output logic        eval_next,
+  output logic        eval_new_group,
   output logic        eval_row,
   output logic [2:0]  eval_layer,
   output logic [20:0] eval_group,
@@ -269,6 +270,7 @@ module fbd_header_lookup
   // Prefetches that would wrap the 24-bit index are skipped, because the header
   // address does not wrap with it.
   assign eval_next = new_group && group != 21'h1FFFFF;
+  assign eval_new_group = eval_valid && new_group;
   assign eval_row = new_row && !row_index[24] && head_req.pitch != 12'd0;
   assign eval_group = group;
   assign eval_next_group = group + 21'd1;
