@@ -76,9 +76,9 @@
    "+case=workload +floor_pixels=8000 +ceiling_gap=128",
    "+case=exact27 +floor_pixels=8000 +ceiling_gap=128",
    "+case=hits +test=hits",
-   "+case=skewed +full_rate=128",
+   "+case=skewed +full_rate=128 +segment_latency=64 +segment_rate",
    "+case=errors +test=backpressure +seed=5",
-   "+case=config +latency=400",
+   "+case=config +latency=400 +segment_latency=128 +segment_floor_pixels=8000 +segment_ceiling_gap=128",
    "+case=resets +test=fabric_reset +seed=7",
    "+case=resets +test=core_reset +seed=8",
    "+case=resets +test=reset_sweep +seed=9 +verilator+rand+reset+2",

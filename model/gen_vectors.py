@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fbd_model import (  # noqa: E402
-    CHANNEL_WIDTHS, FORMAT_RGB101010A2, FORMAT_RGBA8888, MODE_BASE, MODE_PLANE, MODE_RAW,
+    CHANNEL_WIDTHS, FORMAT_RGB101010A2, FORMAT_RGBA8888, MAX_WIDTH, MODE_BASE, MODE_PLANE, MODE_RAW,
     MODE_SPARE, REG_HEADER_BASE, REG_LAYOUT,
     REG_PAYLOAD_BASE, REG_QTABLE_HIGH, REG_QTABLE_LOW, CommandModel, config_command,
     layout_value, mask, pack_pixel, superblock_command,
@@ -16,8 +16,8 @@ from fbd_cache_model import HeaderCacheModel  # noqa: E402
 from fbd_encoder import (  # noqa: E402
     ALL_MODES, CODED_MODES, MemoryImage, Superblock, bad_raw_superblock, encode_pixels,
     overrun_superblock, plausible_random_header, random_coded, random_header, random_payload,
-    random_raw, short_superblock, sized_superblock, solid_superblock, wide_width_superblock,
-    zero_header,
+    random_raw, short_superblock, sized_superblock, solid_superblock, split_widths,
+    wide_width_superblock, zero_header,
 )
 
 SCRIPT = "model/gen_vectors.py"
@@ -30,6 +30,7 @@ MAX_FILLS = 255                   # plus the request count and the end entry
 CASE_BYTES_LIMIT = 1_536_000
 WINDOW = 20
 WINDOW_WORDS = 520                # 20 superblocks at 27 bits per pixel, headers included
+SEGMENT_IDLE = 3000               # core cycles before a segment, so that every link has drained
 
 CASES = ("workload", "random", "hits", "pages", "errors", "config", "resets", "exact27", "skewed")
 
@@ -119,6 +120,7 @@ class Case:
         self.requests = 0
         self.notes = []
         self.paced_commands = 0      # leading commands whose header fills are checked
+        self.segment = None          # first command, first request and end request of a segment
 
     # COMMANDS
     def config(self, layer, register, value, idle=0):
@@ -241,6 +243,13 @@ class Case:
             files.append("fills.hex")
             self.notes.append(f"paced section: {requests} requests, {cache.hits} hits, "
                               f"{len(fills)} header fills")
+
+        if self.segment:
+            with open(os.path.join(folder, "segment.hex"), "w") as out:
+                out.write(BANNER + "\n")
+                for value in self.segment:
+                    out.write(f"{value:08x}\n")
+            files.append("segment.hex")
 
         size = sum(os.path.getsize(os.path.join(folder, name)) for name in files)
         assert size <= CASE_BYTES_LIMIT, (self.name, size)
@@ -583,15 +592,34 @@ def case_random(case):
                       + f", repeated {case.requests - sum(counts.values())}")
 
 
-# The hits case starts with paced requests on a pitch of 200, each after every earlier fill has
-# completed, so that the model gives their header fills. In each part a row start prefetches the
-# next row's group n, protected, and the next row's first request hits it and so releases it.
-# Demand fills of groups n + 8 and n + 16 then share its sets, and every header of group n + 8 is
-# asked for again. It is still cached only if the release made group n the older way. The parts
-# use sets 32 to 39 and 8 to 15. The last two requests put a next-group prefetch in fill table
-# entry 3, beside a next-row one.
+# The hits case starts with paced requests, each after every earlier fill has completed, so that
+# the model gives their header fills. On a pitch of 200, in each part a row start prefetches the
+# next row's group n, protected, the next row's first request hits it, and the row's next request,
+# in another group, releases it. Demand fills of groups n + 8 and n + 16 then share its sets, and
+# every header of group n + 8 is asked for again. The parts use sets 32 to 39 and 8 to 15. The last
+# two requests put a next-group prefetch in fill table entry 3, beside a next-row one.
 PACED_PITCH = 200
 PACED_IDLE = 600
+
+# On a pitch of 256 a row's next-row pair starts in the sets of the row's own first group. Row 1's
+# first request hits group 33 and its pair installs group 65 over those sets, which clears the
+# group-in-use mark. Row 1 then enters group 34, and prefetches of groups 41 and 49 fill the same
+# sets. Group 65 keeps its protection through both only if leaving group 33 released nothing, and
+# row 2's first request then hits it.
+TAKEOVER_PITCH = 256
+TAKEOVER_ORDER = [(8, 0), (8, 1), (16, 1), (64, 1), (128, 1), (8, 2)]
+
+# The same pitch from x 7, where a row's first request is the last of its group. The row's second
+# request is the first into the next group, and its hit on that protected group can fall in the
+# cycle in which the second group of the row's next-row pair installs over the same sets. The
+# mark must then be cleared as if the hit came first. Otherwise the row's third request, at x 64,
+# releases the new group and its next-group prefetch evicts it, and the next row's second request
+# misses. Rows 3 and 5 put that hit on the install cycle with a gap of 203 and still have the
+# request accepted after the last beat of the pair, so the model's fills hold whichever comes
+# first. The gaps were found by simulation and hold only for the bench's clock phases, its memory
+# latency of 128 and the present fill path. The other rows wait for every fill.
+SAME_CYCLE_X = 7
+SAME_CYCLE_GAPS = [PACED_IDLE, PACED_IDLE, PACED_IDLE, 203, PACED_IDLE, 203]
 
 
 def protection_order(x0, y):
@@ -639,12 +667,31 @@ def case_hits(case):
 
     narrow = Surface(case, 7, NARROW_PITCH, FORMAT_RGBA8888, random_qtable(rng), 0x2000, 0x4000)
     narrow.reserve_window(0, NARROW_REQUEST[1], NARROW_PITCH, 1, "narrow headers")
+    takeover = Surface(case, 1, TAKEOVER_PITCH, FORMAT_RGBA8888, random_qtable(rng),
+                       free_header_low(case, 8, 0, 128, 3, TAKEOVER_PITCH), 0x4000)
+    takeover.reserve_window(8, 0, 128, 3, "takeover headers")
+    same_rows = len(SAME_CYCLE_GAPS) + 1
+    same_cycle = Surface(case, 4, TAKEOVER_PITCH, FORMAT_RGBA8888, random_qtable(rng),
+                         free_header_low(case, SAME_CYCLE_X, 0, 58, same_rows, TAKEOVER_PITCH),
+                         0x4000)
+    same_cycle.reserve_window(SAME_CYCLE_X, 0, 58, same_rows, "same-cycle headers")
 
     def put(x, y):
         paced.put(x, y, pool[(7 * x + 13 * y) % len(pool)])
 
-    # Paced requests, then the full table and the replay race
-    paced.configure()
+    # Paced requests, then the full table and the replay race. The same-cycle rows come first,
+    # so that their timing follows from reset alone. Each configuration invalidates the cache.
+    same_cycle.configure()
+    for y in range(same_rows):
+        gap = SAME_CYCLE_GAPS[y] if y < len(SAME_CYCLE_GAPS) else PACED_IDLE
+        for x, idle in ((SAME_CYCLE_X, PACED_IDLE), (SAME_CYCLE_X + 1, gap), (64, PACED_IDLE)):
+            same_cycle.put(x, y, pool[(3 * x + 5 * y) % len(pool)])
+            case.request(same_cycle.layer, x, y, idle=idle)
+    takeover.configure(idle=PACED_IDLE)
+    for n, (x, y) in enumerate(TAKEOVER_ORDER):
+        takeover.put(x, y, pool[(5 * n + 2) % len(pool)])
+        case.request(takeover.layer, x, y, idle=PACED_IDLE)
+    paced.configure(idle=PACED_IDLE)
     narrow.configure()
     for x, y in PACED_ORDER:
         put(x, y)
@@ -889,6 +936,7 @@ def case_config(case):
     case.request(6, 25, 0)
     case.notes.append("mid-stream packets: bases, layout, quantizer table, misaligned bases, "
                       "spare register, unknown opcodes, 40-bit header wrap, invalidate with a prefetch in flight")
+    cache_segment(case)
 
 
 def case_resets(case):
@@ -975,6 +1023,162 @@ def case_skewed(case):
     case.commands += trailer.commands
     case.requests += trailer.requests
     case.notes.append(f"128 requests with every fourth at 32 words, then the pages case's {trailer.requests}")
+    aligner_segment(case)
+
+
+# APPENDED SEGMENTS
+# A segment follows a case's own requests after SEGMENT_IDLE cycles, in a layer of its own, and
+# segment.hex gives its first command, first request and end. The bench starts its slices at
+# staggered phases again, and the reset tests stop ahead of it.
+def free_header_low(case, x0, y0, width, height, pitch, near=0x4000):
+    """Low word of a header base whose window, as Surface.reserve_window takes it, is free."""
+    first = ((y0 * pitch + x0) & mask(24)) & ~7
+    last = ((((y0 + height) * pitch + x0 + width - 1) & mask(24)) | 7) + 8
+    start = case.memory.free_range(last - first + 1, 8, 0, max(near, first))
+    return start - first
+
+
+def wide_last_superblock(rng):
+    """Fifteen 7-byte sub-blocks at width 0, then sub-block 15 at width 11 in every channel from
+    byte 105 (T = 200, W = 7), so the next superblock's first fields lie four words past the
+    residual pointer."""
+    blocks = [random_coded(rng, MODE_BASE, (0, 0, 0, 0)) for _ in range(15)]
+    blocks.append(random_coded(rng, MODE_BASE, (MAX_WIDTH,) * 4))
+    superblock = Superblock(blocks)
+    assert superblock.declared_sizes() == [7] * 15 + [95] and superblock.words == 7
+    return superblock
+
+
+def shifted_last_superblock(rng):
+    """As wide_last_superblock, with sub-blocks 0 to 14 at width sums 0 to 2 (7, 9 or 11 bytes), so
+    that sub-block 15 starts at other bytes and W is 7 to 9."""
+    blocks = [random_coded(rng, MODE_BASE, split_widths(rng, rng.choice((0, 0, 1, 2))))
+              for _ in range(15)]
+    blocks.append(random_coded(rng, MODE_BASE, (MAX_WIDTH,) * 4))
+    return Superblock(blocks)
+
+
+def gap_superblock(rng, gap):
+    """Sixteen 15-byte sub-blocks (mode 00 at width sum 4, mode 01 at width 0), with sub-block 7
+    declaring gap bytes more than its length."""
+    blocks = []
+    for _ in range(16):
+        if rng.random() < 0.5:
+            blocks.append(random_coded(rng, MODE_BASE, split_widths(rng, 4)))
+        else:
+            blocks.append(random_coded(rng, MODE_PLANE, (0, 0, 0, 0)))
+    sizes = [block.size() for block in blocks]
+    assert sizes == [15] * 16
+    sizes[7] += gap
+    return Superblock(blocks, sizes=sizes)
+
+
+def aligner_segment(case):
+    rng = case.rng
+    first_command = len(case.commands)
+    first_request = case.requests
+    header_low = free_header_low(case, 0, 0, 280, 1, 1024)
+    surface = Surface(case, 4, 1024, FORMAT_RGBA8888, random_qtable(rng), header_low, 0x7000)
+    surface.reserve_window(0, 0, 280, 1, "aligner segment headers")
+    wide = [case.place(wide_last_superblock(rng), near=0x7000 + rng.randrange(2))
+            for _ in range(8)]
+    gapped = [case.place(gap_superblock(rng, 100), near=0x7000 + rng.randrange(2))
+              for _ in range(8)]
+    assert all(entry.superblock.words == 11 for entry in gapped)
+    shifted = [case.place(shifted_last_superblock(rng), near=0x7000 + rng.randrange(2))
+               for _ in range(16)]
+
+    surface.configure(idle=SEGMENT_IDLE)
+    for x in range(280):
+        if x < 160:
+            entry = wide[x % len(wide)]
+        elif x < 200:
+            entry = gapped[x % len(gapped)]
+        else:
+            entry = shifted[x % len(shifted)]
+        surface.put(x, 0, entry)
+        case.request(surface.layer, x, 0)
+    case.segment = (first_command, first_request, case.requests)
+    case.notes.append(f"aligner segment: requests {first_request} to {first_request + 159} with a "
+                      f"widest last sub-block (W 7), {first_request + 160} to {first_request + 199} "
+                      f"with a 100-byte gap after sub-block 7 (W 11), {first_request + 200} to "
+                      f"{case.requests - 1} with a widest last sub-block at other bytes (W 7 to 9)")
+
+
+def header_beats(surface, positions):
+    """Header beats of each request in a raster scan: every group that the request's lookup, its
+    next-group prefetch or its next-row prefetch asks for first, eight beats each."""
+    fetched = set()
+    last_group = None
+    last_y = None
+    beats = []
+    for x, y in positions:
+        index = surface.index(x, y)
+        group = index // 8
+        wanted = [group]
+        if group != last_group:
+            wanted.append(group + 1)
+        if y != last_y:
+            below = (index + surface.pitch) // 8
+            wanted += [below, below + 1]
+        count = 0
+        for g in wanted:
+            if g not in fetched:
+                fetched.add(g)
+                count += 8
+        beats.append(count)
+        last_group = group
+        last_y = y
+    return beats
+
+
+# A window 177 wide from x 105 on a pitch of 312: a row's first group, the group past the previous
+# row's right edge and one of the row's own next-row pair share their sets.
+CACHE_WINDOW_BEATS = 536          # beats in every 20 consecutive requests, headers included
+
+
+def cache_segment(case, rows=4):
+    rng = case.rng
+    first_command = len(case.commands)
+    first_request = case.requests
+    pitch, x0, width = 312, 105, 177
+    header_low = free_header_low(case, x0, 0, width, rows, pitch)
+    surface = Surface(case, 2, pitch, FORMAT_RGB101010A2, random_qtable(rng), header_low, 0x7000)
+    surface.reserve_window(x0, 0, width, rows, "header-cache segment headers")
+    positions = raster(width, rows, x0, 0)
+
+    headers = header_beats(surface, positions)
+    totals = []
+    words = []
+    # Each W leaves room for 16 words in every later request of the windows that hold it
+    for n, header in enumerate(headers):
+        room = min(CACHE_WINDOW_BEATS - sum(totals[max(0, n - WINDOW + 1 + k):n]) - header
+                   - sum(headers[n + 1:n + 1 + k]) - 16 * k
+                   for k in range(WINDOW))
+        w = min(rng.randint(16, 32), room)
+        assert 16 <= w <= 32, (n, w)
+        words.append(w)
+        totals.append(w + header)
+
+    counts = {}
+    for w in words:
+        counts[w] = counts.get(w, 0) + 1
+    word_counts = []
+    for w in sorted(counts):
+        word_counts += [w] * max(3, min(8, counts[w] // 8))
+    pool = sized_pool(case, word_counts, widest_share=0.6, modes=(MODE_BASE, MODE_PLANE, MODE_RAW),
+                      near=0x7000)
+
+    surface.configure(idle=SEGMENT_IDLE)
+    for n, ((x, y), w) in enumerate(zip(positions, words)):
+        entries = pool[w]
+        surface.put(x, y, entries[(n // 3 + n) % len(entries)])
+        case.request(surface.layer, x, y)
+    case.segment = (first_command, first_request, case.requests)
+    worst = max(sum(totals[n:n + WINDOW]) for n in range(len(totals) - WINDOW + 1))
+    case.notes.append(f"header-cache segment: requests {first_request} to {case.requests - 1}, "
+                      f"window {width} x {rows} from x {x0} on pitch {pitch}, W {min(words)} to "
+                      f"{max(words)}, at most {worst} beats in 20 requests")
 
 
 BUILDERS = {

@@ -20,6 +20,8 @@ module fbd_tb;
   logic        clk_fabric = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        rst_fabric_n = 1'b0;
+  realtime     core_rise;                 // time of the last rising edge of each clock
+  realtime     fabric_rise;
 
   // DESIGN PORTS
   logic        scan_en;
@@ -140,10 +142,26 @@ module fbd_tb;
   bit          vector_file_missing;      // set while the vectors load, reported at the end
   int          sweep_end;                 // end of the requests that follow the first configuration
 
+  // Appended segment, from segment.hex: reset tests stop ahead of it, stream tests run it
+  logic [31:0] segment_list [0:3];
+  int          segment_entry;             // first command of the segment, -1 for none
+  int          segment_first;             // first request of the segment
+  int          segment_end;               // request after the segment's last
+  int          segment_latency;           // memory latency from the segment's first request, 0 to keep
+  int          segment_stagger;
+  bit          segment_rate;              // every superblock of the segment within 128 cycles of the one before
+  int          segment_floor_pixels;
+  int          segment_ceiling_gap;
+  bit          segment_figures;
+  bit          segment_bad;
+  int          base_requests;             // requests ahead of the segment
+  int          base_end;                  // command entries ahead of the segment
+
   // SHARED STATE
   logic        checks_on;
   logic        random_inputs;
   int          bench_errors;
+  string       first_error;
   int          floor_pixels;     // least pixels_per_kcycle that passes, 0 for none
   int          ceiling_gap;      // longest superblock_cycles that passes, 0 for none
   longint      core_cycle;
@@ -170,7 +188,9 @@ module fbd_tb;
   int          drv_pos;
   int          drv_idle;
   int          drv_wait_link;             // link whose first beat the next request waits for
+  bit          drv_wait_segment;          // that first beat must be of a segment superblock
   logic [3:0]  link_started;
+  logic [3:0]  segment_started;
   int          requests_since_reset;
   int          requests_accepted;
   int          commands_accepted;
@@ -302,6 +322,9 @@ module fbd_tb;
 
   task automatic report(input string text);
     bench_errors = bench_errors + 1;
+    if (bench_errors == 1) begin
+      first_error = text;
+    end
     if (bench_errors <= REPORT_LIMIT) begin
       $display("ERROR %0t: %s", $realtime, text);
     end
@@ -390,6 +413,16 @@ module fbd_tb;
     void'($value$plusargs("full_rate=%d", full_rate));
     void'($value$plusargs("floor_pixels=%d", floor_pixels));
     void'($value$plusargs("ceiling_gap=%d", ceiling_gap));
+    segment_latency = 0;
+    segment_stagger = 32;
+    segment_floor_pixels = 0;
+    segment_ceiling_gap = 0;
+    void'($value$plusargs("segment_latency=%d", segment_latency));
+    void'($value$plusargs("segment_stagger=%d", segment_stagger));
+    void'($value$plusargs("segment_floor_pixels=%d", segment_floor_pixels));
+    void'($value$plusargs("segment_ceiling_gap=%d", segment_ceiling_gap));
+    segment_rate = $test$plusargs("segment_rate");
+    segment_figures = (segment_floor_pixels > 0 || segment_ceiling_gap > 0);
     if (latency_min < 1) begin
       latency_min = 1;
     end
@@ -483,10 +516,44 @@ module fbd_tb;
       sweep_end = sweep_end + 1;
     end
 
+    // Segment bounds, checked against the case
+    segment_entry = -1;
+    segment_first = -1;
+    segment_end = -1;
+    segment_bad = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      segment_list[i] = 32'hffff_ffff;
+    end
+    path = {"tests/cases/", case_name, "/segment.hex"};
+    file = $fopen(path, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh(path, segment_list);
+      if (int'(segment_list[0]) < command_count && int'(segment_list[1]) < int'(segment_list[2])
+          && int'(segment_list[2]) <= request_total && ordinal[entry_of_request(int'(segment_list[1]))] == int'(segment_list[1])
+          && entry_of_request(int'(segment_list[1])) >= int'(segment_list[0])) begin
+        segment_entry = int'(segment_list[0]);
+        segment_first = int'(segment_list[1]);
+        segment_end = int'(segment_list[2]);
+      end else begin
+        $display("ERROR: %s gives no usable segment: %h %h %h", path, segment_list[0], segment_list[1], segment_list[2]);
+        segment_bad = 1'b1;
+      end
+    end
+    if ((segment_rate || segment_figures || segment_latency > 0) && segment_entry < 0) begin
+      segment_bad = 1'b1;
+    end
+    base_requests = (segment_entry >= 0) ? segment_first : request_total;
+    base_end = (segment_entry >= 0) ? segment_entry : command_count;
+
     max_cycles = 400000 + 300 * request_total;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     $display("case %s test %s seed %0d: %0d commands, %0d superblock requests, core %.4f ns, fabric %.4f ns, latency %0d to %0d",
              case_name, test_name, seed, command_count, request_total, core_period, fabric_period, latency_min, latency_max);
+    if (segment_entry >= 0) begin
+      $display("segment: requests %0d to %0d from command %0d, memory latency %0d", segment_first, segment_end - 1,
+               segment_entry, segment_latency > 0 ? segment_latency : latency_max);
+    end
   end
 
   // Fabric edges start 0.3713 of a core period late, so neither clock's edges line up with the other's
@@ -498,6 +565,9 @@ module fbd_tb;
     forever begin
       edge_time = edge_time + core_period / 2.0;
       #(edge_time - $realtime);
+      if (!clk_core) begin
+        core_rise = $realtime;
+      end
       clk_core = ~clk_core;
     end
   end
@@ -510,6 +580,9 @@ module fbd_tb;
     forever begin
       edge_time = edge_time + fabric_period / 2.0;
       #(edge_time - $realtime);
+      if (!clk_fabric) begin
+        fabric_rise = $realtime;
+      end
       clk_fabric = ~clk_fabric;
     end
   end
@@ -526,6 +599,7 @@ module fbd_tb;
     checks_on = 1'b0;
     random_inputs = 1'b0;
     bench_errors = 0;
+    first_error = "";
     core_cycle = 0;
     fabric_cycle = 0;
     core_resets = 0;
@@ -546,7 +620,9 @@ module fbd_tb;
     drv_pos = 0;
     drv_idle = 0;
     drv_wait_link = -1;
+    drv_wait_segment = 1'b0;
     link_started = '0;
+    segment_started = '0;
     requests_since_reset = 0;
     requests_accepted = 0;
     commands_accepted = 0;
@@ -585,6 +661,12 @@ module fbd_tb;
         drv_idle = int'(commands[drv_pos][79:64]);
         if (stagger > 0 && ordinal[drv_pos] >= 1 && ordinal[drv_pos] <= 3) begin
           drv_wait_link = ordinal[drv_pos] - 1;
+          drv_wait_segment = 1'b0;
+        end
+        // The segment starts its slices at staggered phases again, each after the link of the request before
+        if (segment_entry >= 0 && segment_stagger > 0 && ordinal[drv_pos] > segment_first && ordinal[drv_pos] <= segment_first + 3) begin
+          drv_wait_link = (requests_since_reset + 3) % 4;
+          drv_wait_segment = 1'b1;
         end
       end
     end
@@ -609,6 +691,10 @@ module fbd_tb;
         push_lenient <= !rst_fabric_n;
         requests_since_reset = requests_since_reset + 1;
         requests_accepted = requests_accepted + 1;
+        if (ordinal[drv_pos] == segment_first && segment_latency > 0) begin
+          latency_min_now = segment_latency;
+          latency_max_now = segment_latency;
+        end
       end
       select_entry(drv_pos + 1, 1'b0);
     end
@@ -621,9 +707,14 @@ module fbd_tb;
     end
     // Staggered start: slice k's first request follows slice k-1's first beat
     link_started <= link_started | link_first;
-    if (drv_wait_link >= 0 && link_started[drv_wait_link]) begin
+    for (int k = 0; k < 4; k++) begin
+      if (link_first[k] && segment_entry >= 0 && link_number[k] >= segment_first) begin
+        segment_started[k] <= 1'b1;
+      end
+    end
+    if (drv_wait_link >= 0 && (drv_wait_segment ? segment_started[drv_wait_link] : link_started[drv_wait_link])) begin
       drv_wait_link = -1;
-      drv_idle = drv_idle + stagger;
+      drv_idle = drv_idle + (drv_wait_segment ? segment_stagger : stagger);
     end
 
     // Hold a beat through every reset so that one is waiting when cmd_ready returns
@@ -673,14 +764,25 @@ module fbd_tb;
   // Over the requests below full_rate, each link starts its superblocks at most 128 cycles apart.
   // The skewed case sends every dense superblock to slice 3, whose payload beats then come back to
   // back, so this also shows a return bus that gives one slice more than 2 beats in 4 cycles.
+  // With segment_rate set, every superblock of the appended segment is held to the same rule.
   longint rate_start [0:3];
   logic   rate_past [0:3];                // link has started a request at or above full_rate
   int     rate_checked;
   bit     rate_reported;
+  int     segment_checked;
+  int     segment_late;
+  int     segment_longest;
+
+  function automatic bit rate_held(input int number);
+    return number < full_rate || (segment_rate && segment_entry >= 0 && number >= segment_first && number < segment_end);
+  endfunction
 
   initial begin
     rate_checked = 0;
     rate_reported = 1'b0;
+    segment_checked = 0;
+    segment_late = 0;
+    segment_longest = 0;
     for (int k = 0; k < 4; k++) begin
       rate_start[k] = -1;
       rate_past[k] = 1'b0;
@@ -691,22 +793,39 @@ module fbd_tb;
     for (int k = 0; k < 4; k++) begin
       if (!rst_core_n) begin
         rate_start[k] = -1;
-      end else if (link_first[k] && full_rate > 0) begin
-        if (link_number[k] < full_rate && rate_start[k] >= 0) begin
-          rate_checked = rate_checked + 1;
-          if (core_cycle - rate_start[k] > 128) begin
+      end else if (link_first[k] && (full_rate > 0 || segment_rate)) begin
+        if (rate_held(link_number[k]) && rate_start[k] >= 0) begin
+          if (link_number[k] < full_rate) begin
+            rate_checked = rate_checked + 1;
+          end else begin
+            // Counted here and reported once at the end, so that the error limit does not cut the count short
+            segment_checked = segment_checked + 1;
+            if (int'(core_cycle - rate_start[k]) > segment_longest) begin
+              segment_longest = int'(core_cycle - rate_start[k]);
+            end
+            if (core_cycle - rate_start[k] > 128) begin
+              segment_late = segment_late + 1;
+              if (segment_late <= REPORT_LIMIT) begin
+                $display("segment: link %0d starts request %0d %0d cycles after its previous superblock, over 128",
+                         k, link_number[k], core_cycle - rate_start[k]);
+              end
+            end
+          end
+          if (link_number[k] < full_rate && core_cycle - rate_start[k] > 128) begin
             report($sformatf("link %0d starts request %0d %0d cycles after its previous superblock, over 128",
                              k, link_number[k], core_cycle - rate_start[k]));
           end
         end
-        rate_start[k] = (link_number[k] < full_rate) ? core_cycle : -1;
+        // A segment's first four superblocks wait for the stagger, so the gaps after them are the command stream's
+        rate_start[k] = (rate_held(link_number[k]) && !(link_number[k] >= segment_first && link_number[k] < segment_first + 4
+                                                         && segment_entry >= 0 && segment_stagger > 0)) ? core_cycle : -1;
         rate_past[k] = rate_past[k] || link_number[k] >= full_rate;
       end
     end
     if (core_cycle == 10 && full_rate > request_total) begin
       report($sformatf("full_rate %0d is beyond the case's %0d requests", full_rate, request_total));
     end
-    if (!rate_reported && rate_past[0] && rate_past[1] && rate_past[2] && rate_past[3]) begin
+    if (!rate_reported && full_rate > 0 && rate_past[0] && rate_past[1] && rate_past[2] && rate_past[3]) begin
       rate_reported = 1'b1;
       if (rate_checked == 0) begin
         report($sformatf("no superblock of the first %0d requests was checked for full rate", full_rate));
@@ -1008,6 +1127,124 @@ module fbd_tb;
     end
   end
 
+  // SEGMENT FIGURES
+  // The workload's two figures over a window of the appended segment, opened as the workload's is,
+  // once every link has started a segment superblock requested after the driver's last hold
+  bit     segment_open;
+  bit     segment_done;
+  bit     segment_outside;                // a first beat in the window came from outside the segment
+  longint segment_start;
+  int     segment_beats;
+  int     segment_gap;
+  int     segment_gap_link;
+  int     segment_held;
+  longint segment_last_first [0:3];
+  logic   segment_link_open [0:3];
+
+  initial begin
+    segment_open = 1'b0;
+    segment_done = 1'b0;
+    segment_outside = 1'b0;
+    segment_start = 0;
+    segment_beats = 0;
+    segment_gap = 0;
+    segment_gap_link = 0;
+    segment_held = 0;
+    for (int k = 0; k < 4; k++) begin
+      segment_last_first[k] = -1;
+      segment_link_open[k] = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (checks_on && segment_figures && segment_entry >= 0 && !segment_done) begin
+      if (!segment_open) begin
+        bit all;
+        if (drv_active && (drv_idle > 0 || drv_wait_link >= 0) && requests_accepted >= segment_first) begin
+          segment_held = requests_accepted;
+          for (int k = 0; k < 4; k++) begin
+            segment_link_open[k] = 1'b0;
+          end
+        end
+        all = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          if (link_first[k] && link_number[k] >= segment_held && link_number[k] >= segment_first) begin
+            segment_link_open[k] = 1'b1;
+          end
+          all = all && segment_link_open[k];
+        end
+        if (all) begin
+          segment_open = 1'b1;
+          segment_start = core_cycle;
+        end
+      end
+      if (segment_open) begin
+        if (core_cycle >= segment_start + WINDOW) begin
+          segment_done = 1'b1;
+        end else begin
+          for (int k = 0; k < 4; k++) begin
+            if (link_fire[k]) begin
+              segment_beats = segment_beats + 1;
+            end
+            if (link_first[k]) begin
+              if (link_number[k] < segment_first || link_number[k] >= segment_end) begin
+                segment_outside = 1'b1;
+              end
+              if (segment_last_first[k] >= 0 && int'(core_cycle - segment_last_first[k]) > segment_gap) begin
+                segment_gap = int'(core_cycle - segment_last_first[k]);
+                segment_gap_link = k;
+              end
+              segment_last_first[k] = core_cycle;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // PORT CHANGES AT CLOCK EDGES
+  // Every output comes from a register of its clock, and a reset of the other domain alone leaves
+  // the logic behind a port running, so while a domain's own reset is high its outputs change only
+  // at its rising edges. The clock generators note each rising edge before they raise the clock.
+  logic [331:0] core_outputs;
+  logic [65:0]  fabric_outputs;
+  int           edge_errors;
+
+  assign core_outputs = {pix_valid, pix_last, pix_error, pix_tag[0], pix_tag[1], pix_tag[2], pix_tag[3],
+                         pix_data[0], pix_data[1], pix_data[2], pix_data[3]};
+  assign fabric_outputs = {axi_arvalid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arid, axi_arcache,
+                           axi_arprot, axi_rready};
+
+  initial begin
+    core_rise = 0.0;
+    fabric_rise = 0.0;
+    edge_errors = 0;
+  end
+
+  always @(cmd_ready) begin
+    if (checks_on && rst_core_n && $realtime != core_rise) begin
+      edge_errors = edge_errors + 1;
+      report($sformatf("cmd_ready changed to %b %0.3f ns after the clk_core rising edge, with rst_core_n high and rst_fabric_n %b",
+                       cmd_ready, $realtime - core_rise, rst_fabric_n));
+    end
+  end
+
+  always @(core_outputs) begin
+    if (checks_on && rst_core_n && $realtime != core_rise) begin
+      edge_errors = edge_errors + 1;
+      report($sformatf("pixel link outputs changed %0.3f ns after the clk_core rising edge, with rst_core_n high and rst_fabric_n %b (pix_valid %b)",
+                       $realtime - core_rise, rst_fabric_n, pix_valid));
+    end
+  end
+
+  always @(fabric_outputs) begin
+    if (checks_on && rst_fabric_n && $realtime != fabric_rise) begin
+      edge_errors = edge_errors + 1;
+      report($sformatf("AXI outputs changed %0.3f ns after the clk_fabric rising edge, with rst_fabric_n high and rst_core_n %b (arvalid %b rready %b)",
+                       $realtime - fabric_rise, rst_core_n, axi_arvalid, axi_rready));
+    end
+  end
+
   // WATCHDOG
   always @(posedge clk_core) begin
     if ((cmd_valid && cmd_ready) || link_fire != 4'h0 || !rst_core_n || !rst_fabric_n || (!drv_active && total_pending() == 0)) begin
@@ -1112,6 +1349,24 @@ module fbd_tb;
     end
   endtask
 
+  // Moves to the first cycle, from this one on, in which a beat is presented with cmd_ready high at
+  // offset_ns after the clk_core edge, so that a fabric reset there meets a live handshake
+  task automatic reset_with_beat(input real offset_ns);
+    int waited;
+    waited = 0;
+    #(offset_ns);
+    while (!(cmd_valid && cmd_ready) && waited < 400) begin
+      @(posedge clk_core);
+      #(offset_ns);
+      waited = waited + 1;
+    end
+    if (cmd_valid && cmd_ready) begin
+      $display("fabric reset at %0t, %0.2f ns after a clk_core edge, with a beat presented and cmd_ready high", $realtime, offset_ns);
+    end else begin
+      report($sformatf("no beat presented with cmd_ready high in %0d cycles ahead of the fabric reset", waited));
+    end
+  endtask
+
   // Long enough for every clock gate to close
   task automatic idle_gap();
     repeat (600) @(posedge clk_core);
@@ -1129,15 +1384,15 @@ module fbd_tb;
 
   task automatic run_fabric_reset();
     int split;
-    split = entry_of_request(request_total * 3 / 4);
+    split = entry_of_request(base_requests * 3 / 4);
     if (reset_at == 0) begin
-      reset_at = request_total / 4 + 2;
+      reset_at = base_requests / 4 + 2;
     end
     initial_reset();
     start_program(0, 0, split, MODE_STREAM, 1'b1);
     wait_requests(reset_at);
     wait_mid_superblock();
-    #(0.17 + 0.05 * real'(next_random() % 13));
+    reset_with_beat(0.17 + 0.05 * real'(next_random() % 13));
     pulse_reset(1'b0, 1'b1, fabric_period * real'(16 + next_random() % 17));
     wait_program();
     wait_idle();
@@ -1146,7 +1401,7 @@ module fbd_tb;
     @(posedge clk_core);
     #0.31;
     pulse_reset(1'b0, 1'b1, fabric_period * 16.0);
-    start_program(0, split, command_count, MODE_STREAM, 1'b1);
+    start_program(0, split, base_end, MODE_STREAM, 1'b1);
     wait_program();
     wait_idle();
   endtask
@@ -1154,9 +1409,9 @@ module fbd_tb;
   task automatic run_core_reset();
     int split;
     int resume;
-    split = entry_of_request(request_total * 3 / 4);
+    split = entry_of_request(base_requests * 3 / 4);
     if (reset_at == 0) begin
-      reset_at = request_total / 4 + 2;
+      reset_at = base_requests / 4 + 2;
     end
     initial_reset();
     start_program(0, 0, split, MODE_STREAM, 1'b1);
@@ -1177,7 +1432,7 @@ module fbd_tb;
     @(posedge clk_core);
     #0.29;
     pulse_reset(1'b1, 1'b0, fabric_period * 16.0);
-    start_program(split, split, command_count, MODE_STREAM, 1'b1);
+    start_program(split, split, base_end, MODE_STREAM, 1'b1);
     wait_program();
     wait_idle();
 
@@ -1337,6 +1592,42 @@ module fbd_tb;
     if (fill_check && fills_seen < fills_expected) begin
       report($sformatf("%0d header fills, fewer than the %0d that the paced requests need", fills_seen, fills_expected));
     end
+    if (segment_bad) begin
+      report("the case gives no usable segment for the segment checks");
+    end
+    if (segment_rate && segment_entry >= 0) begin
+      $display("segment rate: %0d superblock starts checked, %0d of them over 128 cycles after the one before on their link, longest %0d",
+               segment_checked, segment_late, segment_longest);
+      if (segment_checked < segment_end - segment_first - 8) begin
+        report($sformatf("only %0d of the segment's %0d superblock starts were checked for full rate",
+                         segment_checked, segment_end - segment_first - 8));
+      end
+      if (segment_late > 0) begin
+        report($sformatf("%0d superblocks of the segment start over 128 cycles after the one before on their link (longest %0d)",
+                         segment_late, segment_longest));
+      end
+    end
+    if (segment_figures && segment_entry >= 0) begin
+      if (!segment_done) begin
+        report($sformatf("the segment ended before its window of %0d cycles, so its figures are not measured", WINDOW));
+      end else begin
+        $display("segment window: %0d beats from core cycle %0d, pixels_per_kcycle %0d, superblock_cycles %0d (link %0d)",
+                 segment_beats, segment_start, longint'(segment_beats) * 2 * 1000 / WINDOW, segment_gap, segment_gap_link);
+        if (segment_outside) begin
+          report("a superblock from outside the segment started inside its window");
+        end
+        if (segment_floor_pixels > 0 && longint'(segment_beats) * 2 * 1000 / WINDOW < segment_floor_pixels) begin
+          report($sformatf("segment pixels_per_kcycle %0d under the floor of %0d", longint'(segment_beats) * 2 * 1000 / WINDOW,
+                           segment_floor_pixels));
+        end
+        if (segment_ceiling_gap > 0 && segment_gap > segment_ceiling_gap) begin
+          report($sformatf("segment superblock_cycles %0d over the ceiling of %0d", segment_gap, segment_ceiling_gap));
+        end
+      end
+    end
+    if (edge_errors > 0) begin
+      $display("summary: %0d port changes off their clock's rising edge", edge_errors);
+    end
     if (core_resets + fabric_resets > 0 && first_accesses < released) begin
       report($sformatf("only %0d of %0d reset releases had an access in the first cycle of cmd_ready", first_accesses, released));
     end
@@ -1376,8 +1667,10 @@ module fbd_tb;
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
+    end else if (bench_errors > 0) begin
+      $display("BENCH FAIL: %0d errors, the first: %s", errors, first_error);
     end else begin
-      $display("BENCH FAIL");
+      $display("BENCH FAIL: %0d errors in the link and AXI checks above", errors);
     end
     $finish;
   endtask
