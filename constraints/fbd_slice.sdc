@@ -33,8 +33,10 @@ if {$sdc_mode eq "func"} {
 
 # PORT BUDGETS
 # The top owns 70% of the period on each partition port, so 30% is left for the path inside.
-# Functional inputs come from registers of the top across its wiring, which takes at least 10% of
-# the functional period, so their hold checks start there in both modes.
+# Functional inputs arrive at least 10% of the functional period after the clock, so their hold
+# checks start there in both modes. The top provides this by a register and its wiring, or for
+# pix_ready, which comes from the block's pixk_ready port through the link's reset gate, by hold
+# padding that the top's sign-off checks.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set outside [expr {0.7 * $core_period}]

@@ -271,8 +271,9 @@ The two revisions have the same outline, pins, clock tree and budgets.
 
 - ``base`` decodes sub-block mode 11 as raw.
 - ``eco`` decodes mode 11 as plane fit with midpoint-rounded lossy residuals. A residual is
-  restored as ``(res << q) + 2^(q-1)`` for q from 1 to 15, and as ``res`` for q = 0, and the raw size
-  check applies to mode 10 only.
+  restored as in the specification, section Mode 11 in the ECO revision: ``r << q`` limited to 12
+  signed bits, with ``2^(q-1)`` added for q from 1 to 11. The raw size check applies to mode 10
+  only.
 
 Only the slice changes. Its ECO revision comes from a script on the routed slice, so the ECO slice
 views replace the base ones, and the header unit's views are rebuilt unchanged from the same

@@ -2,11 +2,11 @@
 Esens-FBD integration notes
 ===========================
 
-Esens-FBD is a hard block, a strip of about 737 x 120 um, placed between the display DMA to the
-north and the compositor to the south. Its outline is fixed at RTL freeze and may grow to about
-747 um in width (see the specification, section Floorplan). It is delivered as GDS, a LEF
-abstract, Liberty timing models, a netlist, SPEF and SDC, for the base revision and for the ECO
-revision. The two revisions have the same outline, pins and timing budgets.
+Esens-FBD is a hard block placed between the display DMA to the north and the compositor to the
+south. It is a strip of 870 x 136 um, fixed at RTL freeze (see the specification, section
+Floorplan). It is delivered as GDS, a LEF abstract, Liberty timing models, a netlist, SPEF and SDC,
+for the base revision and for the ECO revision. The two revisions have the same outline, pins and
+timing budgets.
 
 Placement and pins
 ==================
@@ -31,6 +31,9 @@ clock           frequency        source
                                  the core clock
 shift mode      100 MHz on both  the tester's scan clock, driven on both clock ports
 ==============  ===============  ===========================================================
+
+Either clock may run below its frequency in the table, at any ratio to the other. The throughput
+figures hold at the frequencies in the table.
 
 The block has no divided or generated clock. The block's timing model reports the insertion delay
 of each clock from its west pin, which the chip's clock tree takes into account so that the port

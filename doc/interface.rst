@@ -196,7 +196,10 @@ All reads use ID 0, so the subordinate returns their beats in issue order. ``axi
 staged in front of it, is full, and during a fabric reset. A beat with ``axi_rresp`` other than OKAY
 is used with its data as it came. A payload beat flags the superblock whose payload it carries. A
 header beat flags only the superblock whose own header it carries, and keeps its whole group of
-eight headers out of the header cache, so they are read again when next requested.
+eight headers out of the header cache, so they are read again when next requested. A request that
+waits for that fill when the beat passes takes its header from the beat and is flagged. One that
+looks its index up once the fill has ended reads the group again. Which of the two meets a request
+accepted while the fill is outstanding is free.
 
 
 Pixel links
@@ -224,10 +227,14 @@ the specification, section Resets. Both clocks must run during and after a reset
 ===============  ==============================================  =============================================
 port             ``rst_core_n`` alone                            ``rst_fabric_n`` alone
 ===============  ==============================================  =============================================
-``cmd_ready``    low from the assertion until the core side is   low from the assertion until the fabric side
-                 out of reset and the fabric side has drained    is out of reset, every superblock accepted
-                 every read outstanding on AXI                   before the reset has sent its last beat, and
-                                                                 both crossings are empty
+``cmd_ready``    low from the assertion until the core side is   low from the third ``clk_core`` edge after the
+                 out of reset and the fabric side has drained    assertion (the fourth when the assertion falls
+                 every read outstanding on AXI                   in the setup window of that edge's first
+                                                                 register) until the fabric side is out of
+                                                                 reset, every superblock accepted before
+                                                                 ``cmd_ready`` fell has sent its last beat, and
+                                                                 both crossings are empty. It changes only at
+                                                                 ``clk_core`` edges
 ``pixk_valid``   low from the assertion, so a superblock on the  unchanged, and every accepted superblock ends
                  link stops without its last beat                with 128 beats, flagged if it lost any beat
 ``pixk_ready``   ignored during the reset                        honoured
@@ -235,8 +242,9 @@ port             ``rst_core_n`` alone                            ``rst_fabric_n`
                  fabric cycles after the assertion. A read
                  already presented stays until accepted, then
                  low until the drain is done
-``axi_rready``   high, and beats are discarded until none is     low from the assertion
-                 outstanding
+``axi_rready``   high from the third fabric edge after the       low from the assertion
+                 assertion at the latest, and beats are
+                 discarded until none is outstanding
 registers        return to 0                                     kept
 ===============  ==============================================  =============================================
 
@@ -297,9 +305,10 @@ Payload reads of different slices
 
 Back-pressure on one link
   The other links go on while their slices have work. Requests go to the slices in strict rotation
-  and the header unit keeps requests in order, so once the stalled slice's header slots are full
-  (see the specification, section Header slots) the next request for it holds every later request,
-  and the other links drain and then wait.
+  and the header unit keeps requests in order. A held link takes six superblocks, one in each tile
+  buffer and four in its header slots (see the specification, section Header slots), so once its
+  slice holds six, the next request for it holds every later request, and the other links drain
+  and then wait.
   When the link is ready again all links resume. No beat is lost or reordered, and the AXI port
   and the return bus do not stall for it.
 

@@ -384,12 +384,14 @@ Cache and lookup
 
 The header cache has 64 sets and two ways, and a header goes to set ``index mod 64``. Each way has
 a tag SRAM (``fakeram7_64x28``, holding ``{layer, index}`` in 27 of its 28 bits) and a header SRAM
-(``fakeram7_64x256``). Valid, LRU and protection bits are in flops.
+(``fakeram7_64x256``). Valid, LRU and protection bits, and the mark of the protected group in use,
+are in flops.
 
 A lookup reads both ways of its set in one access, compares both tags and selects the hit way in the
 SRAM's output cycle. If both ways hold the same tag, which can happen after a refetch, way 1 is
-taken, and the two copies are equal. A hit marks its way most recently used. The valid and
-protection bits a lookup uses are those of its access cycle.
+taken, and the two copies are equal. A hit marks its way most recently used. The valid bits a
+lookup uses are those of its access cycle, and the protection bits those of the cycle after the
+compare, in which a miss would be found.
 
 Lookups have strict priority at the SRAM ports. Fill beats are written only in cycles without a
 lookup access, so a fill does not delay a hit. A beat writes its tag and header into its way and
@@ -461,23 +463,51 @@ Replacement and protection
 
 Each fill beat chooses its way in its own set when it is written: an invalid way first, otherwise
 the LRU way, unless that way is protected, in which case the other way. The filled way becomes most
-recently used.
+recently used, and so does the way of every hit.
 
 Both groups of a next-row prefetch are protected from replacement when they install. A set holds
-at most one protected way, and a newer next-row line in the same set takes the protection over. The
-first hit on a protected line releases every protected set of its group of eight and makes those
-lines most recently used, so the next next-row fill does not evict them. An invalidate clears all
-protection bits.
+at most one protected way, so a fill always finds a way, and a newer next-row group that installs in
+the same sets takes the protection over.
+
+A protected group keeps its protection while the scan is inside it:
+
+- The first hit on a protected line marks its group as the group in use. The hit releases nothing.
+- When a later request of the same layer is the first into another group (see Groups and prefetch),
+  every protected set of the group in use is released and the mark is cleared. Its LRU bits stay
+  as the hits set them.
+- When a newer next-row group installs in the sets of the group in use, the mark is cleared without
+  a release, because those sets now hold the newer group's protection. This also holds when the hit
+  and the install fall in the same cycle.
+
+In raster order a row therefore keeps its first two groups until it has looked up its last index
+in each of them, and the sets of its first group left of the window's edge are released with the
+rest.
+
+The group in use must outlast two fills into its sets that can arrive after the row's first hit:
+the unused group past the previous row's right edge, asked for before the row started, and one of
+the row's own two next-row groups. The first goes into the other way, because the group in use is
+protected. The second goes into the other way too and takes the protection over, which leaves the
+group in use as the LRU way but intact. No further fill reaches those sets before the row leaves
+the group, because fills complete in the order they were asked for and the row's next-group
+prefetches come back to the same sets only eight groups on. For example, on a pitch of 312 with a
+window 177 superblocks wide from x 105, row 1 starts at index 417 in group 52 (sets 32 to 39), and
+group 36, past the right edge of row 0, and group 92, of row 1's next-row pair, fill the same sets
+while row 1 still needs indices 418 to 423.
 
 Protection serves the scan of one layer. The unit keeps the layer of the last next-row install,
-and a lookup from any other layer releases every protected set. With two layers in use their groups
-share sets, and a protected way left one way for two live groups, so each fill evicted the other
-layer's next group (design review, case V1).
+and a lookup from any other layer releases every protected set and clears the mark. With two layers
+in use their groups share sets, and a protected way left one way for two live groups, so each fill
+evicted the other layer's next group (design review, case V1).
 
 Protection keeps the next row's first groups through the row's own fills. In a window 240
 superblocks wide on a pitch of 256, the first group maps to sets 0 to 7, and the row's groups at
 +64, +128 and +192 fill the same sets. Without protection three fills into two ways would evict the
 prefetch, and each row would start with a miss (design review, case S4).
+
+A next-row group that is never hit, such as the pair fetched below the last row of a window, stays
+protected until a newer next-row group takes its sets, a lookup from another layer arrives or an
+invalidate clears all protection. It costs its sets one way for other groups and never holds a
+fill back.
 
 Replacement choices change only the latency, not a result. A cached header always belongs to the
 configuration in force, because invalidates cancel the older fills.
@@ -873,10 +903,12 @@ arrives late from the port.
 
 The partition constraints give 70% of the core period outside the partition and 30% (about 280 ps)
 inside. The top pipelines any route that cannot make it in one cycle. For hold, every functional
-input arrives no earlier than 10% of the core period (94 ps) after the clock, which the top's
-register and its wiring to the pin must provide. Reset and scan inputs have no floor. A return-bus
-bit reaches the payload buffer's data pins only from the slice's port register, so in the slice the
-floor is not needed to give those pins a window between setup at SS and the SRAM's hold time at FF.
+input arrives no earlier than 10% of the core period (94 ps) after the clock, which the top
+provides by a register and its wiring, or for ``pix_ready``, which comes from the block's port
+through the reset gate, by hold padding that the top's sign-off checks. Reset and scan inputs have
+no floor. A return-bus bit reaches the payload buffer's data pins only from the slice's port
+register, so in the slice the floor is not needed to give those pins a window between setup at SS
+and the SRAM's hold time at FF.
 
 Each flow between partitions is paced by credits, one credit back for each entry freed.
 
@@ -997,7 +1029,10 @@ The tree's last register is repeated for each partition (``fbd_reset_leaf``, one
 that synthesis keeps each), and placed at the partition's reset pin.
 
 The top gates its port handshakes with the synchronizer outputs, so that no port accepts a
-transfer while the logic behind it is in reset. Each pixel link takes a register of its own at its
+transfer while the logic behind it is in reset. The command port is the exception to the fabric
+reset, because the logic behind it keeps running: the fabric reset reaches ``cmd_ready`` only
+through the fabric-lost state and the ``cmd_ready`` register, so the port changes at ``clk_core``
+edges alone. Each pixel link takes a register of its own at its
 pins (``fbd_reset_leaf`` with asynchronous clear from ``rst_core_n``), loaded from the core
 synchronizer: it drops with the reset port and opens one cycle after the synchronizer, still a
 cycle before the slices leave reset.
@@ -1005,8 +1040,7 @@ cycle before the slices leave reset.
 ===============================  ==============================================================
 handshake                        ANDed with
 ===============================  ==============================================================
-``cmd_ready``                    core reset synchronizer and fabric reset synchronized into
-                                 ``clk_core``
+``cmd_ready``                    core reset synchronizer
 ``pixk_valid``, ``pixk_ready``   link k's copy of the core reset synchronizer
 ``axi_arvalid``, ``axi_rready``  fabric reset synchronizer
 ===============================  ==============================================================
@@ -1037,7 +1071,9 @@ Fabric reset alone
 The core side keeps running with its configuration. When it sees the fabric reset it enters the
 fabric-lost state:
 
-- ``cmd_ready`` goes low.
+- ``cmd_ready`` goes low at the next ``clk_core`` edge, the third after the assertion (the fourth
+  when the assertion falls in the setup window of the first). Beats accepted before then belong to
+  the state like any other accepted superblock or packet.
 - Every burst in the destination list, and every read granted while the state lasts, is completed
   on the return bus with zero data and the error bit set, under the 2-in-4 and header-credit rules.
   Granted reads go into the destination list only. Beats already in the return buffer are dropped
@@ -1064,10 +1100,10 @@ leaves first, it sees the core reset and issues nothing.
 Minimum length
 --------------
 
-A reset must stay asserted for at least 16 cycles of the slower clock, ``clk_fabric``, which is
-17.2 ns. All registers, pointer copies and handshakes reach their reset state while the port is still
-asserted, so the state at release does not depend on the release order. The longest chain that must
-settle is a crossing pointer:
+A reset must stay asserted for at least 16 cycles of the slower clock (``clk_fabric`` at the rated
+frequencies, 17.2 ns). All registers, pointer copies and handshakes reach their reset state while
+the port is still asserted, so the state at release does not depend on the release order. The
+longest chain that must settle is a crossing pointer:
 
 - The sending side's registers reset within 4 edges of its clock. The synchronizer asserts at once,
   the two tree registers take 2 edges, a clock gate opened by the reset passes the next edge, and
@@ -1173,7 +1209,7 @@ Floorplan
 Outline
 -------
 
-The block is a strip of 840 x 136 um (6.2:1) between the display DMA to the north and the
+The block is a strip of 870 x 136 um (6.4:1) between the display DMA to the north and the
 compositor to the south, both already placed. The five partitions stand in a row under a 40 um top
 band, with slices 0 and 1 west of the header unit and slices 2 and 3 east of it. The top's floorplan
 script derives every coordinate from the partitions' abstract sizes.
@@ -1181,43 +1217,45 @@ script derives every coordinate from the partitions' abstract sizes.
 ===========  ==========  =========  ===============================================
 region       x (um)      y (um)     content
 ===========  ==========  =========  ===============================================
-slice 0      4 to 166    3 to 95    ``u_slice0``
-slice 1      172 to 334  3 to 95    ``u_slice1``
-header unit  340 to 500  3 to 95    ``u_header``
-slice 2      506 to 668  3 to 95    ``u_slice2``
-slice 3      674 to 836  3 to 95    ``u_slice3``
-top band     0 to 840    95 to 135  command decoder, arbiter, AXI reader, return
+slice 0      4 to 172    3 to 95    ``u_slice0``
+slice 1      178 to 346  3 to 95    ``u_slice1``
+header unit  352 to 518  3 to 95    ``u_header``
+slice 2      524 to 692  3 to 95    ``u_slice2``
+slice 3      698 to 866  3 to 95    ``u_slice3``
+top band     0 to 870    95 to 135  command decoder, arbiter, AXI reader, return
                                     buffer, return bus and header-message registers
 ===========  ==========  =========  ===============================================
 
-The width is 4 + 4 x 162 + 160 + 4 x 6 + 4 = 840 um and the height 3 + 92 + 40 + 1 = 136 um. These
-are trial figures from placement; the outline is fixed at RTL freeze from the routed areas.
+The width is 4 + 4 x 168 + 166 + 4 x 6 + 4 = 870 um and the height 3 + 92 + 40 + 1 = 136 um, so
+the block covers 118,320 um2. This outline is fixed at RTL freeze.
 
 Partition size
 --------------
 
 The plan sized the partitions from estimates. Synthesis gave 32,707 cells for the slice and 25,041
 for the header unit, and the plan's 141 x 76 um outlines placed them at 62.5% and 69.4%. The
-outlines are therefore sized from the placed areas. Utilization means cells, taps and macros over
-the partition's core, on the routed database, and the clock tree and hold repair add about 3 to 5%
-of the standard-cell area, so placement aims about 1.5 points under the target.
+outlines are therefore sized from the routed areas at the utilization targets. Utilization means
+cells, taps and macros over the partition's core, on the routed database, and the clock tree and
+hold repair add about 3 to 5% of the standard-cell area, so placement aims about 1.5 points under
+the target.
 
 =====================  ============  ============  ================================
 item                   slice         header unit   source
 =====================  ============  ============  ================================
 cells after synthesis  32,707        25,041        synthesis record
-placed area            6,465 um2     7,238 um2     cells, taps and macros, placed
+routed area            6,917 um2     7,706 um2     cells, taps and macros, routed
 macros                 1 x 64x256,   2 x 64x256,   33.25 x 46.8, 16.72 x 21.6,
                        2 x 128x64    2 x 64x28     14.63 x 6.0 um
 target utilization     46%           52%           requirements
-outline                162 x 92 um   160 x 92 um   die; core 161.1 x 90.2 and
-                                                   159.1 x 90.2 um
-placed utilization     44.5%         50.4%         placement record
+core needed            15,037 um2    14,819 um2    routed area over target
+outline                168 x 92 um   166 x 92 um   die; core 167.1 x 90.2 and
+                                                   165.1 x 90.2 um
+routed utilization     45.5%         51.6%         repaired database
 =====================  ============  ============  ================================
 
 The core is inset so that it holds a whole number of sites (0.054 um) and rows (0.27 um), with a
 north margin that keeps the M5 pins clear of the core's M5 straps. Taps are placed every 25 um along
-each row with an end cap at each row end and at each macro edge; they are counted in the placed
+each row with an end cap at each row end and at each macro edge; they are counted in the routed
 area (design review, case R12).
 
 Channels
@@ -1251,8 +1289,8 @@ Pins
 - The block's AXI and command pins sit in the middle of its north edge, above the return buffer.
   Clocks, resets and scan enter on the west edge.
 
-The header unit's north edge is the fullest, with 1,268 pins against about 3,330 M5 tracks on
-160 um, one pin in every 2.6 tracks. A slice's north edge has 568 pins.
+The header unit's north edge is the fullest, with 1,284 pins against about 3,460 M5 tracks on
+166 um, one pin in every 2.7 tracks. A slice's north edge has 576 pins.
 
 Slice
 -----
