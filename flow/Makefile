@@ -68,7 +68,8 @@ repair = $(call orfs,$(1)) $(call keep_synth,$(1)) DONT_USE_CELLS="$(DONT_USE)" 
   REPAIR_REROUTE=$(if $(filter fbd_top,$(1)),$(TOP_REPAIR_REROUTE) REPAIR_SOURCE=$(call repair_source,$(1)),$(REPAIR_REROUTE))
 define repair_rule
 $(call results,$(1),repair)/6_final.odb: $(call repair_source,$(1)) \
-    $(ROOT)/flow/scripts/post_route_repair.tcl
+    $(ROOT)/flow/scripts/post_route_repair.tcl $(ROOT)/flow/scripts/reroute_changed.tcl \
+    $(ROOT)/flow/scripts/stage_setup.tcl
 	$$(call repair,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/post_route_repair.tcl RUN_LOG_NAME_STEM=7_repair
 	$$(call repair,$(1)) do-6_report
 	$$(call repair,$(1)) do-gds

@@ -102,7 +102,7 @@ export CLOCK_EARLIER_BY = 20
 # routed trial top, both read the same way (arrival at SS, late derate). The flow's constraints leave
 # scan shift on, so the ports that sign-off's functional mode holds are left out.
 export PORT_REGISTER_MARGIN = 30
-export PORT_REGISTER_EXCLUDED = scan_en scan_in*
+export PORT_REGISTER_EXCLUDED = scan_en scan_in* scan_out*
 # The partitions' branches take faster or slower buffer twins until the partitions' registers lie
 # within this many ps of each other at both corners (partition_branches.tcl), against the
 # specification's 30 ps of flat skew.

@@ -53,6 +53,23 @@ proc tree_head {net} {
   return [[$driver getInst] getName]
 }
 
+# A clock net that reaches a macro or partition pin, directly or through tree buffers
+proc clocks_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {[tree_buffer $inst] && [clocks_macro [[$inst findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Port register hooks, as pairs of a register's clock pin and the net that it moves to
 proc clock_leaf_hooks {block earlier radius earlier_by} {
   set hooks {}
@@ -98,6 +115,11 @@ proc clock_leaf_hooks {block earlier radius earlier_by} {
       if {[get_property $driver_pin clocks] ne $clock || [tree_head $net] ne $head} {
         continue
       }
+      # The SRAM clock delay chains and the partition branches are tuned to their own leads, which
+      # a register's wire would move.
+      if {[clocks_macro $net]} {
+        continue
+      }
       set estimate [expr {[get_property $driver_pin arrival_max_rise] + $wire}]
       if {$estimate > $own - $earlier_by / 2.0} {
         continue
@@ -123,33 +145,46 @@ proc clock_leaf_hooks {block earlier radius earlier_by} {
 # Registers on port paths clocked further from their clock's mean of such registers than the
 # sign-off's limit (5% of the period, at least 30 ps) less margin (ps), as a list of a register's
 # name, its arrival less the mean and its clock pin for each. The registers are those that paths
-# from an input port end at in a setup check, or that paths to an output port start at, so that a
-# reset synchronizer's recovery check does not count. The flow's constraints leave scan shift on,
-# so the ports that sign-off's functional mode holds (excluded, a list of name patterns) are left out.
+# from an input port end at in a setup check, so that a reset synchronizer's recovery check does not
+# count, and every register in the fan-in of an output port. The worst path to an output names one
+# register only, and missed the pixel links' reset leaves and the synchronizer that gated cmd_ready.
+# The flow's constraints leave scan shift on, so the ports that sign-off's functional mode holds
+# (excluded, a list of name patterns) are left out.
 proc port_register_outliers {margin excluded} {
   set inputs {}
-  foreach port [all_inputs -no_clocks] {
+  set outputs {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set name [get_full_name $port]
-    if {![llength [lmap pattern $excluded {if {![string match $pattern $name]} continue; set pattern}]]} {
+    if {[llength [lmap pattern $excluded {if {![string match $pattern $name]} continue; set pattern}]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
       lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[$path_end check_role] eq "setup" && ![[$path_end pin] is_top_level_port]} {
+      lappend pins [$path_end pin]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      lappend pins $pin
     }
   }
   set registers {}
-  foreach {option ports} [list -from $inputs -to [all_outputs]] {
-    foreach path_end [find_timing_paths -path_delay max $option $ports -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      set pin [expr {$option eq "-from" ? [$path_end pin] : [[[$path_end path] start_path] pin]}]
-      if {[$pin is_top_level_port] || ($option eq "-from" && [$path_end check_role] ne "setup")} {
-        continue
-      }
-      set cell [$pin instance]
-      if {[string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-        continue
-      }
-      foreach clock_pin [get_pins -of_objects $cell] {
-        if {[get_property $clock_pin is_register_clock]} {
-          dict set registers [get_full_name $cell] $clock_pin
-        }
+  foreach pin $pins {
+    set cell [$pin instance]
+    if {[string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell] {
+      if {[get_property $clock_pin is_register_clock]} {
+        dict set registers [get_full_name $cell] $clock_pin
       }
     }
   }

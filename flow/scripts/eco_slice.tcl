@@ -1,15 +1,7 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] stage_setup.tcl]
 source [file join [file dirname [info script]] eco_netlist.tcl]
 
 # SETTINGS
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 set source_odb [file normalize [setting ECO_SOURCE [file join [file dirname $::env(RESULTS_DIR)] repair 6_final.odb]]]
 set new_netlist [file normalize [setting ECO_NETLIST $::env(FBD_ROOT)/build/eco/tree/build/flow/fbd_slice/results/asap7/fbd_slice/base/1_2_yosys.v]]
 set neighbour_margin [setting ECO_NEIGHBOUR_MARGIN 2.0]
@@ -109,7 +101,6 @@ report_checks -path_delay max -to [get_pins u_dequant/deq_residual*/D] -digits 1
 
 # STATE BEFORE THE ECO
 remove_fillers
-# instance_state, net_pins and routed_net_pins, shared with the top's clock stage
 source [file join [file dirname [info script]] reroute_changed.tcl]
 proc physical {inst} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
@@ -473,46 +464,16 @@ if {[setting ECO_REPAIR 1]} {
 
 # LEGALIZATION
 # Every cell of the routed database is locked, so that only new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $before existing
 
 # CHANGED CELLS AND NETS
-set after [instance_state $block]
-set added 0
-set resized 0
-set moved 0
-set changed {}
-dict for {name figures} $after {
-  if {![dict exists $before $name]} {
-    incr added
-    dict set changed $name 1
-  } elseif {[lindex [dict get $before $name] 0] ne [lindex $figures 0]} {
-    incr resized
-    dict set changed $name 1
-  } elseif {[dict get $before $name] ne $figures} {
-    incr moved
-    dict set changed $name 1
-  }
-}
-set removed 0
-foreach name [dict keys $before] {
-  if {![dict exists $after $name]} {
-    incr removed
-  }
-}
+set changes [cell_changes $block $before]
+set added [dict get $changes added]
+set moved [dict get $changes moved]
+set removed [dict get $changes removed]
 set budget [expr {int(0.02 * $instances)}]
 puts "ECO cells: [expr {$added - [llength $new_flops]}] gates and [llength $new_flops] flops added, $moved moved,\
-  $resized resized, $removed removed"
+  [dict get $changes resized] resized, $removed removed"
 puts "ECO disturbance: [expr {$added + $moved}] cells added or moved, against $budget (2% of $instances instances)"
 
 # REROUTE
@@ -520,70 +481,14 @@ puts "ECO disturbance: [expr {$added + $moved}] cells added or moved, against $b
 # cell beside a changed one, since the router stops with DRT-1231 on a pin whose access a new cell
 # blocks. With ECO_REROUTE = all, every signal net loses its wires and keeps its guides, as in the
 # post-route repair stage of the partitions; no cell moves either way.
-set margin [ord::microns_to_dbu $neighbour_margin]
-set boxes {}
-foreach name [dict keys $changed] {
-  set box [[$block findInst $name] getBBox]
-  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      if {![dict exists $changed [$inst getName]]} {
-        dict set changed [$inst getName] 1
-        incr neighbours
-      }
-      break
-    }
-  }
-}
-set rerouted 0
 if {$reroute eq "all"} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "ECO nets: $rerouted routed again (all signal nets, on their guides)"
+  puts "ECO nets: [unroute_all $block] routed again (all signal nets, on their guides)"
 } else {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      if {![dict exists $net_before [$net getName]]} {
-        incr rerouted
-      }
-      continue
-    }
-    set touched [expr {![dict exists $net_before [$net getName]]
-      || [dict get $net_before [$net getName]] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {$touched} {
-        break
-      }
-      set touched [dict exists $changed [[$iterm getInst] getName]]
-    }
-    if {$touched} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "ECO nets: $rerouted routed again, $neighbours cells beside the changed ones"
+  lassign [cells_beside $block [dict get $changes changed] $neighbour_margin] changed neighbours
+  puts "ECO nets: [unroute_touched $block $net_before $changed] routed again, $neighbours cells beside the changed ones"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-  # Nets that keep their wires lose their guides, or the router lays a second route over each.
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    }
-  }
+  clear_kept_guides $block
 }
 
 # DETAILED ROUTING

@@ -97,25 +97,32 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # REPORTS
-# Setup is checked at the slow corner and hold at the fast one.
+# Setup is checked at the slow corner, and hold at both, because the partitions' views leave out
+# their own OCV and hold across a partition's pins has been worse at the slow corner.
 set reports $::env(FLAT_REPORTS)/$mode.$corner
-set delay [dict get {slow max fast min} $corner]
-set check [dict get {slow setup fast hold} $corner]
-report_checks -path_delay $delay -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} \
-  > $reports.paths.rpt
+set checks [dict get {slow {setup hold} fast {hold}} $corner]
+foreach check $checks {
+  set delay [dict get {setup max hold min} $check]
+  report_checks -path_delay $delay -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} \
+    > $reports.$check.paths.rpt
+}
 report_parasitic_annotation -report_unannotated > $reports.parasitics.rpt
 # A mode may leave endpoints without a clock, so the driver holds them against the other mode.
 check_setup -verbose -unconstrained_endpoints > $reports.unconstrained.rpt
 set clean [check_setup -verbose -no_clock -loops -multiple_clock -generated_clocks > $reports.check_setup.rpt]
 
 # SLACK
-set wns [worst_slack -$delay]
-set tns [total_negative_slack -$delay]
-set violators [sta::endpoint_violation_count $delay]
-if {![string is double -strict $wns] || abs($wns) > 1e20} {
-  lappend problems "no $check path timed"
-} elseif {$wns < 0} {
-  lappend problems "$check slack [format %.1f $wns] ps"
+foreach check $checks {
+  set delay [dict get {setup max hold min} $check]
+  set wns [worst_slack -$delay]
+  dict set summary $check wns $wns
+  dict set summary $check tns [total_negative_slack -$delay]
+  dict set summary $check violators [sta::endpoint_violation_count $delay]
+  if {![string is double -strict $wns] || abs($wns) > 1e20} {
+    lappend problems "no $check path timed"
+  } elseif {$wns < 0} {
+    lappend problems "$check slack [format %.1f $wns] ps"
+  }
 }
 
 # ANNOTATION
@@ -162,9 +169,13 @@ if {!$clean} {
 }
 
 # SUMMARY
-report_checks -path_delay $delay -group_path_count 5 -sort_by_slack -format end
-puts [format "FLAT %s %s %s wns=%.1fps tns=%.1fps violators=%d unannotated=%s unconstrained=%d" \
-  $mode $corner $check $wns $tns $violators $unannotated $unconstrained]
+foreach check $checks {
+  set delay [dict get {setup max hold min} $check]
+  report_checks -path_delay $delay -group_path_count 5 -sort_by_slack -format end
+  puts [format "FLAT %s %s %s wns=%.1fps tns=%.1fps violators=%d unannotated=%s unconstrained=%d" \
+    $mode $corner $check [dict get $summary $check wns] [dict get $summary $check tns] \
+    [dict get $summary $check violators] $unannotated $unconstrained]
+}
 if {[llength $problems]} {
   puts "FLAT $mode $corner FAIL: [join $problems {, }]"
   exit 1

@@ -1,16 +1,9 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] stage_setup.tcl]
+source [file join [file dirname [info script]] reroute_changed.tcl]
 
 # SETTINGS
 # Margins are in ps. Extracted parasitics put hold within 0.1 ps of sign-off, so the hold margin
 # covers only what a block loses in flat timing (4 to 6 ps), not the flow's estimate error.
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 set source_odb [setting REPAIR_SOURCE [file join [file dirname $::env(RESULTS_DIR)] base 6_final.odb]]
 set setup_margin [setting REPAIR_SETUP_MARGIN 5]
 set hold_margin [setting REPAIR_HOLD_MARGIN 6]
@@ -78,30 +71,8 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1
 # STATE BEFORE REPAIR
 # Fill comes out first, so that new and resized cells can be legalized into the gaps.
 remove_fillers
-proc instance_state {block} {
-  set state {}
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 set before [instance_state $block]
-set net_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    dict set net_before [$net getName] [net_pins $net]
-  }
-}
+set net_before [routed_net_pins $block]
 
 # REPAIR
 global_route -start_incremental
@@ -144,46 +115,12 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 
 # LEGALIZATION
 # Every cell that repair left alone is locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $before master
 
 # CHANGED CELLS AND NETS
-set after [instance_state $block]
-set added 0
-set resized 0
-set moved 0
-set changed {}
-dict for {name figures} $after {
-  if {![dict exists $before $name]} {
-    incr added
-    dict set changed $name 1
-  } elseif {[lindex [dict get $before $name] 0] ne [lindex $figures 0]} {
-    incr resized
-    dict set changed $name 1
-  } elseif {[dict get $before $name] ne $figures} {
-    incr moved
-    dict set changed $name 1
-  }
-}
-set removed 0
-foreach name [dict keys $before] {
-  if {![dict exists $after $name]} {
-    incr removed
-  }
-}
-puts "REPAIR cells: $added added, $resized resized, $moved moved, $removed removed"
+set changes [cell_changes $block $before]
+puts "REPAIR cells: [dict get $changes added] added, [dict get $changes resized] resized,\
+  [dict get $changes moved] moved, [dict get $changes removed] removed"
 
 # REROUTE
 # With REPAIR_REROUTE = all, every signal net loses its wires and keeps its guides, so that the
@@ -191,69 +128,16 @@ puts "REPAIR cells: $added added, $resized resized, $moved moved, $removed remov
 # the slice (runs/post-route-repair-trial.rst).
 if {$reroute eq "all"} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "REPAIR nets: $rerouted rerouted"
+  puts "REPAIR nets: [unroute_all $block] rerouted"
 } else {
   # Nets whose pins changed or moved lose their wires, and the router takes them up again from new
   # guides. The router also stops with DRT-1231 on a pin of an untouched net whose access a new or
   # resized cell now blocks, so every net of a cell beside a changed one is routed again as well.
-  set margin [ord::microns_to_dbu $neighbour_margin]
-  set boxes {}
-  foreach name [dict keys $changed] {
-    set box [[$block findInst $name] getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        if {![dict exists $changed [$inst getName]]} {
-          dict set changed [$inst getName] 1
-          incr neighbours
-        }
-        break
-      }
-    }
-  }
+  lassign [cells_beside $block [dict get $changes changed] $neighbour_margin] changed neighbours
   puts "REPAIR cells: $neighbours beside them, whose nets are routed again"
-
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set touched [expr {![dict exists $net_before [$net getName]]
-      || [dict get $net_before [$net getName]] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {$touched} {
-        break
-      }
-      set touched [dict exists $changed [[$iterm getInst] getName]]
-    }
-    if {$touched} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "REPAIR nets: $rerouted rerouted"
+  puts "REPAIR nets: [unroute_touched $block $net_before $changed] rerouted"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-
-  # Nets that keep their wires lose their guides. The router routes every net that has guides, and
-  # would otherwise lay a second route over each existing one.
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    }
-  }
+  clear_kept_guides $block
 }
 
 # DETAILED ROUTING

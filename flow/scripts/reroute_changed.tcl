@@ -2,9 +2,8 @@
 # State before a change, legalization of the changed cells alone, and routing of the changed nets and
 # of the nets of the cells beside them, with the router's fresh guides for those nets. Used by the
 # top's clock stage (top_clock_leaves.tcl) and closure stage (top_closure.tcl), whose reports take
-# the stage's name (stem); the partitions' post-route repair keeps its own copy of
-# the same steps, so that its databases stay current. The ECO stage (eco_slice.tcl) takes the state
-# procedures from here.
+# the stage's name (stem). The partitions' post-route repair and the ECO stage (eco_slice.tcl) take
+# the state, change and neighbour procedures from here.
 
 proc instance_state {block} {
   set state {}
@@ -35,40 +34,33 @@ proc routed_net_pins {block} {
   return $pins
 }
 
-# Every cell that is unchanged since the state 'before' is locked while the rest is legalized.
-proc legalize_changed {block before} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# Cells added, resized, moved and removed since the state 'before', as counts and the changed names
+proc cell_changes {block before} {
+  set after [instance_state $block]
+  set changes [dict create added 0 resized 0 moved 0 removed 0 changed {}]
+  dict for {name figures} $after {
+    if {![dict exists $before $name]} {
+      dict incr changes added
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $figures 0]} {
+      dict incr changes resized
+    } elseif {[dict get $before $name] ne $figures} {
+      dict incr changes moved
+    } else {
+      continue
+    }
+    dict set changes changed $name 1
+  }
+  foreach name [dict keys $before] {
+    if {![dict exists $after $name]} {
+      dict incr changes removed
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  return $changes
 }
 
-# Changed cells are new, resized or moved since 'before'; their nets, nets whose pins changed, and the
-# nets of every cell within 'margin' um of a changed one lose their wires and are routed again, with
-# 'global_route -start_incremental' called before the change. The
-# router stops with DRT-1231 on a pin of an untouched net whose access a changed cell now blocks,
-# hence the neighbours.
-# With blocks_beside = 0 a macro or partition beside a changed cell does not count as a neighbour:
-# on the top, every partition and register file stands within 2 um of some changed cell, and the
-# rule then routed every net on their pins again (16,255 nets, runs/top-closure.rst).
-proc reroute_changed {block before net_before margin {stem 7_clock} {blocks_beside 1}} {
-  set changed {}
-  dict for {name figures} [instance_state $block] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $figures} {
-      dict set changed $name 1
-    }
-  }
-  puts "REROUTE cells changed: [dict size $changed]"
+# The changed cells (a dict of names) with every cell within 'margin' um of one added, and the
+# number added. With blocks_beside = 0 a macro or partition beside a changed cell does not count.
+proc cells_beside {block changed margin {blocks_beside 1}} {
   set margin [ord::microns_to_dbu $margin]
   set boxes {}
   foreach name [dict keys $changed] {
@@ -93,14 +85,18 @@ proc reroute_changed {block before net_before margin {stem 7_clock} {blocks_besi
       }
     }
   }
-  puts "REROUTE cells beside them: $neighbours"
+  return [list $changed $neighbours]
+}
 
+# Nets whose pins changed since net_before, new nets and nets on a changed cell lose their wires. The
+# count takes every such net with two pins or more, routed before or not.
+proc unroute_touched {block net_before changed} {
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set touched [expr {[$net getWire] eq "NULL" || ![dict exists $net_before [$net getName]]
+    set touched [expr {![dict exists $net_before [$net getName]]
       || [dict get $net_before [$net getName]] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
       if {$touched} {
@@ -115,15 +111,71 @@ proc reroute_changed {block before net_before margin {stem 7_clock} {blocks_besi
       incr rerouted
     }
   }
-  puts "REROUTE nets: $rerouted"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_[string map {7_ ""} $stem].rpt
+  return $rerouted
+}
 
-  # Nets that keep their wires lose their guides, or the router would lay a second route over them.
+# Every signal net loses its wires and keeps its guides, as in a fresh route
+proc unroute_all {block} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  return $rerouted
+}
+
+# Nets that keep their wires lose their guides, or the router would lay a second route over them.
+proc clear_kept_guides {block} {
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       $net clearGuides
     }
   }
+}
+
+# Cells kept since the state 'before' are locked while the rest is legalized. A cell is kept when it
+# is unchanged (keep = state), has its cell of before (master), or existed before (existing).
+proc legalize_changed {block before {keep state}} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {($keep eq "state" && [dict get $before $name] eq $state)
+        || ($keep eq "master" && [lindex [dict get $before $name] 0] eq [lindex $state 0])
+        || $keep eq "existing"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Changed cells are new, resized or moved since 'before'; their nets, nets whose pins changed, and the
+# nets of every cell within 'margin' um of a changed one lose their wires and are routed again, with
+# 'global_route -start_incremental' called before the change. The
+# router stops with DRT-1231 on a pin of an untouched net whose access a changed cell now blocks,
+# hence the neighbours.
+# With blocks_beside = 0 a macro or partition beside a changed cell does not count as a neighbour:
+# on the top, every partition and register file stands within 2 um of some changed cell, and the
+# rule then routed every net on their pins again (16,255 nets, runs/top-closure.rst).
+proc reroute_changed {block before net_before margin {stem 7_clock} {blocks_beside 1}} {
+  set changed [dict get [cell_changes $block $before] changed]
+  puts "REROUTE cells changed: [dict size $changed]"
+  lassign [cells_beside $block $changed $margin $blocks_beside] changed neighbours
+  puts "REROUTE cells beside them: $neighbours"
+  puts "REROUTE nets: [unroute_touched $block $net_before $changed]"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_[string map {7_ ""} $stem].rpt
+  clear_kept_guides $block
+
   set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -drc_report_iter_step 5 -verbose 1]
   # DRT-1231 names a pin left without an access point; its net and every net with a pin within
@@ -150,7 +202,7 @@ proc reroute_changed {block before net_before margin {stem 7_clock} {blocks_besi
     }
     lappend retried $pin_name
     puts "REROUTE DRT-1231 on $pin_name: its net and the nets beside it are routed again"
-    reroute_around_pin $block $pin_name $margin
+    reroute_around_pin $block $pin_name [ord::microns_to_dbu $margin]
   }
   set violations [drt::detailed_route_num_drvs]
   if {$violations != 0} {

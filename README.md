@@ -99,7 +99,7 @@ rest on the typical-only SRAM Liberty with a 10% derate, so they are estimates.
 | `make -f flow/Makefile fbd_slice-targets` | the specification targets that sign-off does not measure, on a level's final database (SLVT share, overflow, SRAM pins on track, clock figures; outline and channels at the top) |
 | `make clock-report` | insertion, skew and SRAM clock leads of every level at SS and FF, and the flat skew between partitions |
 | `make -f flow/Makefile fbd_top-spread` | the clock's arrival over a level's own registers at SS on its tree stage's database (`SPREAD_ODB`, `FLOW_VARIANT` pick another), with the earliest and latest clock nets: the port budgets count from its mean |
-| `make flat-timing` | setup at SS and hold at FF across the whole hierarchy in sta, both modes, from each level's sign-off netlist and SPEF |
+| `make flat-timing` | setup at SS and hold at SS and FF across the whole hierarchy in sta, both modes, from each level's sign-off netlist and SPEF |
 | `make scan` | scan shift through every chain of the routed partitions and of the top (`SCAN_TOP_ODB` picks another top database) |
 | `make gray-check` | the crossing FIFOs' Gray pointers, checked in the top's bench outside sign-off |
 | `make eco-tree`, `eco-bench`, `eco-slice` | the mode-11 revision: the patched copy, its bench, and the ECO stage on the routed slice |
