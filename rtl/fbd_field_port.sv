@@ -2,13 +2,15 @@
 module fbd_field_port
   import fbd_pkg::*;
 #(
-  localparam int LEAD_MAX = 116
+  localparam int LEAD_MAX = 116,
+  localparam int LEAD_BYTES = (LEAD_MAX + 7) / 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
   // request
   input  logic                  req_valid,
+  input  logic                  req_fresh,   // first cycle of the request
   input  logic [SLOT_BITS-1:0]  req_slot,
   input  logic                  req_parity,
   input  logic                  req_raw,
@@ -34,10 +36,13 @@ module fbd_field_port
   input  logic                  ext_parity,
   input  logic                  unp_valid,
   input  logic                  unp_parity,
-  // window
-  input  logic [3:0][255:0]     slot_data,
-  input  logic [3:0][6:0]       slot_tag,
-  input  logic [3:0]            slot_valid,
+  // payload buffer
+  input  logic [6:0]            write_ptr,
+  input  logic                  arrive,
+  input  logic [6:0]            arrive_addr,
+  input  logic [255:0]          read_data,
+  output logic                  field_ok,    // read wanted for the leading fields
+  output logic [6:0]            field_addr,
   output logic                  lf_open,     // request may fire once its words are in
   output logic                  lf_fire,
   // leading-field stage
@@ -58,8 +63,12 @@ module fbd_field_port
 );
 
   logic [1:0] busy;
-  logic [3:0] cur_match;
-  logic [3:0] next_match;
+  logic       need_cur;
+  logic       need_next;
+  logic       have_cur;
+  logic       have_next;
+  logic       arrive_cur;
+  logic       arrive_next;
   logic       cur_ok;
   logic       next_ok;
   logic       fld_clk;
@@ -74,35 +83,77 @@ module fbd_field_port
                    | (fld_valid & (fld_parity == p[0]));
   end
 
-  // READINESS
-  for (genvar s = 0; s < 4; s++) begin : g_match
-    assign cur_match[s] = slot_valid[s] & (slot_tag[s] == req_abs);
-    assign next_match[s] = slot_valid[s] & (slot_tag[s] == req_next_abs);
+  // WORDS OF THE REQUEST
+  // The fields are taken from every read of their words, whichever port asked for it,
+  // and the port asks for a word itself only while no read of it has returned.
+  assign need_cur = req_cur_sel != 4'd0;
+  assign need_next = req_next_sel != 4'd0;
+  assign arrive_cur = arrive & (arrive_addr == req_abs);
+  assign arrive_next = arrive & (arrive_addr == req_next_abs);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      have_cur <= 1'b0;
+      have_next <= 1'b0;
+    end else if (req_fresh) begin
+      have_cur <= arrive_cur;
+      have_next <= arrive_next;
+    end else begin
+      have_cur <= have_cur | arrive_cur;
+      have_next <= have_next | arrive_next;
+    end
   end
 
-  assign cur_ok = (req_cur_sel == 4'd0) | ((req_cur_sel & cur_match) != 4'd0);
-  assign next_ok = (req_next_sel == 4'd0) | ((req_next_sel & next_match) != 4'd0);
+  assign cur_ok = !need_cur | arrive_cur | (have_cur & !req_fresh);
+  assign next_ok = !need_next | arrive_next | (have_next & !req_fresh);
+
+  // FIELD READS
+  logic       want_cur;
+  logic       want_next;
+  logic [6:0] field_avail;
+
+  assign want_cur = need_cur & !cur_ok;
+  assign want_next = need_next & !next_ok;
+  assign field_addr = want_cur ? req_abs : req_next_abs;
+  assign field_avail = write_ptr - field_addr;
+  assign field_ok = req_valid & (want_cur | want_next)
+                  & (field_avail != 7'd0) & (field_avail <= 7'd64);
 
   assign lf_open = req_valid & !busy[req_parity];
   assign lf_fire = lf_open & cur_ok & next_ok;
 
   // EXTRACTION
-  logic [255:0]          cur_word;
-  logic [255:0]          next_word;
-  logic [LEAD_MAX+247:0] span;
-  logic [LEAD_MAX-1:0]   extracted;
+  // Byte i of the fields is byte (req_byte + i) mod 32 of the returning word, from the
+  // first word while that sum stays below 32 and from the second word beyond. A new
+  // request clears the fields first, so bytes past W read as zero.
+  logic [8*LEAD_BYTES-1:0] rotated;
+  logic [511:0]            doubled;
 
-  always_comb begin
-    cur_word = '0;
-    next_word = '0;
-    for (int s = 0; s < 4; s++) begin
-      cur_word = cur_word | ({256{req_cur_sel[s]}} & slot_data[s]);
-      next_word = next_word | ({256{req_next_sel[s]}} & slot_data[s]);
+  assign doubled = {read_data, read_data};
+  assign rotated = (8*LEAD_BYTES)'(doubled >> {req_byte, 3'b000});
+
+  for (genvar i = 0; i < LEAD_BYTES; i++) begin : g_byte
+    localparam int HIGH = (8*i + 7 < LEAD_MAX) ? 8*i + 7 : LEAD_MAX - 1;
+    logic from_cur;
+    logic take;
+    logic load;
+    logic byte_clk;
+
+    assign from_cur = ({1'b0, req_byte} + 6'(i)) < 6'd32;
+    assign take = from_cur ? arrive_cur : arrive_next;
+    assign load = req_fresh | take;
+
+    fbd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      fld_bits[HIGH:8*i] <= take ? rotated[HIGH:8*i] : '0;
     end
   end
-
-  assign span = {next_word[LEAD_MAX-9:0], cur_word};
-  assign extracted = LEAD_MAX'(span >> {req_byte, 3'b000});
 
   fbd_clock_gate u_fld_gate (
     .clk         (clk),
@@ -112,7 +163,6 @@ module fbd_field_port
   );
 
   always_ff @(posedge fld_clk) begin
-    fld_bits <= extracted;
     fld_slot <= req_slot;
     fld_parity <= req_parity;
     fld_raw <= req_raw;

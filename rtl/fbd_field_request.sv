@@ -12,6 +12,7 @@ module fbd_field_request
   input  logic [6:0]                       write_ptr,     // payload words written, modulo 128
   input  logic                             lf_fire,
   output logic                             req_valid,
+  output logic                             req_fresh,     // first cycle of a request
   output logic [SLOT_BITS-1:0]             req_slot,
   output logic                             req_parity,
   output logic                             req_raw,
@@ -75,7 +76,9 @@ module fbd_field_request
       lf_k <= '0;
       sel_valid <= 1'b0;
       req_valid <= 1'b0;
+      req_fresh <= 1'b0;
     end else begin
+      req_fresh <= sel_move;
       if (sel_load) begin
         {lf_slot, lf_k} <= {lf_slot, lf_k} + (SLOT_BITS + 4)'(1);
       end

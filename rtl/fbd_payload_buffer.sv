@@ -9,26 +9,33 @@ module fbd_payload_buffer
   input  logic         ret_error,
   input  logic         fetch_ok,       // window read request
   input  logic [6:0]   fetch_addr,
+  input  logic         field_ok,       // leading-field read request
+  input  logic [6:0]   field_addr,
   input  logic [5:0]   free_addr,
   output logic         fetch,          // request takes the port this cycle
   output logic [6:0]   write_ptr,      // words written since reset, modulo 128
   output logic         arrive,         // read data on read_data this cycle
   output logic [6:0]   arrive_addr,
   output logic [255:0] read_data,
-  output logic         free_error      // beat error of the word at free_addr
+  output logic [3:0]   free_error      // beat errors of the four words from free_addr
 );
 
   logic [PAYLOAD_WORDS-1:0] word_error;
   logic [5:0]               sram_addr;
+  logic                     field_fetch;
+  logic [6:0]               read_addr;
 
   // PORT ARBITRATION
-  // Return-bus writes take the single port first, reads use the free cycles.
+  // Return-bus writes take the single port first, reads use the free cycles. The window
+  // reads ahead of the leading-field port, which takes the cycles the window leaves.
+  assign field_fetch = field_ok & !ret_valid & !fetch_ok;
   assign fetch = fetch_ok & !ret_valid;
-  assign sram_addr = ret_valid ? write_ptr[5:0] : fetch_addr[5:0];
+  assign read_addr = fetch_ok ? fetch_addr : field_addr;
+  assign sram_addr = ret_valid ? write_ptr[5:0] : read_addr[5:0];
 
   fbd_sram_64x256 u_sram (
     .clk    (clk),
-    .enable (ret_valid | fetch),
+    .enable (ret_valid | fetch | field_fetch),
     .write  (ret_valid),
     .addr   (sram_addr),
     .wdata  (ret_data),
@@ -42,13 +49,13 @@ module fbd_payload_buffer
       arrive <= 1'b0;
     end else begin
       write_ptr <= write_ptr + 7'(ret_valid);
-      arrive <= fetch;
+      arrive <= fetch | field_fetch;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch) begin
-      arrive_addr <= fetch_addr;
+    if (fetch | field_fetch) begin
+      arrive_addr <= read_addr;
     end
   end
 
@@ -59,6 +66,8 @@ module fbd_payload_buffer
     end
   end
 
-  assign free_error = word_error[free_addr];
+  for (genvar i = 0; i < 4; i++) begin : g_free_error
+    assign free_error[i] = word_error[6'(free_addr + 6'(i))];
+  end
 
 endmodule

@@ -29,8 +29,17 @@ module fbd_residual_port
   input  logic [3:0]                slot_valid,
   output logic                      res_need,
   output logic [6:0]                res_abs,
-  output logic                      pend_need,   // first word of the next sub-block
+  output logic [6:0]                res_end,     // word of the sub-block's last residual bit
+  output logic                      res_end_known,
+  output logic [1:0]                res_skew,
+  output logic                      pend_need,   // next sub-block, as of the last cycle
   output logic [6:0]                pend_abs,
+  output logic [1:0]                pend_skew,
+  input  logic [6:0]                ahead_abs,   // the next sub-block's first word, from its field request
+  output logic [1:0]                ahead_skew,  // for ahead_abs of the last cycle
+  output logic                      ahead_settled,
+  output logic [6:0]                pend_end,
+  output logic                      pend_end_known,
   // position for the word release
   output logic                      active,
   output logic [SLOT_BITS-1:0]      pos_slot,
@@ -48,6 +57,8 @@ module fbd_residual_port
   logic [6:0]        cur_abs;
   logic [6:0]        next_abs;
   logic [6:0]        words_left;
+  logic [6:0]        end_abs;
+  logic [1:0]        skew;
   logic [3:0]        slot_onehot;
   logic [3:0]        cur_sel;
   logic [3:0]        next_sel;
@@ -63,6 +74,9 @@ module fbd_residual_port
   logic [9:0]        sum_ahead;
   logic [3:0]        start_onehot;
   logic [6:0]        start_abs;
+  logic [1:0]        start_skew;
+  logic              fresh;       // first cycle after a load
+  logic [10:0]       end_bits;
 
   // READINESS
   logic [3:0] cur_match;
@@ -111,7 +125,51 @@ module fbd_residual_port
   assign sum_ahead = {2'b00, ptr_off} + {2'b00, step, 1'b0};
 
   assign start_abs = ctx_start_abs[load_parity];
-  assign start_onehot = 4'b0001 << start_abs[1:0];
+  assign start_onehot = 4'b0001 << 2'(start_abs[1:0] + start_skew);
+  assign end_bits = {3'd0, ptr_off} + {1'b0, step, 3'b000} - {10'd0, step != 7'd0};
+
+  // SKEW
+  // The window gives a sub-block that starts more than one word past the end of the current
+  // one the slots right after it. Slot s then holds the word whose address plus the skew is
+  // s modulo 4, and the skew changes by the words skipped.
+  function automatic logic [1:0] skew_after(input logic [6:0] next_start, input logic [6:0] last_word,
+                                            input logic [1:0] current, input logic running);
+    logic [6:0] gap;
+    gap = next_start - last_word - 7'd1;
+    if (running && gap != 7'd0 && gap < 7'd64) begin
+      skew_after = current - gap[1:0];
+    end else begin
+      skew_after = current;
+    end
+  endfunction
+
+  function automatic logic [3:0] rotate(input logic [3:0] onehot, input logic [1:0] by);
+    rotate = 4'((({onehot, onehot}) << by) >> 4);
+  endfunction
+
+  assign start_skew = skew_after(start_abs, end_abs, skew, active);
+
+  // The skew for the field request's word is registered, and it holds only while the port
+  // has neither loaded nor formed a new end since.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_settled <= 1'b0;
+    end else begin
+      ahead_settled <= !load & !fresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_skew <= skew_after(ahead_abs, end_abs, skew, active);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skew <= '0;
+    end else if (load) begin
+      skew <= start_skew;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -120,8 +178,8 @@ module fbd_residual_port
       next_abs <= start_abs + 7'd1;
       words_left <= ctx_start_left[load_parity];
       slot_onehot <= start_onehot;
-      cur_sel <= ctx_start_cur_sel[load_parity];
-      next_sel <= ctx_start_next_sel[load_parity];
+      cur_sel <= rotate(ctx_start_cur_sel[load_parity], start_skew);
+      next_sel <= rotate(ctx_start_next_sel[load_parity], start_skew);
       step <= ctx_step[load_parity];
       spill <= ctx_start_spill[load_parity];
       format <= ctx_format[load_parity];
@@ -139,12 +197,54 @@ module fbd_residual_port
     end
   end
 
-  // In its last cycle a sub-block hands the window on to the next one, because the
-  // words it reads now are already in the slots.
-  assign res_need = active & !last & (cur_sel != 4'd0);
+  // The window follows the registers alone, so that its start does not wait on fire.
+  assign res_need = active & (cur_sel != 4'd0);
   assign res_abs = cur_abs;
-  assign pend_need = ctx_ready[load_parity] & (ctx_start_cur_sel[load_parity] != 4'd0);
-  assign pend_abs = start_abs;
+  assign res_end = end_abs;
+  assign res_end_known = !fresh;
+  assign res_skew = skew;
+
+  // END WORDS
+  // A sub-block's end follows from its widths, which may still be in the field stage when it
+  // loads. The next sub-block's start is passed to the window a cycle late and its end two
+  // cycles late, both from registers, and the end is taken over at the load. A sub-block
+  // loaded before its end was formed gets it from the port's own registers in the cycle
+  // after the load. A load clears the next sub-block's registers, since it is then another.
+  logic [6:0]  next_abs_q;
+  logic [7:0]  next_off_q;
+  logic [6:0]  next_step_q;
+  logic [10:0] next_bits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+      pend_need <= 1'b0;
+      pend_end_known <= 1'b0;
+    end else begin
+      fresh <= load & !pend_end_known;
+      pend_need <= ctx_ready[load_parity] & (ctx_start_cur_sel[load_parity] != 4'd0) & !load & !fresh;
+      pend_end_known <= pend_need & !load;
+    end
+  end
+
+  assign next_bits = {3'd0, next_off_q} + {1'b0, next_step_q, 3'b000} - {10'd0, next_step_q != 7'd0};
+
+  always_ff @(posedge clk) begin
+    pend_abs <= start_abs;
+    pend_skew <= start_skew;
+    next_abs_q <= start_abs;
+    next_off_q <= ctx_start_off[load_parity];
+    next_step_q <= ctx_step[load_parity];
+    pend_end <= next_abs_q + {4'd0, next_bits[10:8]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      end_abs <= pend_end;
+    end else if (fresh) begin
+      end_abs <= cur_abs + {4'd0, end_bits[10:8]};
+    end
+  end
 
   // EXTRACT STAGE
   // Words beyond the superblock have no select bit, so they read as zero.

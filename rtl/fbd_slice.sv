@@ -92,9 +92,10 @@ module fbd_slice
   logic               arrive;
   logic [6:0]         arrive_addr;
   logic [255:0]       read_data;
-  logic               free_error;
+  logic [3:0]         free_error;
   logic               free;
   logic [6:0]         free_ptr;
+  logic [2:0]         free_count;
   logic [6:0]         sb_base;
   logic               target_on;
   logic [6:0]         target;
@@ -103,8 +104,21 @@ module fbd_slice
   logic [3:0]         slot_ready;
   logic               res_need;
   logic [6:0]         res_abs;
+  logic [6:0]         res_end;
+  logic               res_end_known;
+  logic [1:0]         res_skew;
   logic               pend_need;
   logic [6:0]         pend_abs;
+  logic [1:0]         pend_skew;
+  logic [6:0]         pend_end;
+  logic               pend_end_known;
+  logic               ahead_need;
+  logic               ctx_load;
+  logic               ctx_load_parity;
+  logic [1:0]         ahead_skew;
+  logic               ahead_settled;
+  logic               field_ok;
+  logic [6:0]         field_addr;
 
   assign fetch_next = fetch_addr + 7'd1;
 
@@ -116,6 +130,8 @@ module fbd_slice
     .ret_error   (ret_error_q),
     .fetch_ok    (fetch_ok),
     .fetch_addr  (fetch_addr),
+    .field_ok    (field_ok),
+    .field_addr  (field_addr),
     .free_addr   (free_ptr[5:0]),
     .fetch       (fetch),
     .write_ptr   (write_ptr),
@@ -129,6 +145,7 @@ module fbd_slice
   logic        lf_open;
   logic        lf_fire;
   logic        req_valid;
+  logic        req_fresh;
   logic [SLOT_BITS-1:0] req_slot;
   logic        req_parity;
   logic        req_raw;
@@ -153,10 +170,18 @@ module fbd_slice
     .scan_en     (scan_en),
     .res_need    (res_need),
     .res_abs     (res_abs),
-    .lf_need     (lf_open & (req_cur_sel != 4'd0)),
-    .lf_abs      (req_abs),
+    .res_end     (res_end),
+    .res_end_known (res_end_known),
+    .res_skew    (res_skew),
     .pend_need   (pend_need),
     .pend_abs    (pend_abs),
+    .pend_skew   (pend_skew),
+    .pend_end    (pend_end),
+    .pend_end_known (pend_end_known),
+    .res_load    (ctx_load),
+    .ahead_need  (ahead_need),
+    .ahead_abs   (req_start_abs),
+    .ahead_skew  (ahead_skew),
     .write_ptr   (write_ptr),
     .fetch       (fetch),
     .fetch_next  (fetch_next),
@@ -167,8 +192,9 @@ module fbd_slice
     .fetch_addr  (fetch_addr),
     .free        (free),
     .free_ptr    (free_ptr),
-    .target_on   (target_on),
-    .target      (target),
+    .free_count  (free_count),
+    .window_on    (target_on),
+    .window_start (target),
     .slot_data   (slot_data),
     .slot_tag    (slot_tag),
     .slot_valid  (slot_ready)
@@ -185,6 +211,7 @@ module fbd_slice
     .write_ptr          (write_ptr),
     .lf_fire            (lf_fire),
     .req_valid          (req_valid),
+    .req_fresh          (req_fresh),
     .req_slot           (req_slot),
     .req_parity         (req_parity),
     .req_raw            (req_raw),
@@ -205,8 +232,6 @@ module fbd_slice
   );
 
   // LEADING-FIELD PORT AND DECODE
-  logic                 ctx_load;
-  logic                 ctx_load_parity;
   logic [1:0]           ctx_valid;
   logic [1:0]           ctx_ready;
   logic [1:0][7:0]      ctx_start_off;
@@ -252,6 +277,7 @@ module fbd_slice
     .rst_n              (local_rst_n),
     .scan_en            (scan_en),
     .req_valid          (req_valid),
+    .req_fresh          (req_fresh),
     .req_slot           (req_slot),
     .req_parity         (req_parity),
     .req_raw            (req_raw),
@@ -276,9 +302,12 @@ module fbd_slice
     .ext_parity         (ext_parity),
     .unp_valid          (unp_valid),
     .unp_parity         (unp_parity),
-    .slot_data          (slot_data),
-    .slot_tag           (slot_tag),
-    .slot_valid         (slot_ready),
+    .write_ptr          (write_ptr),
+    .arrive             (arrive),
+    .arrive_addr        (arrive_addr),
+    .read_data          (read_data),
+    .field_ok           (field_ok),
+    .field_addr         (field_addr),
     .lf_open            (lf_open),
     .lf_fire            (lf_fire),
     .fld_valid          (fld_valid),
@@ -379,8 +408,17 @@ module fbd_slice
     .slot_valid         (slot_ready),
     .res_need           (res_need),
     .res_abs            (res_abs),
+    .res_end            (res_end),
+    .res_end_known      (res_end_known),
+    .res_skew           (res_skew),
     .pend_need          (pend_need),
     .pend_abs           (pend_abs),
+    .pend_skew          (pend_skew),
+    .ahead_abs          (req_start_abs),
+    .ahead_skew         (ahead_skew),
+    .ahead_settled      (ahead_settled),
+    .pend_end           (pend_end),
+    .pend_end_known     (pend_end_known),
     .active             (res_active),
     .pos_slot           (res_slot),
     .pos_k              (res_k),
@@ -390,6 +428,11 @@ module fbd_slice
     .ext_t              (ext_t),
     .ext_format         (ext_format)
   );
+
+  // The pending field request is for the sub-block after the residual port's own. Its skew
+  // comes a cycle late, so it is used from the request's second cycle.
+  assign ahead_need = req_valid & !req_fresh & ahead_settled & res_active & (req_parity != res_k[0])
+                    & (req_start_cur_sel != 4'd0);
 
   // RECONSTRUCTION
   logic                    deq_valid;
@@ -495,6 +538,7 @@ module fbd_slice
     .end_slot    (end_slot),
     .free        (free),
     .free_ptr    (free_ptr),
+    .free_count  (free_count),
     .sb_base     (sb_base),
     .word_free   (word_free),
     .done        (done),

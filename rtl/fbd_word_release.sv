@@ -18,7 +18,7 @@ module fbd_word_release
   input  logic                             arrive,
   input  logic [6:0]                       arrive_addr,
   input  logic [6:0]                       write_ptr,
-  input  logic                             free_error,
+  input  logic [3:0]                       free_error,
   // superblock flags
   input  logic                             flag_valid,
   input  logic [SLOT_BITS-1:0]             flag_slot,
@@ -27,6 +27,7 @@ module fbd_word_release
   // results
   output logic                             free,
   output logic [6:0]                       free_ptr,
+  output logic [2:0]                       free_count,
   output logic [6:0]                       sb_base,
   output logic                             word_free,
   output logic                             done,
@@ -46,7 +47,12 @@ module fbd_word_release
   logic [6:0]             limit;
   logic [6:0]             limit_q;
   logic [6:0]             target_gap;
-  logic                   below_target;
+  logic [6:0]             written;
+  logic [6:0]             arrive_gap;
+  logic [3:0]             can_free;
+  logic [3:0]             freed;
+  logic [6:0]             owed;
+  logic [6:0]             owed_next;
   logic [HEADER_SLOTS-1:0] flagged;
 
   assign words = slot_msg[head].words;
@@ -79,15 +85,25 @@ module fbd_word_release
   end
 
   // The window reads only at or above its start, and a word is released only below
-  // it and never while its read returns, so a released word is never read again.
+  // it and never while its read returns, so a released word is never read again. Up to
+  // four words are released a cycle, so that the words of a gap, which become free all at
+  // once, do not hold back the superblock's end. Their word_free pulses follow one a cycle.
   assign target_gap = target - free_ptr;
-  assign below_target = (target_gap != 7'd0) & !target_gap[6];
+  assign written = write_ptr - free_ptr;
+  assign arrive_gap = arrive_addr - free_ptr;
 
-  assign free = slot_valid[head]
-              & (free_rel < limit_q)
-              & (free_ptr != write_ptr)
-              & (!target_on | below_target)
-              & !(arrive & (arrive_addr == free_ptr));
+  for (genvar i = 0; i < 4; i++) begin : g_can_free
+    assign can_free[i] = slot_valid[head]
+                       & (7'(free_rel + 7'(i)) < limit_q)
+                       & (written > 7'(i))
+                       & (!target_on | (!target_gap[6] & (target_gap > 7'(i))))
+                       & !(arrive & (arrive_gap == 7'(i)));
+  end
+
+  assign freed = {&can_free[3:0], &can_free[2:0], &can_free[1:0], can_free[0]};
+  assign free_count = 3'(freed[0]) + 3'(freed[1]) + 3'(freed[2]) + 3'(freed[3]);
+  assign free = freed[0];
+  assign owed_next = owed + {4'd0, free_count};
 
   // SUPERBLOCK END
   assign done = slot_valid[head] & !res_here & (free_rel == {1'b0, words});
@@ -99,11 +115,13 @@ module fbd_word_release
       free_ptr <= '0;
       sb_base <= '0;
       word_free <= 1'b0;
+      owed <= '0;
       limit_q <= '0;
     end else begin
       limit_q <= (done | !slot_valid[head]) ? 7'd0 : limit;
-      free_ptr <= free_ptr + 7'(free);
-      word_free <= free;
+      free_ptr <= free_ptr + {4'd0, free_count};
+      word_free <= owed_next != 7'd0;
+      owed <= owed_next - {6'd0, owed_next != 7'd0};
       if (done) begin
         sb_base <= sb_base + {1'b0, words};
       end
@@ -121,7 +139,7 @@ module fbd_word_release
         flagged[s] <= flagged[s]
                     | (flag_valid & (flag_slot == SLOT_BITS'(s)))
                     | (end_valid & (end_slot == SLOT_BITS'(s)))
-                    | (free & free_error & (head == SLOT_BITS'(s)));
+                    | (((freed & free_error) != 4'd0) & (head == SLOT_BITS'(s)));
       end
     end
   end

@@ -1,17 +1,25 @@
-// Four-word window on the payload buffer, filled ahead of the aligner ports.
+// Four-word window on the payload buffer, filled ahead of the residual port.
 module fbd_word_window
   import fbd_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  // words the ports wait for
+  // words the residual port waits for
   input  logic                  res_need,
   input  logic [6:0]            res_abs,
-  input  logic                  lf_need,
-  input  logic [6:0]            lf_abs,
-  input  logic                  pend_need,
+  input  logic [6:0]            res_end,        // word of the sub-block's last residual bit
+  input  logic                  res_end_known,
+  input  logic [1:0]            res_skew,
+  input  logic                  pend_need,      // first word of the next sub-block
   input  logic [6:0]            pend_abs,
+  input  logic [1:0]            pend_skew,
+  input  logic [6:0]            pend_end,
+  input  logic                  pend_end_known,
+  input  logic                  res_load,       // the residual port loads a sub-block
+  input  logic                  ahead_need,     // the same, known from its field request
+  input  logic [6:0]            ahead_abs,
+  input  logic [1:0]            ahead_skew,
   // payload buffer
   input  logic [6:0]            write_ptr,
   input  logic                  fetch,
@@ -24,95 +32,232 @@ module fbd_word_window
   // word release
   input  logic                  free,
   input  logic [6:0]            free_ptr,
-  output logic                  target_on,
-  output logic [6:0]            target,
+  input  logic [2:0]            free_count,
+  output logic                  window_on,      // window start of the last cycle
+  output logic [6:0]            window_start,
   // window contents
   output logic [3:0][255:0]     slot_data,
   output logic [3:0][6:0]       slot_tag,
   output logic [3:0]            slot_valid
 );
 
-  logic       lf_first;
-  logic [6:0] target_next;
-  logic       target_on_next;
-  logic       lf_behind;
-  logic       lf_before_pend;
+  logic       target_on;
+  logic [6:0] target;
+  logic       target_on_last;
   logic       moved_back;
-  logic       lf_back;
-  logic       res_back;
-  logic       pend_back;
   logic       restart;
-  logic [6:0] ahead;
-  logic [6:0] avail;
-  logic       jump;
-  logic       present;
+  logic [1:0] target_skew;
+
+  function automatic logic forward(input logic [6:0] later, input logic [6:0] earlier);
+    forward = (7'(later - earlier) < 7'd64);
+  endfunction
 
   // TARGET
-  // The window starts at the lower of the two words the ports wait for. While the
-  // residual port waits for nothing, the first word of the next sub-block stands in
-  // for it, so that word is fetched before that sub-block starts.
-  assign lf_behind = (7'(lf_abs - res_abs) >= 7'd64);
-  assign lf_before_pend = (7'(lf_abs - pend_abs) >= 7'd64);
+  // The window starts at the residual port's current word, taken straight from the port's
+  // registers so that a word advance frees a slot in the same cycle. While the port is idle
+  // the next sub-block's first word stands in for it. The word release compares with the
+  // start of the last cycle, which keeps its path short. A released word then still lies
+  // below the current start, because the release limit stays below the words that either
+  // port will read.
+  logic [6:0] target_prev;
 
-  always_comb begin
-    if (res_need) begin
-      lf_first = lf_need & lf_behind;
-    end else begin
-      lf_first = lf_need & (!pend_need | lf_before_pend);
-    end
-    if (lf_first) begin
-      target_next = lf_abs;
-    end else if (res_need) begin
-      target_next = res_abs;
-    end else begin
-      target_next = pend_abs;
-    end
-  end
-
-  assign target_on_next = res_need | lf_need | pend_need;
-  assign lf_back = (7'(lf_abs - target) >= 7'd64);
-  assign res_back = (7'(res_abs - target) >= 7'd64);
-  assign pend_back = (7'(pend_abs - target) >= 7'd64);
-  assign moved_back = lf_first ? lf_back : (res_need ? res_back : pend_back);
+  assign target_on = res_need | pend_need;
+  assign target = res_need ? res_abs : pend_abs;
+  assign target_skew = res_need ? res_skew : pend_skew;
+  assign moved_back = !forward(target, target_prev);
+  assign restart = target_on & (!target_on_last | moved_back);
+  assign window_on = target_on_last;
+  assign window_start = target_prev;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      target_on <= 1'b0;
-      target <= '0;
-      restart <= 1'b0;
+      target_on_last <= 1'b0;
+      target_prev <= '0;
     end else begin
-      target_on <= target_on_next;
-      restart <= target_on_next & (!target_on | moved_back);
-      if (target_on_next) begin
-        target <= target_next;
+      target_on_last <= target_on;
+      if (target_on) begin
+        target_prev <= target;
       end
     end
   end
 
+  // SECOND RANGE
+  // While the residual port is inside a sub-block, its words run to res_end and the next
+  // sub-block's words follow them. A start more than one word past res_end is a gap, which
+  // the window skips: the next sub-block's words take the slots after res_end, so slot
+  // order stays the order in which the port reads, and the port is told the skew.
+  logic [6:0] pend_last;
+  logic [6:0] end_word;
+  logic       second_on;
+  logic [6:0] second_abs;
+  logic [6:0] second_last;
+  logic [1:0] second_skew;
+  logic [6:0] second_gap;
+  logic       jumps;
+  logic       held_on;
+  logic [6:0] held_abs;
+  logic [1:0] held_skew;
+
+  // The field request moves on when it fires, and the decoded fields reach the window a cycle
+  // later, so the request's start is kept in registers until the residual port loads the
+  // sub-block. The window uses the registers alone, which keeps its paths short.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_on <= 1'b0;
+    end else if (res_load) begin
+      held_on <= 1'b0;
+    end else if (ahead_need) begin
+      held_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_need) begin
+      held_abs <= ahead_abs;
+      held_skew <= ahead_skew;
+    end
+  end
+
+  assign pend_last = pend_end_known ? pend_end : pend_abs + 7'd1;
+  assign end_word = !res_need ? pend_last : res_end_known ? res_end : res_abs + 7'd1;
+  assign second_on = res_need & res_end_known & (pend_need | held_on);
+  assign second_abs = pend_need ? pend_abs : held_abs;
+  assign second_last = pend_need ? pend_last : second_abs + 7'd1;
+  assign second_skew = pend_need ? pend_skew : held_skew;
+  assign second_gap = second_abs - res_end - 7'd1;
+  assign jumps = second_on & (second_gap != 7'd0) & (second_gap < 7'd64);
+
   // FETCH POINTER
-  // Words are read in order from the window start. A window that moves back or starts
-  // again refetches from its first word, because the slots behind the fetch pointer
-  // may since have been reused. The increment comes from outside this module, so that
+  // Words are read in slot order from the window start and never past the end of a
+  // sub-block before the start of the next one is known. Of a sub-block whose end is not
+  // yet known the window reads only the first two words, because a gap after them would
+  // give the slots that follow to other words. A window that moves back or starts
+  // again refetches from its first word, because the slots behind the fetch pointer may
+  // since have been reused. The increment comes from outside this module, so that
   // synthesis keeps fetch, which waits on the return port, as the last select instead of
   // folding it into the increment's carry chain.
-  assign ahead = fetch_addr - target;
+  logic       past_end;
+  logic       in_second;
+  logic       in_gap;
+  logic [1:0] fetch_slot;
+  logic [1:0] first_slot;
+  logic [1:0] second_slot;
+  logic [1:0] target_slot;
+  logic       first_room;
+  logic       second_room;
+  logic [6:0] avail;
+  logic       jump;
+  logic       jump_second;
+  logic       present;
+  logic       at_end;
+  logic       arrive_window;  // read data now on read_data is the window's
+  logic [1:0] arrive_slot;
+
+  assign past_end = target_on & forward(fetch_addr, end_word + 7'd1);
+  assign in_second = past_end & second_on & forward(fetch_addr, second_abs)
+                   & forward(second_last, fetch_addr);
+  assign in_gap = past_end & second_on & jumps & !forward(fetch_addr, second_abs);
+
+  // The fetch pointer lies at most four slots past the start, so the window is full when
+  // their slots are equal and the pointer is not at the start itself. Both ranges are
+  // judged at once and the pointer's range picks one last, which keeps fetch_ok short.
+  assign target_slot = target[1:0] + target_skew;
+  assign first_slot = fetch_addr[1:0] + target_skew;
+  assign second_slot = fetch_addr[1:0] + second_skew;
+  assign first_room = (first_slot != target_slot) | (fetch_addr == target);
+  assign second_room = jumps ? (second_slot != target_slot) : first_room;
+  assign fetch_slot = (in_second & jumps) ? second_slot : first_slot;
   assign avail = write_ptr - fetch_addr;
-  assign jump = target_on & (restart | (ahead > 7'd4));
+
+  // A start that moves back to the next sub-block's first word, as when a sub-block runs past
+  // the next one's offset, keeps the pointer when every word from there to the pointer is in
+  // its slot. This is judged in the cycle of the load on the next sub-block's registered start
+  // and skew, which are those the load takes.
+  logic [6:0] back_span;
+  logic [3:0] back_held;
+  logic       covered;
+  logic       kept;
+
+  assign back_span = fetch_addr - pend_abs;
+
+  for (genvar i = 0; i < 4; i++) begin : g_back
+    logic [1:0] slot;
+    logic [6:0] word;
+
+    assign word = pend_abs + 7'(i);
+    assign slot = word[1:0] + pend_skew;
+    assign back_held[i] = (back_span <= 7'(i)) | (slot_valid[slot] & (slot_tag[slot] == word));
+  end
+
+  // The four words below the pointer are those in the slots, so a read in the load cycle
+  // leaves room for three.
+  assign covered = pend_need & (&back_held) & ((back_span <= 7'd3) | ((back_span == 7'd4) & !fetch));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept <= 1'b0;
+    end else begin
+      kept <= covered & res_load & target_on;
+    end
+  end
+
+  assign jump = target_on & ((restart & !kept) | !forward(fetch_addr, target));
+  assign jump_second = target_on & !jump & in_gap;
   assign present = (avail != 7'd0) & (avail <= 7'd64);
-  assign fetch_ok = target_on & !restart & (ahead <= 7'd3) & present;
+  assign at_end = target_on & (fetch_addr == end_word) & second_on & jumps;
+  assign fetch_ok = target_on & !jump & present & (past_end ? in_second & second_room : first_room);
+
+  // A read excludes both jumps, so fetch can be the last select.
+  logic [6:0] step_addr;
+  logic [6:0] hold_addr;
+
+  assign step_addr = at_end ? second_abs : fetch_next;
+  assign hold_addr = jump ? target : jump_second ? second_abs : fetch_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_addr <= '0;
-    end else if (jump) begin
-      fetch_addr <= target;
-    end else if (fetch) begin
-      fetch_addr <= fetch_next;
+    end else begin
+      fetch_addr <= fetch ? step_addr : hold_addr;
     end
   end
 
   // SLOTS
-  // Slot s holds the word whose address is s modulo 4, and its tag names the word.
+  // Slot s holds the word whose address plus the skew of its sub-block is s modulo 4, and
+  // its tag names the word. Reads for the leading-field port do not load a slot.
+  logic       free_q;
+  logic [6:0] free_ptr_q;
+  logic [2:0] free_count_q;
+
+  // A freed word's slot is released a cycle later, which keeps the release off the paths of
+  // the free count. The word is not read again, and its tag recurs only 128 words on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q <= 1'b0;
+    end else begin
+      free_q <= free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_ptr_q <= free_ptr;
+    free_count_q <= free_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_window <= 1'b0;
+    end else begin
+      arrive_window <= fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      arrive_slot <= fetch_slot;
+    end
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_slot
     logic         load;
     logic         release_word;
@@ -120,8 +265,8 @@ module fbd_word_window
     logic [255:0] data;
     logic [6:0]   tag;
 
-    assign load = arrive & (arrive_addr[1:0] == s[1:0]);
-    assign release_word = free & (tag == free_ptr);
+    assign load = arrive & arrive_window & (arrive_slot == s[1:0]);
+    assign release_word = free_q & (7'(tag - free_ptr_q) < {4'd0, free_count_q});
 
     fbd_clock_gate u_gate (
       .clk         (clk),
