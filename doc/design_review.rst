@@ -171,8 +171,8 @@ by a measurement.
      - serious
      - An invalidate cancels every outstanding fill, whose beats are then consumed without
        installing. A fill with an error on any beat never installs.
-     - ``+case=config +latency=400``, which ends with a configuration write while a prefetch is
-       outstanding, and ``+case=config +test=fabric_reset +seed=11``
+     - the config case at ``+latency=400``, whose first part ends with a configuration write while
+       a prefetch is outstanding, and ``+case=config +test=fabric_reset +seed=11``
    * - S3
      - With the return buffer idle and its core-side gate closed, a fabric reset alone returns the
        write pointer to 0 while the read pointer, without a clock edge, stays at 40. Old entries

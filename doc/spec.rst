@@ -604,25 +604,48 @@ return bus are written in arrival order at consecutive positions. Superblock n's
 of superblock n-1 on the same slice. A 64-entry flop column holds each word's error bit.
 
 Return-bus writes take the single port first. The aligner reads in the other cycles, so the 2-in-4
-rule leaves it at least 2 reads in every 4 cycles, 128 bits a cycle, against a need of at most
-103. The widest mode-01 sub-block needs 820 bits in its 8 cycles. A word is read only after it has
-been written, which the slice knows from its count of beats received, and only when it is below W.
+rule leaves it at least 2 reads in every 4 cycles. Of the aligner's two readers the word window goes
+first, and the leading-field port reads in the cycles that the window leaves. A word is read only
+after it has been written, which the slice knows from its count of beats received, and only when it
+is below W.
 
 Aligner
 -------
 
-The aligner holds a four-word window (current, next and two ahead) and has two extraction ports on
-it.
+The aligner has two extraction ports. The residual port reads from a four-word window, and the
+leading-field port takes its bits straight from the payload buffer's read data.
 
 - The residual port takes two pixels a cycle, at most 88 bits (64 in raw). Its bit pointer advances
   each cycle by twice the sum of the sub-block's widths, or by 64 in raw. This is a one-cycle loop
   of a 10-bit add and the word-advance decision.
 - The leading-field port extracts the next sub-block's widths, quantizer index, base and gradients,
-  at most 116 bits, at the parser's offset, while the current sub-block runs. Sub-blocks therefore
-  follow with no bubble, also from one superblock to the next while the slice keeps up.
+  at most 116 bits (15 bytes from byte b of word L), at the parser's offset, while the current
+  sub-block runs. It takes the bytes of word L, and of word L+1 where the fields reach into it, from
+  every read of those words, whichever reader made it, rotated by b into its field register. It
+  reads a word itself only while no read of that word has returned. The fields are complete at the
+  end of the cycle in which their last word is read out, and the request fires in that cycle.
 
-Words at or beyond W are not read. The window takes zero in their place, and the slice flags the
-superblock when a sub-block's range reaches them.
+Sub-blocks therefore follow with no bubble, also from one superblock to the next while the slice
+keeps up, wherever the next sub-block starts within the W words.
+
+The window holds the residual port's words in the order the port reads them: the current
+sub-block's words from the port's current word to the word of its last residual bit, then the next
+sub-block's words from its first residual word. Its start is the port's current word in the same
+cycle. It reads at most three words past its start and never past the end of a sub-block before the
+next sub-block's first word is known, from that sub-block's field request or its decoded fields. Of
+a sub-block whose end is not yet known it reads only the first two words. Words of a gap between two
+sub-blocks are not read. When a sub-block starts below the previous one's last word, which a
+sub-block that runs past its declared size causes, the window reads again from the new start
+unless every word from there to its read pointer is still in its slot.
+
+Slot s holds the word whose address plus the skew of its sub-block is s modulo 4. The skew is 0
+after reset. A sub-block whose first residual word lies more than one word past the previous
+sub-block's last one takes the slots right after it, so its skew is the previous skew minus the
+number of words skipped, modulo 4. The residual port applies the same skew to its slot selects when
+it loads the sub-block.
+
+Words at or beyond W are not read. The residual port and the field register take zero in their
+place, and the slice flags the superblock when a sub-block's range reaches them.
 
 Mode decode and unpack
 ----------------------
@@ -686,11 +709,13 @@ The slice frees payload words in buffer order, one ``word_free`` pulse a word. A
 neither port needs it again, that is once both the residual pointer and the next sub-block's offset
 have passed it. Neither position moves backward, so words free in order.
 
-A superblock ends only when all W of its words have arrived, so that its error flag covers all
-of its beats. This costs nothing, since the next superblock's words arrive after them. At the
-end the slice frees whatever of its W words the pointer did not pass. Frees waiting to be sent are
-counted and sent one a cycle. The slice never reads past W words and frees exactly W, so credits
-never drift.
+A superblock ends only when all W of its words have arrived, so that its error flag covers all of
+its beats. This costs nothing, since the next superblock's words arrive after them. Up to four words
+are freed a cycle, in buffer order, and the beat errors of all of them go into the flag. The words
+of a gap become free together once the residual pointer has passed them, and freeing four a cycle
+keeps them from delaying the superblock's end. At the end the slice frees whatever of its W words
+the pointer did not pass. The ``word_free`` pulses follow from a count, one a cycle. The slice
+never reads past W words and frees exactly W, so credits never drift.
 
 
 Header-hit latency
@@ -751,6 +776,9 @@ one superblock every 32 core cycles (30.19 ns). The port must keep up with that:
 - The 2-in-4 rule costs nothing while bursts rotate over the slices, which the arbiter enforces
   whenever two slices have reads waiting. Because credits are reserved a burst at a time, the bursts
   of the four slices interleave and no slice gets a long run.
+- The payload buffer has at least 4 read cycles in each 8-cycle sub-block. The window reads each
+  word of the residual stream once and skips gap words, and the leading-field port reads at most 2
+  words a sub-block, none that the window reads while the request waits.
 - Latency is hidden by the payload credits. A slice keeps 64 words fetched or in flight, which is 256
   cycles of decode at 32-word superblocks and 315 cycles at 26 words, against a round trip of about
   170 core cycles (128 fabric cycles of memory latency, the two crossings, the return bus with the
