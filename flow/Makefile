@@ -59,7 +59,19 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(l
 # neighbours stopped there with DRT-1231 after two hours (runs/top-build-frozen-outline.rst).
 results = $(BUILD)/$(1)/results/asap7/$(1)/$(2)
 REPAIR_REROUTE ?= all
+# The repair ends with the routed top's setup step (routed_slvt.tcl) on its own extracted wires:
+# threshold voltage only, with its hold guard and the port registers' clock drivers. Routing left
+# the header unit 1.5 ps short of setup at sign-off on hdr_credit[2] into a lookup slot register
+# clocked 44 ps before the port registers' mean, where every cell on the path was SLVT already
+# (runs/issue-mends-build.rst).
+REPAIR_HOLD_FLOOR ?= 3
 TOP_REPAIR_REROUTE ?= all
+# The repair ends with the routed top's setup step (routed_slvt.tcl) on its own extracted wires:
+# threshold voltage only, with its hold guard and the port registers' clock drivers. Routing left
+# the header unit 1.5 ps short of setup at sign-off on hdr_credit[2] into a lookup slot register
+# clocked 44 ps before the port registers' mean, where every cell on the path was SLVT already
+# (runs/issue-mends-build.rst).
+REPAIR_HOLD_FLOOR ?= 3
 # With TOP_CLOCK_STAGE = 1 the top's repair starts from its clock stage (below); otherwise every
 # level's repair starts from its route.
 TOP_CLOCK_STAGE ?= 0
@@ -67,10 +79,16 @@ repair_source = $(if $(filter fbd_top,$(1)),$(if $(filter 1,$(TOP_CLOCK_STAGE)),
 repair = $(call orfs,$(1)) $(call keep_synth,$(1)) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=repair \
   REPAIR_REROUTE=$(if $(filter fbd_top,$(1)),$(TOP_REPAIR_REROUTE) REPAIR_SOURCE=$(call repair_source,$(1)),$(REPAIR_REROUTE))
 define repair_rule
-$(call results,$(1),repair)/6_final.odb: $(call repair_source,$(1)) \
+$(call results,$(1),repair)/7_repair_route.odb: $(call repair_source,$(1)) \
     $(ROOT)/flow/scripts/post_route_repair.tcl $(ROOT)/flow/scripts/reroute_changed.tcl \
     $(ROOT)/flow/scripts/stage_setup.tcl
 	$$(call repair,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/post_route_repair.tcl RUN_LOG_NAME_STEM=7_repair
+$(call results,$(1),repair)/6_final.odb: $(call results,$(1),repair)/7_repair_route.odb \
+    $(ROOT)/flow/scripts/routed_slvt.tcl $(ROOT)/flow/scripts/slvt_critical.tcl \
+    $(ROOT)/flow/scripts/clock_leaves_lib.tcl
+	$$(call repair,$(1)) ROUTED_ODB=$(call results,$(1),repair)/7_repair_route.odb \
+	  ROUTED_SPEF=$(call results,$(1),repair)/7_repair_after.spef ROUTED_HOLD_FLOOR=$(REPAIR_HOLD_FLOOR) \
+	  ROUTED_PORT_REGISTER_MARGIN=5 run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_repair_timing
 	$$(call repair,$(1)) do-6_report
 	$$(call repair,$(1)) do-gds
 $(1)-repair: $(1)-finish

@@ -89,6 +89,9 @@ export HOLD_SLACK_MARGIN = 10
 # Logic on paths within this slack (ps) takes SLVT ahead of setup repair, up to this share of cells.
 export FBD_SLVT_SLACK = 25
 export FBD_SLVT_SHARE = 0.20
+# Port registers are found from the port paths (clock_leaves_lib.tcl). The flow's constraints leave
+# scan shift on, so the ports that sign-off's functional mode holds are left out.
+export PORT_REGISTER_EXCLUDED = scan_en scan_in* scan_out*
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -99,10 +99,8 @@ export CLOCK_EARLIER_BY = 20
 # net by its own lateness (clock_leaves_lib.tcl). The margin is wide because routing put such
 # registers further off than the tree stage's estimate: the command decoder's link_last_q[0] stood
 # 46.7 ps after the core clock's mean at the first build's tree stage, and 102.2 ps after it on the
-# routed trial top, both read the same way (arrival at SS, late derate). The flow's constraints leave
-# scan shift on, so the ports that sign-off's functional mode holds are left out.
+# routed trial top, both read the same way (arrival at SS, late derate).
 export PORT_REGISTER_MARGIN = 30
-export PORT_REGISTER_EXCLUDED = scan_en scan_in* scan_out*
 # The partitions' branches take faster or slower buffer twins until the partitions' registers lie
 # within this many ps of each other at both corners (partition_branches.tcl), against the
 # specification's 30 ps of flat skew.

@@ -161,10 +161,9 @@ check_placement -verbose
 global_connect
 
 # RESULTS
-# The flow's final report and GDS merge take 6_1_fill from here, as after a fresh route.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+# The stage's last step (routed_slvt.tcl) times this database on the wires extracted below and
+# writes the flow's 6_1_fill.
+write_db $::env(RESULTS_DIR)/7_repair_route.odb
 
 # TIMING ON THE NEW ROUTING
 set spef_after [file join $::env(RESULTS_DIR) 7_repair_after.spef]

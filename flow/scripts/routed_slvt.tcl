@@ -209,6 +209,49 @@ if {$hold_floor ne "" && [info exists ::env(ROUTED_PORT_REGISTER_MARGIN)]} {
   report_round "port register clocks"
 }
 
+# CLOCK LEAVES ON SETUP MISSES
+# A register that still misses setup, with every cell on its path SLVT already, takes the next slower
+# twin of its clock leaf's driver where that improves the worst setup and hold keeps its floor: the
+# header unit's lookup slot registers, clocked 35 ps before the port registers' mean, missed setup
+# from hdr_credit[2] by 1.5 ps at sign-off (runs/issue-mends-build.rst). Each round tries one leaf.
+set leaf_flavours {SL L R}
+for {set round 1} {$hold_floor ne "" && $round <= 4} {incr round} {
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$setup_before >= 0} {
+    break
+  }
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set leaf NULL
+  set endpoint_cell [[$path pin] instance]
+  if {$endpoint_cell ne "NULL" && ![string match ICG* [get_property $endpoint_cell ref_name]]
+      && ![[[sta::sta_to_db_inst $endpoint_cell] getMaster] isBlock]} {
+    foreach clock_pin [get_pins -of_objects $endpoint_cell] {
+      if {[get_property $clock_pin is_register_clock]} {
+        set net [[sta::sta_to_db_pin $clock_pin] getNet]
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+          set leaf [[$net getFirstOutput] getInst]
+        }
+      }
+    }
+  }
+  if {$leaf eq "NULL" || ![regexp {^(BUF.*)_ASAP7_75t_(SL|L)$} [[$leaf getMaster] getName] -> stem flavour]} {
+    break
+  }
+  set master [[$leaf getMaster] getName]
+  set twin ${stem}_ASAP7_75t_[lindex $leaf_flavours [expr {[lsearch -exact $leaf_flavours $flavour] + 1}]]
+  replace_cell [$leaf getName] [lindex [get_lib_cells */$twin] 0]
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$setup_after <= $setup_before || $hold_after < $hold_floor} {
+    replace_cell [$leaf getName] [lindex [get_lib_cells */$master] 0]
+    puts [format "ROUTED SLVT clock leaf %s of %s kept as %s (setup %.1f, hold %.1f ps with %s)" [$leaf getName] \
+      [get_full_name $endpoint_cell] $master $setup_after $hold_after $twin]
+    break
+  }
+  puts [format "ROUTED SLVT clock leaf %s of %s takes %s" [$leaf getName] [get_full_name $endpoint_cell] $twin]
+  report_round "clock leaf $round"
+}
+
 # LAST ROUND
 # The hold-buffer swaps and the port register's clock driver leave other paths as the worst, which
 # the rounds above never saw within the SLVT slack (u_header/pay_valid[3] into a payload queue's
