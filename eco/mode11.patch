@@ -188,7 +188,7 @@
  endmodule
 --- a/rtl/fbd_slice.sv
 +++ b/rtl/fbd_slice.sv
-@@ -303,6 +303,7 @@
+@@ -332,6 +332,7 @@
    logic [3:0][9:0]        unp_base;
    logic [3:0][7:0]        unp_gy;
    logic [3:0]             deq_shift;
@@ -196,7 +196,7 @@
    logic [3:0][7:0]        deq_gx;
    logic                   flag_valid;
    logic [SLOT_BITS-1:0] flag_slot;
-@@ -348,6 +349,7 @@
+@@ -377,6 +378,7 @@
      .unp_gy             (unp_gy),
      .deq_sel            (unp_parity),
      .deq_shift          (deq_shift),
@@ -204,7 +204,7 @@
      .deq_gx             (deq_gx),
      .flag_valid         (flag_valid),
      .flag_slot          (flag_slot),
-@@ -436,6 +438,7 @@
+@@ -479,6 +481,7 @@
      .unp_field    (unp_field),
      .unp_row      (unp_row),
      .shift        (deq_shift),
