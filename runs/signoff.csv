@@ -4,18 +4,18 @@ fbd_header,bench_pixels_per_kcycle,8000
 fbd_header,bench_superblock_cycles,128
 fbd_header,bench_window_end_ns,17224
 fbd_header,bench_window_start_ns,1767
-fbd_header,cell_area_um2,4359.27
+fbd_header,cell_area_um2,4402.02
 fbd_header,core_area_um2,14891.6
 fbd_header,die_area_um2,15272
 fbd_header,excepted_endpoints,0
 fbd_header,exceptions,2
-fbd_header,hold_slack_ns,0.006616
+fbd_header,hold_slack_ns,0.005047
 fbd_header,period_ns,0.9434
-fbd_header,power_mw,29.0464
-fbd_header,setup_slack_ns,0.011228
-fbd_header,synth_cells,25252
-fbd_header,timed_endpoints,21634
-fbd_header,wire_length_um,255197
+fbd_header,power_mw,29.0431
+fbd_header,setup_slack_ns,0.00384
+fbd_header,synth_cells,25440
+fbd_header,timed_endpoints,21650
+fbd_header,wire_length_um,258512
 fbd_slice,bench_cycles,34800
 fbd_slice,bench_pixels_per_kcycle,8000
 fbd_slice,bench_superblock_cycles,128
