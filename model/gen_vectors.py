@@ -631,6 +631,11 @@ def protection_order(x0, y):
 
 PACED_ORDER = protection_order(8, 2) + protection_order(32, 4) + [(8, 7), (8, 9)]
 
+# The same order in a layer of its own, from x 2, puts the hit on the protected group in set 26
+# and only there. The groups at +8 and +16 then evict the released group, not group +8.
+SET26_LAYER = 6
+SET26_ORDER = protection_order(2, 2)
+
 # On a pitch of 4 the next row of index 1048 lies in its own group 131, and the group after that
 # is the next group, so neither next-row group is fetched.
 NARROW_PITCH = 4
@@ -675,6 +680,9 @@ def case_hits(case):
                          free_header_low(case, SAME_CYCLE_X, 0, 58, same_rows, TAKEOVER_PITCH),
                          0x4000)
     same_cycle.reserve_window(SAME_CYCLE_X, 0, 58, same_rows, "same-cycle headers")
+    set26 = Surface(case, SET26_LAYER, PACED_PITCH, FORMAT_RGBA8888, random_qtable(rng),
+                    free_header_low(case, 0, 2, PACED_PITCH, 2, PACED_PITCH), 0x4000)
+    set26.reserve_window(0, 2, PACED_PITCH, 2, "set-26 headers")
 
     def put(x, y):
         paced.put(x, y, pool[(7 * x + 13 * y) % len(pool)])
@@ -691,6 +699,10 @@ def case_hits(case):
     for n, (x, y) in enumerate(TAKEOVER_ORDER):
         takeover.put(x, y, pool[(5 * n + 2) % len(pool)])
         case.request(takeover.layer, x, y, idle=PACED_IDLE)
+    set26.configure(idle=PACED_IDLE)
+    for x, y in SET26_ORDER:
+        set26.put(x, y, pool[(5 * x + 11 * y) % len(pool)])
+        case.request(set26.layer, x, y, idle=PACED_IDLE)
     paced.configure(idle=PACED_IDLE)
     narrow.configure()
     for x, y in PACED_ORDER:
@@ -1073,13 +1085,20 @@ def gap_superblock(rng, gap):
     return Superblock(blocks, sizes=sizes)
 
 
+def overlap_superblock(rng):
+    """Eight pairs of widest mode-01 sub-blocks 128 bytes apart, the first of each declared at
+    0 bytes, so that the second starts on the words that the first has just read."""
+    blocks = [random_coded(rng, MODE_PLANE, (MAX_WIDTH,) * 4) for _ in range(16)]
+    return Superblock(blocks, sizes=[0, 128] * 8)
+
+
 def aligner_segment(case):
     rng = case.rng
     first_command = len(case.commands)
     first_request = case.requests
-    header_low = free_header_low(case, 0, 0, 280, 1, 1024)
+    header_low = free_header_low(case, 0, 0, 320, 1, 1024)
     surface = Surface(case, 4, 1024, FORMAT_RGBA8888, random_qtable(rng), header_low, 0x7000)
-    surface.reserve_window(0, 0, 280, 1, "aligner segment headers")
+    surface.reserve_window(0, 0, 320, 1, "aligner segment headers")
     wide = [case.place(wide_last_superblock(rng), near=0x7000 + rng.randrange(2))
             for _ in range(8)]
     gapped = [case.place(gap_superblock(rng, 100), near=0x7000 + rng.randrange(2))
@@ -1088,21 +1107,28 @@ def aligner_segment(case):
     shifted = [case.place(shifted_last_superblock(rng), near=0x7000 + rng.randrange(2))
                for _ in range(16)]
 
+    # At the load of each pair's second sub-block the window keeps its pointer four words on
+    overlap = [case.place(overlap_superblock(rng), near=0x7000 + rng.randrange(2))
+               for _ in range(4)]
+
     surface.configure(idle=SEGMENT_IDLE)
-    for x in range(280):
+    for x in range(320):
         if x < 160:
             entry = wide[x % len(wide)]
         elif x < 200:
             entry = gapped[x % len(gapped)]
-        else:
+        elif x < 280 or (first_request + x) % 4 != 0:
             entry = shifted[x % len(shifted)]
+        else:
+            entry = overlap[(x // 4) % len(overlap)]
         surface.put(x, 0, entry)
         case.request(surface.layer, x, 0)
     case.segment = (first_command, first_request, case.requests)
     case.notes.append(f"aligner segment: requests {first_request} to {first_request + 159} with a "
                       f"widest last sub-block (W 7), {first_request + 160} to {first_request + 199} "
                       f"with a 100-byte gap after sub-block 7 (W 11), {first_request + 200} to "
-                      f"{case.requests - 1} with a widest last sub-block at other bytes (W 7 to 9)")
+                      f"{case.requests - 1} with a widest last sub-block at other bytes (W 7 to 9), "
+                      f"slice 0 taking overlapping pairs (W 32) from {first_request + 280}")
 
 
 def header_beats(surface, positions):
