@@ -114,7 +114,7 @@ Each far seed has one or two superblocks that the generator flags (a width over 
 is not entirely clean. The scratch cases are not in the repository, and the aligner's worst case is
 bounded in port cycles a superblock and in latency, not proven for every write pattern.
 
-Twelve bench runs take 18.4 s of simulation together. The top's coverage and mutants pass (26 of
+Twelve bench runs take 19.8 s of simulation together. The top's coverage and mutants pass (26 of
 30 and 14 of 20 needed); survivors are listed under Open.
 
 Sizes
@@ -160,11 +160,21 @@ Open
 
 - The top, the flat timing, the scan shift of the new top, the revision's slice and top, and the
   hand-off views are not built on these partitions yet.
-- Mutant survivors of the top's draw in new logic: ``fbd_word_release.sv:114`` (bit 5 of the owed
-  count stuck at 0), ``fbd_word_window.sv:194`` (``!fetch`` stuck at 0 in the back-move check) and
-  ``fbd_header_cache.sv:138`` (``protect[26]`` inverted in the hit's protection test), and one in
-  older logic (``fbd_field_request.sv:183``, ``req_room[0]`` stuck at 1). None has a test or an
-  argument yet.
+- Two mutant survivors of the top's draw stand with arguments rather than tests.
+  ``fbd_field_request.sv:183``, ``req_room[0]`` stuck at 1, cannot be seen: the room is W bytes
+  less ``8 off + lead_bits`` with ``lead_bits`` 0, 52 or 116, so bit 0 is 0 whenever it is loaded,
+  and its only reader compares it with a multiple of 16, for which ``L > R`` and ``L > R + 1`` agree
+  on an even R. ``fbd_word_release.sv:114``, bit 5 of the owed ``word_free`` count stuck at 0,
+  matters only if 32 frees were ever owed. That needs an interval of n cycles that frees n + 31
+  words, which the four-a-cycle free, the 64-word credit and the 2-in-4 beat rule rule out below 11
+  and above about 70 cycles. Between them it rests on the sub-blocks' offset steps and is argued by
+  hand, not proved. An instrumented copy never owed more than 11 in any run.
+- Two survivors of that draw are now caught: the window's back-move check (``fbd_word_window.sv:194``)
+  by overlapping sub-block pairs after the aligner segment (138 cycles with the mutant), and the
+  hit's protection test in set 26 (``fbd_header_cache.sv:138``) by a protected group whose first hit
+  falls in that set. Both checks sit at their margins: the overlap pairs run at exactly 128 cycles on
+  the mended RTL, and the set-26 check relies on ``protect_way`` surviving an invalidate, as the RTL
+  and the model both have it.
 - The same-cycle rows of the hits case rely on a request gap (203 cycles) found by simulation for
   the bench's clocks and latency; a change of the header unit's fill path can move the event off
   that cycle.
