@@ -763,6 +763,46 @@ tool's lines, the diagnosis and what followed.
      - pass
      - cells 5,082.0
      - top-column-registers
+   * - slice, first aligner mend (slots by tag), trial placement
+     - fbd_slice
+     - placement (stopped at the tree stage)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,114 (47.2% utilization, over the floorplan check's 47%)
+     - issue-mends-build
+   * - header unit on the mended RTL, repair stage, full sign-off
+     - fbd_header
+     - sign-off (SIGNOFF FAIL: slack)
+     - -1.5
+     - -1.5
+     - +5.5
+     - 0
+     - pass
+     - cells 4,402.0
+     - issue-mends-build
+   * - the same header unit with the repair stage's routed setup step, full sign-off
+     - fbd_header
+     - sign-off (SIGNOFF PASS)
+     - +3.8
+     - 0.0
+     - +5.0
+     - 0
+     - pass
+     - cells 4,402.0
+     - issue-mends-build
+   * - slice on the mended RTL, repair stage and routed setup step, full sign-off
+     - fbd_slice
+     - sign-off (SIGNOFF PASS)
+     - +5.7
+     - 0.0
+     - +6.1
+     - 0
+     - pass
+     - cells 4,558.6
+     - issue-mends-build
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

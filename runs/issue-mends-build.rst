@@ -155,6 +155,41 @@ The header's databases had been made before that commit from the same file conte
 dates were moved after it in stage order to keep the flow from redoing them; the step was then run
 again on the committed script.
 
+The slice took 1 h 19 min at eight threads to the end of its repair stage. Its repair took setup
+from -12.9 to +5.7 ps on its own extraction (6 cells added, 274 resized, 35,178 nets routed again),
+and the routed setup step found nothing to do. ``signoff run signoff/fbd_slice.toml``: SIGNOFF PASS,
+setup +5.7 ps, hold +6.1 ps, 34,644 cells after synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - header unit
+   * - setup / hold at sign-off (ps)
+     - +5.7 / +6.1
+     - +3.8 / +5.0
+   * - utilization, repaired
+     - 45.7%
+     - 51.9%
+   * - SLVT share
+     - 3.1%
+     - 10.5%
+   * - clock skew SS / FF (ps)
+     - 45.3 / 38.4
+     - 51.4 / 34.1
+   * - SRAM clock leads at SS (ps)
+     - 45.4 to 60.2
+     - 42.1 to 52.3
+   * - scan shift, four chains
+     - pass
+     - pass
+
+The slice's payload buffer leads its writers by 60.2 ps, 0.2 ps over the plan's 60 ps. Figures from
+``signoff run`` at each level, ``make -f flow/Makefile LEVEL-targets``, ``LEVEL-check`` on the
+repair variant, ``flow/scripts/clock_report.tcl`` on each final database, and
+``tests/scan/scan_shift.sh``.
+
 Open
 ====
 

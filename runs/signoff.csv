@@ -21,18 +21,18 @@ fbd_slice,bench_pixels_per_kcycle,8000
 fbd_slice,bench_superblock_cycles,128
 fbd_slice,bench_window_end_ns,17224
 fbd_slice,bench_window_start_ns,1767
-fbd_slice,cell_area_um2,4533.74
+fbd_slice,cell_area_um2,4558.58
 fbd_slice,core_area_um2,15071.8
 fbd_slice,die_area_um2,15456
 fbd_slice,excepted_endpoints,0
 fbd_slice,exceptions,2
-fbd_slice,hold_slack_ns,0.006482
+fbd_slice,hold_slack_ns,0.006051
 fbd_slice,period_ns,0.9434
-fbd_slice,power_mw,28.6267
-fbd_slice,setup_slack_ns,0.006912
-fbd_slice,synth_cells,33304
-fbd_slice,timed_endpoints,18046
-fbd_slice,wire_length_um,253659
+fbd_slice,power_mw,29.6021
+fbd_slice,setup_slack_ns,0.005747
+fbd_slice,synth_cells,34644
+fbd_slice,timed_endpoints,18394
+fbd_slice,wire_length_um,223754
 fbd_slice_eco,bench_cycles,34800
 fbd_slice_eco,bench_pixels_per_kcycle,8000
 fbd_slice_eco,bench_superblock_cycles,128

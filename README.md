@@ -10,32 +10,23 @@ clock of 933 MHz.
 
 ![The top level routed: four slices and the header unit along the strip under the power grid, the band's routing along the north edge](runs/fbd_top_routed.png)
 
-*The top level as now built (870 x 136 um, on the rebuilt partitions, flow of commit 3d5b8f6):
-slices 0 and 1, the header unit and slices 2 and 3 along the strip with 6 um channels, and the
-band's logic and the return buffer's register files along the north edge. The partitions as now
-built are in runs/fbd_slice_routed.png and runs/fbd_header_routed.png.*
+*The top level as last built, before the RTL mends (870 x 136 um, flow of commit 3d5b8f6): slices
+0 and 1, the header unit and slices 2 and 3 along the strip with 6 um channels, and the band's logic
+and the return buffer's register files along the north edge. The partitions built on the mended RTL
+are in runs/fbd_slice_routed.png and runs/fbd_header_routed.png.*
 
-**Status: not signed off.** Both partitions were built again (runs/partitions-rebuild.rst): the
-slice from the flow that stitches its scan chains by clock leaf after the tree (commit fe010ea), the
-header unit from the flow that also splits its longest clock leaves at the tree (commit 131d390),
-each ending in the post-route repair stage. Each full `signoff run` gives SIGNOFF PASS (29 checks):
-slice setup +6.9 ps and hold +6.5 ps at 45.5% utilization, header unit +11.2 ps and +6.6 ps with its
-SRAM clock leads at 43.9 to 50.9 ps. The mode-11 revision's slice, made by the scripted ECO on the
-new slice, gives SIGNOFF PASS too (491 cells added against 693 allowed, setup +4.3 ps, hold +5.9
-ps). The top is now built on those partitions' views, from the flow of commit 3d5b8f6
-(runs/top-column-registers.rst): the register files' read and write registers are held at their
-pins through placement, so its global route cleared in 2 min 10 s where the build before it
-detoured the return bus round the register-file column, and detailed routing ended with no
-violation. Its full sign-off gives SIGNOFF FAIL with setup and hold met at every corner (slack
-passes), DRC, LVS, static IR drop, routing, equivalence, the gate-level bench and power passing,
-and three items left: one port register of the core clock 62.0 ps after the port registers' mean
-at SS (47.2 allowed), clock slew of 68.7 ps at TT on two registers that the tree stage moved to an
-earlier clock net 50 um away (60 allowed), and one partition pin at 320.9 ps of slew (320
-allowed). Flat skew between the partitions is 13.4 ps at SS and 19.1 ps at FF against 30 ps. The
-revision's top (the same database with the revision's slice views) fails the same clock items and
-misses hold by 0.3 ps on one path into slice 1. The top built before, on the previous partitions
-(commit 3647c84), is kept in runs/top-rebuild-grid.rst. Release 1.0 (doc/release-1.0.rst) went out
-with an earlier top and its items open.
+**Status: not signed off.** Three faults found against the requirements after the last build were
+mended in the RTL (runs/issue-mends-build.rst): the decode slice lost cycles when a sub-block's
+leading fields stood four or more words past the residual port's word, the header cache evicted a
+raster row's first group before the row was through it, and a fabric reset dropped `cmd_ready`
+part way into a core cycle. The bench checks each, and each check fails on the RTL before the
+mends. Both partitions were then built again from the committed files, and each full `signoff run`
+gives SIGNOFF PASS: slice setup +5.7 ps and hold +6.1 ps at 45.7% utilization, header unit +3.8 ps
+and +5.0 ps at 51.9%. The top, the flat timing across the hierarchy, the mode-11 revision's top and
+the hand-off views are not yet built on these partitions. The figures of the top and of the
+revision in the table below are from the top built before the mends (flow of commit 3d5b8f6, on the
+previous partitions, runs/top-column-registers.rst), which signed off with SIGNOFF FAIL on its
+clocks check. Release 1.0 (doc/release-1.0.rst) went out with an earlier top and its items open.
 
 ## RTL freeze
 
@@ -44,49 +35,52 @@ The RTL was frozen with the outline (runs/rtl-freeze.rst): slices 168 x 92 um, h
 Three changes were made after the freeze and before the rebuild on that outline, because a surface
 at exactly 27 bits a pixel missed the throughput figures: a late-install re-lookup in the header
 unit, a start rule for a slice that has run dry, and the slice's return-bus port register (commit
-57819b0, runs/rtl-freeze.rst). Later changes go through the ECO flow.
+57819b0, runs/rtl-freeze.rst). The mends of the aligner window, the header cache's protection and
+the command port's reset gate (commits 3a5f699, 924f8ee and 92cf286) were laid out again from the
+start on the same outline rather than by ECO, because they change the slice's and the header unit's
+datapaths (runs/issue-mends-build.rst). The mode-11 revision still goes through the ECO flow.
 
 ## Targets and results
 
-Partition figures are from full `signoff run`s of the repaired databases of the partitions' rebuild
-(slice from the flow of commit fe010ea, header unit of commit 131d390, revision's slice of commit
-6defb92; setup at SS with 5% OCV and 30 ps uncertainty, hold at each corner, extracted parasitics;
-runs/partitions-rebuild.rst). Top and flat figures are from the top's last stage (flow variant
-`timing`) built on those partitions from the flow of commit 3d5b8f6 (runs/top-column-registers.rst),
-except where a row names the previous top (commit 3647c84, runs/top-rebuild-grid.rst). SRAM paths
-rest on the typical-only SRAM Liberty with a 10% derate, so they are estimates.
+Partition figures are from full `signoff run`s of the partitions built on the mended RTL (commit
+09922f7 and its sources; setup at SS with 5% OCV and 30 ps uncertainty, hold at each corner,
+extracted parasitics; runs/issue-mends-build.rst). Rows that name commit 3d5b8f6 are from the top
+built before the mends on the previous partitions (runs/top-column-registers.rst), and rows that
+name commit 6defb92 from the revision's slice of that build (runs/partitions-rebuild.rst); neither
+is yet built on the mended RTL. SRAM paths rest on the typical-only SRAM Liberty with a 10% derate,
+so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943.4 ps at SS with OCV | setup +6.9 ps, hold +6.5 ps | slice repaired, flow of commit fe010ea |
-| core clock, header unit | 943.4 ps at SS with OCV | setup +11.2 ps, hold +6.6 ps | header unit repaired, commit 131d390 |
-| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +10.2 ps, hold +2.9 ps; the revision's top misses hold by 0.3 ps on one path | sign-off, top timing variant, flow of commit 3d5b8f6 |
-| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +4.3 ps, hold +5.9 ps | revision's slice, commit 6defb92 |
-| flat timing across the hierarchy | as above | setup +10.2 ps at SS (func), +519.9 ps (shift); hold +0.3 ps at FF in both modes | `make flat-timing`, top timing variant, flow of commit 3d5b8f6 |
-| flat skew between partitions | 30 ps | 13.4 ps at SS, 19.1 ps at FF | `make clock-report`, top timing variant, flow of commit 3d5b8f6 |
-| SRAM clock leads | 40 to 60 ps (plan) | slice 45.4 to 47.9 ps; header unit 43.9 to 50.9 ps; top write clocks 43.4 to 46.5 ps, read clocks 41.2, 61.4, 5.8 and 23.8 ps (miss, see open items) | `make clock-report`, on the rebuilt partitions and the top of flow commit 3d5b8f6 |
-| throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128 | bench, `+case=workload` and `+case=exact27`, commit 57819b0 |
-| latency tolerance | 128 fabric cycles of memory latency (plan) | 8000/128 up to 160 fabric cycles, with the slice's port register | runs/bench-throughput.rst |
+| core clock, slice | 943.4 ps at SS with OCV | setup +5.7 ps, hold +6.1 ps | slice sign-off, commit 09922f7 |
+| core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off, commit 09922f7 |
+| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +10.2 ps, hold +2.9 ps; the revision's top misses hold by 0.3 ps on one path | sign-off, top timing variant, flow of commit 3d5b8f6 (before the mends) |
+| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +4.3 ps, hold +5.9 ps | revision's slice, commit 6defb92 (before the mends) |
+| flat timing across the hierarchy | as above; hold at SS and FF | setup +10.2 ps at SS (func), +519.9 ps (shift); hold +0.3 ps at FF in both modes, SS not checked then | `make flat-timing`, top of flow commit 3d5b8f6 (before the mends) |
+| flat skew between partitions | 30 ps | 13.4 ps at SS, 19.1 ps at FF | `make clock-report`, top of flow commit 3d5b8f6 (before the mends) |
+| SRAM clock leads | 40 to 60 ps (plan) | at SS: header unit 42.1 to 52.3 ps; slice 45.4 to 60.2 ps, the payload buffer 0.2 ps over (miss, see open items); the top's not yet read on this build | flow/scripts/clock_report.tcl on each partition's final database (`make clock-report` also needs the top) |
+| throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128; raster window of 177 on pitch 312 8000 and 128; every superblock of the aligner segment within 128 cycles | bench, commit a84c408 |
+| latency tolerance | 128 fabric cycles of memory latency (plan) | 8000/128 up to 160 fabric cycles, with the slice's port register (before the mends) | runs/bench-throughput.rst |
 | header-hit latency | 11 core cycles | 9 edges, held by RTL assertions in every bench run | bench |
-| scan shift clock | 10 ns | shift setup and hold met in the partitions' shift mode | rebuilt partitions, sign-off |
-| uncertainty | 30 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes in both partitions | partitions repaired |
-| SLVT share | at most 28% | slice 2.8%, header unit 10.2%, top 1.5%, revision's slice 3.9% | `make targets`; the ECO's timing step |
-| utilization, slice | 46% | 45.5% | `make -f flow/Makefile fbd_slice-check`, repaired, flow of commit fe010ea |
-| utilization, header unit | 52% | 51.6% | `make -f flow/Makefile fbd_header-check`, repaired, commit 131d390 |
+| scan shift clock | 10 ns | shift setup and hold met in the partitions' shift mode | partitions' sign-off |
+| uncertainty | 30 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes in both partitions | partitions' sign-off |
+| SLVT share | at most 28% | slice 3.1%, header unit 10.5%, top 1.5% (before the mends) | `make -f flow/Makefile LEVEL-targets` |
+| utilization, slice | 46% | 45.7% | `make -f flow/Makefile fbd_slice-check FLOW_VARIANT=repair ODB=6_final.odb` |
+| utilization, header unit | 52% | 51.9% | `make -f flow/Makefile fbd_header-check FLOW_VARIANT=repair ODB=6_final.odb` |
 | outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456, 15,272 and 118,320 um2 (870 x 136 um) | sign-off goals |
-| global-route overflow | 0 in every partition | 0 in both partitions and at the top (cleared in 2 min 10 s) | `make targets`; runs/top-column-registers.rst |
-| SRAM pins on track | every pin | slice 797 of 797, header unit 1030 of 1030, top 832 of 832 | `make targets` |
-| channels | at most 10 um | 5.98 to 6.00 um | `make -f flow/Makefile fbd_top-targets` |
+| global-route overflow | 0 in every partition | 0 in both partitions | `make -f flow/Makefile LEVEL-targets` |
+| SRAM pins on track | every pin | slice 797 of 797, header unit 1030 of 1030 | `make -f flow/Makefile LEVEL-targets` |
+| channels | at most 10 um | 5.98 to 6.00 um | `make -f flow/Makefile fbd_top-targets` (before the mends) |
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
-| static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 1.968% (13.8 mV) with each register file at 7.5 mW | sign-off, top of flow commit 3d5b8f6; grid trials in runs/top-power-grid.rst |
-| DRC, LVS | no class of error beyond a stock block's | every level passes, both revisions | sign-off, top of flow commit 3d5b8f6 |
-| ECO disturbance | under 2% of the slice's instances | 491 cells added, 0 moved (1.40%) | revision's slice, commit 6defb92 |
-| size, slice | about 22,000 cells | 33,304 after synthesis | slice repaired |
-| size, header unit | about 19,000 cells | 25,252 after synthesis | header unit repaired |
-| size, top's own logic | about 10,000 cells | 17,060 with the four register files | top placement record |
+| static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 1.968% (13.8 mV) with each register file at 7.5 mW (before the mends) | sign-off; grid trials in runs/top-power-grid.rst |
+| DRC, LVS | no class of error beyond a stock block's | both partitions pass | partitions' sign-off |
+| ECO disturbance | under 2% of the slice's instances | 491 cells added, 0 moved (1.40%) | revision's slice, commit 6defb92 (before the mends) |
+| size, slice | about 22,000 cells | 34,644 after synthesis | slice sign-off |
+| size, header unit | about 19,000 cells | 25,440 after synthesis | header unit sign-off |
+| size, top's own logic | about 10,000 cells | 17,060 with the four register files (before the mends) | top placement record |
 | bench coverage | 90% of lines and branches | passes at every level | sign-off at each level |
-| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20; survivors shown unobservable and unreachable | runs/bench-assertions.rst |
-| scan chains | four a partition | all 26 of the top shift clean; both rebuilt partitions and the revision's slice too | `make scan` (top of flow commit 3d5b8f6), `tests/scan/scan_shift.sh` per partition, `make eco-scan` |
+| mutants | 85% of 30, 70% of 20 in control | passes at every level; survivors and their answers in runs/bench-assertions.rst and runs/issue-mends-build.rst | sign-off at each level |
+| scan chains | four a partition | both partitions shift clean on all four chains | `tests/scan/scan_shift.sh` per partition |
 
 ## Using the repository
 
@@ -143,32 +137,39 @@ Release 1.0 (doc/release-1.0.rst) delivers both revisions: this repository, and 
 views that `make handoff` builds for each, whose manifests are in runs/. `signoff run --release`
 (`make release`) gave SIGNOFF PASS for `fbd_slice`, `fbd_header` and the revision's slice, and
 failed for the release's top (commit d9b7776) and the revision's top on the four top items that
-the release listed as open (hold, slew, clocks and IR drop), and on nothing else. The top was built
-again after the release (see Status); that top has had no release run. The partitions built again
-since (runs/partitions-rebuild.rst) and the revision's slice on them each give SIGNOFF PASS in
-`signoff run --release` too (29 checks each); the hand-off views have not been written from them
-yet. A clean `make signoff` was not timed for this release.
+the release listed as open (hold, slew, clocks and IR drop), and on nothing else. The RTL has
+changed since (see Status), so the release's views and the manifests in runs/ are of the RTL before
+the mends, and no release run has been made on the mended RTL. A clean `make signoff` was not timed
+for this release.
 
 ## Open items
 
 Each miss also stands in signoff/pending with its figure.
 
-- Top clocks (sign-off's clocks check fails): the fabric reset's synchronizer in the core clock
-  (`u_reset_control/u_fabric_in_core_sync/stage[2]`) is clocked 62.0 ps after the core clock's
-  port-register mean at SS (47.2 ps allowed), and the two command registers that the tree stage
-  moved to a clock net 50 um away (`cmd_ready_q`, `command_valid`) see 68.7 ps of clock slew at
-  TT (60 allowed). The same step hung two `link_last_q` registers on register file 2's SRAM clock
-  delay net, and the top's SRAM read-clock leads came out at 61.4, 5.8 and 23.8 ps for banks 1 to
-  3 against the plan's 40 to 60 ps (`make clock-report`). The step's next version should leave out
-  nets that clock a register file, keep to the leaf radius or give a far register a buffer of its
-  own, and count a register whose reset comes from a port, as sign-off's check does
-  (runs/top-column-registers.rst).
-- Partition pin slew: 320.9 ps against 320 ps at SS on `u_slice3/hdr_msg[102]`, whose driver the
-  routed SLVT step keeps in its flavour for the partitions' hold floor; it needs a stronger driver
-  or a buffer and its net routed again.
-- The revision's top (the same routed top with the revision's slice views) misses hold by 0.3 ps at
-  FF on one path, from the message repeater's `west_msg[224]` into slice 1's `hdr_msg[224]`, and
-  fails the same clock items.
+- The top is not built on the mended partitions yet, so the top's sign-off, the flat timing (now
+  with hold at SS as well as FF), the scan shift of the top, the revision's top and both revisions'
+  hand-off views are open. The top's flow now takes every register in an output port's fan-in as a
+  port register (the worst path to an output had named one register and missed the pixel links'
+  reset leaves and the synchronizer that gated `cmd_ready`), hooks a late one only to a net within
+  the leaf radius, and never to a net that clocks a register file or a partition. On the top built
+  before the mends these had given the clocks check's two misses (62.0 ps against 47.2 ps after the
+  port registers' mean, and 68.7 ps of clock slew against 60 ps on two hooked registers) and the
+  top's SRAM read-clock leads of 61.4, 5.8 and 23.8 ps (runs/top-column-registers.rst).
+- Partition pin slew: on the top built before the mends, 320.9 ps against 320 ps at SS on
+  `u_slice3/hdr_msg[102]`, whose driver the routed SLVT step keeps in its flavour for the
+  partitions' hold floor.
+- The slice's payload buffer clock leads its writers by 60.2 ps at SS, 0.2 ps over the plan's 60 ps
+  (the tree stage read 58.8 ps). The slice's sign-off passes, so its timing holds with that lead.
+- The revision's slice (the mode-11 ECO on the routed slice) is being rebuilt on the mended slice;
+  its figures above are from the slice before the mends.
+- Two mutant survivors of the top's draw are answered by argument rather than by a test
+  (runs/issue-mends-build.rst): one is exactly unobservable, the other (`fbd_word_release`'s owed
+  count) rests partly on a hand argument. The checks that catch two others, and the same-cycle rows
+  of the hits case, sit at their timing margins.
+- The aligner's worst case is bounded in port cycles a superblock and in latency, not proven for
+  every write pattern; its 128-cycle result rests on the measured cases.
+- Clocks below their rated frequency, which the integration notes now allow at any ratio, have not
+  been simulated: the bench scales both clocks together.
 - Sign-off's design check refuses a bench that reaches inside the design, so the Gray coding of
   the crossing FIFOs' pointers is checked by our own `make gray-check` rather than in the judged
   bench (tried again with sign-off 1.6d, same refusal).
@@ -184,9 +185,6 @@ Each miss also stands in signoff/pending with its figure.
   3 h 20 min on this build, of which detailed routing took 2 h 5 min at fourteen threads; its
   sign-off about 50 min), over the five-hour target. It runs the partitions' sign-offs and the
   revision's slice beside the top's build (commit da2c611).
-- The hand-off views of both revisions were written again from this top and the rebuilt
-  partitions, with both manifests, and `make handoff-check` gives HANDOFF VIEW CHECK PASS for
-  each; they carry the top's open items above.
 - The locked limits count each register file at its Liberty power plus 2 mW (7.5 mW in all),
   where the specification asks to take 2 mW. The top's IR check passes at 7.5 mW, so no row is
   pending for it.
