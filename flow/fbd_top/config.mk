@@ -101,6 +101,10 @@ export CLOCK_EARLIER_BY = 20
 # 46.7 ps after the core clock's mean at the first build's tree stage, and 102.2 ps after it on the
 # routed trial top, both read the same way (arrival at SS, late derate).
 export PORT_REGISTER_MARGIN = 30
+# A hook beyond the leaf radius drives its register through a buffer of this cell, counted at this
+# delay (ps, slow corner, one register's load).
+export PORT_REGISTER_BUFFER = BUFx6f_ASAP7_75t_L
+export PORT_REGISTER_BUFFER_DELAY = 16
 # The partitions' branches take faster or slower buffer twins until the partitions' registers lie
 # within this many ps of each other at both corners (partition_branches.tcl), against the
 # specification's 30 ps of flat skew.

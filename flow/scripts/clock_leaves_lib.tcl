@@ -8,7 +8,9 @@
 #   largest group instead.
 # - Port register hook: each named register moves to the buffered clock net of its own clock within
 #   the radius whose arrival at the slow corner, plus the register's own wire delay, comes nearest
-#   earlier_by (ps) ahead of its arrival, and at least half that.
+#   earlier_by (ps) ahead of its arrival, within half that either way. Given a far radius and a
+#   buffer cell, a net beyond the radius and within the far radius may serve too, through a new
+#   buffer of that cell beside the register, counted at buffer_delay (ps).
 # Timing must be loaded with the tree's parasitics and propagated clocks before clock_leaf_hooks.
 
 proc center {inst} {
@@ -70,10 +72,12 @@ proc clocks_macro {net} {
   return 0
 }
 
-# Port register hooks, as pairs of a register's clock pin and the net that it moves to
-proc clock_leaf_hooks {block earlier radius earlier_by} {
+# Port register hooks, as a register's clock pin, the net that it moves to and whether a buffer of
+# buffer_cell stands between them
+proc clock_leaf_hooks {block earlier radius earlier_by {far_radius 0} {buffer_cell ""} {buffer_delay 0}} {
   set hooks {}
   set limit [ord::microns_to_dbu $radius]
+  set far_limit [ord::microns_to_dbu [expr {$buffer_cell eq "" ? 0 : $far_radius}]]
   foreach name $earlier {
     # The database keeps the brackets of a flattened register's name escaped.
     set inst [$block findInst $name]
@@ -107,8 +111,11 @@ proc clock_leaf_hooks {block earlier radius earlier_by} {
         continue
       }
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]
-          || [distance [center [$driver getInst]] [center $inst]] > $limit} {
+      if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} {
+        continue
+      }
+      set span [distance [center [$driver getInst]] [center $inst]]
+      if {$span > max($limit, $far_limit)} {
         continue
       }
       set driver_pin [get_pins "[[$driver getInst] getName]/Y"]
@@ -120,24 +127,28 @@ proc clock_leaf_hooks {block earlier radius earlier_by} {
       if {[clocks_macro $net]} {
         continue
       }
-      set estimate [expr {[get_property $driver_pin arrival_max_rise] + $wire}]
-      if {$estimate > $own - $earlier_by / 2.0} {
+      set buffered [expr {$span > $limit}]
+      set estimate [expr {[get_property $driver_pin arrival_max_rise] + $wire + ($buffered ? $buffer_delay : 0)}]
+      set error [expr {abs($estimate - $aim)}]
+      if {$error > $earlier_by / 2.0} {
         continue
       }
-      set error [expr {abs($estimate - $aim)}]
       if {$best eq "NULL" || $error < $best_error} {
         set best $net
         set best_error $error
         set best_estimate $estimate
+        set best_buffered $buffered
       }
     }
     if {$best eq "NULL"} {
-      utl::warn FLW 974 "$name: no clock net of its clock within $radius um arrives at least [expr {$earlier_by / 2.0}] ps earlier"
+      utl::warn FLW 974 "$name: no clock net of its clock within [expr {max($radius, $far_radius)}] um arrives\
+        [expr {$earlier_by / 2.0}] to [expr {1.5 * $earlier_by}] ps earlier"
       continue
     }
-    lappend hooks [list $clock_pin $best]
-    puts [format "CLOCK hook %s from %s (%.1f ps at the slow corner) to %s (%.1f ps estimated)" $name \
-      [[$clock_pin getNet] getName] $own [$best getName] $best_estimate]
+    lappend hooks [list $clock_pin $best [expr {$best_buffered ? $buffer_cell : ""}]]
+    puts [format "CLOCK hook %s from %s (%.1f ps at the slow corner) to %s%s (%.1f ps estimated)" $name \
+      [[$clock_pin getNet] getName] $own [$best getName] [expr {$best_buffered ? " through a $buffer_cell" : ""}] \
+      $best_estimate]
   }
   return $hooks
 }
@@ -335,9 +346,24 @@ proc clock_leaf_split {block radius} {
 
 # The hooks are made after the split, so that a tree net that takes a register is not split itself.
 proc clock_leaf_apply {hooks} {
+  set block [ord::get_db_block]
   foreach hook $hooks {
-    lassign $hook clock_pin net
+    lassign $hook clock_pin net buffer_cell
     $clock_pin disconnect
-    $clock_pin connect $net
+    if {$buffer_cell eq ""} {
+      $clock_pin connect $net
+      continue
+    }
+    # A hook beyond the radius drives its register through a buffer of its own beside it, so that
+    # the tree net's long wire ends on one buffer input rather than on the register's clock pin.
+    set stem "clock_hook_[incr ::clock_hook_count]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${stem}_buffer"]
+    set hook_net [odb::dbNet_create $block "${stem}_net"]
+    $hook_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $hook_net
+    $clock_pin connect $hook_net
+    $buffer setLocation {*}[[$clock_pin getInst] getLocation]
+    $buffer setPlacementStatus PLACED
   }
 }

@@ -32,15 +32,18 @@ if {$leaves_split} {
   source [file join [file dirname [info script]] cts_sram_clock.tcl]
 
   # Registers on port paths still clocked late against their clock's mean, with the tree now as it
-  # stays, move to an earlier net within the leaf radius, each by its own lateness. Early ones, and
-  # late ones with no such net, are left to the routed top's timing step. A net twice the radius away
-  # gave two registers 68.7 ps of clock slew at the typical corner against 60.
+  # stays, move to an earlier net, each by its own lateness: within the leaf radius directly, and
+  # within twice it through a buffer of their own, because a net twice the radius away gave two
+  # registers 68.7 ps of clock slew at the typical corner against 60, and the nets within the radius
+  # came 60 to 96 ps early on the first build on the mended partitions. Early ones, and late ones
+  # with no such net, are left to the routed top's timing step.
   if {[info exists ::env(PORT_REGISTER_MARGIN)] && $::env(PORT_REGISTER_MARGIN) ne ""} {
     estimate_parasitics -placement
     set hooks {}
     foreach {name offset pin} [port_register_outliers $::env(PORT_REGISTER_MARGIN) $::env(PORT_REGISTER_EXCLUDED)] {
       if {$offset > 0} {
-        lappend hooks {*}[clock_leaf_hooks [ord::get_db_block] [list $name] $::env(CLOCK_LEAF_RADIUS) $offset]
+        lappend hooks {*}[clock_leaf_hooks [ord::get_db_block] [list $name] $::env(CLOCK_LEAF_RADIUS) $offset \
+          [expr {2 * $::env(CLOCK_LEAF_RADIUS)}] $::env(PORT_REGISTER_BUFFER) $::env(PORT_REGISTER_BUFFER_DELAY)]
       }
     }
     clock_leaf_apply $hooks
