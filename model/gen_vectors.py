@@ -636,6 +636,26 @@ PACED_ORDER = protection_order(8, 2) + protection_order(32, 4) + [(8, 7), (8, 9)
 SET26_LAYER = 6
 SET26_ORDER = protection_order(2, 2)
 
+# Layer 0 puts a row at index 401280, where bits 17 and 18 of the index are set, so that a fill
+# entry that dropped a key bit would install a wrong tag. From x 8 to 80 each request hits the
+# group that the one before prefetched, and those prefetches pass through every fill table entry.
+# Group 8 then shares its sets with group 0 in the other way, and a hit on group 0 makes group 8
+# the older. The miss on group 16 must evict group 8 there, so that the next request hits group 0.
+# Pairs of requests in one group, a miss and then a hit, put demand fills in every entry, the hit
+# at x 280 moving them to the other parity. The last five requests hit prefetched groups, which
+# makes the section's fills a multiple of 8 and leaves the later sections' entries where they
+# were. The pitch puts the next-row pair in sets 32 to 47, away from the groups under test. The
+# section follows the narrow request, whose fills would otherwise end the list, where the bench
+# compares no fill beyond the last.
+FAR_LAYER = 0
+FAR_PITCH = 1056
+FAR_Y = 380
+FAR_WIDTH = 416
+FAR_ORDER = [(8 * n, FAR_Y) for n in range(11)] + [(0, FAR_Y), (128, FAR_Y), (0, FAR_Y)] \
+    + [(x + dx, FAR_Y) for x in (200, 224, 248, 272) for dx in (0, 1)] + [(280, FAR_Y)] \
+    + [(x + dx, FAR_Y) for x in (296, 320, 344, 368) for dx in (0, 1)] \
+    + [(x, FAR_Y) for x in range(376, 416, 8)]
+
 # On a pitch of 4 the next row of index 1048 lies in its own group 131, and the group after that
 # is the next group, so neither next-row group is fetched.
 NARROW_PITCH = 4
@@ -684,6 +704,12 @@ def case_hits(case):
                     free_header_low(case, 0, 2, PACED_PITCH, 2, PACED_PITCH), 0x4000)
     set26.reserve_window(0, 2, PACED_PITCH, 2, "set-26 headers")
 
+    far_first = FAR_Y * FAR_PITCH
+    far_words = ((far_first + FAR_PITCH + FAR_WIDTH - 1) | 7) + 9 - far_first
+    far_low = (case.memory.free_range(far_words, 8, 0, 0x4000) - far_first) & 0xFFFF
+    far = Surface(case, FAR_LAYER, FAR_PITCH, FORMAT_RGBA8888, random_qtable(rng), far_low, 0x4000)
+    far.reserve_window(0, FAR_Y, FAR_WIDTH, 1, "far-row headers")
+
     def put(x, y):
         paced.put(x, y, pool[(7 * x + 13 * y) % len(pool)])
 
@@ -710,6 +736,10 @@ def case_hits(case):
         case.request(paced.layer, x, y, idle=PACED_IDLE)
     narrow.put(*NARROW_REQUEST, pool[0])
     case.request(narrow.layer, *NARROW_REQUEST, idle=PACED_IDLE)
+    far.configure(idle=PACED_IDLE)
+    for x, y in FAR_ORDER:
+        far.put(x, y, pool[(3 * x // 8 + 1) % len(pool)])
+        case.request(far.layer, x, y, idle=PACED_IDLE)
     case.paced_commands = len(case.commands)
 
     for n, (x, y) in enumerate(TABLE_FULL_ORDER):

@@ -345,6 +345,15 @@ class HeaderFills(unittest.TestCase):
         self.cache.invalidate()
         self.assertEqual(self.request(9, 2), (False, [51, 52, 76, 77]))
 
+    def test_hit_makes_the_other_way_the_victim(self):
+        # Group 0 and group 8 share sets 0 to 7, and the hit on group 0 leaves group 8 to go
+        self.PITCH = 96
+        for x in (0, 64, 0):
+            self.request(x, 0)
+        self.request(128, 0)
+        self.assertEqual(self.request(0, 0)[0], True)
+        self.assertEqual(self.request(64, 0)[0], False)
+
     def test_error_beat_keeps_the_group_out(self):
         self.cache = HeaderCacheModel(lambda address: address == self.BASE + 8 * 52 + 3)
         self.request(8, 2)
