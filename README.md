@@ -162,10 +162,12 @@ Each miss also stands in signoff/pending with its figure.
   (the tree stage read 58.8 ps). The slice's sign-off passes, so its timing holds with that lead.
 - The revision's slice (the mode-11 ECO on the routed slice) is being rebuilt on the mended slice;
   its figures above are from the slice before the mends.
-- Two mutant survivors of the top's draw are answered by argument rather than by a test
-  (runs/issue-mends-build.rst): one is exactly unobservable, the other (`fbd_word_release`'s owed
-  count) rests partly on a hand argument. The checks that catch two others, and the same-cycle rows
-  of the hits case, sit at their timing margins.
+- Mutant survivors answered by argument rather than by a test: two of the top's draw
+  (runs/issue-mends-build.rst) and eight of the partitions' draws (runs/bench-assertions.rst). Five
+  change no output. Three of the slice's (the fourth word freed in a cycle, the window's back-move
+  check, the even context's bypass) only move pixel timing inside the 128-cycle bound and are
+  still uncaught, and the owed-count argument for `fbd_word_release` is by hand. The checks that
+  catch two of the top's, and the same-cycle rows of the hits case, sit at their timing margins.
 - The aligner's worst case is bounded in port cycles a superblock and in latency, not proven for
   every write pattern; its 128-cycle result rests on the measured cases.
 - Clocks below their rated frequency, which the integration notes now allow at any ratio, have not
