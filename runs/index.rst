@@ -803,6 +803,16 @@ tool's lines, the diagnosis and what followed.
      - pass
      - cells 4,558.6
      - issue-mends-build
+   * - mode-11 revision's slice, ECO on the mended slice, full sign-off
+     - fbd_slice_eco
+     - sign-off (SIGNOFF PASS)
+     - +4.6
+     - 0.0
+     - +6.5
+     - 0
+     - pass
+     - cells 4,598.5
+     - issue-mends-build
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

@@ -185,6 +185,14 @@ setup +5.7 ps, hold +6.1 ps, 34,644 cells after synthesis.
      - pass
      - pass
 
+The mode-11 revision's slice (``make eco-synth eco-slice`` at four threads on the mended slice):
+427 gates and 2 flops added, 0 moved, 121 resized, 42 removed, 429 cells added or moved against 702
+allowed; its routed setup step took setup from -30.2 to +4.6 ps in four rounds of SLVT twins.
+Its sign-off (``signoff/fbd_slice_eco.toml`` inside the patched copy) first failed ``frozen``
+because an exception for placement repair buffers of the old cones matched no change on this ECO,
+which swept none, and ``record`` on the previous revision's figures. With the exception removed
+and the figures recorded: SIGNOFF PASS, setup +4.6 ps, hold +6.5 ps, and ``make eco-scan`` passes.
+
 The slice's payload buffer leads its writers by 60.2 ps, 0.2 ps over the plan's 60 ps. Figures from
 ``signoff run`` at each level, ``make -f flow/Makefile LEVEL-targets``, ``LEVEL-check`` on the
 repair variant, ``flow/scripts/clock_report.tcl`` on each final database, and
@@ -193,8 +201,8 @@ repair variant, ``flow/scripts/clock_report.tcl`` on each final database, and
 Open
 ====
 
-- The top, the flat timing, the scan shift of the new top, the revision's slice and top, and the
-  hand-off views are not built on these partitions yet.
+- The top, the flat timing, the scan shift of the new top, the revision's top and the hand-off
+  views are not built on these partitions yet.
 - Two mutant survivors of the top's draw stand with arguments rather than tests.
   ``fbd_field_request.sv:183``, ``req_room[0]`` stuck at 1, cannot be seen: the room is W bytes
   less ``8 off + lead_bits`` with ``lead_bits`` 0, 52 or 116, so bit 0 is 0 whenever it is loaded,

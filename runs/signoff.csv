@@ -33,24 +33,6 @@ fbd_slice,setup_slack_ns,0.005747
 fbd_slice,synth_cells,34644
 fbd_slice,timed_endpoints,18394
 fbd_slice,wire_length_um,223754
-fbd_slice_eco,bench_cycles,34800
-fbd_slice_eco,bench_pixels_per_kcycle,8000
-fbd_slice_eco,bench_superblock_cycles,128
-fbd_slice_eco,bench_window_end_ns,17224
-fbd_slice_eco,bench_window_start_ns,1767
-fbd_slice_eco,cell_area_um2,4572.2
-fbd_slice_eco,core_area_um2,15071.8
-fbd_slice_eco,die_area_um2,15456
-fbd_slice_eco,eco_disturbance_pct,1.39958
-fbd_slice_eco,excepted_endpoints,0
-fbd_slice_eco,exceptions,2
-fbd_slice_eco,hold_slack_ns,0.005928
-fbd_slice_eco,period_ns,0.9434
-fbd_slice_eco,power_mw,28.9844
-fbd_slice_eco,setup_slack_ns,0.004282
-fbd_slice_eco,synth_cells,33813
-fbd_slice_eco,timed_endpoints,18054
-fbd_slice_eco,wire_length_um,259689
 fbd_top,bench_cycles,34800
 fbd_top,bench_pixels_per_kcycle,8000
 fbd_top,bench_superblock_cycles,128
@@ -69,6 +51,24 @@ fbd_top,setup_slack_ns,0.010204
 fbd_top,synth_cells,17067
 fbd_top,timed_endpoints,28386
 fbd_top,wire_length_um,650958
+fbd_slice_eco,bench_cycles,34800
+fbd_slice_eco,bench_pixels_per_kcycle,8000
+fbd_slice_eco,bench_superblock_cycles,128
+fbd_slice_eco,bench_window_end_ns,17224
+fbd_slice_eco,bench_window_start_ns,1767
+fbd_slice_eco,cell_area_um2,4598.5
+fbd_slice_eco,core_area_um2,15071.8
+fbd_slice_eco,die_area_um2,15456
+fbd_slice_eco,excepted_endpoints,0
+fbd_slice_eco,exceptions,2
+fbd_slice_eco,hold_slack_ns,0.006467
+fbd_slice_eco,period_ns,0.9434
+fbd_slice_eco,power_mw,29.9386
+fbd_slice_eco,setup_slack_ns,0.004556
+fbd_slice_eco,synth_cells,34360
+fbd_slice_eco,timed_endpoints,18402
+fbd_slice_eco,wire_length_um,229720
+fbd_slice_eco,eco_disturbance_pct,1.2075
 fbd_top_eco,bench_cycles,34800
 fbd_top_eco,bench_pixels_per_kcycle,8000
 fbd_top_eco,bench_superblock_cycles,128

@@ -95,10 +95,8 @@ except = [
   "u_field_decode/g_ctx[1].midpoint_q$_DFF_P_",
   # synthesized gates of the old cones, swept by the ECO once they drive nothing
   "u_*/_*_",
-  # placement repair buffers of the old cones, swept with them
-  "*place*",
 ]
-reason = "the clock tree gains the two new midpoint registers, u_field_decode.g_ctx[0].midpoint_q and g_ctx[1].midpoint_q, on the clock leaves of their neighbours; the placement loses the synthesized gates and placement repair buffers of the old cones, which the ECO sweeps once they drive nothing. The sweep removes cells and moves none, which the goal on cells_moved holds"
+reason = "the clock tree gains the two new midpoint registers, u_field_decode.g_ctx[0].midpoint_q and g_ctx[1].midpoint_q, on the clock leaves of their neighbours; the placement loses the synthesized gates of the old cones, which the ECO sweeps once they drive nothing. The sweep removes cells and moves none, which the goal on cells_moved holds"
 
 # Disturbance of the ECO: no cell of the base revision moves, and cells added or moved stay under
 # 2% of the slice's instances

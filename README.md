@@ -22,8 +22,10 @@ raster row's first group before the row was through it, and a fabric reset dropp
 part way into a core cycle. The bench checks each, and each check fails on the RTL before the
 mends. Both partitions were then built again from the committed files, and each full `signoff run`
 gives SIGNOFF PASS: slice setup +5.7 ps and hold +6.1 ps at 45.7% utilization, header unit +3.8 ps
-and +5.0 ps at 51.9%. The top, the flat timing across the hierarchy, the mode-11 revision's top and
-the hand-off views are not yet built on these partitions. The figures of the top and of the
+and +5.0 ps at 51.9%. The mode-11 revision's slice, made by the scripted ECO on the new slice, gives
+SIGNOFF PASS too (429 cells added against 702 allowed, setup +4.6 ps, hold +6.5 ps). The top, the
+flat timing across the hierarchy, the mode-11 revision's top and the hand-off views are not yet
+built on these partitions. The figures of the top and of the
 revision in the table below are from the top built before the mends (flow of commit 3d5b8f6, on the
 previous partitions, runs/top-column-registers.rst), which signed off with SIGNOFF FAIL on its
 clocks check. Release 1.0 (doc/release-1.0.rst) went out with an earlier top and its items open.
@@ -44,10 +46,9 @@ datapaths (runs/issue-mends-build.rst). The mode-11 revision still goes through 
 
 Partition figures are from full `signoff run`s of the partitions built on the mended RTL (commit
 09922f7 and its sources; setup at SS with 5% OCV and 30 ps uncertainty, hold at each corner,
-extracted parasitics; runs/issue-mends-build.rst). Rows that name commit 3d5b8f6 are from the top
-built before the mends on the previous partitions (runs/top-column-registers.rst), and rows that
-name commit 6defb92 from the revision's slice of that build (runs/partitions-rebuild.rst); neither
-is yet built on the mended RTL. SRAM paths rest on the typical-only SRAM Liberty with a 10% derate,
+extracted parasitics; runs/issue-mends-build.rst), and of the revision's slice made by the scripted
+ECO on the mended slice. Rows that name commit 3d5b8f6 are from the top built before the mends on
+the previous partitions (runs/top-column-registers.rst), which is not yet built on the mended RTL. SRAM paths rest on the typical-only SRAM Liberty with a 10% derate,
 so they are estimates.
 
 | target | specification | measured | run |
@@ -55,7 +56,7 @@ so they are estimates.
 | core clock, slice | 943.4 ps at SS with OCV | setup +5.7 ps, hold +6.1 ps | slice sign-off, commit 09922f7 |
 | core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off, commit 09922f7 |
 | core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +10.2 ps, hold +2.9 ps; the revision's top misses hold by 0.3 ps on one path | sign-off, top timing variant, flow of commit 3d5b8f6 (before the mends) |
-| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +4.3 ps, hold +5.9 ps | revision's slice, commit 6defb92 (before the mends) |
+| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +4.6 ps, hold +6.5 ps | revision's slice sign-off, the ECO on the mended slice |
 | flat timing across the hierarchy | as above; hold at SS and FF | setup +10.2 ps at SS (func), +519.9 ps (shift); hold +0.3 ps at FF in both modes, SS not checked then | `make flat-timing`, top of flow commit 3d5b8f6 (before the mends) |
 | flat skew between partitions | 30 ps | 13.4 ps at SS, 19.1 ps at FF | `make clock-report`, top of flow commit 3d5b8f6 (before the mends) |
 | SRAM clock leads | 40 to 60 ps (plan) | at SS: header unit 42.1 to 52.3 ps; slice 45.4 to 60.2 ps, the payload buffer 0.2 ps over (miss, see open items); the top's not yet read on this build | flow/scripts/clock_report.tcl on each partition's final database (`make clock-report` also needs the top) |
@@ -74,13 +75,13 @@ so they are estimates.
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
 | static IR drop | 3% (2% top, 1% partitions) | partitions pass sign-off's ir; top 1.968% (13.8 mV) with each register file at 7.5 mW (before the mends) | sign-off; grid trials in runs/top-power-grid.rst |
 | DRC, LVS | no class of error beyond a stock block's | both partitions pass | partitions' sign-off |
-| ECO disturbance | under 2% of the slice's instances | 491 cells added, 0 moved (1.40%) | revision's slice, commit 6defb92 (before the mends) |
+| ECO disturbance | under 2% of the slice's instances | 429 cells added, 0 moved (1.21%) | revision's slice sign-off, the ECO on the mended slice |
 | size, slice | about 22,000 cells | 34,644 after synthesis | slice sign-off |
 | size, header unit | about 19,000 cells | 25,440 after synthesis | header unit sign-off |
 | size, top's own logic | about 10,000 cells | 17,060 with the four register files (before the mends) | top placement record |
 | bench coverage | 90% of lines and branches | passes at every level | sign-off at each level |
 | mutants | 85% of 30, 70% of 20 in control | passes at every level; survivors and their answers in runs/bench-assertions.rst and runs/issue-mends-build.rst | sign-off at each level |
-| scan chains | four a partition | both partitions shift clean on all four chains | `tests/scan/scan_shift.sh` per partition |
+| scan chains | four a partition | both partitions and the revision's slice shift clean on all four chains | `tests/scan/scan_shift.sh` per partition, `make eco-scan` |
 
 ## Using the repository
 
@@ -160,8 +161,6 @@ Each miss also stands in signoff/pending with its figure.
   partitions' hold floor.
 - The slice's payload buffer clock leads its writers by 60.2 ps at SS, 0.2 ps over the plan's 60 ps
   (the tree stage read 58.8 ps). The slice's sign-off passes, so its timing holds with that lead.
-- The revision's slice (the mode-11 ECO on the routed slice) is being rebuilt on the mended slice;
-  its figures above are from the slice before the mends.
 - Mutant survivors answered by argument rather than by a test: two of the top's draw
   (runs/issue-mends-build.rst) and eight of the partitions' draws (runs/bench-assertions.rst). Five
   change no output. Three of the slice's (the fourth word freed in a cycle, the window's back-move
