@@ -193,6 +193,9 @@ because an exception for placement repair buffers of the old cones matched no ch
 which swept none, and ``record`` on the previous revision's figures. With the exception removed
 and the figures recorded: SIGNOFF PASS, setup +4.6 ps, hold +6.5 ps, and ``make eco-scan`` passes.
 
+``signoff run --release`` on the same databases: SIGNOFF PASS with 29 checks for the slice, the
+header unit and the revision's slice.
+
 The slice's payload buffer leads its writers by 60.2 ps, 0.2 ps over the plan's 60 ps. Figures from
 ``signoff run`` at each level, ``make -f flow/Makefile LEVEL-targets``, ``LEVEL-check`` on the
 repair variant, ``flow/scripts/clock_report.tcl`` on each final database, and

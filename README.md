@@ -140,8 +140,9 @@ views that `make handoff` builds for each, whose manifests are in runs/. `signof
 failed for the release's top (commit d9b7776) and the revision's top on the four top items that
 the release listed as open (hold, slew, clocks and IR drop), and on nothing else. The RTL has
 changed since (see Status), so the release's views and the manifests in runs/ are of the RTL before
-the mends, and no release run has been made on the mended RTL. A clean `make signoff` was not timed
-for this release.
+the mends. On the mended RTL, `signoff run --release` gives SIGNOFF PASS (29 checks each) for
+`fbd_slice`, `fbd_header` and the revision's slice; the top and the revision's top have had no
+release run, since they are not built yet. A clean `make signoff` was not timed for this release.
 
 ## Open items
 
