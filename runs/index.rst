@@ -813,6 +813,16 @@ tool's lines, the diagnosis and what followed.
      - pass
      - cells 4,598.5
      - issue-mends-build
+   * - top on the mended partitions, tree stage with buffered hooks, global route
+     - fbd_top
+     - global route
+     - -15.8
+     - -38.6
+     - +12.4
+     - 0 after extra iterations
+     - n/a
+     - 707,776 um of wire
+     - issue-mends-build
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

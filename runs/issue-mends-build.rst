@@ -201,6 +201,28 @@ The slice's payload buffer leads its writers by 60.2 ps, 0.2 ps over the plan's 
 repair variant, ``flow/scripts/clock_report.tcl`` on each final database, and
 ``tests/scan/scan_shift.sh``.
 
+The top, first stages
+=====================
+
+The top was placed on the new partitions' views (ten threads) and its tree stage run twice.
+
+- First tree stage (flow of commit 09922f7): 75 port registers of the core clock, which counts the
+  pixel links' four reset leaves that the worst-path reading had missed. Within the leaf radius the
+  six late command-decoder registers found only nets 60 to 96 ps before the mean, and were hooked
+  to them. The run was stopped.
+- Second tree stage (commit 60aa449): a hook must land within half the register's lateness of the
+  mean, directly within the leaf radius or through a BUFx6f of its own within twice it. The six
+  registers and the core reset synchronizer's last stage took buffered hooks, estimated 30 to 34 ps
+  before the mean (``cmd_ready_q`` from 909.6 ps to 781.4 ps against a mean of 816.8 ps). The
+  pixel links' reset leaves, 11 to 19 ps over the step's 17.2 ps, found no net. Hold repair took
+  12,446 buffers, and the partition branches came to 6.0 ps at SS and 10.2 ps at FF.
+- Global route (ten threads): overflow cleared by the extra iterations, 707,776 um; after its
+  repairs setup -15.8 ps and hold +12.4 ps, with one slew violation. The worst setup path ends at
+  ``u_command_decoder/link_last_q[3]``, one of the hooked registers, whose data comes from slice 3's
+  link, so the hook moved it further than its input path allows.
+
+Detailed routing was not started in this session.
+
 Open
 ====
 
