@@ -1,5 +1,5 @@
 Decode stalls, header-cache eviction and cmd_ready: RTL mends and the partitions built again
-==========================================================================================
+============================================================================================
 
 Session of 2026-12-27, sign-off 1.6d. The build machine was replaced before the session, so every
 level is built from the committed files.
