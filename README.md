@@ -108,9 +108,9 @@ The flow's rules go by file dates. Before it makes anything, `flow/scripts/sourc
 every committed, unchanged file the date of the last commit that changed it, so a fresh checkout
 redoes a stage only where an input's content changed since the stage was made.
 
-The test command is `make ci`; a clean clone of commit 3d5b8f6 ran `.ci/run` with an empty HOME
-and a bare environment in about 20 minutes (17 checks passed) on the 15-core build machine, beside
-two sign-off runs.
+The test command is `make ci`; a clean clone of commit 0f4402c ran `.ci/run` with an empty HOME
+and a bare environment in about 10 minutes (17 checks passed) on the 15-core build machine, beside
+the top's global route.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
