@@ -109,8 +109,7 @@ every committed, unchanged file the date of the last commit that changed it, so 
 redoes a stage only where an input's content changed since the stage was made.
 
 The test command is `make ci`; a clean clone of commit 0f4402c ran `.ci/run` with an empty HOME
-and a bare environment in about 10 minutes (17 checks passed) on the 15-core build machine, beside
-the top's global route.
+and a bare environment in about 10 minutes (17 checks passed) on the 15-core build machine.
 
 Tools the project needs, all as installed on the build machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
