@@ -104,7 +104,9 @@ $(foreach level,$(LEVELS),$(eval $(call repair_rule,$(level))))
 # feed and its global route repairs slew after hold, the step starts from the route itself
 # (TOP_REPAIR = 0); with TOP_REPAIR = 1 it starts from the post-route repair above, whose hold
 # buffers on the return bus's long wires into slice 2 had left setup at -157.5 ps there
-# (runs/top-build-frozen-outline.rst).
+# (runs/top-build-frozen-outline.rst). Its port registers' clocks are judged from the mean of all the
+# clock's registers at each corner, the mean that sign-off's clocks check and the port budgets count
+# from (ROUTED_PORT_REGISTER_MEAN = all, flow/scripts/port_register_clocks.tcl).
 #
 # TOP CLOSURE
 # Between the route and the SLVT step, the closure stage (flow/scripts/top_closure.tcl, flow variant
@@ -129,10 +131,12 @@ fbd_top-closure: fbd_top-finish
 top_timing_source = $(call results,fbd_top,$(if $(filter 1,$(TOP_REPAIR)),repair,$(if $(filter 1,$(TOP_CLOSURE)),closure,base)))
 $(call results,fbd_top,timing)/6_final.odb: $(top_timing_source)/6_final.odb \
     $(ROOT)/flow/scripts/routed_slvt.tcl $(ROOT)/flow/scripts/slvt_critical.tcl \
-    $(ROOT)/flow/scripts/partition_branches.tcl $(ROOT)/flow/scripts/clock_leaves_lib.tcl
+    $(ROOT)/flow/scripts/partition_branches.tcl $(ROOT)/flow/scripts/clock_leaves_lib.tcl \
+    $(ROOT)/flow/scripts/port_register_clocks.tcl
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing \
 	  ROUTED_ODB=$(top_timing_source)/6_final.odb ROUTED_SPEF=$(top_timing_source)/6_final.spef ROUTED_HOLD_FLOOR=10 \
 	  ROUTED_PARTITION_SETUP_MARGIN=25 ROUTED_PARTITION_HOLD_FLOOR=20 ROUTED_PORT_REGISTER_MARGIN=5 \
+	  ROUTED_PORT_REGISTER_MEAN=all \
 	  run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_timing
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-6_report
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-gds

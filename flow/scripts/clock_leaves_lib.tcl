@@ -153,15 +153,13 @@ proc clock_leaf_hooks {block earlier radius earlier_by {far_radius 0} {buffer_ce
   return $hooks
 }
 
-# Registers on port paths clocked further from their clock's mean of such registers than the
-# sign-off's limit (5% of the period, at least 30 ps) less margin (ps), as a list of a register's
-# name, its arrival less the mean and its clock pin for each. The registers are those that paths
-# from an input port end at in a setup check, so that a reset synchronizer's recovery check does not
-# count, and every register in the fan-in of an output port. The worst path to an output names one
-# register only, and missed the pixel links' reset leaves and the synchronizer that gated cmd_ready.
-# The flow's constraints leave scan shift on, so the ports that sign-off's functional mode holds
-# (excluded, a list of name patterns) are left out.
-proc port_register_outliers {margin excluded} {
+# Registers on port paths, as a dictionary of each register's name and its clock pin. The registers
+# are those that paths from an input port end at in a setup check, so that a reset synchronizer's
+# recovery check does not count, and every register in the fan-in of an output port. The worst path
+# to an output names one register only, and missed the pixel links' reset leaves and the
+# synchronizer that gated cmd_ready. The flow's constraints leave scan shift on, so the ports that
+# sign-off's functional mode holds (excluded, a list of name patterns) are left out.
+proc port_registers {excluded} {
   set inputs {}
   set outputs {}
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
@@ -199,6 +197,14 @@ proc port_register_outliers {margin excluded} {
       }
     }
   }
+  return $registers
+}
+
+# Port registers clocked further from their clock's mean of such registers than the sign-off's
+# limit (5% of the period, at least 30 ps) less margin (ps), as a list of a register's name, its
+# arrival less the mean and its clock pin for each.
+proc port_register_outliers {margin excluded} {
+  set registers [port_registers $excluded]
   set arrivals {}
   dict for {name pin} $registers {
     dict lappend arrivals [get_name [lindex [get_property $pin clocks] 0]] [list $name [get_property $pin arrival_max_rise] $pin]

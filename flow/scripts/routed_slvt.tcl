@@ -177,7 +177,17 @@ if {$hold_floor ne "" && [sta::max_slew_violation_count] > 0} {
 # faster twin if the register is late, or its next slower one if early, for the last picoseconds,
 # and so does every buffer above it that clocks nothing else, as a reset leaf's own delay buffers
 # and repeaters. The tree stage moved the late ones to earlier nets already, where it found one.
-if {$hold_floor ne "" && [info exists ::env(ROUTED_PORT_REGISTER_MARGIN)]} {
+# With ROUTED_PORT_REGISTER_MEAN = all (the top's build), the offsets count from the mean of all the
+# clock's registers at each corner, as sign-off's do, and each buffer up the register's clock path
+# may take a twin (port_register_clocks.tcl).
+if {$hold_floor ne "" && [info exists ::env(ROUTED_PORT_REGISTER_MARGIN)]
+    && [info exists ::env(ROUTED_PORT_REGISTER_MEAN)] && $::env(ROUTED_PORT_REGISTER_MEAN) eq "all"} {
+  source [file join [file dirname [info script]] clock_leaves_lib.tcl]
+  source [file join [file dirname [info script]] port_register_clocks.tcl]
+  balance_port_register_clocks $::env(ROUTED_PORT_REGISTER_MARGIN) $::env(PORT_REGISTER_EXCLUDED) $setup_margin \
+    $hold_floor [list read_corners $spef]
+  report_round "port register clocks"
+} elseif {$hold_floor ne "" && [info exists ::env(ROUTED_PORT_REGISTER_MARGIN)]} {
   source [file join [file dirname [info script]] clock_leaves_lib.tcl]
   set flavours {R L SL}
   set swapped {}
