@@ -106,7 +106,12 @@ $(foreach level,$(LEVELS),$(eval $(call repair_rule,$(level))))
 # buffers on the return bus's long wires into slice 2 had left setup at -157.5 ps there
 # (runs/top-build-frozen-outline.rst). Its port registers' clocks are judged from the mean of all the
 # clock's registers at each corner, the mean that sign-off's clocks check and the port budgets count
-# from (ROUTED_PORT_REGISTER_MEAN = all, flow/scripts/port_register_clocks.tcl).
+# from (ROUTED_PORT_REGISTER_MEAN = all, flow/scripts/port_register_clocks.tcl). Hold buffers on paths
+# that still miss setup are tried one faster twin at a time (ROUTED_HOLD_BUFFER_TRIALS = 1), and a
+# path into or out of a partition keeps 15 ps of hold at the top: on pix0_ready into slice 0 the flat
+# timing read hold 11.3 ps below the top's sign-off (11.2 against 22.5 ps at FF, build of commit
+# c4bf726), so 15 ps keeps about 4 ps flat; setup there read 22.3 ps below the top's (-9.6 against
+# +12.7 ps at SS), so such a path is held to 30 ps of setup at the top.
 #
 # TOP CLOSURE
 # Between the route and the SLVT step, the closure stage (flow/scripts/top_closure.tcl, flow variant
@@ -135,8 +140,8 @@ $(call results,fbd_top,timing)/6_final.odb: $(top_timing_source)/6_final.odb \
     $(ROOT)/flow/scripts/port_register_clocks.tcl
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing \
 	  ROUTED_ODB=$(top_timing_source)/6_final.odb ROUTED_SPEF=$(top_timing_source)/6_final.spef ROUTED_HOLD_FLOOR=10 \
-	  ROUTED_PARTITION_SETUP_MARGIN=25 ROUTED_PARTITION_HOLD_FLOOR=20 ROUTED_PORT_REGISTER_MARGIN=5 \
-	  ROUTED_PORT_REGISTER_MEAN=all \
+	  ROUTED_PARTITION_SETUP_MARGIN=30 ROUTED_PARTITION_HOLD_FLOOR=15 ROUTED_PORT_REGISTER_MARGIN=5 \
+	  ROUTED_PORT_REGISTER_MEAN=all ROUTED_HOLD_BUFFER_TRIALS=1 \
 	  run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_timing
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-6_report
 	$(call orfs,fbd_top) $(call keep_synth,fbd_top) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=timing do-gds

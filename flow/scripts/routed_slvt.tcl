@@ -115,7 +115,48 @@ for {set round 1} {$hold_floor ne "" && $round <= 3} {incr round} {
         lappend buffers $inst
       }
     }
-    lappend plans [list $need $buffers $floor]
+    lappend plans [list $need $buffers $floor [$path pin]]
+  }
+  # With ROUTED_HOLD_BUFFER_TRIALS = 1 (the top's build), each hold buffer on such a path tries its
+  # next faster twin, one flavour at a time, timed on the extracted wires, until the path meets its
+  # margin; a trial stays only where the buffer's hold slack keeps the path's floor. The counts above
+  # had let a partition floor of 20 ps stop every swap on pix0_ready into slice 0 (+12.7 ps at the
+  # top and -9.6 ps flat on the build of commit c4bf726), where an LVT twin costs 2.4 ps at FF for
+  # 6.9 ps at SS, not the 5 ps the counts take for an SLVT one.
+  if {[info exists ::env(ROUTED_HOLD_BUFFER_TRIALS)] && $::env(ROUTED_HOLD_BUFFER_TRIALS)} {
+    set tried 0
+    foreach plan $plans {
+      lassign $plan need buffers floor endpoint
+      set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+      set margin [expr {[sta::time_sta_ui [$path slack]] + $need}]
+      foreach inst $buffers {
+        set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+        while {[sta::time_sta_ui [$path slack]] < $margin
+               && [regexp {^(.*)_ASAP7_75t_(R|L)$} [set master [get_property $inst ref_name]] -> stem flavour]} {
+          set twin ${stem}_ASAP7_75t_[dict get {R L L SL} $flavour]
+          replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+          read_corners $spef
+          incr tried
+          set hold [hold_slack_ps $inst]
+          set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+          if {$hold < $floor} {
+            replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            read_corners $spef
+            set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+            puts [format "ROUTED SLVT hold buffer %s kept as %s (hold %.1f ps with %s, floor %.1f)" \
+              [get_full_name $inst] $master $hold $twin $floor]
+            break
+          }
+          puts [format "ROUTED SLVT hold buffer %s takes %s: setup %.1f ps at %s, hold %.1f ps" [get_full_name $inst] \
+            $twin [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]] $hold]
+        }
+        if {[sta::time_sta_ui [$path slack]] >= $margin} {
+          break
+        }
+      }
+    }
+    report_round "hold buffer trials"
+    break
   }
   set swaps {}
   set taken {}
