@@ -285,13 +285,11 @@ abstract and SPEF are rebuilt from the same database and equal the base revision
 Figures
 =======
 
-The figures below come from ``make handoff`` and ``make handoff-check`` (commit 3fd0b80) on the
-final databases: the partitions' ``repair`` variant of commit 1bf3e12 and the top's ``timing``
-variant, the last stage of its build on those partitions (runs/top-rebuild-grid.rst). They are the ones to refresh after each
-rebuild. The base revision's run took about ten minutes with the partitions' layout sessions
-already made. The views of both revisions have since been written again from the rebuilt
-partitions and the top of flow commit 3d5b8f6 (runs/top-column-registers.rst), and both checks
-pass; the figures below were not read again from that run.
+The figures below come from ``make handoff`` and ``make handoff-check`` (base revision) on the
+final databases of the build on the mended RTL: the partitions' ``repair`` variant of commit
+09922f7 and the top's ``timing`` variant of flow commit 7592734 (runs/issue-mends-build.rst). The
+base revision's views took about seven minutes at three sessions of two threads. They are the
+figures to refresh after each rebuild.
 
 Insertion delay (ps), the late arrival of the rising edge at the clock pins from an ideal edge at
 the clock port, without on-chip variation and with routed parasitics, as in the timing models.
@@ -301,25 +299,26 @@ Each cell gives the earliest, the mean and the latest pin.
 ======================================  ===================  ===================  ===================
 pins                                    SS                   TT                   FF
 ======================================  ===================  ===================  ===================
-slice, 4256 flops                       214.8, 248.3, 262.0  167.8, 194.6, 206.1  141.4, 163.9, 175.2
-slice, 3 SRAMs                          189.9, 190.7, 192.0  149.0, 151.3, 155.6  125.3, 128.0, 133.6
-header unit, 4774 flops                 228.9, 248.3, 267.5  176.5, 192.1, 208.3  146.6, 160.3, 176.2
-header unit, 4 SRAMs                    202.3, 205.4, 208.9  155.4, 158.5, 161.3  128.6, 131.6, 134.1
-top ``clk_core``, 4834 flops            675.2, 739.2, 798.8  537.7, 598.2, 656.4  457.2, 517.1, 578.6
-top ``clk_core``, 4 register files      689.9, 696.2, 702.3  544.7, 551.0, 556.1  461.7, 467.9, 472.3
-top ``clk_fabric``, 431 flops           319.4, 329.5, 339.1  251.7, 262.5, 271.2  214.5, 225.7, 233.9
-top, ``u_header/clk``                   475.1                392.1                342.2
-top, ``u_slice0/clk``                   490.1                401.8                348.9
-top, ``u_slice1/clk``                   492.8                404.6                352.0
-top, ``u_slice2/clk``                   493.9                405.6                352.6
-top, ``u_slice3/clk``                   493.1                404.7                352.0
+slice, 4336 flops                       233.5, 256.8, 277.9  182.0, 200.2, 220.2  152.2, 167.8, 190.7
+slice, 3 SRAMs                          201.8, 207.1, 211.9  160.3, 162.4, 164.7  135.6, 136.3, 137.5
+header unit, 4778 flops                 228.9, 249.1, 280.7  176.7, 193.3, 216.1  146.8, 161.4, 182.2
+header unit, 4 SRAMs                    198.5, 199.4, 201.4  154.1, 155.5, 157.6  128.3, 130.0, 132.2
+top ``clk_core``, 4834 flops            728.8, 777.2, 897.7  580.2, 629.7, 729.5  495.2, 544.2, 633.4
+top ``clk_core``, 4 register files      761.6, 765.6, 769.8  611.6, 615.5, 619.0  525.3, 528.7, 531.5
+top ``clk_fabric``, 431 flops           322.2, 333.4, 359.2  253.4, 265.5, 287.5  215.7, 228.1, 248.0
+top, ``u_header/clk``                   573.0                465.7                399.9
+top, ``u_slice0/clk``                   555.4                467.1                416.4
+top, ``u_slice1/clk``                   559.8                460.2                400.2
+top, ``u_slice2/clk``                   554.5                459.4                403.3
+top, ``u_slice3/clk``                   555.3                455.6                395.8
 ======================================  ===================  ===================  ===================
 
 A partition's registers are reached at its pin's arrival plus its own insertion delay, so the
-slices' registers stand at about 705 to 756 ps at SS and the top's own reach 799 ps. The views'
-clock tree path arcs give exactly that: ``write_timing_model`` took the top's maximum from the partition pins
-alone, below its minimum, so each clock port's two arcs are written again from these arrivals,
-the partition pins with the partition's own arcs added (``flow/scripts/handoff_timing.tcl``).
+slices' registers stand at about 788 to 838 ps at SS, beside the top's own mean of 777 ps. The
+views' clock tree path arcs give exactly that: ``write_timing_model`` took the top's maximum from
+the partition pins alone, below its minimum, so each clock port's two arcs are written again from
+these arrivals, the partition pins with the partition's own arcs added
+(``flow/scripts/handoff_timing.tcl``).
 
 Timing views, from ``make handoff-check`` on the same views. Clock-to-output is at the tables'
 smallest load (1.44 fF), over every output. The clock tree path arcs are the rising edge's.
@@ -327,18 +326,18 @@ smallest load (1.44 fF), over every output. The clock tree path arcs are the ris
 ===========  ==================  ==================  ==================
 level        SS (ps)             TT (ps)             FF (ps)
 ===========  ==================  ==================  ==================
-slice        334.9 to 393.7      259.5 to 298.0      211.8 to 243.5
-header unit  329.9 to 457.2      246.5 to 345.0      198.4 to 281.5
-top          431.0 to 2035.4     333.2 to 1657.5     277.4 to 1420.2
+slice        355.3 to 454.7      268.1 to 338.0      217.4 to 272.1
+header unit  330.0 to 460.4      246.7 to 345.0      198.2 to 282.7
+top          425.9 to 1875.9     330.2 to 1467.1     276.0 to 1232.0
 ===========  ==================  ==================  ==================
 
 =================================  ===============  ===============  ===============
 clock tree path, min and max (ps)  SS               TT               FF
 =================================  ===============  ===============  ===============
-slice ``clk``                      182.7, 262.0     143.2, 206.1     120.4, 175.2
-header unit ``clk``                195.7, 267.5     150.4, 208.3     124.3, 176.2
-top ``clk_core``                   645.8, 798.8     515.1, 656.4     438.3, 578.6
-top ``clk_fabric``                 304.9, 339.1     241.1, 271.2     206.1, 233.9
+slice ``clk``                      195.2, 277.9     154.9, 220.2     131.1, 190.7
+header unit ``clk``                192.2, 280.7     149.1, 216.1     124.1, 182.2
+top ``clk_core``                   704.0, 897.7     565.0, 729.5     482.0, 633.4
+top ``clk_fabric``                 307.1, 359.2     242.5, 287.5     206.9, 248.0
 =================================  ===============  ===============  ===============
 
 Every clock-to-output and clock tree arc is ordered FF < TT < SS at every point of its table, the
@@ -350,7 +349,8 @@ each with VDD and VSS), with exactly the signal ports of its three timing views.
 lists 33 files, which all match (``HANDOFF VIEW CHECK PASS`` for both revisions).
 
 The ECO revision's views differ from these only in the slice and in the top's timing views, which
-read the ECO slice's: slice clock-to-output 334.7 to 394.4 ps at SS, top 434.4 to 1746.9 ps.
+read the ECO slice's: slice clock-to-output 355.3 to 453.6 ps at SS, top 425.9 to 1874.8 ps
+(``make handoff-check HANDOFF_REVISION=eco``: HANDOFF VIEW CHECK PASS, 33 files).
 
 The read-back of the views in OpenSTA as an integrator would do it (netlist, SS timing model, mode
 SDC and SS SPEF together) was made on the views of commit a1ef52a, where it gave sign-off's own
@@ -360,8 +360,11 @@ figures to 0.1 ps; it was not repeated on these views.
 Open items
 ==========
 
-Every miss of the design stands in ``signoff/pending`` with its figure, or fails the top's
-sign-off. The partitions and the ECO revision's slice are signed off; the top is not.
+Every level of the base revision and the revision's slice are signed off on the mended RTL
+(runs/issue-mends-build.rst). The revision's top passes every design check but fails sign-off's
+record check, because its power of 193.6 mW was compared with the previous top's recorded figure.
+Its new figures are recorded, and the run has not been repeated. ``signoff/pending`` lists no miss
+of the design's sign-off checks. The items below lie outside them.
 
 .. list-table::
    :header-rows: 1
@@ -370,17 +373,10 @@ sign-off. The partitions and the ECO revision's slice are signed off; the top is
    * - item
      - figure
      - run
-   * - top clocks
-     - one port register 62.0 ps after the core clock's mean at SS (47.2 allowed); clock slew
-       68.7 ps at TT on two registers (60 allowed); SRAM read-clock leads 5.8 to 61.4 ps against
-       the plan's 40 to 60
-     - sign-off and ``make clock-report``, top of flow commit 3d5b8f6
-   * - partition pin slew
-     - 320.9 ps against 320 ps on ``u_slice3/hdr_msg[102]`` at SS
-     - top, timing variant, flow commit 3d5b8f6
-   * - the revision's top, hold
-     - -0.3 ps at FF on one path into slice 1's ``hdr_msg[224]``
-     - ``make eco-top-signoff``
+   * - SRAM clock leads (plan, not a sign-off item)
+     - the slice's payload buffer 60.2 ps and the top's bank 3 register file write clock 63.6 ps at
+       SS, against the plan's 40 to 60
+     - ``make clock-report``, top of flow commit 7592734
    * - crossings inside the register files
      - not searched by sign-off; our own ``make gray-check`` holds the Gray coding of both FIFOs'
        pointers

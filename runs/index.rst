@@ -823,6 +823,46 @@ tool's lines, the diagnosis and what followed.
      - n/a
      - 707,776 um of wire
      - issue-mends-build
+   * - top on the mended partitions, detailed route and routed timing step (flow of commit 2f7a9f0), full sign-off
+     - fbd_top
+     - sign-off (SIGNOFF FAIL: clocks, port registers against the mean of all registers; electrical, a stale pending row)
+     - +13.3
+     - 0.0
+     - +11.0
+     - 0
+     - pass
+     - cells 5,041; 654,240 um of wire
+     - issue-mends-build
+   * - the same top, port register clocks from the mean of all registers (commit c4bf726), full sign-off
+     - fbd_top
+     - sign-off (SIGNOFF PASS); flat setup -9.6 ps on pix0_ready into slice 0
+     - +12.7
+     - 0.0
+     - +11.0
+     - 0
+     - pass
+     - cells 5,041
+     - issue-mends-build
+   * - the same top, hold buffer trials on partition paths (commit 7592734), full sign-off
+     - fbd_top
+     - sign-off (SIGNOFF PASS); FLAT PASS, setup +5.7 ps, hold +5.0 ps
+     - +14.8
+     - 0.0
+     - +11.0
+     - 0
+     - pass
+     - cells 5,041
+     - issue-mends-build
+   * - mode-11 revision's top on the top of record, full sign-off in the patched copy
+     - fbd_top_eco
+     - sign-off (SIGNOFF FAIL: record, power against the previous top's figure)
+     - +14.8
+     - 0.0
+     - +10.8
+     - 0
+     - pass
+     - cells 5,041
+     - issue-mends-build
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).

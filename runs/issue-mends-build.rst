@@ -201,8 +201,8 @@ The slice's payload buffer leads its writers by 60.2 ps, 0.2 ps over the plan's 
 repair variant, ``flow/scripts/clock_report.tcl`` on each final database, and
 ``tests/scan/scan_shift.sh``.
 
-The top, first stages
-=====================
+The top
+=======
 
 The top was placed on the new partitions' views (ten threads) and its tree stage run twice.
 
@@ -220,14 +220,84 @@ The top was placed on the new partitions' views (ten threads) and its tree stage
   repairs setup -15.8 ps and hold +12.4 ps, with one slew violation. The worst setup path ends at
   ``u_command_decoder/link_last_q[3]``, one of the hooked registers, whose data comes from slice 3's
   link, so the hook moved it further than its input path allows.
+- Detailed routing (fourteen threads, 1 h 51 min): 0 violations after the fourth pass, 654,240 um.
+  The final report read setup -1.9 ps and no slew or capacitance violation.
 
-Detailed routing was not started in this session.
+Three routed timing steps followed, each on the routed database in the flow variant ``timing``,
+each with Vt swaps only, so no cell moved and no wire changed.
+
+1. Flow of commit 2f7a9f0: setup 13.0 ps and hold 7.3 ps at the step's end. ``signoff run
+   signoff/fbd_top.toml``: SIGNOFF FAIL on two checks. ``electrical`` failed only because nothing
+   failed under the pending row for partition pin slew any more, so the row was removed. ``clocks``
+   failed on ``port_skew``: ``cmd_ready_q`` 50.3 ps before the mean at SS (49.3 ps at FF, 50.1 ps
+   at TT) against 47.2 ps, where the step had read it 25.6 ps before its mean. The step took its mean
+   over the 75 port registers. Sign-off takes it over all 4,834 registers of the clock, at the
+   midpoint of each one's early and late latency: 800.7 ps at SS, 31 ps above the port registers'
+   own mean. That is the mean the constraints' port budgets count from. Everything else passed,
+   drc included; setup +13.3 ps, hold +11.0 ps.
+2. Commit c4bf726: the step measures the port registers with the constraints' own
+   ``::clock_arrival::measure`` at both loaded corners. It then read ``cmd_ready_q`` at -50.4 ps
+   (SS) and -49.3 ps (FF), the pixel link 1 reset leaf at +71.4 ps (SS) and +57.6 ps (FF), each
+   within 0.1 ps of sign-off's figures. It walks each outlier's clock path up from its clock pin,
+   and each buffer takes its next slower or faster twin where that lowers the largest excess of any
+   port register over its limit. The two registers share the trunk above their branches. So
+   ``cmd_ready_q``'s hook buffer and its parent took RVT, the reset leaf's four buffers took SLVT,
+   and two trunk buffers took SLVT for both. The largest excess went from +24.2 ps to -1.2 ps.
+   Sign-off: SIGNOFF PASS with 29 checks, setup +12.7 ps and hold +11.0 ps.
+
+   ``make flat-timing`` on that top then failed setup at SS by 9.6 ps on 65 endpoints. All start at
+   ``pix0_ready``, pass eight RVT hold buffers and end at slice 0's link registers, with 11.2 ps of
+   flat hold at FF there. The top's sign-off read that pin at +12.7 ps setup and +22.5 ps hold,
+   because a partition's view leaves out its inner OCV. The step's hold-buffer counts assume 8 ps
+   gained and 5 ps lost a swap, straight to SLVT, and with a partition hold floor of 20 ps they let
+   no buffer change.
+3. Commit 7592734: each hold buffer on a path that misses its margin takes its next faster twin,
+   timed on the extracted wires, until the path meets the margin. A trial stays only where the
+   buffer keeps the path's hold floor. Paths at partitions are held to 30 ps of setup and 15 ps of
+   hold at the top, from the offsets above (flat read 22.3 ps lower for setup and 11.3 ps lower for
+   hold). Two of ``pix0_ready``'s hold buffers changed (+32.2 ps setup and +18.4 ps hold at the top)
+   and one of ``pix2_ready``'s. The step ended at setup 15.1 ps and hold 9.9 ps, with the port
+   registers 1.2 ps inside their limit. This is the top of record. ``signoff run
+   signoff/fbd_top.toml``: SIGNOFF PASS, 29 checks, setup +14.8 ps and hold +11.0 ps. Static IR
+   drop is 1.82% on VDD (12.8 mV) and 11.3 mV on VSS. Power is 192.3 mW with each partition at its
+   own run's figure, and the top has 16,969 cells after synthesis.
+
+On the top of record:
+
+- ``make flat-timing``: FLAT PASS. Functional mode: setup +5.7 ps at SS, hold +21.4 ps at SS and
+  +5.0 ps at FF. Shift mode: setup +553.6 ps, hold +21.4 ps and +5.0 ps. The worst flat hold lies
+  inside the header unit.
+- Scan shift (``tests/scan/scan_shift.sh fbd_top``): all 26 chains of the top shift clean.
+- ``make clock-report``:
+  - flat skew between partitions 14.3 ps at SS and 22.9 ps at FF, against 30 ps
+  - partition arrivals at SS 840.4 to 854.6 ps
+  - the return buffer's register-file clock leads at SS 42.5 to 63.6 ps. Bank 3's write clock,
+    at 63.6 ps, is over the plan's 60 ps. At FF they are 28.3 to 47.7 ps.
+  - the slice's payload buffer at 60.2 ps, as before
+- ``make targets``: TARGETS MET at every level. The top's SLVT share is 1.4%, its channels are
+  5.98 to 6.00 um, and its SRAM pins are on track 832 of 832.
+
+The mode-11 revision's top (``make eco-top``, then ``signoff/fbd_top_eco.toml`` inside the patched
+copy, which had to be laid again with ``make eco-tree`` once the pending row was removed) passed
+all 29 of its design checks. Those include frozen against the top of record, equivalence, slack
+(setup +14.8 ps, hold +10.8 ps), clocks and DRC. It gave SIGNOFF FAIL on ``record`` alone: power
+193.59 mW against 189.55 mW recorded from the previous top, outside the check's band of 3.79 mW.
+``make record`` then wrote this run's figures to runs/signoff.csv. The run was not repeated in
+this session, so the revision's top is not signed off on this build. The revision's header unit
+signs off inside the copy (SIGNOFF PASS).
 
 Open
 ====
 
-- The top, the flat timing, the scan shift of the new top, the revision's top and the hand-off
-  views are not built on these partitions yet.
+- The tree stage still hooks port registers towards the port registers' own mean, and the routed
+  step now measures them from the mean of all registers, as sign-off does. A tree stage that aims at
+  sign-off's mean would leave the routed step less to do. It was not built again in this session,
+  because that needs the tree, global route and detailed route again.
+- The return buffer's bank 3 write clock leads its writers by 63.6 ps at SS, 3.6 ps over the plan's
+  60 ps. Sign-off's timing of the register files passes with that lead.
+- No ``signoff run --release`` of the top or of the revision's top on this build. A release run of
+  the top was started, passed its first 24 checks and was stopped in its DRC for time, so it is no
+  release result.
 - Two mutant survivors of the top's draw stand with arguments rather than tests.
   ``fbd_field_request.sv:183``, ``req_room[0]`` stuck at 1, cannot be seen: the room is W bytes
   less ``8 off + lead_bits`` with ``lead_bits`` 0, 52 or 116, so bit 0 is 0 whenever it is loaded,
