@@ -286,6 +286,11 @@ all 29 of its design checks. Those include frozen against the top of record, equ
 this session, so the revision's top is not signed off on this build. The revision's header unit
 signs off inside the copy (SIGNOFF PASS).
 
+Flat timing of the revision, with the revision's slice netlist and SPEF in all four slices and the
+base header unit and top (``FLAT_SLICE=build/eco/tree/build/signoff/fbd_slice_eco
+flow/scripts/flat_timing.sh build/flat_timing_eco``): FLAT PASS. Functional mode: setup +11.2 ps
+at SS, hold +21.4 ps at SS and +5.0 ps at FF. Shift mode: setup +553.6 ps.
+
 Open
 ====
 

@@ -33,8 +33,9 @@ SIGNOFF PASS:
 | header unit | +3.8 ps | +5.0 ps | 51.9% |
 | top (flow of commit 7592734) | +14.8 ps | +11.0 ps | not a target at the top |
 
-Flat timing across the hierarchy passes at SS and FF in both modes. Scan shift passes through
-every chain of the slice, the header unit and the top.
+Flat timing across the hierarchy passes at SS and FF in both modes, with the base slice and with
+the revision's slice in all four places. Scan shift passes through every chain of the slice, the
+header unit and the top.
 
 The mode-11 revision's slice, made by the scripted ECO on the new slice, gives SIGNOFF PASS too:
 429 cells added against 702 allowed, setup +4.6 ps, hold +6.5 ps. The revision's top, the frozen
