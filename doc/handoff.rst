@@ -203,8 +203,9 @@ functional ports               94.3 to 660.4 (7000)       0 to 660.4 (7000)
 =============================  =========================  ===================================
 
 The latest arrival in shift mode, 70% of 10 ns, is in parentheses. Functional inputs arrive no
-earlier than 10% of the functional period in both modes, because they come from the top's
-registers across its wiring.
+earlier than 10% of the functional period in both modes. The top provides this by a register and
+its wiring, or for ``pix_ready``, which comes from the block's port through the reset gate, by hold
+padding that the top's sign-off checks.
 
 
 Power

@@ -306,9 +306,9 @@ Payload reads of different slices
 Back-pressure on one link
   The other links go on while their slices have work. Requests go to the slices in strict rotation
   and the header unit keeps requests in order. A held link takes six superblocks, one in each tile
-  buffer and four in its header slots (see the specification, section Header slots), so once its
-  slice holds six, the next request for it holds every later request, and the other links drain
-  and then wait.
+  buffer and four in its header slots, or seven when it is held at one of a superblock's last two
+  beats (see the specification, section Header slots), so once its slice holds them, the next
+  request for it holds every later request, and the other links drain and then wait.
   When the link is ready again all links resume. No beat is lost or reordered, and the AXI port
   and the return bus do not stall for it.
 
