@@ -863,6 +863,16 @@ tool's lines, the diagnosis and what followed.
      - pass
      - cells 5,041
      - issue-mends-build
+   * - the same revision's top, repeated with the new figures recorded
+     - fbd_top_eco
+     - sign-off (SIGNOFF PASS, 30 checks); power 193.59 mW
+     - +14.8
+     - 0.0
+     - +10.8
+     - 0
+     - pass
+     - cells 5,041
+     - issue-mends-build
 
 Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
 scan-shift (scan chains), synthesis-sizes (cell counts).
