@@ -125,7 +125,9 @@ module fbd_field_port
   // EXTRACTION
   // Byte i of the fields is byte (req_byte + i) mod 32 of the returning word, from the
   // first word while that sum stays below 32 and from the second word beyond. A new
-  // request clears the fields first, so bytes past W read as zero.
+  // request clears the fields, and a byte loads only from a word that the request selects.
+  // A word at or beyond W has no select, so its bytes stay zero even when another read of
+  // its buffer address returns.
   logic [8*LEAD_BYTES-1:0] rotated;
   logic [511:0]            doubled;
 
@@ -140,7 +142,7 @@ module fbd_field_port
     logic byte_clk;
 
     assign from_cur = ({1'b0, req_byte} + 6'(i)) < 6'd32;
-    assign take = from_cur ? arrive_cur : arrive_next;
+    assign take = from_cur ? (arrive_cur & need_cur) : (arrive_next & need_next);
     assign load = req_fresh | take;
 
     fbd_clock_gate u_gate (
