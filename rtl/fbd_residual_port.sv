@@ -34,10 +34,7 @@ module fbd_residual_port
   output logic [1:0]                res_skew,
   output logic                      pend_need,   // next sub-block, as of the last cycle
   output logic [6:0]                pend_abs,
-  output logic [1:0]                pend_skew,
-  input  logic [6:0]                ahead_abs,   // the next sub-block's first word, from its field request
-  output logic [1:0]                ahead_skew,  // for ahead_abs of the last cycle
-  output logic                      ahead_settled,
+  input  logic [1:0]                next_skew,   // from the window
   output logic [6:0]                pend_end,
   output logic                      pend_end_known,
   // position for the word release
@@ -129,39 +126,13 @@ module fbd_residual_port
   assign end_bits = {3'd0, ptr_off} + {1'b0, step, 3'b000} - {10'd0, step != 7'd0};
 
   // SKEW
-  // The window gives a sub-block that starts more than one word past the end of the current
-  // one the slots right after it. Slot s then holds the word whose address plus the skew is
-  // s modulo 4, and the skew changes by the words skipped.
-  function automatic logic [1:0] skew_after(input logic [6:0] next_start, input logic [6:0] last_word,
-                                            input logic [1:0] current, input logic running);
-    logic [6:0] gap;
-    gap = next_start - last_word - 7'd1;
-    if (running && gap != 7'd0 && gap < 7'd64) begin
-      skew_after = current - gap[1:0];
-    end else begin
-      skew_after = current;
-    end
-  endfunction
-
+  // Slot s holds the word whose address plus the skew of its sub-block is s modulo 4. The
+  // window decides each sub-block's skew and holds it until the load.
   function automatic logic [3:0] rotate(input logic [3:0] onehot, input logic [1:0] by);
     rotate = 4'((({onehot, onehot}) << by) >> 4);
   endfunction
 
-  assign start_skew = skew_after(start_abs, end_abs, skew, active);
-
-  // The skew for the field request's word is registered, and it holds only while the port
-  // has neither loaded nor formed a new end since.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ahead_settled <= 1'b0;
-    end else begin
-      ahead_settled <= !load & !fresh;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ahead_skew <= skew_after(ahead_abs, end_abs, skew, active);
-  end
+  assign start_skew = next_skew;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,7 +202,6 @@ module fbd_residual_port
 
   always_ff @(posedge clk) begin
     pend_abs <= start_abs;
-    pend_skew <= start_skew;
     next_abs_q <= start_abs;
     next_off_q <= ctx_start_off[load_parity];
     next_step_q <= ctx_step[load_parity];

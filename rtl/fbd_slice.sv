@@ -109,14 +109,12 @@ module fbd_slice
   logic [1:0]         res_skew;
   logic               pend_need;
   logic [6:0]         pend_abs;
-  logic [1:0]         pend_skew;
   logic [6:0]         pend_end;
   logic               pend_end_known;
   logic               ahead_need;
   logic               ctx_load;
   logic               ctx_load_parity;
-  logic [1:0]         ahead_skew;
-  logic               ahead_settled;
+  logic [1:0]         next_skew;
   logic               field_ok;
   logic [6:0]         field_addr;
 
@@ -175,13 +173,12 @@ module fbd_slice
     .res_skew    (res_skew),
     .pend_need   (pend_need),
     .pend_abs    (pend_abs),
-    .pend_skew   (pend_skew),
     .pend_end    (pend_end),
     .pend_end_known (pend_end_known),
     .res_load    (ctx_load),
     .ahead_need  (ahead_need),
     .ahead_abs   (req_start_abs),
-    .ahead_skew  (ahead_skew),
+    .next_skew   (next_skew),
     .write_ptr   (write_ptr),
     .fetch       (fetch),
     .fetch_next  (fetch_next),
@@ -413,10 +410,7 @@ module fbd_slice
     .res_skew           (res_skew),
     .pend_need          (pend_need),
     .pend_abs           (pend_abs),
-    .pend_skew          (pend_skew),
-    .ahead_abs          (req_start_abs),
-    .ahead_skew         (ahead_skew),
-    .ahead_settled      (ahead_settled),
+    .next_skew          (next_skew),
     .pend_end           (pend_end),
     .pend_end_known     (pend_end_known),
     .active             (res_active),
@@ -429,10 +423,8 @@ module fbd_slice
     .ext_format         (ext_format)
   );
 
-  // The pending field request is for the sub-block after the residual port's own. Its skew
-  // comes a cycle late, so it is used from the request's second cycle.
-  assign ahead_need = req_valid & !req_fresh & ahead_settled & res_active & (req_parity != res_k[0])
-                    & (req_start_cur_sel != 4'd0);
+  // The pending field request is for the sub-block after the residual port's own
+  assign ahead_need = req_valid & res_active & (req_parity != res_k[0]) & (req_start_cur_sel != 4'd0);
 
   // RECONSTRUCTION
   logic                    deq_valid;

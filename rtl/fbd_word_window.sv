@@ -13,13 +13,12 @@ module fbd_word_window
   input  logic [1:0]            res_skew,
   input  logic                  pend_need,      // first word of the next sub-block
   input  logic [6:0]            pend_abs,
-  input  logic [1:0]            pend_skew,
   input  logic [6:0]            pend_end,
   input  logic                  pend_end_known,
   input  logic                  res_load,       // the residual port loads a sub-block
   input  logic                  ahead_need,     // the same, known from its field request
   input  logic [6:0]            ahead_abs,
-  input  logic [1:0]            ahead_skew,
+  output logic [1:0]            next_skew,      // skew that the next sub-block loads with
   // payload buffer
   input  logic [6:0]            write_ptr,
   input  logic                  fetch,
@@ -63,7 +62,7 @@ module fbd_word_window
 
   assign target_on = res_need | pend_need;
   assign target = res_need ? res_abs : pend_abs;
-  assign target_skew = res_need ? res_skew : pend_skew;
+  assign target_skew = res_need ? res_skew : next_skew;
   assign moved_back = !forward(target, target_prev);
   assign restart = target_on & (!target_on_last | moved_back);
   assign window_on = target_on_last;
@@ -83,20 +82,16 @@ module fbd_word_window
 
   // SECOND RANGE
   // While the residual port is inside a sub-block, its words run to res_end and the next
-  // sub-block's words follow them. A start more than one word past res_end is a gap, which
-  // the window skips: the next sub-block's words take the slots after res_end, so slot
-  // order stays the order in which the port reads, and the port is told the skew.
+  // sub-block's words follow them in the slots.
   logic [6:0] pend_last;
   logic [6:0] end_word;
   logic       second_on;
   logic [6:0] second_abs;
   logic [6:0] second_last;
-  logic [1:0] second_skew;
   logic [6:0] second_gap;
   logic       jumps;
   logic       held_on;
   logic [6:0] held_abs;
-  logic [1:0] held_skew;
 
   // The field request moves on when it fires, and the decoded fields reach the window a cycle
   // later, so the request's start is kept in registers until the residual port loads the
@@ -114,7 +109,6 @@ module fbd_word_window
   always_ff @(posedge clk) begin
     if (ahead_need) begin
       held_abs <= ahead_abs;
-      held_skew <= ahead_skew;
     end
   end
 
@@ -123,15 +117,13 @@ module fbd_word_window
   assign second_on = res_need & res_end_known & (pend_need | held_on);
   assign second_abs = pend_need ? pend_abs : held_abs;
   assign second_last = pend_need ? pend_last : second_abs + 7'd1;
-  assign second_skew = pend_need ? pend_skew : held_skew;
   assign second_gap = second_abs - res_end - 7'd1;
   assign jumps = second_on & (second_gap != 7'd0) & (second_gap < 7'd64);
 
   // FETCH POINTER
   // Words are read in slot order from the window start and never past the end of a
   // sub-block before the start of the next one is known. Of a sub-block whose end is not
-  // yet known the window reads only the first two words, because a gap after them would
-  // give the slots that follow to other words. A window that moves back or starts
+  // yet known the window reads only the first two words. A window that moves back or starts
   // again refetches from its first word, because the slots behind the fetch pointer may
   // since have been reused. The increment comes from outside this module, so that
   // synthesis keeps fetch, which waits on the return port, as the last select instead of
@@ -163,16 +155,16 @@ module fbd_word_window
   // judged at once and the pointer's range picks one last, which keeps fetch_ok short.
   assign target_slot = target[1:0] + target_skew;
   assign first_slot = fetch_addr[1:0] + target_skew;
-  assign second_slot = fetch_addr[1:0] + second_skew;
+  assign second_slot = fetch_addr[1:0] + next_skew;
   assign first_room = (first_slot != target_slot) | (fetch_addr == target);
-  assign second_room = jumps ? (second_slot != target_slot) : first_room;
-  assign fetch_slot = (in_second & jumps) ? second_slot : first_slot;
+  assign second_room = second_slot != target_slot;
+  assign fetch_slot = in_second ? second_slot : first_slot;
   assign avail = write_ptr - fetch_addr;
 
   // A start that moves back to the next sub-block's first word, as when a sub-block runs past
   // the next one's offset, keeps the pointer when every word from there to the pointer is in
   // its slot. This is judged in the cycle of the load on the next sub-block's registered start
-  // and skew, which are those the load takes.
+  // and on the skew that the load takes.
   logic [6:0] back_span;
   logic [3:0] back_held;
   logic       covered;
@@ -185,7 +177,7 @@ module fbd_word_window
     logic [6:0] word;
 
     assign word = pend_abs + 7'(i);
-    assign slot = word[1:0] + pend_skew;
+    assign slot = word[1:0] + next_skew;
     assign back_held[i] = (back_span <= 7'(i)) | (slot_valid[slot] & (slot_tag[slot] == word));
   end
 
@@ -202,9 +194,9 @@ module fbd_word_window
   end
 
   assign jump = target_on & ((restart & !kept) | !forward(fetch_addr, target));
-  assign jump_second = target_on & !jump & in_gap;
+  assign jump_second = target_on & !jump & in_gap & !res_load;
   assign present = (avail != 7'd0) & (avail <= 7'd64);
-  assign at_end = target_on & (fetch_addr == end_word) & second_on & jumps;
+  assign at_end = target_on & (fetch_addr == end_word) & second_on & jumps & !res_load;
   assign fetch_ok = target_on & !jump & present & (past_end ? in_second & second_room : first_room);
 
   // A read excludes both jumps, so fetch can be the last select.
@@ -219,6 +211,25 @@ module fbd_word_window
       fetch_addr <= '0;
     end else begin
       fetch_addr <= fetch ? step_addr : hold_addr;
+    end
+  end
+
+  // NEXT SKEW
+  // The next sub-block keeps the current skew unless the pointer skips words to reach its
+  // first word, which then takes the slot after the last word read. Words already read past
+  // the current sub-block's end (its first two words while the end was unknown, or words kept
+  // after a move back) are not skipped, so they stay where the skew finds them. The skew is
+  // decided here alone, and the residual port takes it at the load. No skip is made in the
+  // load cycle, so the value taken is the one that holds afterwards.
+  logic [6:0] skip;
+
+  assign skip = jump_second ? second_abs - fetch_addr : second_gap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_skew <= '0;
+    end else if (jump_second | (at_end & fetch)) begin
+      next_skew <= next_skew - skip[1:0];
     end
   end
 
