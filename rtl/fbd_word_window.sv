@@ -131,6 +131,7 @@ module fbd_word_window
   logic       past_end;
   logic       in_second;
   logic       in_gap;
+  logic       first_unread;   // pointer at the next sub-block's first word, not yet in its slot
   logic [1:0] fetch_slot;
   logic [1:0] first_slot;
   logic [1:0] second_slot;
@@ -146,9 +147,9 @@ module fbd_word_window
   logic [1:0] arrive_slot;
 
   assign past_end = target_on & forward(fetch_addr, end_word + 7'd1);
-  assign in_second = past_end & second_on & forward(fetch_addr, second_abs)
+  assign in_second = past_end & second_on & forward(fetch_addr, second_abs) & !first_unread
                    & forward(second_last, fetch_addr);
-  assign in_gap = past_end & second_on & jumps & !forward(fetch_addr, second_abs);
+  assign in_gap = past_end & second_on & jumps & (!forward(fetch_addr, second_abs) | first_unread);
 
   // The fetch pointer lies at most four slots past the start, so the window is full when
   // their slots are equal and the pointer is not at the start itself. Both ranges are
@@ -156,6 +157,7 @@ module fbd_word_window
   assign target_slot = target[1:0] + target_skew;
   assign first_slot = fetch_addr[1:0] + target_skew;
   assign second_slot = fetch_addr[1:0] + next_skew;
+  assign first_unread = (fetch_addr == second_abs) & (second_slot != res_end[1:0] + res_skew + 2'd1);
   assign first_room = (first_slot != target_slot) | (fetch_addr == target);
   assign second_room = second_slot != target_slot;
   assign fetch_slot = in_second ? second_slot : first_slot;
@@ -163,8 +165,8 @@ module fbd_word_window
 
   // A start that moves back to the next sub-block's first word, as when a sub-block runs past
   // the next one's offset, keeps the pointer when every word from there to the pointer is in
-  // its slot. This is judged in the cycle of the load on the next sub-block's registered start
-  // and on the skew that the load takes.
+  // its slot or arrives there in this cycle. This is judged in the cycle of the load on the next
+  // sub-block's registered start and on the skew that the load takes.
   logic [6:0] back_span;
   logic [3:0] back_held;
   logic       covered;
@@ -178,7 +180,8 @@ module fbd_word_window
 
     assign word = pend_abs + 7'(i);
     assign slot = word[1:0] + next_skew;
-    assign back_held[i] = (back_span <= 7'(i)) | (slot_valid[slot] & (slot_tag[slot] == word));
+    assign back_held[i] = (back_span <= 7'(i)) | (slot_valid[slot] & (slot_tag[slot] == word))
+                        | (arrive & arrive_window & (arrive_slot == slot) & (arrive_addr == word));
   end
 
   // The four words below the pointer are those in the slots, so a read in the load cycle
@@ -215,21 +218,17 @@ module fbd_word_window
   end
 
   // NEXT SKEW
-  // The next sub-block keeps the current skew unless the pointer skips words to reach its
-  // first word, which then takes the slot after the last word read. Words already read past
-  // the current sub-block's end (its first two words while the end was unknown, or words kept
-  // after a move back) are not skipped, so they stay where the skew finds them. The skew is
-  // decided here alone, and the residual port takes it at the load. No skip is made in the
-  // load cycle, so the value taken is the one that holds afterwards.
-  logic [6:0] skip;
-
-  assign skip = jump_second ? second_abs - fetch_addr : second_gap;
-
+  // The next sub-block keeps the current skew when its first word has already been read under
+  // it, as the first two words of a sub-block whose end was not yet known or as words kept after
+  // a move back. Otherwise a first word past the word after the current end takes the slot right
+  // after the end, and gap words read before the gap was known are given up. The skew is decided
+  // here alone and the residual port takes it at the load. No skip is made in the load cycle, so
+  // the value taken is the one that holds afterwards.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_skew <= '0;
     end else if (jump_second | (at_end & fetch)) begin
-      next_skew <= next_skew - skip[1:0];
+      next_skew <= res_skew - second_gap[1:0];
     end
   end
 
