@@ -32,6 +32,7 @@ module fbd_residual_port
   output logic [6:0]                res_end,     // word of the sub-block's last residual bit
   output logic                      res_end_known,
   output logic [1:0]                res_skew,
+  output logic                      res_leaving, // the next fire moves to the next word
   output logic                      pend_need,   // next sub-block, as of the last cycle
   output logic [6:0]                pend_abs,
   input  logic [1:0]                next_skew,   // from the window
@@ -165,6 +166,30 @@ module fbd_residual_port
         cur_sel <= next_sel;
         next_sel <= {slot_onehot[1:0], slot_onehot[3:2]} & {4{$signed(words_left) > 7'sd2}};
       end
+    end
+  end
+
+  // The next fire leaves the current word when the pointer then crosses a word end, which a
+  // spill implies. In the sub-block's last cycle it does so only when the next sub-block is
+  // ready and starts past that word. A cycle without a fire clears the flag, so that a stalled
+  // port does not keep the window reading ahead into its slots.
+  function automatic logic past(input logic [6:0] later, input logic [6:0] earlier);
+    past = (7'(later - earlier - 7'd1) < 7'd63);
+  endfunction
+
+  logic crossing;
+  logic moving_on;
+
+  assign crossing = sum[8] ? (sum_ahead >= 10'd512) : (sum_ahead >= 10'd256);
+  assign moving_on = pend_need & (sum[8] ? past(pend_abs, next_abs) : past(pend_abs, cur_abs));
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      res_leaving <= ctx_start_spill[load_parity];
+    end else if (fire) begin
+      res_leaving <= (t == T_BITS'(SUB_CYCLES - 2)) ? moving_on : crossing;
+    end else begin
+      res_leaving <= 1'b0;
     end
   end
 

@@ -107,6 +107,7 @@ module fbd_slice
   logic [6:0]         res_end;
   logic               res_end_known;
   logic [1:0]         res_skew;
+  logic               res_leaving;
   logic               pend_need;
   logic [6:0]         pend_abs;
   logic [6:0]         pend_end;
@@ -171,6 +172,7 @@ module fbd_slice
     .res_end     (res_end),
     .res_end_known (res_end_known),
     .res_skew    (res_skew),
+    .res_leaving (res_leaving),
     .pend_need   (pend_need),
     .pend_abs    (pend_abs),
     .pend_end    (pend_end),
@@ -408,6 +410,7 @@ module fbd_slice
     .res_end            (res_end),
     .res_end_known      (res_end_known),
     .res_skew           (res_skew),
+    .res_leaving        (res_leaving),
     .pend_need          (pend_need),
     .pend_abs           (pend_abs),
     .next_skew          (next_skew),

@@ -11,6 +11,7 @@ module fbd_word_window
   input  logic [6:0]            res_end,        // word of the sub-block's last residual bit
   input  logic                  res_end_known,
   input  logic [1:0]            res_skew,
+  input  logic                  res_leaving,    // the port's next fire leaves res_abs
   input  logic                  pend_need,      // first word of the next sub-block
   input  logic [6:0]            pend_abs,
   input  logic [6:0]            pend_end,
@@ -154,12 +155,25 @@ module fbd_word_window
   // The fetch pointer lies at most four slots past the start, so the window is full when
   // their slots are equal and the pointer is not at the start itself. Both ranges are
   // judged at once and the pointer's range picks one last, which keeps fetch_ok short.
+  //
+  // A full window still reads one word into the start's own slot when the port's next fire
+  // leaves the start, because the read lands there only at the end of the next cycle. The
+  // pointer is then five slots past the start, so no further read is made until the start
+  // moves. Should the port not fire in time, its word is read again (see LOST WORD).
+  logic       first_full;
+  logic       second_full;
+  logic       early_done;     // a read into the start's slot is out and the start has not moved
+  logic       early_block;
+
   assign target_slot = target[1:0] + target_skew;
   assign first_slot = fetch_addr[1:0] + target_skew;
   assign second_slot = fetch_addr[1:0] + next_skew;
   assign first_unread = (fetch_addr == second_abs) & (second_slot != res_end[1:0] + res_skew + 2'd1);
-  assign first_room = (first_slot != target_slot) | (fetch_addr == target);
-  assign second_room = second_slot != target_slot;
+  assign first_full = (first_slot == target_slot) & (fetch_addr != target);
+  assign second_full = second_slot == target_slot;
+  assign early_block = early_done & (target == target_prev);
+  assign first_room = !early_block & (!first_full | (res_need & res_leaving));
+  assign second_room = !early_block & (!second_full | (res_need & res_leaving));
   assign fetch_slot = in_second ? second_slot : first_slot;
   assign avail = write_ptr - fetch_addr;
 
@@ -196,7 +210,7 @@ module fbd_word_window
     end
   end
 
-  assign jump = target_on & ((restart & !kept) | !forward(fetch_addr, target));
+  assign jump = target_on & ((restart & !kept) | !forward(fetch_addr, target) | lost);
   assign jump_second = target_on & !jump & in_gap & !res_load;
   assign present = (avail != 7'd0) & (avail <= 7'd64);
   assign at_end = target_on & (fetch_addr == end_word) & second_on & jumps & !res_load;
@@ -214,6 +228,33 @@ module fbd_word_window
       fetch_addr <= '0;
     end else begin
       fetch_addr <= fetch ? step_addr : hold_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_done <= 1'b0;
+    end else begin
+      early_done <= (fetch & (past_end ? second_full : first_full)) | (early_block & !jump);
+    end
+  end
+
+  // LOST WORD
+  // The port's current word is read again when the fetch pointer has passed it and it is
+  // neither in its slot nor arriving there. This follows only a read into the start's slot
+  // that the port did not leave in time. It is judged on registers and acted on a cycle
+  // later, which keeps it off the read request path.
+  logic cur_held;
+  logic lost;
+
+  assign cur_held = (slot_valid[target_slot] & (slot_tag[target_slot] == target))
+                  | (arrive & arrive_window & (arrive_slot == target_slot) & (arrive_addr == target));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost <= 1'b0;
+    end else begin
+      lost <= res_need & forward(fetch_addr, target) & (fetch_addr != target) & !cur_held & !jump;
     end
   end
 
