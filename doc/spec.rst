@@ -606,8 +606,8 @@ of superblock n-1 on the same slice. A 64-entry flop column holds each word's er
 Return-bus writes take the single port first. The aligner reads in the other cycles, so the 2-in-4
 rule leaves it at least 2 reads in every 4 cycles. Of the aligner's two readers the word window goes
 first, and the leading-field port reads in the cycles that the window leaves. A word is read only
-after it has been written, which the slice knows from its count of beats received, and only when it
-is below W.
+after it has been written, which the slice knows from its count of beats received. The leading-field
+port reads only words below W, and a word that the window reads at or beyond W is never used.
 
 Aligner
 -------
@@ -634,18 +634,40 @@ sub-block's words from its first residual word. Its start is the port's current 
 cycle. It reads at most three words past its start and never past the end of a sub-block before the
 next sub-block's first word is known, from that sub-block's field request or its decoded fields. Of
 a sub-block whose end is not yet known it reads only the first two words. Words of a gap between two
-sub-blocks are not read. When a sub-block starts below the previous one's last word, which a
-sub-block that runs past its declared size causes, the window reads again from the new start
-unless every word from there to its read pointer is still in its slot.
+sub-blocks are not read once the gap is known.
+
+A read lands in its slot at the end of the cycle after the read. A full window therefore also reads
+one word into the start's own slot when the port's next fire leaves the start, and then makes no
+further read until the start moves. The port leaves its word when the bit pointer crosses a word
+end, and in a sub-block's last cycle when the next sub-block is ready and starts past that word. The
+port gives this to the window as a registered flag, which a cycle without a fire clears. Should the
+port not fire in time, the window reads the port's current word again one cycle after finding it
+neither in its slot nor arriving there.
+
+When a sub-block starts below the previous one's last word, which a sub-block that runs past its
+declared size causes, the window reads again from the new start unless every word from there to its
+read pointer is in its slot or arrives there in the load cycle.
 
 Slot s holds the word whose address plus the skew of its sub-block is s modulo 4. The skew is 0
-after reset. A sub-block whose first residual word lies more than one word past the previous
-sub-block's last one takes the slots right after it, so its skew is the previous skew minus the
-number of words skipped, modulo 4. The residual port applies the same skew to its slot selects when
-it loads the sub-block.
+after reset. The window alone decides each sub-block's skew, and the residual port takes it at the
+load and applies it to its slot selects:
 
-Words at or beyond W are not read. The residual port and the field register take zero in their
-place, and the slice flags the superblock when a sub-block's range reaches them.
+- The next sub-block keeps the current skew when its first residual word has already been read
+  under it, as one of the first two words of a sub-block whose end was not yet known or as a word
+  kept after a move back.
+- Otherwise, when that first word lies more than one word past the current sub-block's last word,
+  the next sub-block takes the slots right after the last word. Its skew is the current skew minus
+  the number of words between them, modulo 4, and words that were read past the current end before
+  the gap was known are given up.
+- The skew does not change in a load cycle.
+
+In this way the port finds every word of a sub-block wherever the window has read it, whatever the
+layout of declared sizes.
+
+The residual port and the field register take zero in place of words at or beyond W, and the slice
+flags the superblock when a sub-block's range reaches them. A field byte loads only from a word that
+its request selects, so it stays zero when a read of the same buffer word returns for another
+purpose (the window reading ahead into the next superblock's first word, say).
 
 Mode decode and unpack
 ----------------------
@@ -777,8 +799,10 @@ one superblock every 32 core cycles (30.19 ns). The port must keep up with that:
   whenever two slices have reads waiting. Because credits are reserved a burst at a time, the bursts
   of the four slices interleave and no slice gets a long run.
 - The payload buffer has at least 4 read cycles in each 8-cycle sub-block. The window reads each
-  word of the residual stream once and skips gap words, and the leading-field port reads at most 2
-  words a sub-block, none that the window reads while the request waits.
+  word of the residual stream once and skips the gap words that it knows of. It reads more only for
+  a word read ahead of a gap that was not yet known (at most one a sub-block), after a move back and
+  after a port that stalled while leaving its word. The leading-field port reads at most 2 words a
+  sub-block, none that the window reads while the request waits.
 - Latency is hidden by the payload credits. A slice keeps 64 words fetched or in flight, which is 256
   cycles of decode at 32-word superblocks and 315 cycles at 26 words, against a round trip of about
   170 core cycles (128 fabric cycles of memory latency, the two crossings, the return bus with the
