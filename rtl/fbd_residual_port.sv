@@ -33,6 +33,8 @@ module fbd_residual_port
   output logic                      res_end_known,
   output logic [1:0]                res_skew,
   output logic                      res_leaving, // the next fire moves to the next word
+  output logic                      res_last,    // last cycle of a sub-block, a load may follow
+  output logic                      res_moved,   // the current word changed in the last cycle
   output logic                      pend_need,   // next sub-block, as of the last cycle
   output logic [6:0]                pend_abs,
   input  logic [1:0]                next_skew,   // from the window
@@ -193,12 +195,21 @@ module fbd_residual_port
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_moved <= 1'b0;
+    end else begin
+      res_moved <= load | (fire & sum[8]);
+    end
+  end
+
   // The window follows the registers alone, so that its start does not wait on fire.
   assign res_need = active & (cur_sel != 4'd0);
   assign res_abs = cur_abs;
   assign res_end = end_abs;
   assign res_end_known = !fresh;
   assign res_skew = skew;
+  assign res_last = active & (t == T_BITS'(SUB_CYCLES - 1));
 
   // END WORDS
   // A sub-block's end follows from its widths, which may still be in the field stage when it

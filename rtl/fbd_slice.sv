@@ -108,6 +108,8 @@ module fbd_slice
   logic               res_end_known;
   logic [1:0]         res_skew;
   logic               res_leaving;
+  logic               res_last;
+  logic               res_moved;
   logic               pend_need;
   logic [6:0]         pend_abs;
   logic [6:0]         pend_end;
@@ -173,6 +175,8 @@ module fbd_slice
     .res_end_known (res_end_known),
     .res_skew    (res_skew),
     .res_leaving (res_leaving),
+    .res_last    (res_last),
+    .res_moved   (res_moved),
     .pend_need   (pend_need),
     .pend_abs    (pend_abs),
     .pend_end    (pend_end),
@@ -411,6 +415,8 @@ module fbd_slice
     .res_end_known      (res_end_known),
     .res_skew           (res_skew),
     .res_leaving        (res_leaving),
+    .res_last           (res_last),
+    .res_moved          (res_moved),
     .pend_need          (pend_need),
     .pend_abs           (pend_abs),
     .next_skew          (next_skew),

@@ -12,6 +12,8 @@ module fbd_word_window
   input  logic                  res_end_known,
   input  logic [1:0]            res_skew,
   input  logic                  res_leaving,    // the port's next fire leaves res_abs
+  input  logic                  res_last,       // the port may load in this cycle
+  input  logic                  res_moved,      // res_abs changed in the last cycle
   input  logic                  pend_need,      // first word of the next sub-block
   input  logic [6:0]            pend_abs,
   input  logic [6:0]            pend_end,
@@ -159,7 +161,9 @@ module fbd_word_window
   // A full window still reads one word into the start's own slot when the port's next fire
   // leaves the start, because the read lands there only at the end of the next cycle. The
   // pointer is then five slots past the start, so no further read is made until the start
-  // moves. Should the port not fire in time, its word is read again (see LOST WORD).
+  // moves. The port's own registered flag tells that it has, because a read into the start's
+  // slot is made only when the move that follows goes forward. Should the port not fire in
+  // time, its word is read again (see LOST WORD).
   logic       first_full;
   logic       second_full;
   logic       early_done;     // a read into the start's slot is out and the start has not moved
@@ -171,7 +175,7 @@ module fbd_word_window
   assign first_unread = (fetch_addr == second_abs) & (second_slot != res_end[1:0] + res_skew + 2'd1);
   assign first_full = (first_slot == target_slot) & (fetch_addr != target);
   assign second_full = second_slot == target_slot;
-  assign early_block = early_done & (target == target_prev);
+  assign early_block = early_done & !res_moved;
   assign first_room = !early_block & (!first_full | (res_need & res_leaving));
   assign second_room = !early_block & (!second_full | (res_need & res_leaving));
   assign fetch_slot = in_second ? second_slot : first_slot;
@@ -199,21 +203,26 @@ module fbd_word_window
   end
 
   // The four words below the pointer are those in the slots, so a read in the load cycle
-  // leaves room for three.
-  assign covered = pend_need & (&back_held) & ((back_span <= 7'd3) | ((back_span == 7'd4) & !fetch));
+  // leaves room for three. The read request stands in for the read itself, which comes later
+  // through the payload buffer's arbitration. A request that a write holds back costs at most
+  // a kept pointer, never a wrong one.
+  logic covered_read;
+
+  assign covered = pend_need & (&back_held) & (back_span <= 7'd4);
+  assign covered_read = pend_need & (&back_held) & (back_span <= 7'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kept <= 1'b0;
     end else begin
-      kept <= covered & res_load & target_on;
+      kept <= res_load & target_on & (fetch_ok ? covered_read : covered);
     end
   end
 
   assign jump = target_on & ((restart & !kept) | !forward(fetch_addr, target) | lost);
-  assign jump_second = target_on & !jump & in_gap & !res_load;
+  assign jump_second = target_on & !jump & in_gap & !res_last;
   assign present = (avail != 7'd0) & (avail <= 7'd64);
-  assign at_end = target_on & (fetch_addr == end_word) & second_on & jumps & !res_load;
+  assign at_end = target_on & (fetch_addr == end_word) & second_on & jumps & !res_last;
   assign fetch_ok = target_on & !jump & present & (past_end ? in_second & second_room : first_room);
 
   // A read excludes both jumps, so fetch can be the last select.
@@ -263,12 +272,15 @@ module fbd_word_window
   // it, as the first two words of a sub-block whose end was not yet known or as words kept after
   // a move back. Otherwise a first word past the word after the current end takes the slot right
   // after the end, and gap words read before the gap was known are given up. The skew is decided
-  // here alone and the residual port takes it at the load. No skip is made in the load cycle, so
-  // the value taken is the one that holds afterwards.
+  // here alone and the residual port takes it at the load. No skip is made in a sub-block's last
+  // cycle, so the value that a load takes is the one that holds afterwards. The load itself waits
+  // on fire, which arrives too late for the pointer. The skew is set while the pointer waits on
+  // the current sub-block's last word, before that word is read, so that fetch stays the last
+  // select of the pointer. The value does not depend on the read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_skew <= '0;
-    end else if (jump_second | (at_end & fetch)) begin
+    end else if (jump_second | at_end) begin
       next_skew <= res_skew - second_gap[1:0];
     end
   end
