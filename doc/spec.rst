@@ -659,7 +659,7 @@ load and applies it to its slot selects:
   the next sub-block takes the slots right after the last word. Its skew is the current skew minus
   the number of words between them, modulo 4, and words that were read past the current end before
   the gap was known are given up.
-- The skew does not change in a load cycle.
+- The skew does not change in a sub-block's last cycle, in which the port may load.
 
 In this way the port finds every word of a sub-block wherever the window has read it, whatever the
 layout of declared sizes.
