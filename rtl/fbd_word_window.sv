@@ -143,6 +143,7 @@ module fbd_word_window
   logic       second_room;
   logic [6:0] avail;
   logic       jump;
+  logic       lost;           // the port's current word is to be read again
   logic       jump_second;
   logic       present;
   logic       at_end;
@@ -254,7 +255,6 @@ module fbd_word_window
   // that the port did not leave in time. It is judged on registers and acted on a cycle
   // later, which keeps it off the read request path.
   logic cur_held;
-  logic lost;
 
   assign cur_held = (slot_valid[target_slot] & (slot_tag[target_slot] == target))
                   | (arrive & arrive_window & (arrive_slot == target_slot) & (arrive_addr == target));
