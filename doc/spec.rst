@@ -637,12 +637,12 @@ a sub-block whose end is not yet known it reads only the first two words. Words 
 sub-blocks are not read once the gap is known.
 
 A read lands in its slot at the end of the cycle after the read. A full window therefore also reads
-one word into the start's own slot when the port's next fire leaves the start, and then makes no
-further read until the start moves. The port leaves its word when the bit pointer crosses a word
-end, and in a sub-block's last cycle when the next sub-block is ready and starts past that word. The
-port gives this to the window as a registered flag, which a cycle without a fire clears. Should the
-port not fire in time, the window reads the port's current word again one cycle after finding it
-neither in its slot nor arriving there.
+one word into the start's own slot when one of the port's next two fires leaves the start, and then
+makes no further read until the start moves. The port leaves its word when the bit pointer crosses a
+word end, and in a sub-block's last cycle when the next sub-block is ready and starts past that
+word. The port gives this to the window as a registered flag, which a cycle without a fire clears.
+Should the port not fire in time, the window reads the port's current word again one cycle after
+finding it neither in its slot nor arriving there.
 
 When a sub-block starts below the previous one's last word, which a sub-block that runs past its
 declared size causes, the window reads again from the new start unless every word from there to its

@@ -32,7 +32,7 @@ module fbd_residual_port
   output logic [6:0]                res_end,     // word of the sub-block's last residual bit
   output logic                      res_end_known,
   output logic [1:0]                res_skew,
-  output logic                      res_leaving, // the next fire moves to the next word
+  output logic                      res_leaving, // one of the next two fires leaves res_abs
   output logic                      res_last,    // last cycle of a sub-block, a load may follow
   output logic                      res_moved,   // the current word changed in the last cycle
   output logic                      pend_need,   // next sub-block, as of the last cycle
@@ -171,25 +171,36 @@ module fbd_residual_port
     end
   end
 
-  // The next fire leaves the current word when the pointer then crosses a word end, which a
-  // spill implies. In the sub-block's last cycle it does so only when the next sub-block is
-  // ready and starts past that word. A cycle without a fire clears the flag, so that a stalled
-  // port does not keep the window reading ahead into its slots.
+  // The flag tells the window that one of the port's next two fires leaves the current word,
+  // because the pointer crosses a word end or, in the sub-block's last cycle, the next sub-block
+  // is ready and starts past that word. A spill implies a crossing in the first cycle. A cycle
+  // without a fire clears the flag, so that a stalled port does not keep the window reading
+  // ahead into its slots.
   function automatic logic past(input logic [6:0] later, input logic [6:0] earlier);
     past = (7'(later - earlier - 7'd1) < 7'd63);
   endfunction
 
-  logic crossing;
-  logic moving_on;
+  logic [9:0] sum_third;
+  logic       crossing;
+  logic       crossing_later;
+  logic       moving_on;
 
+  assign sum_third = sum_ahead + {3'b000, step};
   assign crossing = sum[8] ? (sum_ahead >= 10'd512) : (sum_ahead >= 10'd256);
+  assign crossing_later = sum[8] ? (sum_third >= 10'd512) : (sum_third >= 10'd256);
   assign moving_on = pend_need & (sum[8] ? past(pend_abs, next_abs) : past(pend_abs, cur_abs));
 
   always_ff @(posedge clk) begin
     if (load) begin
       res_leaving <= ctx_start_spill[load_parity];
     end else if (fire) begin
-      res_leaving <= (t == T_BITS'(SUB_CYCLES - 2)) ? moving_on : crossing;
+      if (t == T_BITS'(SUB_CYCLES - 2)) begin
+        res_leaving <= moving_on;
+      end else if (t == T_BITS'(SUB_CYCLES - 3)) begin
+        res_leaving <= crossing | moving_on;
+      end else begin
+        res_leaving <= crossing | crossing_later;
+      end
     end else begin
       res_leaving <= 1'b0;
     end

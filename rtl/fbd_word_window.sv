@@ -11,7 +11,7 @@ module fbd_word_window
   input  logic [6:0]            res_end,        // word of the sub-block's last residual bit
   input  logic                  res_end_known,
   input  logic [1:0]            res_skew,
-  input  logic                  res_leaving,    // the port's next fire leaves res_abs
+  input  logic                  res_leaving,    // one of the port's next two fires leaves res_abs
   input  logic                  res_last,       // the port may load in this cycle
   input  logic                  res_moved,      // res_abs changed in the last cycle
   input  logic                  pend_need,      // first word of the next sub-block
@@ -159,8 +159,9 @@ module fbd_word_window
   // their slots are equal and the pointer is not at the start itself. Both ranges are
   // judged at once and the pointer's range picks one last, which keeps fetch_ok short.
   //
-  // A full window still reads one word into the start's own slot when the port's next fire
-  // leaves the start, because the read lands there only at the end of the next cycle. The
+  // A full window still reads one word into the start's own slot when one of the port's next
+  // two fires leaves the start, because the read lands there only at the end of the next cycle,
+  // after the port's last use of the start. The
   // pointer is then five slots past the start, so no further read is made until the start
   // moves. The port's own registered flag tells that it has, because a read into the start's
   // slot is made only when the move that follows goes forward. Should the port not fire in
