@@ -626,7 +626,8 @@ leading-field port takes its bits straight from the payload buffer's read data.
   end of the cycle in which their last word is read out, and the request fires in that cycle.
 
 Sub-blocks therefore follow with no bubble, also from one superblock to the next while the slice
-keeps up, wherever the next sub-block starts within the W words.
+keeps up, wherever the next sub-block starts within the W words, apart from the move back into a
+skipped gap word described below.
 
 The window holds the residual port's words in the order the port reads them: the current
 sub-block's words from the port's current word to the word of its last residual bit, then the next
@@ -646,7 +647,10 @@ finding it neither in its slot nor arriving there.
 
 When a sub-block starts below the previous one's last word, which a sub-block that runs past its
 declared size causes, the window reads again from the new start unless every word from there to its
-read pointer is in its slot or arrives there in the load cycle.
+read pointer is in its slot or arrives there in the load cycle. A new start in a word that the
+window skipped as a gap is read only after the load, so the port waits for it. That takes a
+sub-block that runs past its declared size followed by one with shorter leading fields, and it
+cost up to 5 cycles a superblock in our runs.
 
 Slot s holds the word whose address plus the skew of its sub-block is s modulo 4. The skew is 0
 after reset. The window alone decides each sub-block's skew, and the residual port takes it at the
