@@ -34,7 +34,7 @@ module fbd_residual_port
   output logic [1:0]                res_skew,
   output logic                      res_leaving, // one of the next two fires leaves res_abs
   output logic                      res_last,    // last cycle of a sub-block, a load may follow
-  output logic                      res_moved,   // the current word changed in the last cycle
+  output logic                      res_moved,   // a load or a word advance in the last cycle
   output logic                      pend_need,   // next sub-block, as of the last cycle
   output logic [6:0]                pend_abs,
   input  logic [1:0]                next_skew,   // from the window

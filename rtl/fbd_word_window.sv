@@ -13,7 +13,7 @@ module fbd_word_window
   input  logic [1:0]            res_skew,
   input  logic                  res_leaving,    // one of the port's next two fires leaves res_abs
   input  logic                  res_last,       // the port may load in this cycle
-  input  logic                  res_moved,      // res_abs changed in the last cycle
+  input  logic                  res_moved,      // a load or a word advance in the last cycle
   input  logic                  pend_need,      // first word of the next sub-block
   input  logic [6:0]            pend_abs,
   input  logic [6:0]            pend_end,
