@@ -14,7 +14,7 @@ from fbd_encoder import (  # noqa: E402
 )
 import gen_vectors  # noqa: E402
 from gen_vectors import (  # noqa: E402
-    BUILDERS, CASES, Case, Surface, random_qtable, raster, read_hex, smooth_pixels,
+    BUILDERS, CASES, SEGMENTS, Case, Surface, random_qtable, raster, read_hex, smooth_pixels,
 )
 
 SCRIPT = "model/gen_eco_vectors.py"
@@ -280,7 +280,7 @@ def midpoint_section(case):
 
 # The bench's twelve runs are fixed, so the mode-11 section rides on the random case, which runs
 # under back-pressure, and on exact27, which runs in a stream and ends with the random case's
-# requests, well after its measured window.
+# requests, well after its measured window. A case's appended segment stays last.
 SECTIONS = {"random": midpoint_section, "exact27": midpoint_section}
 
 
@@ -290,6 +290,8 @@ def build(name):
     builder(case)
     if name in SECTIONS:
         SECTIONS[name](case)
+    if name in SEGMENTS:
+        SEGMENTS[name](case)
     return case
 
 

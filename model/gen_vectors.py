@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from fbd_model import (  # noqa: E402
     CHANNEL_WIDTHS, FORMAT_RGB101010A2, FORMAT_RGBA8888, MAX_WIDTH, MODE_BASE, MODE_PLANE, MODE_RAW,
     MODE_SPARE, REG_HEADER_BASE, REG_LAYOUT,
-    REG_PAYLOAD_BASE, REG_QTABLE_HIGH, REG_QTABLE_LOW, CommandModel, config_command,
-    layout_value, mask, pack_pixel, superblock_command,
+    REG_PAYLOAD_BASE, REG_QTABLE_HIGH, REG_QTABLE_LOW, SUBBLOCKS, CommandModel, config_command,
+    layout_value, mask, pack_pixel, subblock_offsets, superblock_command,
 )
 from fbd_cache_model import HeaderCacheModel  # noqa: E402
 from fbd_encoder import (  # noqa: E402
@@ -850,6 +850,57 @@ def case_errors(case):
     # A bad header word that a prefetch reads but no request uses
     errors.append(MemoryImage.alias(first.header_word + first.index(0, 5) + 3))
     case.errors = sorted(set(MemoryImage.alias(e) for e in errors))
+    far_field_section(case)
+
+
+# FIELDS PAST W
+# Sizes that fill bytes 0 to 28 ahead of the sub-block at byte 29, each at least its content
+FAR_FIELD_LEADS = {1: [29], 2: [7, 22], 3: [7, 11, 11]}
+
+
+def far_field_superblock(rng, index, mode):
+    """W = 1, with sub-block index in the given mode at byte 29, so that its fields reach into
+    word 1. Sub-blocks between the last lead and index are declared 0 and start at byte 29 too,
+    and those after index start at byte 32, wholly past W."""
+    leads = FAR_FIELD_LEADS.get(index, [7, 7, 7, 8])
+    sizes = leads + [0] * (index - len(leads)) + [3] + [0] * (SUBBLOCKS - 1 - index)
+    blocks = []
+    for i in range(SUBBLOCKS):
+        if i < len(leads):
+            blocks.append(random_coded(rng, MODE_BASE, split_widths(rng, (leads[i] - 7) // 2)))
+        elif i == index:
+            blocks.append(random_coded(rng, mode, [rng.randint(1, MAX_WIDTH) for _ in range(4)]))
+        else:
+            blocks.append(random_coded(rng, rng.choice(CODED_MODES), (0, 0, 0, 0)))
+    superblock = Superblock(blocks, sizes=sizes)
+    assert superblock.words == 1 and subblock_offsets(sizes)[index] == 29
+    return superblock
+
+
+# Every slice takes a W = 1 superblock whose fields reach past W, then an ordinary one whose first
+# word follows it in the payload buffer and is read while those fields wait. Bytes past W must
+# decode as zero, whatever that word holds. Sub-blocks 2 and 3 at byte 29 meet that read most
+# often, so they come once more.
+def far_field_section(case):
+    rng = case.rng
+    surface = Surface(case, 5, 16, FORMAT_RGBA8888, random_qtable(rng),
+                      free_header_low(case, 0, 0, 16, 4, 16, near=0x0800), 0x0800)
+    surface.reserve_window(0, 0, 16, 4, "fields-past-W headers")
+    surface.configure()
+    indices = list(range(1, SUBBLOCKS)) * 2 + [2, 3]
+    far = []
+    for n, index in enumerate(indices):
+        mode = (MODE_BASE, MODE_PLANE)[(index + n // 15) % 2]
+        far.append(case.place(far_field_superblock(rng, index, mode), near=0x0800))
+    after = [case.place(sized_superblock(rng, rng.randint(2, 8)), near=0x0800) for _ in range(8)]
+    for n, (x, y) in enumerate(raster(16, 4)):
+        if n % 8 < 4:
+            surface.put(x, y, far[(n // 8) * 4 + n % 8])
+        else:
+            surface.put(x, y, after[n % len(after)])
+        case.request(surface.layer, x, y)
+    case.notes.append(f"{len(far)} superblocks of W 1 with fields from byte 29, each followed on "
+                      f"its slice by one of W 2 to 8")
 
 
 def case_config(case):
@@ -978,7 +1029,6 @@ def case_config(case):
     case.request(6, 25, 0)
     case.notes.append("mid-stream packets: bases, layout, quantizer table, misaligned bases, "
                       "spare register, unknown opcodes, 40-bit header wrap, invalidate with a prefetch in flight")
-    cache_segment(case)
 
 
 def case_resets(case):
@@ -1065,7 +1115,6 @@ def case_skewed(case):
     case.commands += trailer.commands
     case.requests += trailer.requests
     case.notes.append(f"128 requests with every fourth at 32 words, then the pages case's {trailer.requests}")
-    aligner_segment(case)
 
 
 # APPENDED SEGMENTS
@@ -1122,13 +1171,68 @@ def overlap_superblock(rng):
     return Superblock(blocks, sizes=[0, 128] * 8)
 
 
+def widest_run_superblock(rng, count, gap):
+    """count sub-blocks at width 11 in every channel in a row, mostly in mode 00, among small
+    mode-00 ones. With gap set, one sub-block of the run declares that many bytes more than its
+    content, so the next one starts after a gap."""
+    for _ in range(100):
+        lead = rng.randint(0, SUBBLOCKS - count)
+        blocks = []
+        for i in range(SUBBLOCKS):
+            if lead <= i < lead + count:
+                mode = MODE_PLANE if rng.random() < 0.25 else MODE_BASE
+                blocks.append(random_coded(rng, mode, (MAX_WIDTH,) * 4))
+            else:
+                blocks.append(random_coded(rng, MODE_BASE, (0, 0, 0, 0)))
+        sizes = [block.size() for block in blocks]
+        if gap:
+            sizes[lead + rng.randrange(count - 1)] += gap
+        if sum(sizes) <= 1024:
+            return Superblock(blocks, sizes=sizes)
+    raise ValueError(f"no run of {count} widest sub-blocks with a gap of {gap} fits")
+
+
+# Runs of widest sub-blocks, whose words the residual port takes one about every three cycles,
+# through a raster at the workload's density, so that the slices take return-bus writes while
+# each run goes on and the payload is in the buffer well ahead
+WIDEST_RUN_REQUESTS = 160
+
+
+def widest_run_requests(case, surface, x0):
+    rng = case.rng
+    pool = {}
+    for count in range(4, 11):
+        for gap in (0, 0, 45, rng.randint(8, 64)):
+            if count == 10 and gap:
+                continue
+            superblock = widest_run_superblock(rng, count, gap)
+            entry = case.place(superblock, near=0x7000 + rng.randrange(2))
+            pool.setdefault(entry.words, []).append(entry)
+    sizes = sorted(pool)
+
+    positions = [(x0 + n, 0) for n in range(WIDEST_RUN_REQUESTS)]
+    headers = header_beats(surface, positions)
+    totals = []
+    for n, header in enumerate(headers):
+        room = min(CACHE_WINDOW_BEATS - sum(totals[max(0, n - WINDOW + 1 + k):n]) - header
+                   - sum(headers[n + 1:n + 1 + k]) - sizes[0] * k
+                   for k in range(WINDOW))
+        wanted = min(rng.randint(16, 32), room)
+        w = max(size for size in sizes if size <= wanted)
+        entries = pool[w]
+        surface.put(*positions[n], entries[n % len(entries)])
+        case.request(surface.layer, *positions[n])
+        totals.append(w + header)
+    return max(sum(totals[n:n + WINDOW]) for n in range(len(totals) - WINDOW + 1))
+
+
 def aligner_segment(case):
     rng = case.rng
     first_command = len(case.commands)
     first_request = case.requests
     header_low = free_header_low(case, 0, 0, 320, 1, 1024)
     surface = Surface(case, 4, 1024, FORMAT_RGBA8888, random_qtable(rng), header_low, 0x7000)
-    surface.reserve_window(0, 0, 320, 1, "aligner segment headers")
+    surface.reserve_window(0, 0, 320 + WIDEST_RUN_REQUESTS, 1, "aligner segment headers")
     wide = [case.place(wide_last_superblock(rng), near=0x7000 + rng.randrange(2))
             for _ in range(8)]
     gapped = [case.place(gap_superblock(rng, 100), near=0x7000 + rng.randrange(2))
@@ -1153,12 +1257,15 @@ def aligner_segment(case):
             entry = overlap[(x // 4) % len(overlap)]
         surface.put(x, 0, entry)
         case.request(surface.layer, x, 0)
+    worst = widest_run_requests(case, surface, 320)
     case.segment = (first_command, first_request, case.requests)
     case.notes.append(f"aligner segment: requests {first_request} to {first_request + 159} with a "
-                      f"widest last sub-block (W 7), {first_request + 160} to {first_request + 199} "
-                      f"with a 100-byte gap after sub-block 7 (W 11), {first_request + 200} to "
-                      f"{case.requests - 1} with a widest last sub-block at other bytes (W 7 to 9), "
-                      f"slice 0 taking overlapping pairs (W 32) from {first_request + 280}")
+                      f"widest last sub-block (W 7), {first_request + 160} to "
+                      f"{first_request + 199} with a 100-byte gap after sub-block 7 (W 11), "
+                      f"{first_request + 200} to {first_request + 319} with a widest last "
+                      f"sub-block at other bytes (W 7 to 9), slice 0 taking overlapping pairs "
+                      f"(W 32) from {first_request + 280}, then runs of 4 to 10 widest sub-blocks "
+                      f"to {case.requests - 1}, at most {worst} beats in 20 requests")
 
 
 def header_beats(surface, positions):
@@ -1193,15 +1300,20 @@ def header_beats(surface, positions):
 CACHE_WINDOW_BEATS = 536          # beats in every 20 consecutive requests, headers included
 
 
-def cache_segment(case, rows=4):
-    rng = case.rng
+def window_segment(case, layer, pitch, x0, y0, width, count, name, rng=None, heavy=None, depth=8):
+    """A raster over a window of a layer in RGB101010A2, W from 16 to 32 with every 20
+    consecutive requests at most CACHE_WINDOW_BEATS beats, its header fills included, from a pool
+    of up to depth payloads for each W. A request for which heavy(number, x, y) holds asks for 32
+    words."""
+    rng = rng or case.rng
     first_command = len(case.commands)
     first_request = case.requests
-    pitch, x0, width = 312, 105, 177
-    header_low = free_header_low(case, x0, 0, width, rows, pitch)
-    surface = Surface(case, 2, pitch, FORMAT_RGB101010A2, random_qtable(rng), header_low, 0x7000)
-    surface.reserve_window(x0, 0, width, rows, "header-cache segment headers")
-    positions = raster(width, rows, x0, 0)
+    rows = -(-count // width)
+    header_low = free_header_low(case, x0, y0, width, rows, pitch)
+    surface = Surface(case, layer, pitch, FORMAT_RGB101010A2, random_qtable(rng), header_low,
+                      0x7000)
+    surface.reserve_window(x0, y0, width, rows, f"{name} headers")
+    positions = raster(width, rows, x0, y0)[:count]
 
     headers = header_beats(surface, positions)
     totals = []
@@ -1211,7 +1323,9 @@ def cache_segment(case, rows=4):
         room = min(CACHE_WINDOW_BEATS - sum(totals[max(0, n - WINDOW + 1 + k):n]) - header
                    - sum(headers[n + 1:n + 1 + k]) - 16 * k
                    for k in range(WINDOW))
-        w = min(rng.randint(16, 32), room)
+        x, y = positions[n]
+        wanted = 32 if heavy and heavy(first_request + n, x, y) else rng.randint(16, 32)
+        w = min(wanted, room)
         assert 16 <= w <= 32, (n, w)
         words.append(w)
         totals.append(w + header)
@@ -1221,7 +1335,7 @@ def cache_segment(case, rows=4):
         counts[w] = counts.get(w, 0) + 1
     word_counts = []
     for w in sorted(counts):
-        word_counts += [w] * max(3, min(8, counts[w] // 8))
+        word_counts += [w] * max(min(3, depth), min(depth, counts[w] // 8))
     pool = sized_pool(case, word_counts, widest_share=0.6, modes=(MODE_BASE, MODE_PLANE, MODE_RAW),
                       near=0x7000)
 
@@ -1232,10 +1346,75 @@ def cache_segment(case, rows=4):
         case.request(surface.layer, x, y)
     case.segment = (first_command, first_request, case.requests)
     worst = max(sum(totals[n:n + WINDOW]) for n in range(len(totals) - WINDOW + 1))
-    case.notes.append(f"header-cache segment: requests {first_request} to {case.requests - 1}, "
-                      f"window {width} x {rows} from x {x0} on pitch {pitch}, W {min(words)} to "
-                      f"{max(words)}, at most {worst} beats in 20 requests")
+    average = sum(words) / len(words)
+    case.notes.append(f"{name}: requests {first_request} to {case.requests - 1}, window {width} "
+                      f"wide from x {x0}, y {y0} on pitch {pitch}, W {min(words)} to {max(words)} "
+                      f"(average {average:.2f}), at most {worst} beats in 20 requests")
 
+
+def cache_segment(case):
+    window_segment(case, 2, 312, 105, 0, 177, 4 * 177, "header-cache segment")
+
+
+# At 16 wide the unused group past each row's edge costs half a beat a superblock, and each slice
+# takes the same four columns in every row. In every other row one slice, in turn, asks for 32
+# words at each of its columns, so that heavy superblocks follow each other on that slice while the
+# port is queued. The segment draws from a stream of its own, which keeps its surface the same in
+# both revisions, whose cases differ ahead of it.
+NARROW_SEED = 412
+
+
+def narrow_heavy(number, x, y):
+    return y % 2 == 0 and number % 4 == (y // 2) % 4
+
+
+def narrow_segment(case):
+    window_segment(case, 2, 412, 91, 3, 16, 616, "narrow-window segment",
+                   rng=random.Random(NARROW_SEED), heavy=narrow_heavy, depth=2)
+
+
+# OVERLAPPING SUB-BLOCKS
+def back_start_superblock(rng):
+    """Sub-blocks 0 to 6 at 7 bytes, 7 to 12 declared 0 and 13 declared 1 at byte 49, sub-block 14
+    in mode 01 declared 1 with its residuals in word 2, and sub-block 15 declared 45 with its
+    residuals back in word 1 (T = 96, W = 3). Every width reads 0, and nothing is flagged."""
+    blocks = [random_coded(rng, MODE_BASE, (0, 0, 0, 0)) for _ in range(14)]
+    blocks.append(random_coded(rng, MODE_PLANE, (0, 0, 0, 0)))
+    blocks.append(random_coded(rng, MODE_BASE, (0, 0, 0, 0)))
+    superblock = Superblock(blocks, sizes=[7] * 7 + [0] * 6 + [1, 1, 45])
+    assert superblock.words == 3
+    return superblock
+
+
+# One layer of pitch 1024, superblocks (x, 0) for x = 0 to 47 in order, all of that layout
+def overlap_segment(case):
+    rng = case.rng
+    first_command = len(case.commands)
+    first_request = case.requests
+    header_low = free_header_low(case, 0, 0, 48, 1, 1024)
+    surface = Surface(case, 4, 1024, FORMAT_RGBA8888, random_qtable(rng), header_low, 0x7000)
+    surface.reserve_window(0, 0, 48, 1, "overlap segment headers")
+    pool = [case.place(back_start_superblock(rng), near=0x7000 + rng.randrange(2))
+            for _ in range(8)]
+
+    surface.configure(idle=SEGMENT_IDLE)
+    for x in range(48):
+        surface.put(x, 0, pool[x % len(pool)])
+        case.request(surface.layer, x, 0)
+    case.segment = (first_command, first_request, case.requests)
+    case.notes.append(f"overlap segment: requests {first_request} to {case.requests - 1}, "
+                      f"sub-block 15 starting back in word 1 behind sub-block 14 in word 2 (W 3)")
+
+
+# The bench's twelve runs are fixed, so the overlapping layout rides on the hits case, whose run
+# then switches to the segment's latency with no R gaps, and the narrow window on exact27, whose
+# run already keeps the workload's latency and stagger.
+SEGMENTS = {
+    "skewed": aligner_segment,
+    "config": cache_segment,
+    "hits": overlap_segment,
+    "exact27": narrow_segment,
+}
 
 BUILDERS = {
     "workload": (case_workload, 101),
@@ -1254,6 +1433,8 @@ def build(name):
     builder, seed = BUILDERS[name]
     case = Case(name, seed)
     builder(case)
+    if name in SEGMENTS:
+        SEGMENTS[name](case)
     return case
 
 

@@ -148,6 +148,7 @@ module fbd_tb;
   int          segment_first;             // first request of the segment
   int          segment_end;               // request after the segment's last
   int          segment_latency;           // memory latency from the segment's first request, 0 to keep
+  int          segment_r_gap;             // R gap percentage from the segment's first request, -1 to keep
   int          segment_stagger;
   bit          segment_rate;              // every superblock of the segment within 128 cycles of the one before
   int          segment_floor_pixels;
@@ -171,6 +172,7 @@ module fbd_tb;
   int          first_accesses;
   int          released;                  // resets released, each awaiting its first-cycle access
   int          last_progress;
+  bit          finishing;                 // summary printed, since two checks can end the run in one cycle
 
   // Driver program, written by the test sequence on the falling edge
   int          prog_seq;
@@ -414,10 +416,12 @@ module fbd_tb;
     void'($value$plusargs("floor_pixels=%d", floor_pixels));
     void'($value$plusargs("ceiling_gap=%d", ceiling_gap));
     segment_latency = 0;
+    segment_r_gap = -1;
     segment_stagger = 32;
     segment_floor_pixels = 0;
     segment_ceiling_gap = 0;
     void'($value$plusargs("segment_latency=%d", segment_latency));
+    void'($value$plusargs("segment_r_gap=%d", segment_r_gap));
     void'($value$plusargs("segment_stagger=%d", segment_stagger));
     void'($value$plusargs("segment_floor_pixels=%d", segment_floor_pixels));
     void'($value$plusargs("segment_ceiling_gap=%d", segment_ceiling_gap));
@@ -540,7 +544,7 @@ module fbd_tb;
         segment_bad = 1'b1;
       end
     end
-    if ((segment_rate || segment_figures || segment_latency > 0) && segment_entry < 0) begin
+    if ((segment_rate || segment_figures || segment_latency > 0 || segment_r_gap >= 0) && segment_entry < 0) begin
       segment_bad = 1'b1;
     end
     base_requests = (segment_entry >= 0) ? segment_first : request_total;
@@ -551,8 +555,8 @@ module fbd_tb;
     $display("case %s test %s seed %0d: %0d commands, %0d superblock requests, core %.4f ns, fabric %.4f ns, latency %0d to %0d",
              case_name, test_name, seed, command_count, request_total, core_period, fabric_period, latency_min, latency_max);
     if (segment_entry >= 0) begin
-      $display("segment: requests %0d to %0d from command %0d, memory latency %0d", segment_first, segment_end - 1,
-               segment_entry, segment_latency > 0 ? segment_latency : latency_max);
+      $display("segment: requests %0d to %0d from command %0d, memory latency %0d, R gaps %0d%%", segment_first, segment_end - 1,
+               segment_entry, segment_latency > 0 ? segment_latency : latency_max, segment_r_gap >= 0 ? segment_r_gap : r_gap_percent);
     end
   end
 
@@ -607,6 +611,7 @@ module fbd_tb;
     first_accesses = 0;
     released = 0;
     last_progress = 0;
+    finishing = 1'b0;
     prog_seq = 0;
     prog_replay_end = 0;
     prog_first = 0;
@@ -695,6 +700,9 @@ module fbd_tb;
           latency_min_now = segment_latency;
           latency_max_now = segment_latency;
         end
+        if (ordinal[drv_pos] == segment_first && segment_r_gap >= 0) begin
+          r_gap_percent = segment_r_gap;
+        end
       end
       select_entry(drv_pos + 1, 1'b0);
     end
@@ -765,7 +773,12 @@ module fbd_tb;
   // The skewed case sends every dense superblock to slice 3, whose payload beats then come back to
   // back, so this also shows a return bus that gives one slice more than 2 beats in 4 cycles.
   // With segment_rate set, every superblock of the appended segment is held to the same rule.
+  // A link there that holds work and starts nothing for STOP_LIMIT cycles has stopped, and the
+  // run ends at once with its state, well ahead of the watchdog.
+  localparam int STOP_LIMIT = 1024;
   longint rate_start [0:3];
+  longint held_start [0:3];               // last start of a held request, also of one that waited for the stagger
+  int     held_number [0:3];
   logic   rate_past [0:3];                // link has started a request at or above full_rate
   int     rate_checked;
   bit     rate_reported;
@@ -785,6 +798,8 @@ module fbd_tb;
     segment_longest = 0;
     for (int k = 0; k < 4; k++) begin
       rate_start[k] = -1;
+      held_start[k] = -1;
+      held_number[k] = -1;
       rate_past[k] = 1'b0;
     end
   end
@@ -793,6 +808,7 @@ module fbd_tb;
     for (int k = 0; k < 4; k++) begin
       if (!rst_core_n) begin
         rate_start[k] = -1;
+        held_start[k] = -1;
       end else if (link_first[k] && (full_rate > 0 || segment_rate)) begin
         if (rate_held(link_number[k]) && rate_start[k] >= 0) begin
           if (link_number[k] < full_rate) begin
@@ -816,10 +832,21 @@ module fbd_tb;
                              k, link_number[k], core_cycle - rate_start[k]));
           end
         end
+        held_number[k] = link_number[k];
+        held_start[k] = rate_held(link_number[k]) ? core_cycle : -1;
         // A segment's first four superblocks wait for the stagger, so the gaps after them are the command stream's
         rate_start[k] = (rate_held(link_number[k]) && !(link_number[k] >= segment_first && link_number[k] < segment_first + 4
                                                          && segment_entry >= 0 && segment_stagger > 0)) ? core_cycle : -1;
         rate_past[k] = rate_past[k] || link_number[k] >= full_rate;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!finishing && rst_core_n && rst_fabric_n && held_start[k] >= 0 && link_pending[k] > 0
+          && core_cycle - held_start[k] > STOP_LIMIT) begin
+        report($sformatf("link %0d stopped: no superblock started for %0d cycles after request %0d, %0d pending (head request %0d at beat %0d), %0d superblocks pending on all links, cmd_ready %b",
+                         k, STOP_LIMIT, held_number[k], link_pending[k], link_number[k], link_beat[k], total_pending(),
+                         cmd_ready));
+        finish_run();
       end
     end
     if (core_cycle == 10 && full_rate > request_total) begin
@@ -1574,6 +1601,10 @@ module fbd_tb;
     int superblocks;
     int flagged;
     int lenient;
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
     superblocks = 0;
     flagged = 0;
     lenient = 0;
