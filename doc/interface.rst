@@ -298,8 +298,9 @@ Return-bus beats and aligner reads at the payload buffer
   same either way.
 
 Payload reads of different slices
-  The order of reads between slices is free, within the arbiter's rule that no slice is granted
-  twice in a row while another has a read waiting. Within one slice, reads are issued in word
+  The order of reads between slices is free, within the arbiter's rules that no slice is granted
+  twice in a row while another has a read waiting, and that a slice reading alone is granted at
+  most once in any five core cycles. Within one slice, reads are issued in word
   order, superblock after superblock. Header fills go before any payload read waiting at the same
   time, unless the block already has its limit of header fills outstanding (see AXI use).
 

@@ -316,6 +316,9 @@ grant.
   has left on the return bus.
 - Payload reads are granted round robin over the slices that have one waiting. One slice is never
   granted twice in a row while another slice has a read waiting.
+- A slice that is the only one with a read waiting is granted again no sooner than the fifth cycle
+  after its last grant. Its bursts then reach the return bus far enough apart for the 2-in-4 rule
+  below, or a read of another slice that arrives meanwhile is granted between them.
 - At most one read is granted a core cycle. It enters the read request FIFO and the destination
   list. In the fabric-lost state (see Resets) it enters the destination list only.
 
@@ -359,7 +362,9 @@ can take it:
   A slice therefore gets no more than 2 beats in any 4 consecutive cycles, which leaves its
   single-port payload buffer at least 2 read cycles in every 4.
 - A header beat goes only while the top holds a fill-buffer credit (FILL_SLOTS, 2 at reset). The
-  header unit returns one credit each time a fill-buffer entry frees.
+  header unit returns one credit each time a fill-buffer entry frees, and the credit counts in the
+  cycle in which it arrives from the header unit's register. The credit loop is then 4 cycles long,
+  so a fill passes at 2 beats in every 4 cycles and holds the bus for 14 cycles.
 
 The bus keeps its order. A beat that has to wait holds the beats behind it, so a header beat at the
 head can briefly hold the bus during a run of lookups. Slices do not hold the bus, because every
@@ -798,22 +803,34 @@ one superblock every 32 core cycles (30.19 ns). The port must keep up with that:
 - At 27 bits a pixel, headers included, a superblock fetches 864 bytes, 27 beats (one header beat,
   at most 26 payload). That is 28.6 GB/s against the port's 29.9 GB/s (933 MHz times 32 bytes), so
   the port is 95.9% busy. The port gives 28.17 beats per superblock time, a margin of 1.17 beats.
-- The return bus drains one beat a core cycle, 13.6% faster than the port fills the buffer.
-- The 2-in-4 rule costs nothing while bursts rotate over the slices, which the arbiter enforces
-  whenever two slices have reads waiting. Because credits are reserved a burst at a time, the bursts
-  of the four slices interleave and no slice gets a long run.
+- The return bus drains one beat a core cycle, 13.6% faster than the port fills the buffer, less
+  the cycles in which it holds its head beat. Each header fill holds it 6 cycles beyond its own 8
+  (see Return bus). A window 16 superblocks wide fetches about 2 header beats a superblock, so at
+  540 beats in 20 superblocks the bus is busy in about 89% of its cycles before any 2-in-4 hold. A
+  credit loop of 6 cycles would make that 94% and leave nothing for the 2-in-4 holds, and the
+  return buffer would then queue payload beats behind the port's own queue.
+- The 2-in-4 rule holds the bus only when beats of one slice follow each other closely in grant
+  order. The arbiter rotates over the slices whenever two have reads waiting and spaces the grants
+  of a slice that reads alone (see Read arbiter). Because credits are reserved a burst at a time,
+  the bursts of the four slices interleave and no slice gets a long run.
 - The payload buffer has at least 4 read cycles in each 8-cycle sub-block. The window reads each
   word of the residual stream once and skips the gap words that it knows of. It reads more only for
   a word read ahead of a gap that was not yet known (at most one a sub-block), after a move back and
   after a port that stalled while leaving its word. The leading-field port reads at most 2 words a
   sub-block, none that the window reads while the request waits.
 - Latency is hidden by the payload credits. A slice keeps 64 words fetched or in flight, which is 256
-  cycles of decode at 32-word superblocks and 315 cycles at 26 words, against a round trip of about
-  170 core cycles (128 fabric cycles of memory latency, the two crossings, the return bus with the
-  slice's port register, and the leading-field lookahead). The memory may take up to 128 fabric
-  cycles from AR to the first R beat without loss. Both measured runs keep their figures up to 160
-  fabric cycles, and at 128 with three more cycles on the return path than the slice's port register
-  adds.
+  cycles of decode at 32-word superblocks and 315 cycles at 26 words. A burst is reserved about 20
+  cycles after the residual port passes the word that it replaces (the free pulses, the credit
+  register and a pair waiting for its second word), and the window and the leading-field port need
+  a word a few cycles before the residual port does, so at 32 words a burst has about 232 cycles
+  from its reservation to its use. Its round trip without queueing is about 165 core cycles: 7 from
+  the reservation through the grant and the request crossing to AR, 128 fabric cycles (145 core
+  cycles) of memory latency, and about 13 through the return buffer's crossing, the return bus, the
+  slice's port register and the window. That leaves about 67 core cycles, 59 port beats, for
+  queueing at the port and on the return bus (see Averaging window). The memory may take up to 128
+  fabric cycles from AR to the first R beat without loss. Both measured runs keep their figures up
+  to 160 fabric cycles, and at 128 with three more cycles on the return path than the slice's port
+  register adds.
 - Header fills cost one beat a superblock in a raster scan. A window adds one group of eight beats
   a row, the group past the row's right edge that the next-group prefetch fetches.
 
@@ -828,8 +845,26 @@ payload credit reach about 2.5 superblocks ahead of the decode at the 26-word av
 credit, not the slots, sets how far the slice fetches ahead. Requests rotate over the four slices,
 so up to 20 consecutive superblocks in request order are in the block at one time.
 
-The throughput figure therefore holds for any surface and fetch order in which every 20 consecutive
-superblocks in request order fetch at most 20 x 27 = 540 beats, headers included.
+The payload credit bounds shorter runs as well. A run of superblocks that fetches more than the
+port's 28.17 beats a superblock time leaves a backlog at the port, and every burst issued behind it
+waits for that backlog. The credit leaves about 59 beats for the wait (see Budget), of which 3 go
+to rounding the port's rate down to 28 over 20 superblocks. This matters only when all four
+slices take superblocks near 32 words together for about ten requests in a row. Lighter superblocks
+ahead of such a run let the slices fetch into it early, so such a surface does not always
+lose a cycle.
+
+The throughput figure therefore holds for surfaces and fetch orders in which every 20 consecutive
+superblocks in request order fetch at most 20 x 27 = 540 beats, headers included, with the
+following exceptions, which are misses of the requirement:
+
+- A run of n consecutive superblocks that fetches more than about 28 n + 56 beats can lose cycles,
+  although every 20 of them stay within 540. Bands of eleven requests at 32 words between bands of
+  16-word ones lost cycles in one surface of three (7999 pixels per kilocycle, longest gap 130 at
+  540 beats in every 20, 139 at 536).
+- At the limit itself the port is 96% busy, and its queue can now and then exceed the credit's
+  slack when one slice takes a 32-word superblock at every turn. Of 80 surfaces in windows 16 to 20
+  superblocks wide at 540 beats in every 20, most of them with such a slice, one lost 7 cycles
+  (7999 pixels per kilocycle, longest gap 135). At 536 beats in every 20 none of the 80 did.
 
 Start-up
 --------

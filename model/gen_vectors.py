@@ -614,12 +614,14 @@ TAKEOVER_ORDER = [(8, 0), (8, 1), (16, 1), (64, 1), (128, 1), (8, 2)]
 # cycle in which the second group of the row's next-row pair installs over the same sets. The
 # mark must then be cleared as if the hit came first. Otherwise the row's third request, at x 64,
 # releases the new group and its next-group prefetch evicts it, and the next row's second request
-# misses. Rows 3 and 5 put that hit on the install cycle with a gap of 203 and still have the
-# request accepted after the last beat of the pair, so the model's fills hold whichever comes
-# first. The gaps were found by simulation and hold only for the bench's clock phases, its memory
+# misses. Rows 3 and 5 put that hit on the install cycle with gaps of 194 and 196 and still have
+# the request accepted after the last beat of the pair, so the model's fills hold whichever comes
+# first. Their first request has an all-zero header, so that no payload beat returns after the
+# pair. The gaps were found by simulation and hold only for the bench's clock phases, its memory
 # latency of 128 and the present fill path. The other rows wait for every fill.
 SAME_CYCLE_X = 7
-SAME_CYCLE_GAPS = [PACED_IDLE, PACED_IDLE, PACED_IDLE, 203, PACED_IDLE, 203]
+SAME_CYCLE_GAPS = [PACED_IDLE, PACED_IDLE, PACED_IDLE, 194, PACED_IDLE, 196]
+SAME_CYCLE_EMPTY = (3, 5)
 
 
 def protection_order(x0, y):
@@ -719,7 +721,10 @@ def case_hits(case):
     for y in range(same_rows):
         gap = SAME_CYCLE_GAPS[y] if y < len(SAME_CYCLE_GAPS) else PACED_IDLE
         for x, idle in ((SAME_CYCLE_X, PACED_IDLE), (SAME_CYCLE_X + 1, gap), (64, PACED_IDLE)):
-            same_cycle.put(x, y, pool[(3 * x + 5 * y) % len(pool)])
+            if x == SAME_CYCLE_X and y in SAME_CYCLE_EMPTY:
+                same_cycle.put_header(x, y, zero_header())
+            else:
+                same_cycle.put(x, y, pool[(3 * x + 5 * y) % len(pool)])
             case.request(same_cycle.layer, x, y, idle=idle)
     takeover.configure(idle=PACED_IDLE)
     for n, (x, y) in enumerate(TAKEOVER_ORDER):

@@ -67,8 +67,10 @@ module fbd_read_arbiter
   // before a second grant to the same one.
   logic       issue_open;
   logic [1:0] last_slice;
+  logic [2:0] grant_age;            // cycles since the last payload grant, held at 4
   logic       pay_any;
   logic [1:0] pay_slice;
+  logic       pay_spaced;
 
   assign issue_open = list_space && (fabric_lost || request_space);
   assign fill_grant = issue_open && fill_queued && fill_space;
@@ -84,9 +86,14 @@ module fbd_read_arbiter
     end
   end
 
+  // A slice granted again within four cycles of its last grant would have its beats held by the
+  // return bus's 2-in-4 rule, together with every beat behind them. The repeat waits instead, so
+  // that a read from another slice that arrives meanwhile goes first.
+  assign pay_spaced = pay_slice != last_slice || grant_age == 3'd4;
+
   always_comb begin
     pay_grant = '0;
-    if (issue_open && !fill_grant && pay_any) begin
+    if (issue_open && !fill_grant && pay_any && pay_spaced) begin
       pay_grant[pay_slice] = 1'b1;
     end
   end
@@ -115,11 +122,15 @@ module fbd_read_arbiter
       fill_credit <= 1'b0;
       pay_credit <= '0;
       last_slice <= 2'd3;
+      grant_age <= 3'd4;
     end else begin
       fill_credit <= fill_grant;
       pay_credit <= pay_grant;
       if (pay_grant != 4'd0) begin
         last_slice <= pay_slice;
+        grant_age <= 3'd0;
+      end else if (grant_age != 3'd4) begin
+        grant_age <= grant_age + 3'd1;
       end
     end
   end

@@ -34,7 +34,6 @@ module fbd_return_bus
   logic                  head_pair;
   logic [3:0]            slice_open;
   logic [1:0]            fill_credits;
-  logic                  header_credit_q;
   logic                  destination_open;
   logic                  fire;
   logic [2:0]            beat;
@@ -59,7 +58,9 @@ module fbd_return_bus
     assign slice_open[k] = !((recent[0] && recent[1]) || (recent[0] && recent[2]) || (recent[1] && recent[2]));
   end
 
-  assign destination_open = head_fill ? fill_credits != 2'd0 : slice_open[head_slice];
+  // A credit counts in the cycle it arrives from the header unit's register. One more register in
+  // that loop lets a header fill through at two beats in six cycles, and the beats behind it wait.
+  assign destination_open = head_fill ? (fill_credits != 2'd0 || header_credit) : slice_open[head_slice];
   assign fire = head_valid && destination_open && (fabric_lost || buffer_nonempty);
   assign buffer_read = fire && !fabric_lost;
   assign last_beat = head_fill ? beat == 3'd7 : (!head_pair || beat == 3'd1);
@@ -69,13 +70,11 @@ module fbd_return_bus
     if (!rst_n) begin
       beat <= '0;
       fill_credits <= 2'(FILL_SLOTS);
-      header_credit_q <= 1'b0;
     end else begin
       if (fire) begin
         beat <= last_beat ? 3'd0 : beat + 3'd1;
       end
-      fill_credits <= fill_credits - 2'(fire && head_fill) + 2'(header_credit_q);
-      header_credit_q <= header_credit;
+      fill_credits <= fill_credits - 2'(fire && head_fill) + 2'(header_credit);
     end
   end
 

@@ -874,5 +874,6 @@ tool's lines, the diagnosis and what followed.
      - cells 5,041
      - issue-mends-build
 
-Bench and function records: bench-throughput (workload figures), fourstate (four-state reset run),
-scan-shift (scan chains), synthesis-sizes (cell counts).
+Bench and function records: bench-throughput (workload figures), narrow-window-rate (a window 16
+superblocks wide), fourstate (four-state reset run), scan-shift (scan chains), synthesis-sizes (cell
+counts).
