@@ -82,7 +82,7 @@
    "+case=resets +test=fabric_reset +seed=7",
    "+case=resets +test=core_reset +seed=8",
    "+case=resets +test=reset_sweep +seed=9 +verilator+rand+reset+2",
-   "+case=random +test=backpressure +seed=10",
+   "+case=random +test=backpressure +seed=10 +segment_latency=128 +segment_r_gap=0 +segment_ready=30",
    "+case=config +test=fabric_reset +seed=11",
    "+case=pages +test=core_reset +seed=12"
   ]

@@ -76,7 +76,8 @@ by a measurement.
      - The slice never reads past W words, reads zero beyond them and flags the superblock, and
        frees exactly W words at its end.
      - ``+case=random``, all-zero, under-declared and out-of-range headers against the reference
-       model, and ``+case=random +test=backpressure +seed=10``
+       model, and ``+case=random +test=backpressure +seed=10 +segment_latency=128 +segment_r_gap=0
+       +segment_ready=30``
 
        Result: passes (``make test``, commit c54d4f5).
    * - R6

@@ -1067,7 +1067,7 @@ def case_exact27(case):
     rng = case.rng
     wide = Surface(case, 1, 256, FORMAT_RGB101010A2, random_qtable(rng),
                    header_low=0x1800, payload_low=0x2F40)
-    trailer = build("random")
+    trailer = build("random", segment=False)
     for start, end, name in trailer.memory.reserved:
         case.memory.reserve(start, end - start, f"random case {name}")
     for index, word in trailer.memory.words.items():
@@ -1411,14 +1411,53 @@ def overlap_segment(case):
                       f"sub-block 15 starting back in word 1 behind sub-block 14 in word 2 (W 3)")
 
 
+# LINK STALLS
+def stall_superblock(rng):
+    """Sub-blocks 0 and 1 in mode 00 at width 11 in every channel, the rest coded at width sums of 0
+    to 16. The first two fill the window early in the superblock, so a slice that waits for its link
+    at the superblock's start has just read into the residual port's own slot."""
+    blocks = [random_coded(rng, MODE_BASE, (MAX_WIDTH,) * 4) for _ in range(2)]
+    for _ in range(SUBBLOCKS - 2):
+        mode = rng.choice(CODED_MODES)
+        blocks.append(random_coded(rng, mode, split_widths(rng, rng.randint(0, 16))))
+    return Superblock(blocks)
+
+
+# One layer of pitch 256, superblocks (x, 0) for x = 0 to 159, run with the links ready about 30% of
+# the time. The segment draws from a stream of its own, which keeps it the same in both revisions.
+STALL_SEED = 30
+STALL_REQUESTS = 160
+
+
+def stall_segment(case):
+    rng = random.Random(STALL_SEED)
+    first_command = len(case.commands)
+    first_request = case.requests
+    header_low = free_header_low(case, 0, 0, STALL_REQUESTS, 1, 256)
+    surface = Surface(case, 2, 256, FORMAT_RGBA8888, random_qtable(rng), header_low, 0x7000)
+    surface.reserve_window(0, 0, STALL_REQUESTS, 1, "link-stall segment headers")
+    pool = [case.place(stall_superblock(rng), near=0x7000 + rng.randrange(2)) for _ in range(16)]
+
+    surface.configure(idle=SEGMENT_IDLE)
+    for x in range(STALL_REQUESTS):
+        surface.put(x, 0, pool[x % len(pool)])
+        case.request(surface.layer, x, 0)
+    case.segment = (first_command, first_request, case.requests)
+    words = sorted(entry.words for entry in pool)
+    case.notes.append(f"link-stall segment: requests {first_request} to {case.requests - 1}, "
+                      f"sub-blocks 0 and 1 at the widest residuals, W {words[0]} to {words[-1]}")
+
+
 # The bench's twelve runs are fixed, so the overlapping layout rides on the hits case, whose run
-# then switches to the segment's latency with no R gaps, and the narrow window on exact27, whose
-# run already keeps the workload's latency and stagger.
+# then switches to the segment's latency with no R gaps, the narrow window on exact27, whose run
+# already keeps the workload's latency and stagger, and the link-stall segment on the random case,
+# whose run sets the links' ready share for its segment alone.
 SEGMENTS = {
     "skewed": aligner_segment,
     "config": cache_segment,
     "hits": overlap_segment,
     "exact27": narrow_segment,
+    "random": stall_segment,
 }
 
 BUILDERS = {
@@ -1434,11 +1473,11 @@ BUILDERS = {
 }
 
 
-def build(name):
+def build(name, segment=True):
     builder, seed = BUILDERS[name]
     case = Case(name, seed)
     builder(case)
-    if name in SEGMENTS:
+    if segment and name in SEGMENTS:
         SEGMENTS[name](case)
     return case
 

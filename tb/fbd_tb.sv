@@ -149,6 +149,7 @@ module fbd_tb;
   int          segment_end;               // request after the segment's last
   int          segment_latency;           // memory latency from the segment's first request, 0 to keep
   int          segment_r_gap;             // R gap percentage from the segment's first request, -1 to keep
+  int          segment_ready;             // link ready percentage from the segment's first request, -1 to keep
   int          segment_stagger;
   bit          segment_rate;              // every superblock of the segment within 128 cycles of the one before
   int          segment_floor_pixels;
@@ -417,11 +418,13 @@ module fbd_tb;
     void'($value$plusargs("ceiling_gap=%d", ceiling_gap));
     segment_latency = 0;
     segment_r_gap = -1;
+    segment_ready = -1;
     segment_stagger = 32;
     segment_floor_pixels = 0;
     segment_ceiling_gap = 0;
     void'($value$plusargs("segment_latency=%d", segment_latency));
     void'($value$plusargs("segment_r_gap=%d", segment_r_gap));
+    void'($value$plusargs("segment_ready=%d", segment_ready));
     void'($value$plusargs("segment_stagger=%d", segment_stagger));
     void'($value$plusargs("segment_floor_pixels=%d", segment_floor_pixels));
     void'($value$plusargs("segment_ceiling_gap=%d", segment_ceiling_gap));
@@ -544,7 +547,7 @@ module fbd_tb;
         segment_bad = 1'b1;
       end
     end
-    if ((segment_rate || segment_figures || segment_latency > 0 || segment_r_gap >= 0) && segment_entry < 0) begin
+    if ((segment_rate || segment_figures || segment_latency > 0 || segment_r_gap >= 0 || segment_ready >= 0) && segment_entry < 0) begin
       segment_bad = 1'b1;
     end
     base_requests = (segment_entry >= 0) ? segment_first : request_total;
@@ -555,8 +558,9 @@ module fbd_tb;
     $display("case %s test %s seed %0d: %0d commands, %0d superblock requests, core %.4f ns, fabric %.4f ns, latency %0d to %0d",
              case_name, test_name, seed, command_count, request_total, core_period, fabric_period, latency_min, latency_max);
     if (segment_entry >= 0) begin
-      $display("segment: requests %0d to %0d from command %0d, memory latency %0d, R gaps %0d%%", segment_first, segment_end - 1,
-               segment_entry, segment_latency > 0 ? segment_latency : latency_max, segment_r_gap >= 0 ? segment_r_gap : r_gap_percent);
+      $display("segment: requests %0d to %0d from command %0d, memory latency %0d, R gaps %0d%%, links ready %0d%%", segment_first,
+               segment_end - 1, segment_entry, segment_latency > 0 ? segment_latency : latency_max,
+               segment_r_gap >= 0 ? segment_r_gap : r_gap_percent, segment_ready >= 0 ? segment_ready : ready_percent);
     end
   end
 
@@ -702,6 +706,9 @@ module fbd_tb;
         end
         if (ordinal[drv_pos] == segment_first && segment_r_gap >= 0) begin
           r_gap_percent = segment_r_gap;
+        end
+        if (ordinal[drv_pos] == segment_first && segment_ready >= 0) begin
+          ready_percent = segment_ready;
         end
       end
       select_entry(drv_pos + 1, 1'b0);
