@@ -88,7 +88,8 @@ $(call results,$(1),repair)/6_final.odb: $(call results,$(1),repair)/7_repair_ro
     $(ROOT)/flow/scripts/clock_leaves_lib.tcl
 	$$(call repair,$(1)) ROUTED_ODB=$(call results,$(1),repair)/7_repair_route.odb \
 	  ROUTED_SPEF=$(call results,$(1),repair)/7_repair_after.spef ROUTED_HOLD_FLOOR=$(REPAIR_HOLD_FLOOR) \
-	  ROUTED_PORT_REGISTER_MARGIN=5 run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_repair_timing
+	  ROUTED_PORT_REGISTER_MARGIN=5 ROUTED_LEAF_SETUP_MARGIN=2 \
+	  run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_repair_timing
 	$$(call repair,$(1)) do-6_report
 	$$(call repair,$(1)) do-gds
 $(1)-repair: $(1)-finish

@@ -265,10 +265,14 @@ if {$hold_floor ne "" && [info exists ::env(ROUTED_PORT_REGISTER_MARGIN)]
 # twin of its clock leaf's driver where that improves the worst setup and hold keeps its floor: the
 # header unit's lookup slot registers, clocked 35 ps before the port registers' mean, missed setup
 # from hdr_credit[2] by 1.5 ps at sign-off (runs/issue-mends-build.rst). Each round tries one leaf.
+# The rounds go on up to ROUTED_LEAF_SETUP_MARGIN (ps), because sign-off reads its own extraction:
+# on the slice of this build the step read +0.1 ps where sign-off read -0.2 ps, on pix_ready into
+# the link's output register (runs/aligner-window-rework.rst).
 set leaf_flavours {SL L R}
+set leaf_margin [expr {[info exists ::env(ROUTED_LEAF_SETUP_MARGIN)] ? $::env(ROUTED_LEAF_SETUP_MARGIN) : 0}]
 for {set round 1} {$hold_floor ne "" && $round <= 4} {incr round} {
   set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  if {$setup_before >= 0} {
+  if {$setup_before >= $leaf_margin} {
     break
   }
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
