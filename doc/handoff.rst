@@ -361,8 +361,10 @@ figures to 0.1 ps; it was not repeated on these views.
 Open items
 ==========
 
-Every level of both revisions is signed off on the mended RTL (runs/issue-mends-build.rst).
-``signoff/pending`` lists no miss
+The views are those of the build of commit 4a2841c, on which every level of both revisions is
+signed off (runs/issue-mends-build.rst). The RTL has been mended since in the slice and the top
+(runs/aligner-window-rework.rst). The slice and the header unit sign off on it, and the views will
+be written again once the top is laid out on it. ``signoff/pending`` lists no miss
 of the design's sign-off checks. The items below lie outside them.
 
 .. list-table::

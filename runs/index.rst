@@ -873,6 +873,36 @@ tool's lines, the diagnosis and what followed.
      - pass
      - cells 5,041
      - issue-mends-build
+   * - slice on the mended window and field port, routed timing step with the leaf margin (commit 1bd1335), full sign-off
+     - fbd_slice
+     - sign-off (SIGNOFF PASS, 29 checks); the step before the margin read -0.2 ps at sign-off
+     - +1.7
+     - 0.0
+     - +7.6
+     - 0
+     - pass
+     - cells 4,560
+     - aligner-window-rework
+   * - header unit, layout of commit 09922f7, sign-off on the latest RTL and bench
+     - fbd_header
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +3.8
+     - 0.0
+     - +5.0
+     - 0
+     - pass
+     - cells 4,402
+     - aligner-window-rework
+   * - top placed on the rebuilt slice's views, return bus and read arbiter mended
+     - fbd_top
+     - tree stage, stopped (band logic spread westward)
+     - -218.4
+     - -3,287
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - aligner-window-rework
 
 Bench and function records: bench-throughput (workload figures), narrow-window-rate (a window 16
 superblocks wide), fourstate (four-state reset run), scan-shift (scan chains), synthesis-sizes (cell

@@ -1,0 +1,197 @@
+Aligner window and field port mends, narrow-window rate: RTL and layout
+=======================================================================
+
+Session of 2026-12-28, sign-off 1.6d. Four faults of the RTL of the earlier build
+(runs/issue-mends-build.rst) were found against the requirements and the specification. Three are
+in the decode slice's aligner, one in the top's return path.
+
+Faults
+======
+
+- Window deadlock. The window and the residual port each worked out a sub-block's slot skew. At a
+  gap both moved it by the words skipped, even where the words after the gap had already been read
+  under the old skew, either as the first two words of a sub-block whose end was not yet known or
+  as words kept after a move back. The port then looked for its word in another slot, the fetch
+  pointer was past it, and nothing read it again. A legal layout with an overlapping sub-block
+  (T = 96, W = 3) stopped slice 0 after its second superblock. Its header slots filled and the
+  header unit, which issues in order, held every other link.
+- Bytes past W in the leading fields. The field port loaded every returning read of its word's
+  buffer address, also when the word lay at or beyond W and the request needed zeros for it, so a
+  flagged superblock could decode from the next superblock's first word.
+- A lost cycle at the widest residuals. A read lands in its slot at the end of the cycle after it,
+  and the window read at most three words past the port's word. At 88 bits a cycle a word lasts
+  about three cycles, so two return-bus writes at the start of a widest sub-block left the port one
+  cycle short (129-cycle superblocks with their payload long in the buffer).
+- Narrow raster windows. A window 16 superblocks wide on a pitch of 412 gave 7999 pixels per
+  kilocycle and gaps up to 141 cycles. The return bus, not the port, was the narrowest point: each
+  header fill held it 20 cycles, because the two fill-buffer credits came back 6 cycles after each
+  beat, and back-to-back grants to a slice reading alone added 2-in-4 holds. The record is
+  runs/narrow-window-rate.rst.
+
+Mends
+=====
+
+- Field port: a field byte loads only from a word that its request selects, so a word at or beyond
+  W leaves its bytes at zero.
+- Skew: the window alone decides each sub-block's skew and holds it in a register until the load,
+  and the residual port takes it from there. The skew keeps its value when the next sub-block's
+  first word has already been read under it. Otherwise it moves by the gap after the current end,
+  and gap words read before the gap was known give their slots up. It never changes in a sub-block's
+  last cycle.
+- Early read: a full window may read one word into the start's own slot when one of the port's next
+  two fires leaves that word (a registered flag from the port), and then waits until the port's
+  word moves. Should the port stall and its word be overwritten, the window reads it again a cycle
+  later.
+- Top: the return bus counts the header unit's fill credit in the cycle in which it arrives, which
+  removes one register from the credit loop (a fill now holds the bus 14 cycles), and the read
+  arbiter grants a slice that reads alone no sooner than the fifth cycle after its last grant.
+
+Bench
+=====
+
+Each fault has a test in the bench, written from the specification and the failing cases, each
+riding on an existing run since sign-off allows twelve. Each failed on the RTL before the mends:
+
+============================================  ==================================================
+test                                          on the RTL before the mends
+============================================  ==================================================
+overlapping layout, 48 superblocks (hits)     link 1 stopped: no superblock started for 1024
+                                              cycles, 21 superblocks pending, cmd_ready 0
+W = 1 with fields past word 0 (errors)        request 217 beat 4 d5c0000dd5c0000d, expected
+                                              0000000d0000000d
+runs of widest sub-blocks (skewed)            4 superblocks at 129 cycles
+16-wide window on pitch 412 (exact27)         7999 pixels per kilocycle, longest gap 131
+============================================  ==================================================
+
+The stop check is new: a link that holds work and starts nothing for 1024 cycles inside a
+rate-checked stretch ends the run with a message. On the RTL from before the earlier aligner
+rework, the overlapping layout passes (longest gap 128), so the check does not fire on a slice that
+decodes the case.
+
+After the mends every bench run of the top, the slice, the header unit and the revision's slice
+passes. Scratch cases outside the bench, before and after, at memory latencies of 64 and 128:
+
+=====================================================  =====================  =================
+case                                                   before                 after
+=====================================================  =====================  =================
+the overlapping layout, both revisions                 stops                  longest gap 128
+400 random clean layouts with overlaps and gaps        stops after 28         0 late
+three more pools of random overlapping layouts         21 late, 7 late, stop  6 late each
+W = 1, fields from bytes 24 to 31                      21 data errors         pass
+runs of 5 to 8 widest sub-blocks after gaps            4 of 5 late at 129     0 late
+widest runs with gaps, mode 01 only                    5 of 8 late            1 late at 134
+=====================================================  =====================  =================
+
+The late superblock of the last row waited for payload words not yet written, at a memory latency
+of 128, and is on time at 64. Runs at a compositor ready 30% of the time reach the window's
+re-read of a lost word.
+
+What the mends leave
+====================
+
+- A sub-block that runs past its declared size, followed by one with shorter leading fields, can
+  start in a word that the window skipped as a gap. That word is read only after the load, which
+  costs 3 to 5 cycles a superblock (one layout in each pool of 64 of three pools). A read behind the
+  window's start brought those to 128 but cost 39 to 95 ps on the fetch pointer after synthesis,
+  so it was not kept. This is a miss of the 128-cycle requirement for such layouts, and the
+  specification's Aligner section states the cost.
+- The widest-residual result depends on the next sub-block's end being known by the end of the
+  current one. It is measured, not proven.
+- Some surfaces inside the averaging window still miss the rate (runs/narrow-window-rate.rst and
+  the specification's Averaging window section).
+
+Mutants
+=======
+
+The slice's sign-off draw gives 7 survivors, 5 of them as before. Two are in the changed window
+logic and are answered by argument, not by a test:
+
+- ``fbd_word_window.sv:203``, the slot-match term of ``back_held`` stuck at 1, keeps the fetch
+  pointer on a move back although a word below it is missing. The only word that can be missing is
+  the new start, the one the port needs first, and the lost-word re-read fetches it one cycle later
+  than a restart would. Data stay right and the slice cannot stop. The cost is one cycle on a move
+  back, where the mended RTL already misses 128 cycles, so the 128-cycle checks cannot tell the two
+  apart.
+- ``fbd_residual_port.sv:198``, ``moving_on`` inverted, only drops the early read of the fourth
+  word ahead in a sub-block's last cycle with a full window. That word is then read from the cycle
+  after the load and is in its slot by the new sub-block's cycle 4, while its first use is in
+  cycle 5 at the earliest. No output changes.
+
+The random case's link-stall segment (links ready 30% of the time, widest first sub-blocks) was
+added so that the window's early read and its lost-word re-read are reached. A probe outside the
+committed files counted 146 re-reads in that run, and with the re-read held off the run stops.
+
+Synthesis of the slice: 34,564 cells and 6,236.1 um2 against 34,647 and 6,227.2 um2 before
+(+0.14%). Logically close versions moved by about 20 um2 from run to run.
+
+Layout
+======
+
+The slice was built again from synthesis on the outline of record (``make -f flow/Makefile
+fbd_slice NUM_CORES=8``). Global route read -2.6 ps of setup (pix_ready into the link's output
+register), with 0 overflow. After the post-route repair the routed timing step read +0.1 ps and
+sign-off -0.2 ps on pix_ready into ``u_link.pix_data[63]``, every cell on the path SLVT already. The
+step's clock-leaf rounds now go on to ``ROUTED_LEAF_SETUP_MARGIN`` (2 ps in the partitions' repair,
+commit 1bd1335), and two more link clock leaves took their RVT twins:
+
+=====================================  ==============  ==============
+slice                                  setup (ps)      hold (ps)
+=====================================  ==============  ==============
+routed timing step, before             +0.1            +7.6
+sign-off, before                       -0.2            +7.6
+routed timing step, leaf margin 2 ps   +2.1            +7.6
+sign-off (SIGNOFF PASS, 29 checks)     +1.7            +7.6
+=====================================  ==============  ==============
+
+``make -f flow/Makefile fbd_slice-targets``: TARGETS MET (SLVT 2.6%, overflow 0, SRAM pins on track
+797 of 797). Utilization 45.7%. Scan shift passes on all four chains. The header unit's RTL did not
+change. Its layout of commit 09922f7 gives SIGNOFF PASS on the latest RTL and bench (+3.8 ps, +5.0
+ps).
+
+The slice's abstract moved 652 of its 662 pins within their edge regions, so the top has to be
+placed again. Its first placement on the new views spread the band's logic westward:
+
+==============================  ========================  ========================
+cells                           earlier build x (um)      this build x (um)
+==============================  ========================  ========================
+return buffer                   388 to 458                53 to 506
+read arbiter                    432 to 531                48 to 497
+AXI reader                      352 to 497                96 to 506
+==============================  ========================  ========================
+
+Global placement read a worst setup slack of -1588 ps, on a net of the read arbiter's payload queue
+3 that spans the band (966 ps of wire), and detailed placement -218 ps (AXI ready into
+``axi_arlen``), against +36 and +31 ps on the earlier build. The macros stand where they stood. The
+build was stopped in its tree stage's repair at -296 ps.
+
+Two placements of the same top netlist with other slice views separate the causes:
+
+==========================================  =======================  ====================
+slice views                                 return buffer x (um)     detailed place (ps)
+==========================================  =======================  ====================
+new abstract and new timing views           53 to 506                -218.4
+old abstract and old timing views           329 to 487               -11.4
+new abstract and old timing views           329 to 487               -11.4
+==========================================  =======================  ====================
+
+The top's own RTL change and the slice's moved pins leave the placement compact. The slice's new
+timing views alone spread it. They differ from the old ones by tens of picoseconds (``hdr_credit``
+clock to output +26 ps, ``word_free`` +19 ps, ``ret_data`` setup up to +21 ps), so the band's
+placement is sensitive to the timing-driven weights of global placement. A placement region for the
+band's logic around the register files is the next step. Until then the
+top, the revision's top, flat timing, the clock report and the hand-off views are not on this RTL.
+
+The mode-11 revision's ECO stage on the rebuilt slice (``make eco-slice THREADS=4``) found 321
+changed endpoints and reports:
+
+.. code-block:: text
+
+   ECO | worst setup slack, design (ps) | 2.1 | -41.2 |
+   ECO | gates added | | 721 |
+   ECO | flops added | | 2 |
+   ECO | cells added or moved | | 723 of 700 allowed (35034 instances) |
+
+Its timing step on the routed patch reached -0.5 ps after four rounds. The ECO on the earlier slice
+added 429 cells, so the revision's slice is not signed off on the rebuilt slice. Its header unit
+gives SIGNOFF PASS inside the patched copy.
+

@@ -10,40 +10,45 @@ clock of 933 MHz.
 
 ![The top level routed: four slices and the header unit along the strip under the power grid, the band's routing along the north edge](runs/fbd_top_routed.png)
 
-*The top level of record on the mended RTL (870 x 136 um, flow of commit 7592734): slices 0 and 1,
+*The top level of record, built on the RTL before the latest mends (870 x 136 um, flow of commit
+7592734): slices 0 and 1,
 the header unit and slices 2 and 3 along the strip with 6 um channels, and the band's logic and the
 return buffer's register files along the north edge. The partitions are in runs/fbd_slice_routed.png
 and runs/fbd_header_routed.png.*
 
-**Status: every level of both revisions signs off on the mended RTL.** Three faults found against the
-requirements were mended in the RTL (runs/issue-mends-build.rst):
-- the decode slice lost cycles when a sub-block's leading fields stood four or more words past the
-  residual port's word;
-- the header cache evicted a raster row's first group before the row was through it;
-- a fabric reset dropped `cmd_ready` part way into a core cycle.
+**Status: the slice and the header unit sign off on the latest RTL. The top's RTL changed too,
+and the top has not been laid out again, so the top of record, both revisions' tops, flat timing
+and the hand-off views below are of the RTL before these mends (commit 4a2841c).** Four faults
+found against the requirements were mended (runs/aligner-window-rework.rst,
+runs/narrow-window-rate.rst):
+- the decode slice's word window stopped on a legal layout with an overlapping sub-block, because
+  the window and the residual port worked out a sub-block's slot skew apart;
+- the leading-field port loaded bytes of words at or beyond W from reads made for other purposes;
+- sub-blocks at the widest residuals lost a cycle when return-bus writes took the payload buffer's
+  port at their start;
+- a raster window 16 superblocks wide missed the rate, because header fills held the return bus
+  20 cycles each and a slice reading alone was granted back to back (the top's return bus and
+  read arbiter).
 
-The bench checks each of them, and each check fails on the RTL before the mends. Every level was
-then built again from the committed files, and each full `signoff run` of the base revision gives
-SIGNOFF PASS:
+The bench checks each of them, and each check failed on the RTL before the mends. The slice was
+built again from the committed files; the header unit's RTL did not change and its layout stands.
+Each full `signoff run` on the latest RTL gives SIGNOFF PASS:
 
 | level | setup | hold | utilization |
 |---|---|---|---|
-| slice | +5.7 ps | +6.1 ps | 45.7% |
+| slice | +1.7 ps | +7.6 ps | 45.7% |
 | header unit | +3.8 ps | +5.0 ps | 51.9% |
-| top (flow of commit 7592734) | +14.8 ps | +11.0 ps | not a target at the top |
 
-Flat timing across the hierarchy passes at SS and FF in both modes, with the base slice and with
-the revision's slice in all four places. Scan shift passes through every chain of the slice, the
-header unit and the top.
+The slice's scan shift passes on all four chains. The revision's header unit signs off inside the
+patched copy. The revision's slice does not yet: the scripted ECO on the rebuilt slice added or
+moved 723 cells against the 700 allowed (2% of 35,034 instances), where the ECO on the earlier
+slice took 429, and its timing step left setup at -0.5 ps. Its figures of record (429 cells,
++4.6 ps) are of the earlier slice.
 
-The mode-11 revision's slice, made by the scripted ECO on the new slice, gives SIGNOFF PASS too:
-429 cells added against 702 allowed, setup +4.6 ps, hold +6.5 ps. The revision's top, the frozen
-top with the revision's slices in all four places, gives SIGNOFF PASS (30 checks, among them
-frozen, equivalence, slack with setup +14.8 ps and hold +10.8 ps, DRC and record, with power at
-193.6 mW).
-
-Both revisions' hand-off views are written again from this build. The tops have had no release run
-on it (see Open items).
+The top was placed again on the new slice views, and that placement spread the band's logic
+westward: global placement read a worst setup slack of -1588 ps and detailed placement -218 ps,
+against +36 and +31 ps on the earlier build. The build was stopped at its tree stage (see Open
+items).
 
 ## RTL freeze
 
@@ -55,31 +60,36 @@ unit, a start rule for a slice that has run dry, and the slice's return-bus port
 57819b0, runs/rtl-freeze.rst). The mends of the aligner window, the header cache's protection and
 the command port's reset gate (commits 3a5f699, 924f8ee and 92cf286) were laid out again from the
 start on the same outline rather than by ECO, because they change the slice's and the header unit's
-datapaths (runs/issue-mends-build.rst). The mode-11 revision still goes through the ECO flow.
+datapaths (runs/issue-mends-build.rst). The mends of the word window and the field port (commits
+d8b53b3 to 31161d1) and of the top's return bus and read arbiter (commit 4aa2281) are laid out from
+the start as well: the slice was built again, and the top is to follow. The mode-11 revision still
+goes through the ECO flow.
 
 ## Targets and results
 
-Figures are from full `signoff run`s of every level built on the mended RTL: the partitions from
-commit 09922f7 and its sources, the top from the flow of commit 7592734 on them, and the revision's
-slice and top from the scripted ECO on the mended slice. Setup is at SS with 5% OCV and 30 ps
+Figures are from full `signoff run`s. The slice and the header unit are on the latest RTL: the
+slice built from commit 1bd1335, the header unit's layout from commit 09922f7 and its sign-off
+repeated on the latest RTL and bench. The top rows, flat timing and the clock report are of the top
+from the flow of commit 7592734 on the RTL and partitions of commit 4a2841c, and are not yet
+repeated on the latest RTL. Setup is at SS with 5% OCV and 30 ps
 uncertainty, hold at each corner, all on extracted parasitics (runs/issue-mends-build.rst). SRAM
 paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943.4 ps at SS with OCV | setup +5.7 ps, hold +6.1 ps | slice sign-off, commit 09922f7 |
-| core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off, commit 09922f7 |
-| core and fabric clocks, top | 943.4 ps and 1071.8 ps | setup +14.8 ps, hold +11.0 ps; the revision's top setup +14.8 ps, hold +10.8 ps | sign-off, top timing variant, flow of commit 7592734 |
-| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +4.6 ps, hold +6.5 ps | revision's slice sign-off, the ECO on the mended slice |
+| core clock, slice | 943.4 ps at SS with OCV | setup +1.7 ps, hold +7.6 ps | slice sign-off, commit 1bd1335 |
+| core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off on the latest RTL, layout of commit 09922f7 |
+| core and fabric clocks, top | 943.4 ps and 1071.8 ps | earlier RTL: setup +14.8 ps, hold +11.0 ps; the revision's top setup +14.8 ps, hold +10.8 ps; not laid out on the latest RTL | sign-off, top timing variant, flow of commit 7592734 |
+| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | earlier slice: setup +4.6 ps, hold +6.5 ps; on the rebuilt slice the ECO's timing step reads -0.5 ps (miss) | revision's slice sign-off, the ECO on the slice of commit 4a2841c |
 | flat timing across the hierarchy | as above; hold at SS and FF | setup +5.7 ps at SS (func), +553.6 ps (shift); hold +21.4 ps at SS and +5.0 ps at FF in both modes | `make flat-timing`, top of flow commit 7592734 |
 | flat skew between partitions | 30 ps | 14.3 ps at SS, 22.9 ps at FF | `make clock-report`, top of flow commit 7592734 |
 | SRAM clock leads | 40 to 60 ps (plan) | at SS: header unit 42.1 to 52.3 ps; slice 45.4 to 60.2 ps, the payload buffer 0.2 ps over; top's register files 42.5 to 63.6 ps, bank 3's write clock 3.6 ps over (misses, see open items) | `make clock-report` on the top of flow commit 7592734 |
-| throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128; raster window of 177 on pitch 312 8000 and 128; every superblock of the aligner segment within 128 cycles | bench, commit a84c408 |
+| throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128; raster window of 177 on pitch 312 8000 and 128; raster window of 16 on pitch 412 8000 and 128; every superblock of the aligner segment and of the overlapping layout within 128 cycles; misses for an overlapping layout and for some surfaces inside the averaging window (see Open items) | bench, commit 4aa2281 and later |
 | latency tolerance | 128 fabric cycles of memory latency (plan) | 8000/128 up to 160 fabric cycles, with the slice's port register (before the mends) | runs/bench-throughput.rst |
 | header-hit latency | 11 core cycles | 9 edges, held by RTL assertions in every bench run | bench |
 | scan shift clock | 10 ns | shift setup and hold met in every level's shift mode | sign-off at each level |
 | uncertainty | 30 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes at every level | sign-off at each level |
-| SLVT share | at most 28% | slice 3.1%, header unit 10.5%, top 1.4% | `make -f flow/Makefile LEVEL-targets` |
+| SLVT share | at most 28% | slice 2.6%, header unit 10.5%, top 1.4% (earlier RTL) | `make -f flow/Makefile LEVEL-targets` |
 | utilization, slice | 46% | 45.7% | `make -f flow/Makefile fbd_slice-check FLOW_VARIANT=repair ODB=6_final.odb` |
 | utilization, header unit | 52% | 51.9% | `make -f flow/Makefile fbd_header-check FLOW_VARIANT=repair ODB=6_final.odb` |
 | outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456, 15,272 and 118,320 um2 (870 x 136 um) | sign-off goals |
@@ -89,12 +99,12 @@ paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estim
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
 | static IR drop | 3% (2% top, 1% partitions) | every level passes sign-off's ir, the top with each register file at 7.5 mW (VDD 1.82%, 12.8 mV; VSS 11.3 mV) | sign-off; grid trials in runs/top-power-grid.rst |
 | DRC, LVS | no class of error beyond a stock block's | every level passes | sign-off at each level |
-| ECO disturbance | under 2% of the slice's instances | 429 cells added, 0 moved (1.21%) | revision's slice sign-off, the ECO on the mended slice |
-| size, slice | about 22,000 cells | 34,644 after synthesis | slice sign-off |
+| ECO disturbance | under 2% of the slice's instances | earlier slice: 429 cells added, 0 moved (1.21%); rebuilt slice: 723 against 700 allowed (miss, see Open items) | ECO stage log (`make eco-slice`) |
+| size, slice | about 22,000 cells | 34,561 after synthesis | slice sign-off |
 | size, header unit | about 19,000 cells | 25,440 after synthesis | header unit sign-off |
 | size, top's own logic | about 10,000 cells | 16,969 after synthesis | top sign-off |
 | bench coverage | 90% of lines and branches | passes at every level | sign-off at each level |
-| mutants | 85% of 30, 70% of 20 in control | passes at every level; survivors and their answers in runs/bench-assertions.rst and runs/issue-mends-build.rst | sign-off at each level |
+| mutants | 85% of 30, 70% of 20 in control | passes at every level; survivors and their answers in runs/bench-assertions.rst, runs/issue-mends-build.rst and runs/aligner-window-rework.rst | sign-off at each level |
 | scan chains | four a partition | both partitions and the revision's slice shift clean on all four chains, and the top on all 26 of its chains | `make scan`, `make eco-scan` |
 
 ## Using the repository
@@ -154,17 +164,44 @@ failed for the release's top (commit d9b7776) and the revision's top on the four
 the release listed as open (hold, slew, clocks and IR drop), and on nothing else. The RTL has
 changed since (see Status), so the release's views were of the RTL before the mends. `make handoff`
 has since written both revisions' views again from the build on the mended RTL, and the manifests
-in runs/ are now theirs (`make handoff-check`: HANDOFF VIEW CHECK PASS for both). On the mended RTL, `signoff run --release` gives SIGNOFF PASS (29 checks each) for
-`fbd_slice`, `fbd_header` and the revision's slice. The top and the revision's top have had no complete release run on this
-build (see Open items). A clean `make signoff` was not timed
+in runs/ are now theirs (`make handoff-check`: HANDOFF VIEW CHECK PASS for both). On the build of commit 4a2841c, `signoff run --release` gave SIGNOFF PASS (29 checks each) for
+`fbd_slice`, `fbd_header` and the revision's slice, and the tops had no complete release run. The
+hand-off views and manifests are of that build. The latest RTL's slice and header unit have had
+no release run yet. A clean `make signoff` was not timed
 for this release.
 
 ## Open items
 
 Misses of the design against sign-off's checks also stand in signoff/pending with their figures.
 
-- The top and the revision's top have had no `signoff run --release` on this build. A release
-  run of the top passed its first 24 checks and was stopped in its DRC for time.
+- The top is not laid out on the latest RTL, so neither revision's top, flat timing, the top's scan
+  shift, the clock report nor the hand-off views are on it; those figures above are of commit
+  4a2841c. The top's first placement on the new slice views spread the band's logic westward (the
+  return buffer's cells over x 53 to 506 um against 388 to 458 um before), with a worst setup slack
+  of -1588 ps after global placement and -218 ps after detailed placement, against +36 and +31 ps
+  on the earlier build. The same netlist placed with the slice's old timing views stays compact
+(-11.4 ps), with either abstract, so the band's placement is sensitive to the slice's timing views
+through timing-driven global placement. A placement region for the band's logic is the next step
+(runs/aligner-window-rework.rst).
+- The revision's slice is not signed off on the rebuilt slice. The ECO stage found 321 changed
+  endpoints, mostly the dequantizer's residual register and the field decode's context base,
+  offset and width, and added 721 gates and 2 flops, 723 cells against the 700 allowed; its timing
+  step left setup at -0.5 ps. On the earlier slice the same patch took 429 cells. Why the cones grew
+  is not yet found.
+- A sub-block that runs past its declared size, followed by one with shorter leading fields, can
+  start in a word that the window skipped as a gap, and that word is read only after the load. This
+  costs 3 to 5 cycles a superblock, a miss of the 128-cycle requirement for such overlapping
+  layouts (one layout in 64 in three pools of random overlapping layouts). A read behind the
+  window's start removed it but cost 39 to 95 ps on the fetch pointer after synthesis.
+- Some surfaces inside the averaging window still miss the rate after the return-bus mend: one of
+  80 narrow windows at 540 beats in every 20 with a slice at 32 words at every turn (7999 pixels per
+  kilocycle, longest gap 135), and bands of eleven 32-word requests in one surface of three (7999,
+  130). The payload credit's slack over the round trip is about 67 core cycles, which a port queue
+  at 96% load can exceed. These surfaces are scratch runs (runs/narrow-window-rate.rst), not in the
+  bench.
+- The top and the revision's top have had no complete `signoff run --release` on the build of
+  commit 4a2841c. Two release runs of the top were stopped, in DRC and in sign-off's rtl check, for
+  time and for the RTL change.
 - The top's tree stage still hooks late port registers towards the port registers' own mean. Sign-off
   measures them from the mean of all the clock's registers, 31 ps higher at SS on this build. The
   routed step now uses sign-off's measure and brought the two outliers, `cmd_ready_q` and the pixel
@@ -172,8 +209,8 @@ Misses of the design against sign-off's checks also stand in signoff/pending wit
   stage that aims at sign-off's mean is for the next build of the top.
 - The return buffer's bank 3 write clock leads its writers by 63.6 ps at SS, 3.6 ps over the plan's
   60 ps (`make clock-report`). The top's sign-off passes with that lead.
-- The slice's payload buffer clock leads its writers by 60.2 ps at SS, 0.2 ps over the plan's 60 ps
-  (the tree stage read 58.8 ps). The slice's sign-off passes, so its timing holds with that lead.
+- The slice's payload buffer clock led its writers by 60.2 ps at SS on the build of commit 4a2841c,
+  0.2 ps over the plan's 60 ps. The clock report has not been repeated on the rebuilt slice.
 - Mutant survivors answered by argument rather than by a test: two of the top's draw
   (runs/issue-mends-build.rst) and eight of the partitions' draws (runs/bench-assertions.rst). Five
   change no output. Three of the slice's (the fourth word freed in a cycle, the window's back-move
