@@ -187,7 +187,9 @@ through timing-driven global placement. A placement region for the band's logic 
   endpoints, mostly the dequantizer's residual register and the field decode's context base,
   offset and width, and added 721 gates and 2 flops, 723 cells against the 700 allowed; its timing
   step left setup at -0.5 ps. On the earlier slice the same patch took 429 cells. Why the cones grew
-  is not yet found.
+  is not yet found. Its sign-off on the rebuilt slice fails slack by 0.6 ps at SS, on pix_ready
+  into the link's output register, which the partitions' clock-leaf rounds fix and the ECO's timing
+  step does not run (pending row `fbd_slice_eco:slack`).
 - A sub-block that runs past its declared size, followed by one with shorter leading fields, can
   start in a word that the window skipped as a gap, and that word is read only after the load. This
   costs 3 to 5 cycles a superblock, a miss of the 128-cycle requirement for such overlapping
