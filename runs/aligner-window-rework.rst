@@ -195,3 +195,9 @@ Its timing step on the routed patch reached -0.5 ps after four rounds. The ECO o
 added 429 cells, so the revision's slice is not signed off on the rebuilt slice. Its header unit
 gives SIGNOFF PASS inside the patched copy.
 
+The revision's slice's sign-off in the copy (``signoff run signoff/fbd_slice_eco.toml -j 12``) gave
+SIGNOFF FAIL on three checks and passed the other 26, among them equivalence, frozen, bench,
+mutants, DRC and LVS: slack (setup -0.6 ps at SS, pix_ready into ``u_link.pix_data[1]``), goals
+(ECO disturbance 2.02% against 2%) and record (the same figure against the recorded 1.21%). Both
+misses stand in signoff/pending.
+

@@ -189,7 +189,8 @@ through timing-driven global placement. A placement region for the band's logic 
   step left setup at -0.5 ps. On the earlier slice the same patch took 429 cells. Why the cones grew
   is not yet found. Its sign-off on the rebuilt slice fails slack by 0.6 ps at SS, on pix_ready
   into the link's output register, which the partitions' clock-leaf rounds fix and the ECO's timing
-  step does not run (pending row `fbd_slice_eco:slack`).
+  step does not run. Its sign-off passes the other 26 checks, equivalence and frozen among them
+  (pending rows `fbd_slice_eco:slack` and `fbd_slice_eco:goals`).
 - A sub-block that runs past its declared size, followed by one with shorter leading fields, can
   start in a word that the window skipped as a gap, and that word is read only after the load. This
   costs 3 to 5 cycles a superblock, a miss of the 128-cycle requirement for such overlapping
