@@ -28,7 +28,10 @@ SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
 keep_synth = $(foreach file,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc,\
   -o $(BUILD)/$(1)/results/asap7/$(1)/base/$(file))
 
-orfs = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own steps run one at a time (-j1) even under a parallel make of several levels: its
+# 2_floorplan.sdc names 2_1_floorplan.sdc, which only the floorplan step writes and no rule makes, so
+# a job slot handed down from 'make -j2' failed a clean build with "No rule to make target".
+orfs = cd $(ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all $(LEVELS) $(foreach level,$(LEVELS),$(level)-synth $(STAGES:%=$(level)-%) $(level)-orfs \
