@@ -262,9 +262,10 @@ if {$hold_floor ne "" && [info exists ::env(ROUTED_PORT_REGISTER_MARGIN)]
 
 # CLOCK LEAVES ON SETUP MISSES
 # A register that still misses setup, with every cell on its path SLVT already, takes the next slower
-# twin of its clock leaf's driver where that improves the worst setup and hold keeps its floor: the
-# header unit's lookup slot registers, clocked 35 ps before the port registers' mean, missed setup
-# from hdr_credit[2] by 1.5 ps at sign-off (runs/issue-mends-build.rst). Each round tries one leaf.
+# twin of its clock leaf's driver where that improves the worst setup and hold keeps its floor (or
+# the worst hold before the round, where that was lower already): the header unit's lookup slot
+# registers, clocked 35 ps before the port registers' mean, missed setup from hdr_credit[2] by
+# 1.5 ps at sign-off (runs/issue-mends-build.rst). Each round tries one leaf.
 # The rounds go on up to ROUTED_LEAF_SETUP_MARGIN (ps), because sign-off reads its own extraction:
 # on the slice of this build the step read +0.1 ps where sign-off read -0.2 ps, on pix_ready into
 # the link's output register (runs/aligner-window-rework.rst).
@@ -294,10 +295,15 @@ for {set round 1} {$hold_floor ne "" && $round <= 4} {incr round} {
   }
   set master [[$leaf getMaster] getName]
   set twin ${stem}_ASAP7_75t_[lindex $leaf_flavours [expr {[lsearch -exact $leaf_flavours $flavour] + 1}]]
+  # Hold keeps the floor, or where a path already stood below it, the worst hold as it stood: on the
+  # mode-11 revision's slice a scan path at 1.8 ps, which no leaf drives, refused every leaf against
+  # a 3 ps floor and left pix_ready into the link's output register at -0.5 ps.
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_keep [expr {min($hold_floor, $hold_before)}]
   replace_cell [$leaf getName] [lindex [get_lib_cells */$twin] 0]
   set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$setup_after <= $setup_before || $hold_after < $hold_floor} {
+  if {$setup_after <= $setup_before || $hold_after < $hold_keep} {
     replace_cell [$leaf getName] [lindex [get_lib_cells */$master] 0]
     puts [format "ROUTED SLVT clock leaf %s of %s kept as %s (setup %.1f, hold %.1f ps with %s)" [$leaf getName] \
       [get_full_name $endpoint_cell] $master $setup_after $hold_after $twin]
