@@ -1,26 +1,26 @@
 name,figure,value
-fbd_slice,bench_cycles,34800
+fbd_slice,bench_cycles,34830
 fbd_slice,bench_pixels_per_kcycle,8000
 fbd_slice,bench_superblock_cycles,128
-fbd_slice,bench_window_end_ns,17224
-fbd_slice,bench_window_start_ns,1767
-fbd_slice,cell_area_um2,4558.58
+fbd_slice,bench_window_end_ns,17254
+fbd_slice,bench_window_start_ns,1797
+fbd_slice,cell_area_um2,4559.52
 fbd_slice,core_area_um2,15071.8
 fbd_slice,die_area_um2,15456
 fbd_slice,excepted_endpoints,0
 fbd_slice,exceptions,2
-fbd_slice,hold_slack_ns,0.006051
+fbd_slice,hold_slack_ns,0.007602
 fbd_slice,period_ns,0.9434
-fbd_slice,power_mw,29.6021
-fbd_slice,setup_slack_ns,0.005747
-fbd_slice,synth_cells,34644
-fbd_slice,timed_endpoints,18394
-fbd_slice,wire_length_um,223754
-fbd_header,bench_cycles,34800
+fbd_slice,power_mw,29.4523
+fbd_slice,setup_slack_ns,0.001695
+fbd_slice,synth_cells,34561
+fbd_slice,timed_endpoints,18390
+fbd_slice,wire_length_um,221171
+fbd_header,bench_cycles,34830
 fbd_header,bench_pixels_per_kcycle,8000
 fbd_header,bench_superblock_cycles,128
-fbd_header,bench_window_end_ns,17224
-fbd_header,bench_window_start_ns,1767
+fbd_header,bench_window_end_ns,17254
+fbd_header,bench_window_start_ns,1797
 fbd_header,cell_area_um2,4402.02
 fbd_header,core_area_um2,14891.6
 fbd_header,die_area_um2,15272
@@ -28,7 +28,7 @@ fbd_header,excepted_endpoints,0
 fbd_header,exceptions,2
 fbd_header,hold_slack_ns,0.005047
 fbd_header,period_ns,0.9434
-fbd_header,power_mw,29.0431
+fbd_header,power_mw,29.0421
 fbd_header,setup_slack_ns,0.00384
 fbd_header,synth_cells,25440
 fbd_header,timed_endpoints,21650
