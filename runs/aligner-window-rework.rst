@@ -201,3 +201,66 @@ mutants, DRC and LVS: slack (setup -0.6 ps at SS, pix_ready into ``u_link.pix_da
 (ECO disturbance 2.02% against 2%) and record (the same figure against the recorded 1.21%). Both
 misses stand in signoff/pending.
 
+
+Build from an empty build folder
+--------------------------------
+
+The build folder was lost with its machine, so the partitions were built again from the committed
+files. ``make -j2 -f flow/Makefile fbd_slice fbd_header NUM_CORES=6`` stopped both right after their
+floorplan step with "No rule to make target 2_1_floorplan.sdc": the job slot that the parallel make
+handed down let the flow's own make look for that file, which only the floorplan step writes, before
+the step had run. The flow's make now runs with ``-j1`` (commit 43cd1ed), and the same command
+built both partitions to the end of their repair stage, the slice in 1 h 42 min and the header unit
+in 2 h 4 min, side by side at six threads each, synthesis included.
+
+Both repeat their earlier figures. The slice's routed timing step read +2.1 ps after three clock
+leaves, and ``signoff run signoff/fbd_slice.toml`` gave SIGNOFF PASS (29 checks) at +1.7 ps setup
+and +7.6 ps hold. The header unit's step read +3.7 ps, and its sign-off gave SIGNOFF PASS (29 checks)
+at +3.8 and +5.0 ps. Scan shift passes on all four chains of both (``tests/scan/scan_shift.sh``).
+
+The revision's slice on this build
+----------------------------------
+
+``make eco-slice THREADS=4`` found the same 321 changed endpoints and added the same 721 gates and 2
+flops (723 cells against 700), and its timing step again stopped at -0.5 ps: every cell on
+pix_ready's path into ``u_link.pix_data[1]`` is SLVT already. The partitions fix such a miss with
+their clock-leaf rounds, which the ECO's step does not run. A trial ran them in the ECO's step
+(``ROUTED_HOLD_FLOOR=3 ROUTED_LEAF_SETUP_MARGIN=2`` on ``eco-slice-timing``). Their hold guard
+first refused the leaf because a scan path, ``u_tile.buf_tag[11]``, already stood at 1.8 ps, under
+the 3 ps floor, and no leaf touches that path. With the guard mended (commit 7b54efb), the leaf
+``clkbuf_3_0__f_u_link.head_clk`` took its RVT twin and the step read +2.4 ps. The revision's
+sign-off then passed slack at +2.3 ps and failed frozen on that very cell (``clock_tree: 1 changes``):
+an ECO may not change the base revision's clock tree, so the leaf rounds stay out of the ECO's step.
+The step as committed was run again on the same patch (-0.5 ps); see signoff/pending for the
+revision's sign-off.
+
+The top's placement on the new slice views
+------------------------------------------
+
+Trials of the top's floorplan and placement on this build's views, each from the same synthesis,
+judged after detailed placement at SS with placement parasitics (scratch runs at four threads; the
+return buffer's x range is of its cells other than the reset leaves, 5th to 95th percentile):
+
+================================================  ===============  ===========  ===========
+placement                                          return buffer    worst (ps)   TNS (ps)
+================================================  ===============  ===========  ===========
+as committed before (routability and timing on)    113 to 472       -218.4       -3,287
+region for the column's units, sides +20 um        not placed: the region's free area was 94.8% taken, and
+                                                   the placer raised its target density to 0.95 (GPL-0302)
+region, sides +60 um, seven units                  209 to 405       -258.4       -133,583
+region, sides +60 um, with the reset control       407 to 502       -356.3       -349,167
+region, sides +100 um, with the reset control      471 to 555       -307.0       -370,315
+region, sides +60 um, the read path's four units   372 to 393       -20.4        -20
+timing-driven mode off                             464 to 500       -8.1         -8
+routability mode off                               385 to 409       +35.9        0
+================================================  ===============  ===========  ===========
+
+The region (flow/scripts/top_band_region.tcl, a fence for global placement only, removed before
+repair) packs the units against the column, but every path between them and the cells outside
+got longer: with sides +100 um the reset synchronizers stood about 400 um from their pins, and
+the read arbiter and the request FIFO missed into the destination list on 900 endpoints. It stays in the flow as an option,
+off. With the routability mode off, the band's logic stays around the column as it did on the earlier
+views, and detailed placement meets setup with 35.9 ps to spare. The routability mode had inflated
+the band's cells from its first congestion estimate on, with 85,215 overflowed tiles against 59,372 on
+the earlier views (iteration 240). The top's configuration now places without it
+(``GPL_ROUTABILITY_DRIVEN = 0``). Routing congestion is to be judged at its global route.

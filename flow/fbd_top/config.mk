@@ -48,6 +48,12 @@ export MACRO_PLACEMENT_TCL = $(FBD_SCRIPTS)/fbd_top_macros.tcl
 export FBD_BANK_DENSITY ?= 45
 export FBD_BANK_CLEARANCE ?= 15
 export PDN_TCL = $(FBD_SCRIPTS)/top_pdn.tcl
+# A trial option, off: the units listed are held within FBD_BAND_REGION_MARGIN um of the header
+# unit's sides, in the band, through global placement (top_band_region.tcl). At 60 and 100 um it left
+# detailed placement at -258 to -356 ps (runs/aligner-window-rework.rst).
+export FBD_BAND_REGION_MARGIN ?=
+export FBD_BAND_REGION_UNITS ?= u_command_decoder u_read_arbiter u_destination_list u_request_fifo u_axi_reader \
+  u_return_buffer u_return_bus u_reset_control u_fabric_ready_sync
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FBD_SCRIPTS)/fbd_top_pins.tcl
@@ -55,6 +61,13 @@ export FBD_SCAN_CHAINS = clk_core 20 23 clk_fabric 24 25
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+# Global placement without its routability mode. On the slice views of the aligner rework, that mode
+# inflated the band's cells around the column from its first congestion estimate on (85,215
+# overflowed tiles against 59,372 on the earlier views) and spread the return buffer's cells over
+# x 113 to 472 um, with detailed placement at -218.4 ps; without it they stay at 385 to 409 um and
+# detailed placement reads +35.9 ps, TNS 0 (runs/aligner-window-rework.rst). The band's density
+# blockage around the column (FBD_BANK_DENSITY) still spreads the cells there.
+export GPL_ROUTABILITY_DRIVEN = 0
 # The register files' read and write registers are held beside their pins through global placement,
 # and the reset leaves move to the band's first rows above the pins that they serve.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FBD_SCRIPTS)/top_return_buffer_registers.tcl

@@ -46,3 +46,9 @@ foreach name $strip {
 }
 create_blockage -soft -region [list $previous_right 0 $die_width $band_bottom]
 create_blockage -soft -region [list $header_left 0 $header_right $partition_bottom]
+
+# BAND REGION
+# A trial option, off unless FBD_BAND_REGION_MARGIN is set: the units around the column held above
+# the header unit through global placement (top_band_region.tcl).
+source [file join [file dirname [info script]] top_band_region.tcl]
+fbd_band_region_create $header_left $header_right $band_bottom $band_top

@@ -1,4 +1,10 @@
 source [file join [file dirname [info script]] release_bands.tcl]
+source [file join [file dirname [info script]] top_band_region.tcl]
+
+# BAND REGION
+# Global placement is done, so the band's units are free from here on, where the trial option held
+# them (top_band_region.tcl).
+fbd_band_region_remove
 
 # RESET LEAVES
 # Each reset leaf register (fbd_reset_leaf) goes next to the partition pin that it serves, in the
