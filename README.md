@@ -30,25 +30,27 @@ runs/narrow-window-rate.rst):
   20 cycles each and a slice reading alone was granted back to back (the top's return bus and
   read arbiter).
 
-The bench checks each of them, and each check failed on the RTL before the mends. The slice was
-built again from the committed files; the header unit's RTL did not change and its layout stands.
-Each full `signoff run` on the latest RTL gives SIGNOFF PASS:
+The bench checks each of them, and each check failed on the RTL before the mends. Both partitions
+were built again from the committed files into an empty build folder (commit 43cd1ed), and each full
+`signoff run` on the latest RTL gives SIGNOFF PASS:
 
 | level | setup | hold | utilization |
 |---|---|---|---|
 | slice | +1.7 ps | +7.6 ps | 45.7% |
 | header unit | +3.8 ps | +5.0 ps | 51.9% |
 
-The slice's scan shift passes on all four chains. The revision's header unit signs off inside the
-patched copy. The revision's slice does not yet: the scripted ECO on the rebuilt slice added or
-moved 723 cells against the 700 allowed (2% of 35,034 instances), where the ECO on the earlier
-slice took 429, and its timing step left setup at -0.5 ps. Its figures of record (429 cells,
-+4.6 ps) are of the earlier slice.
+Scan shift passes on all four chains of both. The revision's header unit signs off inside the
+patched copy on this build. The revision's slice does not sign off yet: the
+scripted ECO on the rebuilt slice added or moved 723 cells against the 700 allowed (2% of 35,034
+instances), where the ECO on the earlier slice took 429, and sign-off reads setup at -0.6 ps on one
+path whose cells are all SLVT already. Its figures of record (429 cells, +4.6 ps) are of the earlier
+slice.
 
-The top was placed again on the new slice views, and that placement spread the band's logic
-westward: global placement read a worst setup slack of -1588 ps and detailed placement -218 ps,
-against +36 and +31 ps on the earlier build. The build was stopped at its tree stage (see Open
-items).
+On the new slice views the top's global placement spread the band's logic westward (detailed
+placement -218.4 ps). It now places without the placer's routability mode, which keeps the band's
+logic at the register-file column and meets setup after detailed placement with 35.9 ps to spare
+(runs/aligner-window-rework.rst). The top's tree stage, routing and sign-off on the latest RTL are
+still to come (see Open items).
 
 ## RTL freeze
 
@@ -67,9 +69,9 @@ goes through the ECO flow.
 
 ## Targets and results
 
-Figures are from full `signoff run`s. The slice and the header unit are on the latest RTL: the
-slice built from commit 1bd1335, the header unit's layout from commit 09922f7 and its sign-off
-repeated on the latest RTL and bench. The top rows, flat timing and the clock report are of the top
+Figures are from full `signoff run`s. The slice and the header unit are on the latest RTL, both
+built from commit 43cd1ed into an empty build folder (the same figures as the slice of commit
+1bd1335 and the header unit's layout of commit 09922f7). The top rows, flat timing and the clock report are of the top
 from the flow of commit 7592734 on the RTL and partitions of commit 4a2841c, and are not yet
 repeated on the latest RTL. Setup is at SS with 5% OCV and 30 ps
 uncertainty, hold at each corner, all on extracted parasitics (runs/issue-mends-build.rst). SRAM
@@ -77,10 +79,10 @@ paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estim
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943.4 ps at SS with OCV | setup +1.7 ps, hold +7.6 ps | slice sign-off, commit 1bd1335 |
-| core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off on the latest RTL, layout of commit 09922f7 |
+| core clock, slice | 943.4 ps at SS with OCV | setup +1.7 ps, hold +7.6 ps | slice sign-off, build of commit 43cd1ed |
+| core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off, build of commit 43cd1ed |
 | core and fabric clocks, top | 943.4 ps and 1071.8 ps | earlier RTL: setup +14.8 ps, hold +11.0 ps; the revision's top setup +14.8 ps, hold +10.8 ps; not laid out on the latest RTL | sign-off, top timing variant, flow of commit 7592734 |
-| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | earlier slice: setup +4.6 ps, hold +6.5 ps; on the rebuilt slice the ECO's timing step reads -0.5 ps (miss) | revision's slice sign-off, the ECO on the slice of commit 4a2841c |
+| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | earlier slice: setup +4.6 ps, hold +6.5 ps; on the rebuilt slice setup -0.6 ps, hold +1.8 ps (miss) | revision's slice sign-off: the ECO on the slice of commit 4a2841c; on the rebuilt slice, build of commit 43cd1ed |
 | flat timing across the hierarchy | as above; hold at SS and FF | setup +5.7 ps at SS (func), +553.6 ps (shift); hold +21.4 ps at SS and +5.0 ps at FF in both modes | `make flat-timing`, top of flow commit 7592734 |
 | flat skew between partitions | 30 ps | 14.3 ps at SS, 22.9 ps at FF | `make clock-report`, top of flow commit 7592734 |
 | SRAM clock leads | 40 to 60 ps (plan) | at SS: header unit 42.1 to 52.3 ps; slice 45.4 to 60.2 ps, the payload buffer 0.2 ps over; top's register files 42.5 to 63.6 ps, bank 3's write clock 3.6 ps over (misses, see open items) | `make clock-report` on the top of flow commit 7592734 |
@@ -176,21 +178,22 @@ Misses of the design against sign-off's checks also stand in signoff/pending wit
 
 - The top is not laid out on the latest RTL, so neither revision's top, flat timing, the top's scan
   shift, the clock report nor the hand-off views are on it; those figures above are of commit
-  4a2841c. The top's first placement on the new slice views spread the band's logic westward (the
-  return buffer's cells over x 53 to 506 um against 388 to 458 um before), with a worst setup slack
-  of -1588 ps after global placement and -218 ps after detailed placement, against +36 and +31 ps
-  on the earlier build. The same netlist placed with the slice's old timing views stays compact
-(-11.4 ps), with either abstract, so the band's placement is sensitive to the slice's timing views
-through timing-driven global placement. A placement region for the band's logic is the next step
-(runs/aligner-window-rework.rst).
+  4a2841c. On the new slice views the placer's routability mode spread the band's logic westward
+  (detailed placement -218.4 ps, TNS -3.3 ns). Without that mode the band's logic stays at the
+  column and detailed placement reads +35.9 ps, TNS 0 (commit 9acac3e); a fence region for the
+  column's units did worse (-20.4 to -356.3 ps). Whether the band routes without overflow on that
+  placement is not yet known: the top's tree stage and global route, then its routing and
+  sign-off, are the next steps (runs/aligner-window-rework.rst).
 - The revision's slice is not signed off on the rebuilt slice. The ECO stage found 321 changed
   endpoints, mostly the dequantizer's residual register and the field decode's context base,
   offset and width, and added 721 gates and 2 flops, 723 cells against the 700 allowed; its timing
   step left setup at -0.5 ps. On the earlier slice the same patch took 429 cells. Why the cones grew
   is not yet found. Its sign-off on the rebuilt slice fails slack by 0.6 ps at SS, on pix_ready
-  into the link's output register, which the partitions' clock-leaf rounds fix and the ECO's timing
-  step does not run. Its sign-off passes the other 26 checks, equivalence and frozen among them
-  (pending rows `fbd_slice_eco:slack` and `fbd_slice_eco:goals`).
+  into the link's output register, whose cells are all SLVT already. The partitions' clock-leaf
+  rounds fixed it in a trial (+2.3 ps at sign-off), but by changing a clock buffer, which the frozen
+  check refuses for an ECO. Its sign-off passes 26 checks, equivalence and frozen among them, and
+  fails record on the ECO figure of the earlier slice, which runs/signoff.csv still holds (pending
+  rows `fbd_slice_eco:slack` and `fbd_slice_eco:goals`).
 - A sub-block that runs past its declared size, followed by one with shorter leading fields, can
   start in a word that the window skipped as a gap, and that word is read only after the load. This
   costs 3 to 5 cycles a superblock, a miss of the 128-cycle requirement for such overlapping
@@ -226,7 +229,7 @@ through timing-driven global placement. A placement region for the band's logic 
   been simulated: the bench scales both clocks together.
 - Sign-off's design check refuses a bench that reaches inside the design, so the Gray coding of
   the crossing FIFOs' pointers is checked by our own `make gray-check` rather than in the judged
-  bench (tried again with sign-off 1.6d, same refusal).
+  bench (tried again with sign-off 1.6d on the tree of commit 43cd1ed, same refusal).
 - Crossings inside the return buffer's register files, which are written on `clk_fabric` and read
   on `clk_core`, are not searched by sign-off, because its crossing search stops at a macro's pins;
   the return buffer reads a word only behind the synchronized write pointer.
@@ -235,7 +238,8 @@ through timing-driven global placement. A placement region for the band's logic 
   stopped with DRT-1231 on an untouched pin in three runs on two patches. No cell of the base
   revision moves; cells on the failing paths take their SLVT twins in place.
 - `make signoff` from a clean checkout has not been run on the frozen outline; from the stage times
-  it would take about six hours (partitions about 1 h 45 min side by side; the top about 3 h 20 min
+  it would take about six hours (partitions about 1 h 45 min side by side, and 2 h 4 min from an
+  empty build folder at six threads each, synthesis included; the top about 3 h 20 min
   on the mended partitions, of which detailed routing took 1 h 51 min at fourteen threads; its
   sign-off about 50 min), over the five-hour target. It runs the partitions' sign-offs and the
   revision's slice beside the top's build (commit da2c611).
