@@ -264,3 +264,20 @@ views, and detailed placement meets setup with 35.9 ps to spare. The routability
 the band's cells from its first congestion estimate on, with 85,215 overflowed tiles against 59,372 on
 the earlier views (iteration 240). The top's configuration now places without it
 (``GPL_ROUTABILITY_DRIVEN = 0``). Routing congestion is to be judged at its global route.
+
+The top's build on this placement (``make -f flow/Makefile fbd_top-orfs NUM_CORES=10``, targets
+floorplan, place, cts and grt) repeats the trial's placement exactly at ten threads (+35.9 ps after
+detailed placement). Its tree stage took 25.9 min; its hold repair inserted 13,300 buffers and
+stopped short of its 25 ps aim (RSZ-0064, worst -60.5 ps against that aim, on the request FIFO's
+scan input), as on the earlier builds (13,313). The partitions' branches ended 8.4 ps apart at SS
+and 10.3 ps at FF. runs/fbd_top_placed_rework.png shows the top after its tree stage, drawn from
+``4_cts.odb`` by ``flow/scripts/layout_picture.tcl`` as ``make placed-picture`` does, under another
+name so that runs/fbd_top_placed.png stays the picture of the build it describes: the band's logic
+stands around the register-file column as on the earlier build, and hold buffers line the band's
+first rows along the strip.
+
+Its global route ended without overflow (0 on every layer after 8 of 30 extra iterations; usage
+28.1% on M2, 32.9% on M4, 25.8% on M6), so the placement without the routability mode routes at the
+global router's level. The global route stage's timing repair was still running when this record was
+written; its figures, detailed routing, the routed timing step and the top's sign-off are the next
+steps.

@@ -181,9 +181,9 @@ Misses of the design against sign-off's checks also stand in signoff/pending wit
   4a2841c. On the new slice views the placer's routability mode spread the band's logic westward
   (detailed placement -218.4 ps, TNS -3.3 ns). Without that mode the band's logic stays at the
   column and detailed placement reads +35.9 ps, TNS 0 (commit 9acac3e); a fence region for the
-  column's units did worse (-20.4 to -356.3 ps). Whether the band routes without overflow on that
-  placement is not yet known: the top's tree stage and global route, then its routing and
-  sign-off, are the next steps (runs/aligner-window-rework.rst).
+  column's units did worse (-20.4 to -356.3 ps). On that placement the top's tree stage ran and
+  its global route ended without overflow; the global route's timing repair, detailed routing,
+  the routed timing step and sign-off are the next steps (runs/aligner-window-rework.rst).
 - The revision's slice is not signed off on the rebuilt slice. The ECO stage found 321 changed
   endpoints, mostly the dequantizer's residual register and the field decode's context base,
   offset and width, and added 721 gates and 2 flops, 723 cells against the 700 allowed; its timing
