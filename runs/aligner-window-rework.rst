@@ -278,6 +278,9 @@ first rows along the strip.
 
 Its global route ended without overflow (0 on every layer after 8 of 30 extra iterations; usage
 28.1% on M2, 32.9% on M4, 25.8% on M6), so the placement without the routability mode routes at the
-global router's level. The global route stage's timing repair was still running when this record was
-written; its figures, detailed routing, the routed timing step and the top's sign-off are the next
-steps.
+global router's level. The global route stage's setup repair ended at -122.7 ps with two endpoints
+failing, the worst the command decoder's ``link_last_q[0]``, a register on the command port that
+the port registers' clock hooks serve (PORT_REGISTER_MARGIN); its hold repair was still running
+(-80.5 ps against its 25 ps aim, on the request FIFO's scan input) when the session's runs ended.
+Whether the routed timing step's port-register clocks close that path, detailed routing and the
+top's sign-off are the next steps.
