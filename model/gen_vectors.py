@@ -9,8 +9,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from fbd_model import (  # noqa: E402
     CHANNEL_WIDTHS, FORMAT_RGB101010A2, FORMAT_RGBA8888, MAX_WIDTH, MODE_BASE, MODE_PLANE, MODE_RAW,
     MODE_SPARE, REG_HEADER_BASE, REG_LAYOUT,
-    REG_PAYLOAD_BASE, REG_QTABLE_HIGH, REG_QTABLE_LOW, SUBBLOCKS, CommandModel, config_command,
-    layout_value, mask, pack_pixel, subblock_offsets, superblock_command,
+    REG_PAYLOAD_BASE, REG_QTABLE_HIGH, REG_QTABLE_LOW, REVISION_BASE, SUBBLOCKS, CommandModel,
+    config_command, decode_superblock, layout_value, mask, pack_pixel, subblock_offsets,
+    superblock_command,
 )
 from fbd_cache_model import HeaderCacheModel  # noqa: E402
 from fbd_encoder import (  # noqa: E402
@@ -419,6 +420,13 @@ def sized_pool(case, word_counts, widest_share=0.5, modes=ALL_MODES, near=0):
         entry = case.place(superblock, near=near + rng.randrange(2))
         pool.setdefault(words, []).append(entry)
     return pool
+
+
+def flags_of(superblock, fmt=FORMAT_RGBA8888, revision=REVISION_BASE):
+    """Flags that the superblock raises when decoded alone."""
+    decoded = decode_superblock(superblock.header().pack(), superblock.payload(), fmt, 0,
+                                revision)
+    return decoded.flags
 
 
 def recolor(rng, superblock):
@@ -1391,7 +1399,56 @@ def back_start_superblock(rng):
     return superblock
 
 
-# One layer of pitch 1024, superblocks (x, 0) for x = 0 to 47 in order, all of that layout
+def gap_word_superblock(rng):
+    """Sub-blocks 0 and 1 at 9 bytes, sub-block 2 declared 34 with its residuals in word 0,
+    sub-block 3 in mode 01 declared 0 at byte 52, which takes sub-block 4's bytes for its fields and
+    so has its residuals from bit 532 in word 2, sub-block 4 at byte 52 with its residuals from bit
+    468 in word 1, the gap word, and sub-blocks 5 to 15 at 15 bytes (T = 240, W = 8)."""
+    blocks = [random_coded(rng, MODE_BASE, (1, 0, 0, 0)) for _ in range(3)]
+    blocks.append(random_coded(rng, MODE_PLANE, (0, 0, 0, 0)))
+    blocks.append(random_coded(rng, MODE_BASE, (4, 4, 0, 0)))
+    blocks += [random_coded(rng, MODE_BASE, (4, 0, 0, 0)) for _ in range(11)]
+    superblock = Superblock(blocks, sizes=[9, 9, 34, 0, 23] + [15] * 11)
+    assert superblock.words == 8 and not flags_of(superblock)
+    return superblock
+
+
+def random_gap_word_superblock(rng):
+    """Sub-block k declared past its content into a later word, sub-block k + 1 in mode 01 declared
+    0 at byte o, 7 to 14 bytes before a word end, so that its residuals lie in the next word, and
+    sub-block k + 2 in mode 00 at byte o with its residuals in o's word. The rest are coded at their
+    content, and nothing is flagged."""
+    while True:
+        k = rng.randrange(SUBBLOCKS - 2)
+        blocks = []
+        for i in range(SUBBLOCKS):
+            if i == k + 1:
+                blocks.append(random_coded(rng, MODE_PLANE, (0, 0, 0, 0)))
+            elif i == k + 2:
+                blocks.append(random_coded(rng, MODE_BASE, split_widths(rng, rng.randint(1, 12))))
+            else:
+                mode = rng.choice(CODED_MODES)
+                blocks.append(random_coded(rng, mode, split_widths(rng, rng.randint(0, 12))))
+        sizes = [block.size() for block in blocks]
+        sizes[k + 1] = 0
+        start = sum(sizes[:k])
+        end = 8 * start + blocks[k].content()[1]
+        word = (end - 1) // 256 + rng.choice((1, 1, 2))
+        offset = 32 * word + 32 - rng.randint(7, 14)
+        sizes[k] = offset - start
+        superblock = Superblock(blocks, sizes=sizes)
+        if sum(sizes) <= 1024 and not flags_of(superblock):
+            return superblock
+
+
+# One layer of pitch 1024, superblocks (x, 0) in order: 48 of the back-start layout, then 48 with
+# sub-block 4 starting in a gap word and 96 of random layouts of that kind. The last two parts draw
+# from a stream of their own, which keeps them the same in both revisions.
+GAP_WORD_SEED = 36
+GAP_WORD_REQUESTS = 48
+GAP_WORD_RANDOM_REQUESTS = 96
+
+
 def overlap_segment(case):
     rng = case.rng
     first_command = len(case.commands)
@@ -1402,13 +1459,30 @@ def overlap_segment(case):
     pool = [case.place(back_start_superblock(rng), near=0x7000 + rng.randrange(2))
             for _ in range(8)]
 
+    # The reserved window already holds the headers of row 0 up to x 1023
+    gap_rng = random.Random(GAP_WORD_SEED)
+    gap_pool = [case.place(gap_word_superblock(gap_rng), near=0x7000 + gap_rng.randrange(2))
+                for _ in range(8)]
+    random_pool = [case.place(random_gap_word_superblock(gap_rng),
+                              near=0x7000 + gap_rng.randrange(2))
+                   for _ in range(32)]
+    order = [pool[x % len(pool)] for x in range(48)]
+    order += [gap_pool[n % len(gap_pool)] for n in range(GAP_WORD_REQUESTS)]
+    order += [random_pool[n % len(random_pool)] for n in range(GAP_WORD_RANDOM_REQUESTS)]
+
     surface.configure(idle=SEGMENT_IDLE)
-    for x in range(48):
-        surface.put(x, 0, pool[x % len(pool)])
+    for x, entry in enumerate(order):
+        surface.put(x, 0, entry)
         case.request(surface.layer, x, 0)
     case.segment = (first_command, first_request, case.requests)
-    case.notes.append(f"overlap segment: requests {first_request} to {case.requests - 1}, "
-                      f"sub-block 15 starting back in word 1 behind sub-block 14 in word 2 (W 3)")
+    gap_first = first_request + 48
+    random_first = gap_first + GAP_WORD_REQUESTS
+    words = sorted(entry.words for entry in random_pool)
+    case.notes.append(f"overlap segment: requests {first_request} to {gap_first - 1}, sub-block 15 "
+                      f"starting back in word 1 behind sub-block 14 in word 2 (W 3), "
+                      f"{gap_first} to {random_first - 1} with sub-block 4 starting in gap word 1 "
+                      f"below sub-block 3 (W 8), {random_first} to {case.requests - 1} with random "
+                      f"layouts of that kind (W {words[0]} to {words[-1]})")
 
 
 # LINK STALLS

@@ -792,6 +792,8 @@ module fbd_tb;
   int     segment_checked;
   int     segment_late;
   int     segment_longest;
+  int     segment_first_late;             // request of the first late start, and its gap
+  int     segment_first_late_gap;
 
   function automatic bit rate_held(input int number);
     return number < full_rate || (segment_rate && segment_entry >= 0 && number >= segment_first && number < segment_end);
@@ -803,6 +805,8 @@ module fbd_tb;
     segment_checked = 0;
     segment_late = 0;
     segment_longest = 0;
+    segment_first_late = -1;
+    segment_first_late_gap = 0;
     for (int k = 0; k < 4; k++) begin
       rate_start[k] = -1;
       held_start[k] = -1;
@@ -828,6 +832,10 @@ module fbd_tb;
             end
             if (core_cycle - rate_start[k] > 128) begin
               segment_late = segment_late + 1;
+              if (segment_late == 1) begin
+                segment_first_late = link_number[k];
+                segment_first_late_gap = int'(core_cycle - rate_start[k]);
+              end
               if (segment_late <= REPORT_LIMIT) begin
                 $display("segment: link %0d starts request %0d %0d cycles after its previous superblock, over 128",
                          k, link_number[k], core_cycle - rate_start[k]);
@@ -1641,8 +1649,8 @@ module fbd_tb;
                          segment_checked, segment_end - segment_first - 8));
       end
       if (segment_late > 0) begin
-        report($sformatf("%0d superblocks of the segment start over 128 cycles after the one before on their link (longest %0d)",
-                         segment_late, segment_longest));
+        report($sformatf("%0d superblocks of the segment start over 128 cycles after the one before on their link (longest %0d, first request %0d at %0d)",
+                         segment_late, segment_longest, segment_first_late, segment_first_late_gap));
       end
     end
     if (segment_figures && segment_entry >= 0) begin
