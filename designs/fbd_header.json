@@ -77,7 +77,7 @@
    "+case=exact27 +floor_pixels=8000 +ceiling_gap=128 +segment_floor_pixels=8000 +segment_ceiling_gap=128",
    "+case=hits +test=hits +segment_latency=64 +segment_r_gap=0 +segment_rate",
    "+case=skewed +full_rate=128 +segment_latency=64 +segment_rate",
-   "+case=errors +test=backpressure +seed=5",
+   "+case=errors +test=backpressure +seed=5 +segment_latency=128 +segment_r_gap=0 +segment_ar_gap=0 +segment_ready=100 +segment_floor_pixels=8000 +segment_ceiling_gap=128",
    "+case=config +latency=400 +segment_latency=128 +segment_floor_pixels=8000 +segment_ceiling_gap=128",
    "+case=resets +test=fabric_reset +seed=7",
    "+case=resets +test=core_reset +seed=8",

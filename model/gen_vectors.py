@@ -1313,35 +1313,44 @@ def header_beats(surface, positions):
 CACHE_WINDOW_BEATS = 536          # beats in every 20 consecutive requests, headers included
 
 
-def window_segment(case, layer, pitch, x0, y0, width, count, name, rng=None, heavy=None, depth=8):
-    """A raster over a window of a layer in RGB101010A2, W from 16 to 32 with every 20
-    consecutive requests at most CACHE_WINDOW_BEATS beats, its header fills included, from a pool
-    of up to depth payloads for each W. A request for which heavy(number, x, y) holds asks for 32
-    words."""
+def dense_words(rng, surface, positions, heavies, keep_heavy):
+    """W from 16 to 32 for each request of a raster, 32 where heavies holds, with every 20
+    consecutive requests at most CACHE_WINDOW_BEATS beats, header fills included. With keep_heavy
+    set, the requests ahead of a heavy one leave it room for all 32. Returns the word counts and
+    the beats of each request."""
+    least = [32 if keep_heavy and h else 16 for h in heavies]
+    headers = header_beats(surface, positions)
+    totals = []
+    words = []
+    # Each W leaves room for the least W of every later request of the windows that hold it
+    for n, header in enumerate(headers):
+        room = min(CACHE_WINDOW_BEATS - sum(totals[max(0, n - WINDOW + 1 + k):n]) - header
+                   - sum(headers[n + 1:n + 1 + k]) - sum(least[n + 1:n + 1 + k])
+                   for k in range(WINDOW))
+        wanted = 32 if heavies[n] else rng.randint(16, 32)
+        w = min(wanted, room)
+        assert 16 <= w <= 32, (n, w)
+        words.append(w)
+        totals.append(w + header)
+    return words, totals
+
+
+def window_segment(case, layer, pitch, x0, y0, width, count, name, rng=None, heavy=None, depth=8,
+                   fmt=FORMAT_RGB101010A2, keep_heavy=False):
+    """A raster over a window of a layer, W from 16 to 32 with every 20 consecutive requests at
+    most CACHE_WINDOW_BEATS beats, its header fills included, from a pool of up to depth payloads
+    for each W. A request for which heavy(number, x, y) holds asks for 32 words. With keep_heavy
+    set, the requests ahead of a heavy one leave it room for all 32."""
     rng = rng or case.rng
     first_command = len(case.commands)
     first_request = case.requests
     rows = -(-count // width)
     header_low = free_header_low(case, x0, y0, width, rows, pitch)
-    surface = Surface(case, layer, pitch, FORMAT_RGB101010A2, random_qtable(rng), header_low,
-                      0x7000)
+    surface = Surface(case, layer, pitch, fmt, random_qtable(rng), header_low, 0x7000)
     surface.reserve_window(x0, y0, width, rows, f"{name} headers")
     positions = raster(width, rows, x0, y0)[:count]
-
-    headers = header_beats(surface, positions)
-    totals = []
-    words = []
-    # Each W leaves room for 16 words in every later request of the windows that hold it
-    for n, header in enumerate(headers):
-        room = min(CACHE_WINDOW_BEATS - sum(totals[max(0, n - WINDOW + 1 + k):n]) - header
-                   - sum(headers[n + 1:n + 1 + k]) - 16 * k
-                   for k in range(WINDOW))
-        x, y = positions[n]
-        wanted = 32 if heavy and heavy(first_request + n, x, y) else rng.randint(16, 32)
-        w = min(wanted, room)
-        assert 16 <= w <= 32, (n, w)
-        words.append(w)
-        totals.append(w + header)
+    heavies = [bool(heavy) and heavy(first_request + n, x, y) for n, (x, y) in enumerate(positions)]
+    words, totals = dense_words(rng, surface, positions, heavies, keep_heavy)
 
     counts = {}
     for w in words:
@@ -1384,6 +1393,22 @@ def narrow_heavy(number, x, y):
 def narrow_segment(case):
     window_segment(case, 2, 412, 91, 3, 16, 616, "narrow-window segment",
                    rng=random.Random(NARROW_SEED), heavy=narrow_heavy, depth=2)
+
+
+# A window 16 wide on a pitch of 222 in which every fourth request, all of them on slice 1, asks for
+# 32 words, so that one slice takes a heavy superblock at every turn while the port is queued.
+# Surfaces of this kind lose a cycle only now and then, and this stream gives one that does.
+HEAVY_SLICE_SEED = 87
+
+
+def heavy_slice(number, x, y):
+    return number % 4 == 1
+
+
+def heavy_slice_segment(case):
+    window_segment(case, 3, 222, 51, 5, 16, 616, "heavy-slice segment",
+                   rng=random.Random(HEAVY_SLICE_SEED), heavy=heavy_slice, depth=2,
+                   fmt=FORMAT_RGBA8888, keep_heavy=True)
 
 
 # OVERLAPPING SUB-BLOCKS
@@ -1524,14 +1549,16 @@ def stall_segment(case):
 
 # The bench's twelve runs are fixed, so the overlapping layout rides on the hits case, whose run
 # then switches to the segment's latency with no R gaps, the narrow window on exact27, whose run
-# already keeps the workload's latency and stagger, and the link-stall segment on the random case,
-# whose run sets the links' ready share for its segment alone.
+# already keeps the workload's latency and stagger, the link-stall segment on the random case,
+# whose run sets the links' ready share for its segment alone, and the heavy-slice window on the
+# errors case, whose run sets a stream's latency, gaps and ready share for its segment.
 SEGMENTS = {
     "skewed": aligner_segment,
     "config": cache_segment,
     "hits": overlap_segment,
     "exact27": narrow_segment,
     "random": stall_segment,
+    "errors": heavy_slice_segment,
 }
 
 BUILDERS = {

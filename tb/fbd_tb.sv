@@ -149,6 +149,7 @@ module fbd_tb;
   int          segment_end;               // request after the segment's last
   int          segment_latency;           // memory latency from the segment's first request, 0 to keep
   int          segment_r_gap;             // R gap percentage from the segment's first request, -1 to keep
+  int          segment_ar_gap;            // AR gap percentage from the segment's first request, -1 to keep
   int          segment_ready;             // link ready percentage from the segment's first request, -1 to keep
   int          segment_stagger;
   bit          segment_rate;              // every superblock of the segment within 128 cycles of the one before
@@ -418,12 +419,14 @@ module fbd_tb;
     void'($value$plusargs("ceiling_gap=%d", ceiling_gap));
     segment_latency = 0;
     segment_r_gap = -1;
+    segment_ar_gap = -1;
     segment_ready = -1;
     segment_stagger = 32;
     segment_floor_pixels = 0;
     segment_ceiling_gap = 0;
     void'($value$plusargs("segment_latency=%d", segment_latency));
     void'($value$plusargs("segment_r_gap=%d", segment_r_gap));
+    void'($value$plusargs("segment_ar_gap=%d", segment_ar_gap));
     void'($value$plusargs("segment_ready=%d", segment_ready));
     void'($value$plusargs("segment_stagger=%d", segment_stagger));
     void'($value$plusargs("segment_floor_pixels=%d", segment_floor_pixels));
@@ -547,7 +550,8 @@ module fbd_tb;
         segment_bad = 1'b1;
       end
     end
-    if ((segment_rate || segment_figures || segment_latency > 0 || segment_r_gap >= 0 || segment_ready >= 0) && segment_entry < 0) begin
+    if ((segment_rate || segment_figures || segment_latency > 0 || segment_r_gap >= 0 || segment_ar_gap >= 0 || segment_ready >= 0)
+        && segment_entry < 0) begin
       segment_bad = 1'b1;
     end
     base_requests = (segment_entry >= 0) ? segment_first : request_total;
@@ -558,9 +562,10 @@ module fbd_tb;
     $display("case %s test %s seed %0d: %0d commands, %0d superblock requests, core %.4f ns, fabric %.4f ns, latency %0d to %0d",
              case_name, test_name, seed, command_count, request_total, core_period, fabric_period, latency_min, latency_max);
     if (segment_entry >= 0) begin
-      $display("segment: requests %0d to %0d from command %0d, memory latency %0d, R gaps %0d%%, links ready %0d%%", segment_first,
-               segment_end - 1, segment_entry, segment_latency > 0 ? segment_latency : latency_max,
-               segment_r_gap >= 0 ? segment_r_gap : r_gap_percent, segment_ready >= 0 ? segment_ready : ready_percent);
+      $display("segment: requests %0d to %0d from command %0d, memory latency %0d, R gaps %0d%%, AR gaps %0d%%, links ready %0d%%",
+               segment_first, segment_end - 1, segment_entry, segment_latency > 0 ? segment_latency : latency_max,
+               segment_r_gap >= 0 ? segment_r_gap : r_gap_percent, segment_ar_gap >= 0 ? segment_ar_gap : ar_gap_percent,
+               segment_ready >= 0 ? segment_ready : ready_percent);
     end
   end
 
@@ -706,6 +711,9 @@ module fbd_tb;
         end
         if (ordinal[drv_pos] == segment_first && segment_r_gap >= 0) begin
           r_gap_percent = segment_r_gap;
+        end
+        if (ordinal[drv_pos] == segment_first && segment_ar_gap >= 0) begin
+          ar_gap_percent = segment_ar_gap;
         end
         if (ordinal[drv_pos] == segment_first && segment_ready >= 0) begin
           ready_percent = segment_ready;
@@ -1179,6 +1187,7 @@ module fbd_tb;
   int     segment_beats;
   int     segment_gap;
   int     segment_gap_link;
+  int     segment_gap_request;
   int     segment_held;
   longint segment_last_first [0:3];
   logic   segment_link_open [0:3];
@@ -1191,6 +1200,7 @@ module fbd_tb;
     segment_beats = 0;
     segment_gap = 0;
     segment_gap_link = 0;
+    segment_gap_request = -1;
     segment_held = 0;
     for (int k = 0; k < 4; k++) begin
       segment_last_first[k] = -1;
@@ -1235,6 +1245,7 @@ module fbd_tb;
               if (segment_last_first[k] >= 0 && int'(core_cycle - segment_last_first[k]) > segment_gap) begin
                 segment_gap = int'(core_cycle - segment_last_first[k]);
                 segment_gap_link = k;
+                segment_gap_request = link_number[k];
               end
               segment_last_first[k] = core_cycle;
             end
@@ -1657,8 +1668,9 @@ module fbd_tb;
       if (!segment_done) begin
         report($sformatf("the segment ended before its window of %0d cycles, so its figures are not measured", WINDOW));
       end else begin
-        $display("segment window: %0d beats from core cycle %0d, pixels_per_kcycle %0d, superblock_cycles %0d (link %0d)",
-                 segment_beats, segment_start, longint'(segment_beats) * 2 * 1000 / WINDOW, segment_gap, segment_gap_link);
+        $display("segment window: %0d beats from core cycle %0d, pixels_per_kcycle %0d, superblock_cycles %0d (link %0d, request %0d)",
+                 segment_beats, segment_start, longint'(segment_beats) * 2 * 1000 / WINDOW, segment_gap, segment_gap_link,
+                 segment_gap_request);
         if (segment_outside) begin
           report("a superblock from outside the segment started inside its window");
         end
@@ -1667,7 +1679,8 @@ module fbd_tb;
                            segment_floor_pixels));
         end
         if (segment_ceiling_gap > 0 && segment_gap > segment_ceiling_gap) begin
-          report($sformatf("segment superblock_cycles %0d over the ceiling of %0d", segment_gap, segment_ceiling_gap));
+          report($sformatf("segment superblock_cycles %0d over the ceiling of %0d (link %0d, request %0d)", segment_gap,
+                           segment_ceiling_gap, segment_gap_link, segment_gap_request));
         end
       end
     end
