@@ -28,6 +28,8 @@ SMALL_WIDTHS = (2, 1, 1, 1)           # 25 bytes in mode 11, so eight fit beside
 class EcoCase(Case):
     """A case of the base generator whose expectations come from the ECO revision's model."""
 
+    revision = REVISION_ECO
+
     def run(self):
         errors = set(self.errors)
         model = CommandModel(self.memory.read,

@@ -7,11 +7,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fbd_model import (  # noqa: E402
-    CHANNEL_WIDTHS, FORMAT_RGB101010A2, FORMAT_RGBA8888, MAX_WIDTH, MODE_BASE, MODE_PLANE, MODE_RAW,
-    MODE_SPARE, REG_HEADER_BASE, REG_LAYOUT,
-    REG_PAYLOAD_BASE, REG_QTABLE_HIGH, REG_QTABLE_LOW, REVISION_BASE, SUBBLOCKS, CommandModel,
-    config_command, decode_superblock, layout_value, mask, pack_pixel, subblock_offsets,
-    superblock_command,
+    CHANNEL_WIDTHS, FORMAT_RGB101010A2, FORMAT_RGBA8888, MAX_WIDTH, MODE_BASE, MODE_MIDPOINT,
+    MODE_PLANE, MODE_RAW, MODE_SPARE, REG_HEADER_BASE, REG_LAYOUT,
+    REG_PAYLOAD_BASE, REG_QTABLE_HIGH, REG_QTABLE_LOW, REVISION_BASE, REVISION_ECO, SUBBLOCKS,
+    CommandModel, config_command, decode_superblock, layout_value, mask, pack_pixel,
+    subblock_offsets, superblock_command,
 )
 from fbd_cache_model import HeaderCacheModel  # noqa: E402
 from fbd_encoder import (  # noqa: E402
@@ -111,6 +111,8 @@ class PoolEntry:
 
 
 class Case:
+    revision = REVISION_BASE
+
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
@@ -1239,6 +1241,77 @@ def widest_run_requests(case, surface, x0):
     return max(sum(totals[n:n + WINDOW]) for n in range(len(totals) - WINDOW + 1))
 
 
+# A sub-block at the widest residuals, then after a gap word a sub-block in the same mode whose
+# leading fields start in that gap word and whose residuals start in the word after. Mode 01 in the
+# base revision and mode 11 in the ECO revision have the same fields and lengths.
+def filler_blocks(rng, count, total):
+    """count mode-00 sub-blocks whose sizes add up to total bytes, the last one padded by a byte
+    where the total is odd."""
+    sums = [0] * count
+    spare = (total - 7 * count) // 2
+    while spare:
+        i = rng.choice([j for j in range(count) if sums[j] < 44])
+        step = min(spare, 44 - sums[i], rng.randint(1, 12))
+        sums[i] += step
+        spare -= step
+    blocks = [random_coded(rng, MODE_BASE, split_widths(rng, width_sum)) for width_sum in sums]
+    sizes = [block.size() for block in blocks]
+    sizes[-1] += total - sum(sizes)
+    return blocks, sizes
+
+
+def widest_gap_superblock(rng, revision, empty_words=0):
+    """Sub-blocks 0 and 1 in mode 00 filling bytes 0 to 122, sub-block 2 at width 11 in every
+    channel from byte 123, declared 154 bytes and empty_words words, so that its residuals (bits
+    1100 to 1803) end in word 7, and sub-block 3 in the same mode 21 bytes into the gap word that
+    follows (word 8 with no empty words), with its residuals in the word after. Mode-00 sub-blocks
+    fill the rest to 1024 bytes (W = 32)."""
+    mode = MODE_MIDPOINT if revision == REVISION_ECO else MODE_PLANE
+    blocks, sizes = filler_blocks(rng, 2, 123)
+    widest = random_coded(rng, mode, (MAX_WIDTH,) * 4, revision=revision)
+    after = random_coded(rng, mode, split_widths(rng, rng.randint(16, 44)), revision=revision)
+    blocks += [widest, after]
+    sizes += [154 + 32 * empty_words, after.size()]
+    more_blocks, more_sizes = filler_blocks(rng, 12, 1024 - sum(sizes))
+    superblock = Superblock(blocks + more_blocks, sizes=sizes + more_sizes)
+    assert subblock_offsets(superblock.sizes)[3] == 277 + 32 * empty_words
+    assert superblock.words == 32 and not flags_of(superblock, revision=revision)
+    return superblock
+
+
+# Slice 1 takes such a superblock at every turn, its payload in the buffer well ahead, and the
+# other slices W from 16 to 32, at most CACHE_WINDOW_BEATS beats in every 20 requests. Every other
+# one leaves two empty words ahead of its gap word. They are freed together at its sub-block 3's
+# load, and at the segment's memory latency of 64 the reads that this releases come back on the
+# return bus at 2 beats in 4 cycles while the next one, in the plain layout, runs its sub-blocks 1
+# and 2. Slice 1's superblocks and the W sequence draw from a stream of their own, and the part is
+# the same in both revisions apart from the mode.
+WIDEST_GAP_SEED = 4
+WIDEST_GAP_REQUESTS = 544
+WIDEST_GAP_EMPTY_WORDS = (0, 2)
+
+
+def widest_gap_requests(case, surface, x0):
+    rng = random.Random(WIDEST_GAP_SEED)
+    first_request = case.requests
+    positions = [(x0 + n, 0) for n in range(WIDEST_GAP_REQUESTS)]
+    heavies = [(first_request + n) % 4 == 1 for n in range(WIDEST_GAP_REQUESTS)]
+    words, totals = dense_words(rng, surface, positions, heavies, True)
+    gapped = []
+    for k in range(8):
+        empty = WIDEST_GAP_EMPTY_WORDS[k % len(WIDEST_GAP_EMPTY_WORDS)]
+        superblock = widest_gap_superblock(rng, case.revision, empty)
+        gapped.append(case.place(superblock, near=0x7000 + rng.randrange(2)))
+    counts = sorted(set(w for w, heavy in zip(words, heavies) if not heavy))
+    pool = sized_pool(case, counts, widest_share=0.6, modes=(MODE_BASE, MODE_PLANE, MODE_RAW),
+                      near=0x7000)
+    for n, ((x, y), w) in enumerate(zip(positions, words)):
+        entries = gapped if heavies[n] else pool[w]
+        surface.put(x, y, entries[(n // 4) % len(entries)])
+        case.request(surface.layer, x, y)
+    return max(sum(totals[n:n + WINDOW]) for n in range(len(totals) - WINDOW + 1))
+
+
 def aligner_segment(case):
     rng = case.rng
     first_command = len(case.commands)
@@ -1271,6 +1344,8 @@ def aligner_segment(case):
         surface.put(x, 0, entry)
         case.request(surface.layer, x, 0)
     worst = widest_run_requests(case, surface, 320)
+    gap_first = case.requests
+    gap_worst = widest_gap_requests(case, surface, 320 + WIDEST_RUN_REQUESTS)
     case.segment = (first_command, first_request, case.requests)
     case.notes.append(f"aligner segment: requests {first_request} to {first_request + 159} with a "
                       f"widest last sub-block (W 7), {first_request + 160} to "
@@ -1278,7 +1353,10 @@ def aligner_segment(case):
                       f"{first_request + 200} to {first_request + 319} with a widest last "
                       f"sub-block at other bytes (W 7 to 9), slice 0 taking overlapping pairs "
                       f"(W 32) from {first_request + 280}, then runs of 4 to 10 widest sub-blocks "
-                      f"to {case.requests - 1}, at most {worst} beats in 20 requests")
+                      f"to {gap_first - 1}, at most {worst} beats in 20 requests, then to "
+                      f"{case.requests - 1} slice 1 taking a widest sub-block followed by one "
+                      f"whose fields start in a gap word (W 32), at most {gap_worst} beats in 20 "
+                      f"requests")
 
 
 def header_beats(surface, positions):
