@@ -43,6 +43,7 @@ module fbd_field_port
   input  logic [255:0]          read_data,
   output logic                  field_ok,    // read wanted for the leading fields
   output logic [6:0]            field_addr,
+  output logic [1:0]            field_want,  // second and first word still to be read
   output logic                  lf_open,     // request may fire once its words are in
   output logic                  lf_fire,
   // leading-field stage
@@ -114,6 +115,7 @@ module fbd_field_port
 
   assign want_cur = need_cur & !cur_ok;
   assign want_next = need_next & !next_ok;
+  assign field_want = {want_next, want_cur};
   assign field_addr = want_cur ? req_abs : req_next_abs;
   assign field_avail = write_ptr - field_addr;
   assign field_ok = req_valid & (want_cur | want_next)

@@ -13,6 +13,7 @@ module fbd_payload_buffer
   input  logic [6:0]   field_addr,
   input  logic [5:0]   free_addr,
   output logic         fetch,          // request takes the port this cycle
+  output logic         field_fetch,
   output logic [6:0]   write_ptr,      // words written since reset, modulo 128
   output logic         arrive,         // read data on read_data this cycle
   output logic [6:0]   arrive_addr,
@@ -22,7 +23,6 @@ module fbd_payload_buffer
 
   logic [PAYLOAD_WORDS-1:0] word_error;
   logic [5:0]               sram_addr;
-  logic                     field_fetch;
   logic [6:0]               read_addr;
 
   // PORT ARBITRATION

@@ -120,6 +120,9 @@ module fbd_slice
   logic [1:0]         next_skew;
   logic               field_ok;
   logic [6:0]         field_addr;
+  logic [1:0]         field_want;
+  logic               field_first;
+  logic               field_fetch;
 
   assign fetch_next = fetch_addr + 7'd1;
 
@@ -135,6 +138,7 @@ module fbd_slice
     .field_addr  (field_addr),
     .free_addr   (free_ptr[5:0]),
     .fetch       (fetch),
+    .field_fetch (field_fetch),
     .write_ptr   (write_ptr),
     .arrive      (arrive),
     .arrive_addr (arrive_addr),
@@ -184,6 +188,7 @@ module fbd_slice
     .res_load    (ctx_load),
     .ahead_need  (ahead_need),
     .ahead_abs   (req_start_abs),
+    .field_first (field_first),
     .next_skew   (next_skew),
     .write_ptr   (write_ptr),
     .fetch       (fetch),
@@ -311,6 +316,7 @@ module fbd_slice
     .read_data          (read_data),
     .field_ok           (field_ok),
     .field_addr         (field_addr),
+    .field_want         (field_want),
     .lf_open            (lf_open),
     .lf_fire            (lf_fire),
     .fld_valid          (fld_valid),
@@ -433,7 +439,23 @@ module fbd_slice
   );
 
   // The pending field request is for the sub-block after the residual port's own
-  assign ahead_need = req_valid & res_active & (req_parity != res_k[0]) & (req_start_cur_sel != 4'd0);
+  logic ahead_request;
+
+  assign ahead_request = req_valid & res_active & (req_parity != res_k[0]);
+  assign ahead_need = ahead_request & (req_start_cur_sel != 4'd0);
+
+  // The next load waits on that request, so its field reads go ahead of the window's reads of the
+  // next sub-block's words. The word that the field port asks for is still the window's to read.
+  // The hold is registered, so that it stays off the window's read request. It ends when the field
+  // read is granted, and it is not set when that word is the window's next read or the one after.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      field_first <= 1'b0;
+    end else begin
+      field_first <= ahead_request & (field_want != 2'b00) & (fetch_addr != field_addr)
+                   & (fetch_next != field_addr) & !field_fetch;
+    end
+  end
 
   // RECONSTRUCTION
   logic                    deq_valid;

@@ -21,6 +21,7 @@ module fbd_word_window
   input  logic                  res_load,       // the residual port loads a sub-block
   input  logic                  ahead_need,     // the same, known from its field request
   input  logic [6:0]            ahead_abs,
+  input  logic                  field_first,    // the field port reads ahead of the next sub-block's words
   output logic [1:0]            next_skew,      // skew that the next sub-block loads with
   // payload buffer
   input  logic [6:0]            write_ptr,
@@ -225,7 +226,8 @@ module fbd_word_window
   assign jump_second = target_on & !jump & in_gap & !res_last;
   assign present = (avail != 7'd0) & (avail <= 7'd64);
   assign at_end = target_on & (fetch_addr == end_word) & second_on & jumps & !res_last;
-  assign fetch_ok = target_on & !jump & present & (past_end ? in_second & second_room : first_room);
+  assign fetch_ok = target_on & !jump & present
+                  & (past_end ? in_second & second_room & !field_first : first_room);
 
   // A read excludes both jumps, so fetch can be the last select.
   logic [6:0] step_addr;
