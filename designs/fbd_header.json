@@ -2,6 +2,7 @@
  "top": "fbd_header",
  "files": [
   "rtl/fbd_pkg.sv",
+  "rtl/fbd_behind_read.sv",
   "rtl/fbd_clock_gate.sv",
   "rtl/fbd_header.sv",
   "rtl/fbd_header_cache.sv",

@@ -2,6 +2,7 @@
  "top": "fbd_slice",
  "files": [
   "rtl/fbd_pkg.sv",
+  "rtl/fbd_behind_read.sv",
   "rtl/fbd_clock_gate.sv",
   "rtl/fbd_dequant.sv",
   "rtl/fbd_field_decode.sv",

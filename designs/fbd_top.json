@@ -3,6 +3,7 @@
  "files": [
   "rtl/fbd_pkg.sv",
   "rtl/fbd_axi_reader.sv",
+  "rtl/fbd_behind_read.sv",
   "rtl/fbd_clock_gate.sv",
   "rtl/fbd_command_decoder.sv",
   "rtl/fbd_dequant.sv",

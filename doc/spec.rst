@@ -609,8 +609,11 @@ return bus are written in arrival order at consecutive positions. Superblock n's
 of superblock n-1 on the same slice. A 64-entry flop column holds each word's error bit.
 
 Return-bus writes take the single port first. The aligner reads in the other cycles, so the 2-in-4
-rule leaves it at least 2 reads in every 4 cycles. Of the aligner's two readers the word window goes
-first, and the leading-field port reads in the cycles that the window leaves. A word is read only
+rule leaves it at least 2 reads in every 4 cycles. Of the aligner's readers the word window goes
+first, and the leading-field port reads in the cycles that the window leaves. The window holds back
+its reads of the next sub-block's words while the field request that the next load needs waits
+for a word other than the window's next one. The window's reads below its start (see Aligner) take
+the cycles that both leave, ahead of a field request for a later sub-block. A word is read only
 after it has been written, which the slice knows from its count of beats received. The leading-field
 port reads only words below W, and a word that the window reads at or beyond W is never used.
 
@@ -631,8 +634,7 @@ leading-field port takes its bits straight from the payload buffer's read data.
   end of the cycle in which their last word is read out, and the request fires in that cycle.
 
 Sub-blocks therefore follow with no bubble, also from one superblock to the next while the slice
-keeps up, wherever the next sub-block starts within the W words, apart from the move back into a
-skipped gap word described below.
+keeps up, wherever the next sub-block starts within the W words.
 
 The window holds the residual port's words in the order the port reads them: the current
 sub-block's words from the port's current word to the word of its last residual bit, then the next
@@ -650,20 +652,37 @@ word. The port gives this to the window as a registered flag, which a cycle with
 Should the port not fire in time, the window reads the port's current word again one cycle after
 finding it neither in its slot nor arriving there.
 
-When a sub-block starts below the previous one's last word, which a sub-block that runs past its
-declared size causes, the window reads again from the new start unless every word from there to its
-read pointer is in its slot or arrives there in the load cycle. A new start in a word that the
-window skipped as a gap is read only after the load, so the port waits for it. That takes a
-sub-block that runs past its declared size followed by one with shorter leading fields, and it
-cost up to 5 cycles a superblock in our runs.
+A sub-block that runs past its declared size can be followed by one that starts below the port's
+current word, in a word that the window skipped as a gap or gave up. Offsets never decrease, so the
+next start lies at most 116 bits before the current sub-block's first residual bit and never below
+its first field word. Every word from the word after the next start up to the window's start was
+therefore read for the current sub-block and is still in its slot. As soon as the next start is
+known, from its field request or its decoded fields, the window reads the next start's word below
+its start, into the word's slot under the next skew:
+
+- While the current sub-block ends at most three words past the next start, no word that it still
+  needs shares that slot, and the next start is the only word to read.
+- A next start four words below the current end shares its slot with the end word, which the port
+  reads in its last cycle. This takes a plane-fit sub-block whose widths add up to 42 or more,
+  declared short, followed by a raw sub-block at the same offset. The next sub-block then takes the
+  slots right after the end word, as after a gap, and its three words are read again under that
+  skew, each once the port no longer needs its slot or, as for a full window, is leaving it.
+
+A field read of such a word fills its slot as well. At the load the window keeps its read pointer
+when every word from the new start to the pointer is in its slot, arrives there in the load cycle
+or was granted in it. Otherwise it goes back to the first of the new start's four words that is
+missing, or to the new start when it reads in the load cycle.
 
 Slot s holds the word whose address plus the skew of its sub-block is s modulo 4. The skew is 0
 after reset. The window alone decides each sub-block's skew, and the residual port takes it at the
 load and applies it to its slot selects:
 
-- The next sub-block keeps the current skew when its first residual word has already been read
-  under it, as one of the first two words of a sub-block whose end was not yet known or as a word
-  kept after a move back.
+- When the next sub-block's first residual word lies four words below the current sub-block's
+  last word, the next sub-block takes the slots right after the last word, with the current skew
+  plus one.
+- Otherwise the next sub-block keeps the current skew when its first residual word has already been
+  read under it, as one of the first two words of a sub-block whose end was not yet known or as a
+  word kept after a move back.
 - Otherwise, when that first word lies more than one word past the current sub-block's last word,
   the next sub-block takes the slots right after the last word. Its skew is the current skew minus
   the number of words between them, modulo 4, and words that were read past the current end before
@@ -815,9 +834,12 @@ one superblock every 32 core cycles (30.19 ns). The port must keep up with that:
   the bursts of the four slices interleave and no slice gets a long run.
 - The payload buffer has at least 4 read cycles in each 8-cycle sub-block. The window reads each
   word of the residual stream once and skips the gap words that it knows of. It reads more only for
-  a word read ahead of a gap that was not yet known (at most one a sub-block), after a move back and
-  after a port that stalled while leaving its word. The leading-field port reads at most 2 words a
-  sub-block, none that the window reads while the request waits.
+  a word read ahead of a gap that was not yet known (at most one a sub-block), for a next start
+  below its start (one word, or three after a move of four words back), after a move back whose
+  words are not all in their slots and after a port that stalled while leaving its word. The
+  leading-field port reads at most 2 words a sub-block, none that the window reads while the
+  request waits, and the request that the next load needs gets them ahead of the window's reads of
+  the next sub-block's words.
 - Latency is hidden by the payload credits. A slice keeps 64 words fetched or in flight, which is 256
   cycles of decode at 32-word superblocks and 315 cycles at 26 words. A burst is reserved about 20
   cycles after the residual port passes the word that it replaces (the free pulses, the credit

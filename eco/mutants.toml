@@ -4,6 +4,10 @@ name = "fbd_slice-mode11"
 # Mutants go only into the modules that the revision changes. The top, which cannot be kept,
 # only passes the midpoint flag on.
 [[mutants.keep]]
+module = "fbd_behind_read"
+reason = "unchanged by the mode-11 revision"
+
+[[mutants.keep]]
 module = "fbd_clock_gate"
 reason = "unchanged by the mode-11 revision"
 

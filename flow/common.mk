@@ -27,6 +27,7 @@ SLICE_RTL = \
   fbd_message_queue.sv \
   fbd_payload_buffer.sv \
   fbd_word_window.sv \
+  fbd_behind_read.sv \
   fbd_field_request.sv \
   fbd_field_port.sv \
   fbd_mode_decode.sv \

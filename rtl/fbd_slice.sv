@@ -122,7 +122,21 @@ module fbd_slice
   logic [6:0]         field_addr;
   logic [1:0]         field_want;
   logic               field_first;
+  logic               behind_read;
   logic               field_fetch;
+  logic               behind_ok;
+  logic [6:0]         behind_addr;
+  logic               behind_fetch;
+  logic               behind_wanted;
+  logic [1:0]         behind_slot;
+  logic               behind_clear;
+  logic               arrive_behind;
+  logic [1:0]         behind_land;
+  logic               skew_back;
+  logic               next_on;
+  logic [6:0]         next_abs;
+  logic               arrive_into;
+  logic [1:0]         arrive_into_slot;
 
   assign fetch_next = fetch_addr + 7'd1;
 
@@ -136,9 +150,12 @@ module fbd_slice
     .fetch_addr  (fetch_addr),
     .field_ok    (field_ok),
     .field_addr  (field_addr),
+    .behind_ok   (behind_read),
+    .behind_addr (behind_addr),
     .free_addr   (free_ptr[5:0]),
     .fetch       (fetch),
     .field_fetch (field_fetch),
+    .behind_fetch (behind_fetch),
     .write_ptr   (write_ptr),
     .arrive      (arrive),
     .arrive_addr (arrive_addr),
@@ -193,6 +210,18 @@ module fbd_slice
     .write_ptr   (write_ptr),
     .fetch       (fetch),
     .fetch_next  (fetch_next),
+    .next_on     (next_on),
+    .next_abs    (next_abs),
+    .behind_ok   (behind_ok),
+    .behind_addr (behind_addr),
+    .behind_wanted (behind_wanted),
+    .behind_slot (behind_slot),
+    .behind_clear (behind_clear),
+    .arrive_behind (arrive_behind),
+    .behind_land (behind_land),
+    .skew_back   (skew_back),
+    .arrive_into (arrive_into),
+    .arrive_into_slot (arrive_into_slot),
     .arrive      (arrive),
     .arrive_addr (arrive_addr),
     .read_data   (read_data),
@@ -206,6 +235,34 @@ module fbd_slice
     .slot_data   (slot_data),
     .slot_tag    (slot_tag),
     .slot_valid  (slot_ready)
+  );
+
+  fbd_behind_read u_behind (
+    .clk              (clk),
+    .rst_n            (local_rst_n),
+    .next_on          (next_on),
+    .next_abs         (next_abs),
+    .window_start     (target),
+    .next_skew        (next_skew),
+    .slot_valid       (slot_ready),
+    .slot_tag         (slot_tag),
+    .arrive_into      (arrive_into),
+    .arrive_into_slot (arrive_into_slot),
+    .res_end          (res_end),
+    .res_skew         (res_skew),
+    .res_leaving      (res_leaving),
+    .res_moved        (res_moved),
+    .res_last         (res_last),
+    .arrive_addr      (arrive_addr),
+    .behind_fetch     (behind_fetch),
+    .behind_ok        (behind_ok),
+    .behind_addr      (behind_addr),
+    .behind_wanted    (behind_wanted),
+    .behind_slot      (behind_slot),
+    .behind_clear     (behind_clear),
+    .arrive_behind    (arrive_behind),
+    .behind_land      (behind_land),
+    .skew_back        (skew_back)
   );
 
   fbd_field_request u_request (
@@ -456,6 +513,10 @@ module fbd_slice
                    & (fetch_next != field_addr) & !field_fetch;
     end
   end
+
+  // The window's read below its start waits for the field request that the next load needs, and a
+  // request for a later sub-block waits for it
+  assign behind_read = behind_ok & !(ahead_request & (field_want != 2'b00));
 
   // RECONSTRUCTION
   logic                    deq_valid;

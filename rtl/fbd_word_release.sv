@@ -84,10 +84,11 @@ module fbd_word_release
     end
   end
 
-  // The window reads only at or above its start, and a word is released only below
-  // it and never while its read returns, so a released word is never read again. Up to
-  // four words are released a cycle, so that the words of a gap, which become free all at
-  // once, do not hold back the superblock's end. Their word_free pulses follow one a cycle.
+  // A word is released only below the window's start and never while its read returns. Below
+  // its start the window reads only the next sub-block's first words, which lie at or above the
+  // next offset's word, so a released word is never read again. Up to four words are released a
+  // cycle, so that the words of a gap, which become free all at once, do not hold back the
+  // superblock's end. Their word_free pulses follow one a cycle.
   assign target_gap = target - free_ptr;
   assign written = write_ptr - free_ptr;
   assign arrive_gap = arrive_addr - free_ptr;

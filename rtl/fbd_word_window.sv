@@ -32,6 +32,19 @@ module fbd_word_window
   output logic                  fetch_ok,
   output logic [6:0]            fetch_addr,
   input  logic [6:0]            fetch_next,     // fetch_addr + 1, formed outside
+  // reads below the window's start
+  output logic                  next_on,        // next start known while the port runs a sub-block
+  output logic [6:0]            next_abs,
+  input  logic                  behind_ok,
+  input  logic [6:0]            behind_addr,
+  input  logic                  behind_wanted,
+  input  logic [1:0]            behind_slot,
+  input  logic                  behind_clear,
+  input  logic                  arrive_behind,
+  input  logic [1:0]            behind_land,
+  input  logic                  skew_back,
+  output logic                  arrive_into,    // a slot takes read_data in this cycle
+  output logic [1:0]            arrive_into_slot,
   // word release
   input  logic                  free,
   input  logic [6:0]            free_ptr,
@@ -124,6 +137,24 @@ module fbd_word_window
   assign second_gap = second_abs - res_end - 7'd1;
   assign jumps = second_on & (second_gap != 7'd0) & (second_gap < 7'd64);
 
+  // SLOT WRITES
+  // A slot takes the window's own reads and, for the next start below the window's start, the
+  // reads that fbd_behind_read asks for and any other read of the word it wants.
+  logic       arrive_window;  // read data now on read_data is the window's
+  logic [1:0] arrive_slot;
+
+  assign next_on = second_on;
+  assign next_abs = second_abs;
+  assign arrive_into = arrive & (arrive_window | arrive_behind
+                                 | (behind_wanted & behind_clear & (arrive_addr == behind_addr)));
+  assign arrive_into_slot = arrive_window ? arrive_slot : arrive_behind ? behind_land : behind_slot;
+
+  // The window's reads of the next sub-block's own words wait while the word behind the start or
+  // the field request that the next load needs is still to be read.
+  logic second_hold;
+
+  assign second_hold = behind_wanted | field_first;
+
   // FETCH POINTER
   // Words are read in slot order from the window start and never past the end of a
   // sub-block before the start of the next one is known. Of a sub-block whose end is not
@@ -148,8 +179,6 @@ module fbd_word_window
   logic       jump_second;
   logic       present;
   logic       at_end;
-  logic       arrive_window;  // read data now on read_data is the window's
-  logic [1:0] arrive_slot;
 
   assign past_end = target_on & forward(fetch_addr, end_word + 7'd1);
   assign in_second = past_end & second_on & forward(fetch_addr, second_abs) & !first_unread
@@ -187,10 +216,15 @@ module fbd_word_window
   // A start that moves back to the next sub-block's first word, as when a sub-block runs past
   // the next one's offset, keeps the pointer when every word from there to the pointer is in
   // its slot or arrives there in this cycle. This is judged in the cycle of the load on the next
-  // sub-block's registered start and on the skew that the load takes.
+  // sub-block's registered start and on the skew that the load takes, once as it is and once as
+  // if the read below the window's start that is asked for in this cycle were granted. The grant
+  // waits on the window's own request, so it selects between the two in the next cycle.
   logic [6:0] back_span;
-  logic [3:0] back_held;
-  logic       covered;
+  logic [3:0] back_have;      // in its slot or arriving there
+  logic [3:0] back_sent;      // asked for below the window's start in this cycle
+  logic [1:0] covered;        // as it is, and with the read below the start granted
+  logic [1:0] covered_read;
+  logic [1:0] kept_each;
   logic       kept;
 
   assign back_span = fetch_addr - pend_abs;
@@ -201,40 +235,82 @@ module fbd_word_window
 
     assign word = pend_abs + 7'(i);
     assign slot = word[1:0] + next_skew;
-    assign back_held[i] = (back_span <= 7'(i)) | (slot_valid[slot] & (slot_tag[slot] == word))
-                        | (arrive & arrive_window & (arrive_slot == slot) & (arrive_addr == word));
+    assign back_have[i] = (back_span <= 7'(i)) | (slot_valid[slot] & (slot_tag[slot] == word))
+                        | (arrive_into & (arrive_into_slot == slot) & (arrive_addr == word));
+    assign back_sent[i] = behind_ok & (behind_addr == word);
   end
 
   // The four words below the pointer are those in the slots, so a read in the load cycle
   // leaves room for three. The read request stands in for the read itself, which comes later
   // through the payload buffer's arbitration. A request that a write holds back costs at most
   // a kept pointer, never a wrong one.
-  logic covered_read;
-
-  assign covered = pend_need & (&back_held) & (back_span <= 7'd4);
-  assign covered_read = pend_need & (&back_held) & (back_span <= 7'd3);
+  assign covered[0] = pend_need & (&back_have) & (back_span <= 7'd4);
+  assign covered[1] = pend_need & (&(back_have | back_sent)) & (back_span <= 7'd4);
+  assign covered_read[0] = pend_need & (&back_have) & (back_span <= 7'd3);
+  assign covered_read[1] = pend_need & (&(back_have | back_sent)) & (back_span <= 7'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      kept <= 1'b0;
+      kept_each <= '0;
     end else begin
-      kept <= res_load & target_on & (fetch_ok ? covered_read : covered);
+      kept_each <= {2{res_load & target_on}} & (fetch_ok ? covered_read : covered);
     end
   end
+
+  assign kept = arrive_behind ? kept_each[1] : kept_each[0];
+
+  // Otherwise, when the window makes no read in the load cycle, the pointer goes back to the first
+  // of the four words that is missing rather than to the start, since the words below it are in
+  // their slots. After a move of four words back, whose first words are read ahead under a new
+  // skew, the window so reads on from the first word that was not. In the cycle after the load the
+  // window's start is the new start.
+  logic [1:0][2:0] first_gone;   // first missing word, counted from the start
+  logic [1:0][2:0] gone_each;
+  logic [1:0]      resume_each;
+  logic            resume_on;
+
+  always_comb begin
+    first_gone = {3'd4, 3'd4};
+    for (int i = 3; i >= 0; i--) begin
+      if (!back_have[i]) begin
+        first_gone[0] = 3'(i);
+      end
+      if (!back_have[i] & !back_sent[i]) begin
+        first_gone[1] = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resume_each <= '0;
+    end else begin
+      resume_each[0] <= res_load & target_on & !fetch_ok & pend_need & !covered[0] & (first_gone[0] != 3'd0);
+      resume_each[1] <= res_load & target_on & !fetch_ok & pend_need & !covered[1] & (first_gone[1] != 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gone_each <= first_gone;
+  end
+
+  assign resume_on = arrive_behind ? resume_each[1] : resume_each[0];
 
   assign jump = target_on & ((restart & !kept) | !forward(fetch_addr, target) | lost);
   assign jump_second = target_on & !jump & in_gap & !res_last;
   assign present = (avail != 7'd0) & (avail <= 7'd64);
   assign at_end = target_on & (fetch_addr == end_word) & second_on & jumps & !res_last;
   assign fetch_ok = target_on & !jump & present
-                  & (past_end ? in_second & second_room & !field_first : first_room);
+                  & (past_end ? in_second & second_room & !second_hold : first_room);
 
   // A read excludes both jumps, so fetch can be the last select.
   logic [6:0] step_addr;
+  logic [6:0] jump_addr;
   logic [6:0] hold_addr;
 
   assign step_addr = at_end ? second_abs : fetch_next;
-  assign hold_addr = jump ? target : jump_second ? second_abs : fetch_addr;
+  assign jump_addr = resume_on ? target + {4'd0, arrive_behind ? gone_each[1] : gone_each[0]} : target;
+  assign hold_addr = jump ? jump_addr : jump_second ? second_abs : fetch_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,7 +336,7 @@ module fbd_word_window
   logic cur_held;
 
   assign cur_held = (slot_valid[target_slot] & (slot_tag[target_slot] == target))
-                  | (arrive & arrive_window & (arrive_slot == target_slot) & (arrive_addr == target));
+                  | (arrive_into & (arrive_into_slot == target_slot) & (arrive_addr == target));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -285,6 +361,8 @@ module fbd_word_window
       next_skew <= '0;
     end else if (jump_second | at_end) begin
       next_skew <= res_skew - second_gap[1:0];
+    end else if (skew_back & !res_last) begin
+      next_skew <= res_skew + 2'd1;
     end
   end
 
@@ -331,7 +409,7 @@ module fbd_word_window
     logic [255:0] data;
     logic [6:0]   tag;
 
-    assign load = arrive & arrive_window & (arrive_slot == s[1:0]);
+    assign load = arrive_into & (arrive_into_slot == s[1:0]);
     assign release_word = free_q & (7'(tag - free_ptr_q) < {4'd0, free_count_q});
 
     fbd_clock_gate u_gate (
