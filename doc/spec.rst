@@ -361,10 +361,13 @@ can take it:
 - A beat for slice k goes only if slice k has received at most one beat in the three cycles before.
   A slice therefore gets no more than 2 beats in any 4 consecutive cycles, which leaves its
   single-port payload buffer at least 2 read cycles in every 4.
-- A header beat goes only while the top holds a fill-buffer credit (FILL_SLOTS, 2 at reset). The
-  header unit returns one credit each time a fill-buffer entry frees, and the credit counts in the
-  cycle in which it arrives from the header unit's register. The credit loop is then 4 cycles long,
-  so a fill passes at 2 beats in every 4 cycles and holds the bus for 14 cycles.
+- A header beat goes only while the top holds a credit for it, FILL_SLOTS (2) for the header
+  unit's fill buffer and one for a header skid register beside the bus register. The header unit
+  returns one credit each time a fill-buffer entry frees, and the credit counts in the cycle in
+  which it arrives from the header unit's register. The credit loop is 4 cycles long, so a fill
+  passes at 3 beats in every 4 cycles and holds the bus for 10 cycles.
+- A header beat that the fill buffer cannot take yet waits in the skid register, and the header
+  unit takes it from there ahead of the next header beat on the bus. The beats behind it go on.
 
 The bus keeps its order. A beat that has to wait holds the beats behind it, so a header beat at the
 head can briefly hold the bus during a run of lookups. Slices do not hold the bus, because every
@@ -823,11 +826,13 @@ one superblock every 32 core cycles (30.19 ns). The port must keep up with that:
   at most 26 payload). That is 28.6 GB/s against the port's 29.9 GB/s (933 MHz times 32 bytes), so
   the port is 95.9% busy. The port gives 28.17 beats per superblock time, a margin of 1.17 beats.
 - The return bus drains one beat a core cycle, 13.6% faster than the port fills the buffer, less
-  the cycles in which it holds its head beat. Each header fill holds it 6 cycles beyond its own 8
+  the cycles in which it holds its head beat. Each header fill holds it 2 cycles beyond its own 8
   (see Return bus). A window 16 superblocks wide fetches about 2 header beats a superblock, so at
-  540 beats in 20 superblocks the bus is busy in about 89% of its cycles before any 2-in-4 hold. A
-  credit loop of 6 cycles would make that 94% and leave nothing for the 2-in-4 holds, and the
-  return buffer would then queue payload beats behind the port's own queue.
+  540 beats in 20 superblocks the bus is busy in about 86% of its cycles before any 2-in-4 hold.
+  With the fill buffer's two credits alone a fill held it 6 cycles beyond its 8, 89% busy, and
+  when one slice took a 32-word superblock at every turn, its payload queued behind the holds long
+  enough to exceed the credit's slack. A credit loop of 6 cycles would make that 94% and leave
+  nothing for the 2-in-4 holds.
 - The 2-in-4 rule holds the bus only when beats of one slice follow each other closely in grant
   order. The arbiter rotates over the slices whenever two have reads waiting and spaces the grants
   of a slice that reads alone (see Read arbiter). Because credits are reserved a burst at a time,
@@ -876,17 +881,11 @@ ahead of such a run let the slices fetch into it early, so such a surface does n
 lose a cycle.
 
 The throughput figure therefore holds for surfaces and fetch orders in which every 20 consecutive
-superblocks in request order fetch at most 20 x 27 = 540 beats, headers included, with the
-following exceptions, which are misses of the requirement:
-
-- A run of n consecutive superblocks that fetches more than about 28 n + 56 beats can lose cycles,
-  although every 20 of them stay within 540. Bands of eleven requests at 32 words between bands of
-  16-word ones lost cycles in one surface of three (7999 pixels per kilocycle, longest gap 130 at
-  540 beats in every 20, 139 at 536).
-- At the limit itself the port is 96% busy, and its queue can now and then exceed the credit's
-  slack when one slice takes a 32-word superblock at every turn. Of 80 surfaces in windows 16 to 20
-  superblocks wide at 540 beats in every 20, most of them with such a slice, one lost 7 cycles
-  (7999 pixels per kilocycle, longest gap 135). At 536 beats in every 20 none of the 80 did.
+superblocks in request order fetch at most 20 x 27 = 540 beats, headers included, with one
+exception, which is a miss of the requirement. A run of n consecutive superblocks that fetches more
+than about 28 n + 56 beats can lose cycles, although every 20 of them stay within 540. Bands of
+eleven requests at 32 words between bands of 16-word ones lost cycles in one surface of three
+(7999 pixels per kilocycle, longest gap 130 at 540 beats in every 20, 139 at 536).
 
 Start-up
 --------

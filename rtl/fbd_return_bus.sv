@@ -33,7 +33,7 @@ module fbd_return_bus
   logic [1:0]            head_slice;
   logic                  head_pair;
   logic [3:0]            slice_open;
-  logic [1:0]            fill_credits;
+  logic [1:0]            fill_credits;    // header fill buffer and skid register
   logic                  destination_open;
   logic                  fire;
   logic [2:0]            beat;
@@ -58,8 +58,9 @@ module fbd_return_bus
     assign slice_open[k] = !((recent[0] && recent[1]) || (recent[0] && recent[2]) || (recent[1] && recent[2]));
   end
 
-  // A credit counts in the cycle it arrives from the header unit's register. One more register in
-  // that loop lets a header fill through at two beats in six cycles, and the beats behind it wait.
+  // A credit counts in the cycle it arrives from the header unit's register. The loop from a send
+  // to its credit is four cycles long, and the skid register below adds a third credit to the header
+  // unit's two, so a fill passes at three beats in four cycles.
   assign destination_open = head_fill ? (fill_credits != 2'd0 || header_credit) : slice_open[head_slice];
   assign fire = head_valid && destination_open && (fabric_lost || buffer_nonempty);
   assign buffer_read = fire && !fabric_lost;
@@ -69,7 +70,7 @@ module fbd_return_bus
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= '0;
-      fill_credits <= 2'(FILL_SLOTS);
+      fill_credits <= 2'(FILL_SLOTS + 1);
     end else begin
       if (fire) begin
         beat <= last_beat ? 3'd0 : beat + 3'd1;
@@ -104,6 +105,7 @@ module fbd_return_bus
   // BUS REGISTER
   // The register file's read data is registered here directly, a lost beat clears it to zero.
   logic       bus_clk;
+  logic       bus_header;
   logic [3:0] bus_slice_valid;
   logic [255:0] bus_data;
   logic       bus_error;
@@ -122,18 +124,58 @@ module fbd_return_bus
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      header_valid <= 1'b0;
+      bus_header <= 1'b0;
       bus_slice_valid <= '0;
     end else begin
-      header_valid <= sent_valid && sent_fill;
+      bus_header <= sent_valid && sent_fill;
       for (int k = 0; k < NUM_SLICES; k++) begin
         bus_slice_valid[k] <= sent_valid && !sent_fill && sent_slice == 2'(k);
       end
     end
   end
 
-  assign header_data = bus_data;
-  assign header_error = bus_error;
+  // HEADER SKID REGISTER
+  // A header beat that finds the header unit's fill buffer full waits here, so that the beats
+  // behind it on the bus go on. The header unit's own credits are counted on arrival, which keeps a
+  // combinational path from its credit register to its beat valid, as on the bus side.
+  logic         header_open;
+  logic [1:0]   header_space;
+  logic         skid_valid;
+  logic         skid_send;
+  logic         bus_send;
+  logic         skid_clk;
+  logic [191:0] skid_data;             // header bits [255:192] are reserved
+  logic         skid_error;
+
+  assign header_open = header_space != 2'd0 || header_credit;
+  assign skid_send = skid_valid && header_open;
+  assign bus_send = bus_header && !skid_valid && header_open;
+
+  fbd_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (bus_header),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= bus_data[191:0];
+    skid_error <= bus_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      header_space <= 2'(FILL_SLOTS);
+    end else begin
+      skid_valid <= (bus_header && !bus_send) || (skid_valid && !skid_send);
+      header_space <= header_space - 2'(header_valid) + 2'(header_credit);
+    end
+  end
+
+  assign header_valid = skid_send || bus_send;
+  assign header_data = skid_valid ? {64'd0, skid_data} : bus_data;
+  assign header_error = skid_valid ? skid_error : bus_error;
 
   // PAIR REGISTERS
   logic west_clk;
@@ -190,7 +232,11 @@ module fbd_return_bus
       32'(slice_valid[k]) + 32'($past(slice_valid[k])) + 32'($past(slice_valid[k], 2)) + 32'($past(slice_valid[k], 3)) <= 32'd2);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_seen) fill_credits <= 2'(FILL_SLOTS));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_seen) fill_credits <= 2'(FILL_SLOTS + 1));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_seen) header_space <= 2'(FILL_SLOTS));
+
+  // The skid register is never full when the next header beat reaches the bus register unsent
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_seen) !(bus_header && skid_valid && !skid_send));
 `endif
 
 endmodule
