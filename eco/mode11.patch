@@ -188,7 +188,7 @@
  endmodule
 --- a/rtl/fbd_slice.sv
 +++ b/rtl/fbd_slice.sv
-@@ -335,6 +335,7 @@
+@@ -398,6 +398,7 @@
    logic [3:0][9:0]        unp_base;
    logic [3:0][7:0]        unp_gy;
    logic [3:0]             deq_shift;
@@ -196,7 +196,7 @@
    logic [3:0][7:0]        deq_gx;
    logic                   flag_valid;
    logic [SLOT_BITS-1:0] flag_slot;
-@@ -380,6 +381,7 @@
+@@ -443,6 +444,7 @@
      .unp_gy             (unp_gy),
      .deq_sel            (unp_parity),
      .deq_shift          (deq_shift),
@@ -204,7 +204,7 @@
      .deq_gx             (deq_gx),
      .flag_valid         (flag_valid),
      .flag_slot          (flag_slot),
-@@ -480,6 +482,7 @@
+@@ -563,6 +565,7 @@
      .unp_field    (unp_field),
      .unp_row      (unp_row),
      .shift        (deq_shift),
