@@ -903,6 +903,26 @@ tool's lines, the diagnosis and what followed.
      - not run
      - n/a
      - aligner-window-rework
+   * - slice on the gap-word and field-priority mends (commit 112e2e5), full sign-off
+     - fbd_slice
+     - sign-off (28 checks passed, record failed on wire length against the earlier layout, then recorded)
+     - +6.5
+     - 0.0
+     - +5.6
+     - 0
+     - pass
+     - cells 4,597
+     - decode-rate-mends
+   * - top trial: link registers moved beside the slices' pix_last pins
+     - fbd_top
+     - global route, stopped (overflow)
+     - n/a
+     - n/a
+     - n/a
+     - 157
+     - not run
+     - n/a
+     - decode-rate-mends
 
 Bench and function records: bench-throughput (workload figures), narrow-window-rate (a window 16
 superblocks wide), fourstate (four-state reset run), scan-shift (scan chains), synthesis-sizes (cell

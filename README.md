@@ -16,11 +16,11 @@ the header unit and slices 2 and 3 along the strip with 6 um channels, and the b
 return buffer's register files along the north edge. The partitions are in runs/fbd_slice_routed.png
 and runs/fbd_header_routed.png.*
 
-**Status: the slice and the header unit sign off on the latest RTL. The top's RTL changed too,
-and the top has not been laid out again, so the top of record, both revisions' tops, flat timing
-and the hand-off views below are of the RTL before these mends (commit 4a2841c).** Four faults
-found against the requirements were mended (runs/aligner-window-rework.rst,
-runs/narrow-window-rate.rst):
+**Status: the slice signs off on the latest RTL and the header unit's layout signs off against it.
+The top's RTL changed too and the top has not been laid out again, so the top of record, both
+revisions' tops, flat timing and the hand-off views below are of an earlier RTL (commit 4a2841c).**
+Seven faults found against the requirements were mended in two rounds
+(runs/aligner-window-rework.rst, runs/narrow-window-rate.rst, runs/decode-rate-mends.rst):
 - the decode slice's word window stopped on a legal layout with an overlapping sub-block, because
   the window and the residual port worked out a sub-block's slot skew apart;
 - the leading-field port loaded bytes of words at or beyond W from reads made for other purposes;
@@ -28,29 +28,31 @@ runs/narrow-window-rate.rst):
   port at their start;
 - a raster window 16 superblocks wide missed the rate, because header fills held the return bus
   20 cycles each and a slice reading alone was granted back to back (the top's return bus and
-  read arbiter).
+  read arbiter);
+- a sub-block that starts in a word that the window skipped as a gap, below the one before, was
+  read only after the load (the window now reads it as soon as the next start is known);
+- after a sub-block at the widest residuals the next sub-block's field request waited behind the
+  window's reads of that sub-block's residual words (it now goes first);
+- with one slice at a 32-word superblock at every turn, its payload queued behind header fills on
+  the return bus (a header skid register in the top now lets payload beats pass a waiting header
+  beat).
 
-The bench checks each of them, and each check failed on the RTL before the mends. Both partitions
-were built again from the committed files into an empty build folder (commit 43cd1ed), and each full
-`signoff run` on the latest RTL gives SIGNOFF PASS:
+The bench checks each of them, and each check failed on the RTL before its mend. The slice was
+built again from synthesis on the latest RTL (commit 112e2e5), and the header unit's layout, whose
+RTL did not change, was signed off again on the latest bench:
 
 | level | setup | hold | utilization |
 |---|---|---|---|
-| slice | +1.7 ps | +7.6 ps | 45.7% |
+| slice | +6.5 ps | +5.6 ps | 45.9% |
 | header unit | +3.8 ps | +5.0 ps | 51.9% |
 
-Scan shift passes on all four chains of both. The revision's header unit signs off inside the
-patched copy on this build. The revision's slice does not sign off yet: the
-scripted ECO on the rebuilt slice added or moved 723 cells against the 700 allowed (2% of 35,034
-instances), where the ECO on the earlier slice took 429, and sign-off reads setup at -0.6 ps on one
-path whose cells are all SLVT already. Its figures of record (429 cells, +4.6 ps) are of the earlier
-slice.
+Scan shift passes on all four chains of both. The revision's slice has not been made on the new
+slice yet; its figures of record (429 cells, +4.6 ps) are of an earlier slice, and the ECO on the
+slice before this one took 723 cells against the 700 allowed (see Open items).
 
-On the new slice views the top's global placement spread the band's logic westward (detailed
-placement -218.4 ps). It now places without the placer's routability mode, which keeps the band's
-logic at the register-file column and meets setup after detailed placement with 35.9 ps to spare
-(runs/aligner-window-rework.rst). The top's tree stage, routing and sign-off on the latest RTL are
-still to come (see Open items).
+The top places without the placer's routability mode, which keeps the band's logic at the
+register-file column (runs/aligner-window-rework.rst). Its tree stage, routing and sign-off on the
+latest RTL are still to come (see Open items).
 
 ## RTL freeze
 
@@ -69,9 +71,9 @@ goes through the ECO flow.
 
 ## Targets and results
 
-Figures are from full `signoff run`s. The slice and the header unit are on the latest RTL, both
-built from commit 43cd1ed into an empty build folder (the same figures as the slice of commit
-1bd1335 and the header unit's layout of commit 09922f7). The top rows, flat timing and the clock report are of the top
+Figures are from full `signoff run`s. The slice is on the latest RTL, built from synthesis on commit
+112e2e5. The header unit's layout is the one built from commit 43cd1ed into an empty build folder,
+signed off again on the latest bench. The top rows, flat timing and the clock report are of the top
 from the flow of commit 7592734 on the RTL and partitions of commit 4a2841c, and are not yet
 repeated on the latest RTL. Setup is at SS with 5% OCV and 30 ps
 uncertainty, hold at each corner, all on extracted parasitics (runs/issue-mends-build.rst). SRAM
@@ -79,20 +81,20 @@ paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estim
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943.4 ps at SS with OCV | setup +1.7 ps, hold +7.6 ps | slice sign-off, build of commit 43cd1ed |
+| core clock, slice | 943.4 ps at SS with OCV | setup +6.5 ps, hold +5.6 ps | slice sign-off, build of commit 112e2e5 |
 | core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off, build of commit 43cd1ed |
 | core and fabric clocks, top | 943.4 ps and 1071.8 ps | earlier RTL: setup +14.8 ps, hold +11.0 ps; the revision's top setup +14.8 ps, hold +10.8 ps; not laid out on the latest RTL | sign-off, top timing variant, flow of commit 7592734 |
-| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | earlier slice: setup +4.6 ps, hold +6.5 ps; on the rebuilt slice setup -0.6 ps, hold +1.8 ps (miss) | revision's slice sign-off: the ECO on the slice of commit 4a2841c; on the rebuilt slice, build of commit 43cd1ed |
+| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | earlier slice: setup +4.6 ps, hold +6.5 ps; on the slice of commit 43cd1ed setup -0.6 ps, hold +1.8 ps (miss); not yet made on the latest slice | revision's slice sign-off: the ECO on the slice of commit 4a2841c; on the slice of commit 43cd1ed |
 | flat timing across the hierarchy | as above; hold at SS and FF | setup +5.7 ps at SS (func), +553.6 ps (shift); hold +21.4 ps at SS and +5.0 ps at FF in both modes | `make flat-timing`, top of flow commit 7592734 |
 | flat skew between partitions | 30 ps | 14.3 ps at SS, 22.9 ps at FF | `make clock-report`, top of flow commit 7592734 |
 | SRAM clock leads | 40 to 60 ps (plan) | at SS: header unit 42.1 to 52.3 ps; slice 45.4 to 60.2 ps, the payload buffer 0.2 ps over; top's register files 42.5 to 63.6 ps, bank 3's write clock 3.6 ps over (misses, see open items) | `make clock-report` on the top of flow commit 7592734 |
-| throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128; raster window of 177 on pitch 312 8000 and 128; raster window of 16 on pitch 412 8000 and 128; every superblock of the aligner segment and of the overlapping layout within 128 cycles; misses for an overlapping layout and for some surfaces inside the averaging window (see Open items) | bench, commit 4aa2281 and later |
+| throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128; raster window of 177 on pitch 312 8000 and 128; raster window of 16 on pitch 412 8000 and 128; every superblock of the aligner segment and of both overlapping layouts within 128 cycles; a 16-wide window on pitch 222 with one slice at 32 words at every turn 8000 and 128; a miss for runs of heavy superblocks inside the averaging window (see Open items) | bench, commit 50bd24e |
 | latency tolerance | 128 fabric cycles of memory latency (plan) | 8000/128 up to 160 fabric cycles, with the slice's port register (before the mends) | runs/bench-throughput.rst |
 | header-hit latency | 11 core cycles | 9 edges, held by RTL assertions in every bench run | bench |
 | scan shift clock | 10 ns | shift setup and hold met in every level's shift mode | sign-off at each level |
 | uncertainty | 30 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes at every level | sign-off at each level |
-| SLVT share | at most 28% | slice 2.6%, header unit 10.5%, top 1.4% (earlier RTL) | `make -f flow/Makefile LEVEL-targets` |
-| utilization, slice | 46% | 45.7% | `make -f flow/Makefile fbd_slice-check FLOW_VARIANT=repair ODB=6_final.odb` |
+| SLVT share | at most 28% | slice 3.8%, header unit 10.5%, top 1.4% (earlier RTL) | `make -f flow/Makefile LEVEL-targets` |
+| utilization, slice | 46% | 45.9% | `make -f flow/Makefile fbd_slice-check FLOW_VARIANT=repair ODB=6_final.odb` |
 | utilization, header unit | 52% | 51.9% | `make -f flow/Makefile fbd_header-check FLOW_VARIANT=repair ODB=6_final.odb` |
 | outline | slice 15,440 to 15,472 um2, header unit 15,256 to 15,288, top 118,200 to 118,440 | 15,456, 15,272 and 118,320 um2 (870 x 136 um) | sign-off goals |
 | global-route overflow | 0 in every partition | 0 in both partitions | `make -f flow/Makefile LEVEL-targets` |
@@ -101,8 +103,8 @@ paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estim
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
 | static IR drop | 3% (2% top, 1% partitions) | every level passes sign-off's ir, the top with each register file at 7.5 mW (VDD 1.82%, 12.8 mV; VSS 11.3 mV) | sign-off; grid trials in runs/top-power-grid.rst |
 | DRC, LVS | no class of error beyond a stock block's | every level passes | sign-off at each level |
-| ECO disturbance | under 2% of the slice's instances | earlier slice: 429 cells added, 0 moved (1.21%); rebuilt slice: 723 against 700 allowed (miss, see Open items) | ECO stage log (`make eco-slice`) |
-| size, slice | about 22,000 cells | 34,561 after synthesis | slice sign-off |
+| ECO disturbance | under 2% of the slice's instances | earlier slice: 429 cells added, 0 moved (1.21%); slice of commit 43cd1ed: 723 against 700 allowed (miss); not yet run on the latest slice (see Open items) | ECO stage log (`make eco-slice`) |
+| size, slice | about 22,000 cells | 34,757 after synthesis | slice sign-off |
 | size, header unit | about 19,000 cells | 25,440 after synthesis | header unit sign-off |
 | size, top's own logic | about 10,000 cells | 16,969 after synthesis | top sign-off |
 | bench coverage | 90% of lines and branches | passes at every level | sign-off at each level |
@@ -176,35 +178,28 @@ for this release.
 
 Misses of the design against sign-off's checks also stand in signoff/pending with their figures.
 
-- The top is not laid out on the latest RTL, so neither revision's top, flat timing, the top's scan
-  shift, the clock report nor the hand-off views are on it; those figures above are of commit
-  4a2841c. On the new slice views the placer's routability mode spread the band's logic westward
-  (detailed placement -218.4 ps, TNS -3.3 ns). Without that mode the band's logic stays at the
-  column and detailed placement reads +35.9 ps, TNS 0 (commit 9acac3e); a fence region for the
-  column's units did worse (-20.4 to -356.3 ps). On that placement the top's tree stage ran and
-  its global route ended without overflow; the global route's timing repair, detailed routing,
-  the routed timing step and sign-off are the next steps (runs/aligner-window-rework.rst).
-- The revision's slice is not signed off on the rebuilt slice. The ECO stage found 321 changed
-  endpoints, mostly the dequantizer's residual register and the field decode's context base,
-  offset and width, and added 721 gates and 2 flops, 723 cells against the 700 allowed; its timing
-  step left setup at -0.5 ps. On the earlier slice the same patch took 429 cells. Why the cones grew
-  is not yet found. Its sign-off on the rebuilt slice fails slack by 0.6 ps at SS, on pix_ready
-  into the link's output register, whose cells are all SLVT already. The partitions' clock-leaf
-  rounds fixed it in a trial (+2.3 ps at sign-off), but by changing a clock buffer, which the frozen
-  check refuses for an ECO. Its sign-off passes 26 checks, equivalence and frozen among them, and
-  fails record on the ECO figure of the earlier slice, which runs/signoff.csv still holds (pending
-  rows `fbd_slice_eco:slack` and `fbd_slice_eco:goals`).
-- A sub-block that runs past its declared size, followed by one with shorter leading fields, can
-  start in a word that the window skipped as a gap, and that word is read only after the load. This
-  costs 3 to 5 cycles a superblock, a miss of the 128-cycle requirement for such overlapping
-  layouts (one layout in 64 in three pools of random overlapping layouts). A read behind the
-  window's start removed it but cost 39 to 95 ps on the fetch pointer after synthesis.
-- Some surfaces inside the averaging window still miss the rate after the return-bus mend: one of
-  80 narrow windows at 540 beats in every 20 with a slice at 32 words at every turn (7999 pixels per
-  kilocycle, longest gap 135), and bands of eleven 32-word requests in one surface of three (7999,
-  130). The payload credit's slack over the round trip is about 67 core cycles, which a port queue
-  at 96% load can exceed. These surfaces are scratch runs (runs/narrow-window-rate.rst), not in the
-  bench.
+- The top is not laid out on the latest RTL (its return bus changed again in commit 50bd24e), so
+  neither revision's top, flat timing, the top's scan shift, the clock report nor the hand-off views
+  are on it; those figures above are of commit 4a2841c. On the previous slice views it placed
+  without the placer's routability mode (+35.9 ps after detailed placement, commit 9acac3e), and
+  its global route ended without overflow. Its repair left -122.7 ps on
+  `u_command_decoder/link_last_q[0]`, a `pix0_ready` port register 445 um from its port that the
+  clock hook had moved 114 ps earlier, and its hold repair stalled at -80.5 ps on the request
+  FIFO's scan input (a launch on a gated branch 177 ps earlier at FF). Moving the link registers
+  beside their slices overflowed the strip under the slices (runs/decode-rate-mends.rst). These
+  are the next steps, on views of the latest slice.
+- The revision's slice has not been made on the latest slice. On the slice before it (commit
+  43cd1ed) the ECO stage found 321 changed endpoints and added 721 gates and 2 flops, 723 cells
+  against the 700 allowed, where the ECO on the slice before that took 429. Why the cones grew is
+  not yet found. Its sign-off there failed slack by 0.6 ps at SS, on pix_ready into the link's
+  output register, whose cells are all SLVT already, and record on the ECO figure (pending rows
+  `fbd_slice_eco:slack` and `fbd_slice_eco:goals`).
+- Runs of heavy superblocks inside the averaging window can still miss the rate: bands of eleven
+  32-word requests between bands of 16-word ones lost cycles in one surface of three (7999 pixels
+  per kilocycle, longest gap 130), a run of n superblocks over about 28 n + 56 beats. The payload
+  credit's slack over the round trip is about 67 core cycles, which a port queue at 96% load can
+  exceed. These surfaces are scratch runs (runs/narrow-window-rate.rst), not in the bench, and were
+  not run again after the return bus's header skid register.
 - The top and the revision's top have had no complete `signoff run --release` on the build of
   commit 4a2841c. Two release runs of the top were stopped, in DRC and in sign-off's rtl check, for
   time and for the RTL change.
