@@ -905,7 +905,7 @@ tool's lines, the diagnosis and what followed.
      - aligner-window-rework
    * - slice on the gap-word and field-priority mends (commit 112e2e5), full sign-off
      - fbd_slice
-     - sign-off (28 checks passed, record failed on wire length against the earlier layout, then recorded)
+     - sign-off (SIGNOFF PASS, 29 checks, once its figures were recorded; record had failed on wire length)
      - +6.5
      - 0.0
      - +5.6

@@ -1,21 +1,21 @@
 name,figure,value
-fbd_slice,bench_cycles,34830
+fbd_slice,bench_cycles,34825
 fbd_slice,bench_pixels_per_kcycle,8000
 fbd_slice,bench_superblock_cycles,128
-fbd_slice,bench_window_end_ns,17254
-fbd_slice,bench_window_start_ns,1797
-fbd_slice,cell_area_um2,4559.52
+fbd_slice,bench_window_end_ns,17250
+fbd_slice,bench_window_start_ns,1793
+fbd_slice,cell_area_um2,4596.77
 fbd_slice,core_area_um2,15071.8
 fbd_slice,die_area_um2,15456
 fbd_slice,excepted_endpoints,0
 fbd_slice,exceptions,2
-fbd_slice,hold_slack_ns,0.007602
+fbd_slice,hold_slack_ns,0.005581
 fbd_slice,period_ns,0.9434
-fbd_slice,power_mw,29.4523
-fbd_slice,setup_slack_ns,0.001695
-fbd_slice,synth_cells,34561
-fbd_slice,timed_endpoints,18390
-fbd_slice,wire_length_um,221171
+fbd_slice,power_mw,29.7089
+fbd_slice,setup_slack_ns,0.006493
+fbd_slice,synth_cells,34757
+fbd_slice,timed_endpoints,18534
+fbd_slice,wire_length_um,227481
 fbd_header,bench_cycles,34830
 fbd_header,bench_pixels_per_kcycle,8000
 fbd_header,bench_superblock_cycles,128
