@@ -112,8 +112,17 @@ chains.
 
 The header unit's RTL did not change. Its layout of commit 43cd1ed was signed off again on the new
 bench: SIGNOFF PASS, 29 checks, setup +3.8 ps and hold +5.0 ps as before. The mode-11 patch applies
-with new hunk line numbers only, and the revision's bench passes. The revision's slice, the top and
-the revision's top are not laid out or signed off on this RTL yet (README, Open items).
+with new hunk line numbers only, and the revision's bench passes.
+
+The revision's slice was made by the scripted ECO on this slice (``make eco-synth``, then ``make
+eco-slice THREADS=10``): 257 cells added or moved of 706 allowed (35,349 instances, 0.72%), where
+the ECO on the slice before took 723, so the goals miss is gone. Its timing step began at setup
++10.3 ps and hold -1.2 ps. ``make eco-slice-signoff`` passed 26 checks and failed goals only on the
+pending row that no longer applied (removed), record on the earlier ECO's figures (recorded from this
+run), and slack on one endpoint: hold -1.7 ps at FF in both modes on ``scan_in[3]`` into
+``u_residual/res_moved``'s scan input, which stays pending. Setup passes. ``make eco-scan`` passes.
+The top and the revision's top are not laid out or signed off on this RTL yet (README, Open
+items).
 
 Top trial: link registers beside the slices
 ============================================

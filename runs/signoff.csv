@@ -51,24 +51,24 @@ fbd_top,synth_cells,16969
 fbd_top,timed_endpoints,28386
 fbd_top,wire_length_um,654240
 fbd_top,max_delays_ns,0.9434
-fbd_slice_eco,bench_cycles,34800
+fbd_slice_eco,bench_cycles,34825
 fbd_slice_eco,bench_pixels_per_kcycle,8000
 fbd_slice_eco,bench_superblock_cycles,128
-fbd_slice_eco,bench_window_end_ns,17224
-fbd_slice_eco,bench_window_start_ns,1767
-fbd_slice_eco,cell_area_um2,4598.5
+fbd_slice_eco,bench_window_end_ns,17250
+fbd_slice_eco,bench_window_start_ns,1793
+fbd_slice_eco,cell_area_um2,4618.81
 fbd_slice_eco,core_area_um2,15071.8
 fbd_slice_eco,die_area_um2,15456
 fbd_slice_eco,excepted_endpoints,0
 fbd_slice_eco,exceptions,2
-fbd_slice_eco,hold_slack_ns,0.006467
+fbd_slice_eco,hold_slack_ns,-0.001671
 fbd_slice_eco,period_ns,0.9434
-fbd_slice_eco,power_mw,29.9386
-fbd_slice_eco,setup_slack_ns,0.004556
-fbd_slice_eco,synth_cells,34360
-fbd_slice_eco,timed_endpoints,18402
-fbd_slice_eco,wire_length_um,229720
-fbd_slice_eco,eco_disturbance_pct,1.2075
+fbd_slice_eco,power_mw,30.0977
+fbd_slice_eco,setup_slack_ns,0.010316
+fbd_slice_eco,synth_cells,35123
+fbd_slice_eco,timed_endpoints,18542
+fbd_slice_eco,wire_length_um,230808
+fbd_slice_eco,eco_disturbance_pct,0.722438
 fbd_top_eco,bench_cycles,34800
 fbd_top_eco,bench_pixels_per_kcycle,8000
 fbd_top_eco,bench_superblock_cycles,128

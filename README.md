@@ -46,9 +46,9 @@ RTL did not change, was signed off again on the latest bench:
 | slice | +6.5 ps | +5.6 ps | 45.9% |
 | header unit | +3.8 ps | +5.0 ps | 51.9% |
 
-Scan shift passes on all four chains of both. The revision's slice has not been made on the new
-slice yet; its figures of record (429 cells, +4.6 ps) are of an earlier slice, and the ECO on the
-slice before this one took 723 cells against the 700 allowed (see Open items).
+Scan shift passes on all four chains of both. The revision's slice, made by the scripted ECO on the
+latest slice with 257 cells added or moved of 706 allowed, passes setup and scan shift but misses
+hold by 1.7 ps on one scan-input endpoint (see Open items).
 
 The top places without the placer's routability mode, which keeps the band's logic at the
 register-file column (runs/aligner-window-rework.rst). Its tree stage, routing and sign-off on the
@@ -84,7 +84,7 @@ paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estim
 | core clock, slice | 943.4 ps at SS with OCV | setup +6.5 ps, hold +5.6 ps | slice sign-off, build of commit 112e2e5 |
 | core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off, build of commit 43cd1ed |
 | core and fabric clocks, top | 943.4 ps and 1071.8 ps | earlier RTL: setup +14.8 ps, hold +11.0 ps; the revision's top setup +14.8 ps, hold +10.8 ps; not laid out on the latest RTL | sign-off, top timing variant, flow of commit 7592734 |
-| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | earlier slice: setup +4.6 ps, hold +6.5 ps; on the slice of commit 43cd1ed setup -0.6 ps, hold +1.8 ps (miss); not yet made on the latest slice | revision's slice sign-off: the ECO on the slice of commit 4a2841c; on the slice of commit 43cd1ed |
+| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | latest slice: setup passes, hold -1.7 ps at FF on one scan-input endpoint (miss) | revision's slice sign-off, ECO on the slice of commit 112e2e5 |
 | flat timing across the hierarchy | as above; hold at SS and FF | setup +5.7 ps at SS (func), +553.6 ps (shift); hold +21.4 ps at SS and +5.0 ps at FF in both modes | `make flat-timing`, top of flow commit 7592734 |
 | flat skew between partitions | 30 ps | 14.3 ps at SS, 22.9 ps at FF | `make clock-report`, top of flow commit 7592734 |
 | SRAM clock leads | 40 to 60 ps (plan) | at SS: header unit 42.1 to 52.3 ps; slice 45.4 to 60.2 ps, the payload buffer 0.2 ps over; top's register files 42.5 to 63.6 ps, bank 3's write clock 3.6 ps over (misses, see open items) | `make clock-report` on the top of flow commit 7592734 |
@@ -103,7 +103,7 @@ paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estim
 | routing layers | M2 to M6 in partitions, M7 top | M6 in both partitions, M7 at the top | every level routed |
 | static IR drop | 3% (2% top, 1% partitions) | every level passes sign-off's ir, the top with each register file at 7.5 mW (VDD 1.82%, 12.8 mV; VSS 11.3 mV) | sign-off; grid trials in runs/top-power-grid.rst |
 | DRC, LVS | no class of error beyond a stock block's | every level passes | sign-off at each level |
-| ECO disturbance | under 2% of the slice's instances | earlier slice: 429 cells added, 0 moved (1.21%); slice of commit 43cd1ed: 723 against 700 allowed (miss); not yet run on the latest slice (see Open items) | ECO stage log (`make eco-slice`) |
+| ECO disturbance | under 2% of the slice's instances | 257 cells added or moved of 706 allowed (0.72%) on the latest slice | ECO stage log (`make eco-slice`) |
 | size, slice | about 22,000 cells | 34,757 after synthesis | slice sign-off |
 | size, header unit | about 19,000 cells | 25,440 after synthesis | header unit sign-off |
 | size, top's own logic | about 10,000 cells | 16,969 after synthesis | top sign-off |
@@ -188,12 +188,10 @@ Misses of the design against sign-off's checks also stand in signoff/pending wit
   FIFO's scan input (a launch on a gated branch 177 ps earlier at FF). Moving the link registers
   beside their slices overflowed the strip under the slices (runs/decode-rate-mends.rst). These
   are the next steps, on views of the latest slice.
-- The revision's slice has not been made on the latest slice. On the slice before it (commit
-  43cd1ed) the ECO stage found 321 changed endpoints and added 721 gates and 2 flops, 723 cells
-  against the 700 allowed, where the ECO on the slice before that took 429. Why the cones grew is
-  not yet found. Its sign-off there failed slack by 0.6 ps at SS, on pix_ready into the link's
-  output register, whose cells are all SLVT already, and record on the ECO figure (pending rows
-  `fbd_slice_eco:slack` and `fbd_slice_eco:goals`).
+- The revision's slice, made by the ECO on the latest slice, added or moved 257 cells of 706
+  allowed and passes setup, but misses hold by 1.7 ps at FF on one endpoint, `scan_in[3]` into the
+  residual port's `res_moved` scan input (pending row `fbd_slice_eco:slack`); its timing step swaps
+  Vt only and read -1.2 ps before its swaps (runs/decode-rate-mends.rst).
 - Runs of heavy superblocks inside the averaging window can still miss the rate: bands of eleven
   32-word requests between bands of 16-word ones lost cycles in one surface of three (7999 pixels
   per kilocycle, longest gap 130), a run of n superblocks over about 28 n + 56 beats. The payload
