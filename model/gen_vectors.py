@@ -33,7 +33,8 @@ WINDOW = 20
 WINDOW_WORDS = 520                # 20 superblocks at 27 bits per pixel, headers included
 SEGMENT_IDLE = 3000               # core cycles before a segment, so that every link has drained
 
-CASES = ("workload", "random", "hits", "pages", "errors", "config", "resets", "exact27", "skewed")
+CASES = ("workload", "random", "hits", "pages", "errors", "config", "resets", "exact27", "skewed",
+         "padded")
 
 
 # CASE BUILDER
@@ -412,13 +413,14 @@ def pixel_superblock(rng, fmt, qtable, max_words=32):
     raise ValueError("no pixel superblock fits")
 
 
-def sized_pool(case, word_counts, widest_share=0.5, modes=ALL_MODES, near=0):
+def sized_pool(case, word_counts, widest_share=0.5, modes=ALL_MODES, near=0,
+               revision=REVISION_BASE):
     """Payloads of the given word counts, packed one after the other at random word parity."""
     rng = case.rng
     pool = {}
     for words in word_counts:
         widest = words >= 12 and rng.random() < widest_share
-        superblock = sized_superblock(rng, words, modes=modes, widest=widest)
+        superblock = sized_superblock(rng, words, modes=modes, widest=widest, revision=revision)
         entry = case.place(superblock, near=near + rng.randrange(2))
         pool.setdefault(words, []).append(entry)
     return pool
@@ -1625,6 +1627,93 @@ def stall_segment(case):
                       f"sub-blocks 0 and 1 at the widest residuals, W {words[0]} to {words[-1]}")
 
 
+# FRONT-PADDED SUPERBLOCKS
+# Slice 1 takes 32 words at every turn, in the order U, U, P, P. U is sixteen raw sub-blocks, which
+# the residual port uses evenly. P declares 255 bytes for each of sub-blocks 0 to 2 and 111 to 175
+# for sub-block 3, although each holds 7 bytes, so its later words are needed within the first
+# sub-blocks. The other slices take 16 to 20 words in all modes of the case's revision, from a
+# raster over the whole layer. The whole case is the segment, so its figures come from the
+# segment window.
+PADDED_PITCH = 238
+PADDED_REQUESTS = 616
+PADDED_ORDER = "UUPP"
+PADDED_BEATS = 27 * WINDOW        # beats in every 20 consecutive requests, headers included
+
+
+def even_superblock(rng, revision):
+    """Sixteen raw sub-blocks (W = 32), a word every 4 cycles."""
+    return Superblock([random_raw(rng, MODE_RAW, revision) for _ in range(SUBBLOCKS)])
+
+
+def padded_superblock(rng, fmt, revision):
+    """Sixteen mode-00 sub-blocks at width 0 (7 bytes each), sub-blocks 0 to 2 declared 255 bytes,
+    sub-block 3 declared 111 to 175 and sub-block 15 up to 1024 bytes in all (W = 32)."""
+    blocks = [random_coded(rng, MODE_BASE, (0, 0, 0, 0), revision=revision)
+              for _ in range(SUBBLOCKS)]
+    sizes = [255] * 3 + [rng.randint(111, 175)] + [7] * 12
+    sizes[-1] = 1024 - sum(sizes[:-1])
+    superblock = Superblock(blocks, sizes=sizes)
+    assert superblock.words == 32 and not flags_of(superblock, fmt, revision)
+    return superblock
+
+
+def padded_requests(case, pitch, fmt, order):
+    rng = case.rng
+    surface = Surface(case, 0, pitch, fmt, random_qtable(rng), header_low=0x0800,
+                      payload_low=0x2000)
+    rows = -(-PADDED_REQUESTS // pitch)
+    surface.reserve_window(0, 0, pitch, rows, "padded layer headers")
+    positions = raster(pitch, rows)[:PADDED_REQUESTS]
+    heavies = [n % 4 == 1 for n in range(len(positions))]
+    words = [32 if heavy else rng.randint(16, 20) for heavy in heavies]
+    totals = [w + header for w, header in zip(words, header_beats(surface, positions))]
+    worst = max(sum(totals[n:n + WINDOW]) for n in range(len(totals) - WINDOW + 1))
+    assert worst <= PADDED_BEATS, worst
+
+    # Pools last, so that the surface and the W sequence are the same in both revisions
+    even = [case.place(even_superblock(rng, case.revision), near=0x2000 + rng.randrange(2))
+            for _ in range(8)]
+    padded = [case.place(padded_superblock(rng, fmt, case.revision),
+                         near=0x2000 + rng.randrange(2))
+              for _ in range(16)]
+    counts = sorted(set(w for w, heavy in zip(words, heavies) if not heavy))
+    pool = sized_pool(case, [w for w in counts for _ in range(6)], widest_share=0.6, near=0x2000,
+                      revision=case.revision)
+
+    surface.configure()
+    used = {"U": 0, "P": 0}
+    for n, ((x, y), w) in enumerate(zip(positions, words)):
+        if heavies[n]:
+            kind = order[(n // 4) % len(order)]
+            entries = even if kind == "U" else padded
+            entry = entries[used[kind] % len(entries)]
+            used[kind] += 1
+        else:
+            entries = pool[w]
+            entry = entries[(n // 3 + n) % len(entries)]
+        surface.put(x, y, entry)
+        case.request(surface.layer, x, y)
+    case.segment = (0, 0, case.requests)
+
+    # Every header group is fetched once
+    cache = HeaderCacheModel()
+    fills = []
+    for x, y in positions:
+        index = surface.index(x, y)
+        fills += cache.request(surface.layer, index, y, pitch, surface.header_word + index)[1]
+    assert len(set(fills)) == len(fills), "a header group is fetched twice"
+
+    third = sorted(entry.superblock.declared_sizes()[3] for entry in padded)
+    case.notes.append(f"padded layer: {len(positions)} requests on pitch {pitch}, slice 1 at "
+                      f"32 words in the order {', '.join(order)}, sub-block 3 declared {third[0]} to "
+                      f"{third[-1]} bytes, other slices W {min(counts)} to {max(counts)}, at most "
+                      f"{worst} beats in 20 requests, {len(fills)} header groups each fetched once")
+
+
+def case_padded(case):
+    padded_requests(case, PADDED_PITCH, FORMAT_RGB101010A2, PADDED_ORDER)
+
+
 # The bench's twelve runs are fixed, so the overlapping layout rides on the hits case, whose run
 # then switches to the segment's latency with no R gaps, the narrow window on exact27, whose run
 # already keeps the workload's latency and stagger, the link-stall segment on the random case,
@@ -1649,6 +1738,7 @@ BUILDERS = {
     "resets": (case_resets, 707),
     "exact27": (case_exact27, 808),
     "skewed": (case_skewed, 909),
+    "padded": (case_padded, 1010),
 }
 
 

@@ -1,5 +1,5 @@
 # TEST VECTORS
-VECTOR_CASES := workload random hits pages errors config resets exact27 skewed
+VECTOR_CASES := workload random hits pages errors config resets exact27 skewed padded
 VECTOR_CHECK_DIR := build/model/cases
 VECTOR_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 
