@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 LEVELS := fbd_slice fbd_header fbd_top
 THREADS ?= 6
 
-.PHONY: all test ci lock bench mutants fourstate gray-check scan place-slice synth-top early floorplan-check flow signoff \
+.PHONY: all test ci lock bench mutants fourstate gray-check rate-check scan place-slice synth-top early floorplan-check flow signoff \
   flat-timing targets record pictures placed-picture clean eco-signoff release
 
 all: test
@@ -38,6 +38,15 @@ fourstate:
 # design check refuses a bench that reaches inside the design, so this runs outside it (Verilator).
 gray-check:
 	tests/gray/gray_check.sh . build/gray
+
+# Throughput of the front-padded case (tests/cases/padded) in the top's bench. The present RTL
+# misses its figures, so the run stays out of sign-off's bench, which CI runs. RATE_TREE can point
+# at another tree, such as the revision's copy.
+RATE_TREE ?= .
+RATE_RUN := +case=padded +segment_latency=128 +segment_floor_pixels=8000 +segment_ceiling_gap=128
+
+rate-check:
+	tests/rate/rate_check.sh $(RATE_TREE) $(RATE_TREE)/build/rate $(RATE_RUN)
 
 # Scan shift through every chain of the routed partitions and the top. SCAN_TOP_ODB can point the
 # top's run at another of its databases, such as its placed 3_place.odb.

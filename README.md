@@ -88,7 +88,7 @@ paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estim
 | flat timing across the hierarchy | as above; hold at SS and FF | setup +5.7 ps at SS (func), +553.6 ps (shift); hold +21.4 ps at SS and +5.0 ps at FF in both modes | `make flat-timing`, top of flow commit 7592734 |
 | flat skew between partitions | 30 ps | 14.3 ps at SS, 22.9 ps at FF | `make clock-report`, top of flow commit 7592734 |
 | SRAM clock leads | 40 to 60 ps (plan) | at SS: header unit 42.1 to 52.3 ps; slice 45.4 to 60.2 ps, the payload buffer 0.2 ps over; top's register files 42.5 to 63.6 ps, bank 3's write clock 3.6 ps over (misses, see open items) | `make clock-report` on the top of flow commit 7592734 |
-| throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128; raster window of 177 on pitch 312 8000 and 128; raster window of 16 on pitch 412 8000 and 128; every superblock of the aligner segment and of both overlapping layouts within 128 cycles; a 16-wide window on pitch 222 with one slice at 32 words at every turn 8000 and 128; a miss for runs of heavy superblocks inside the averaging window (see Open items) | bench, commit 50bd24e |
+| throughput | 8000 pixels per kilocycle, 128-cycle superblocks | workload 8000 and 128; surface at exactly 27 bits a pixel 8000 and 128; raster window of 177 on pitch 312 8000 and 128; raster window of 16 on pitch 412 8000 and 128; every superblock of the aligner segment and of both overlapping layouts within 128 cycles; a 16-wide window on pitch 222 with one slice at 32 words at every turn 8000 and 128; a miss for runs of heavy superblocks inside the averaging window and for front-padded 32-word superblocks on one slice, 7962 and 148 (see Open items) | bench, commit 50bd24e; `make rate-check` on the RTL of d4e6b18 |
 | latency tolerance | 128 fabric cycles of memory latency (plan) | 8000/128 up to 160 fabric cycles, with the slice's port register (before the mends) | runs/bench-throughput.rst |
 | header-hit latency | 11 core cycles | 9 edges, held by RTL assertions in every bench run | bench |
 | scan shift clock | 10 ns | shift setup and hold met in every level's shift mode | sign-off at each level |
@@ -125,6 +125,7 @@ paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estim
 | `make flat-timing` | setup at SS and hold at SS and FF across the whole hierarchy in sta, both modes, from each level's sign-off netlist and SPEF |
 | `make scan` | scan shift through every chain of the routed partitions and of the top (`SCAN_TOP_ODB` picks another top database) |
 | `make gray-check` | the crossing FIFOs' Gray pointers, checked in the top's bench outside sign-off |
+| `make rate-check` | the front-padded case `padded` in the top's bench, held to 8000 and 128 outside sign-off because it misses (`RATE_TREE=build/eco/tree` for the revision's copy) |
 | `make eco-tree`, `eco-bench`, `eco-slice` | the mode-11 revision: the patched copy, its bench, and the ECO stage on the routed slice |
 | `make eco-signoff` | the revision after the base levels: its synthesis, the ECO stage with its timing step on the routed wires, the slice's sign-off and scan shift (`make eco-scan`), the header unit's sign-off inside the revision's copy, the frozen top with the revision's slices and its sign-off |
 | `make release` | `signoff run --release` at every level of both revisions, into build/signoff/release/ |
@@ -151,7 +152,7 @@ project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`
 | `rtl/` | SystemVerilog, one module a file; `fbd_pkg.sv` holds sizes and partition messages |
 | `tb/` | the self-checking bench `fbd_tb` and our macro simulation models |
 | `model/` | reference decoder, encoder and vector generators (`make vectors`, `make eco-vectors`) |
-| `tests/` | generated test vectors (`cases/`), the scan shift and the Gray check |
+| `tests/` | generated test vectors (`cases/`), the scan shift, the Gray check and the rate check |
 | `eco/` | the mode-11 revision: RTL patch, its vectors and make targets |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration by level and our Tcl hooks (floorplan, macros, pins, power grid, clocks, scan, repair, ECO, hand-off) |
@@ -198,6 +199,13 @@ Misses of the design against sign-off's checks also stand in signoff/pending wit
   credit's slack over the round trip is about 67 core cycles, which a port queue at 96% load can
   exceed. These surfaces are scratch runs (runs/narrow-window-rate.rst), not in the bench, and were
   not run again after the return bus's header skid register.
+- A 32-word superblock that needs its later words early misses the rate when it follows, two turns
+  later on the same slice, one that used its words evenly. Case `padded` is a whole-layer raster
+  on pitch 238 in which slice 1 takes 32 words in the order U, U, P, P (U raw, P with sub-blocks 0
+  to 3 declared far past their 7 bytes), at most 485 beats in every 20 requests and each header
+  group fetched once. It gives 7962 pixels per kilocycle and a longest gap of 148 cycles on the base
+  revision, 7962 and 150 on the revision, both at request 233, a P two turns after a U. It runs as
+  `make rate-check`, outside sign-off's bench, and fails there in both revisions.
 - The top and the revision's top have had no complete `signoff run --release` on the build of
   commit 4a2841c. Two release runs of the top were stopped, in DRC and in sign-off's rtl check, for
   time and for the RTL change.
