@@ -846,18 +846,25 @@ one superblock every 32 core cycles (30.19 ns). The port must keep up with that:
   request waits, and the request that the next load needs gets them ahead of the window's reads of
   the next sub-block's words.
 - Latency is hidden by the payload credits. A slice keeps 64 words fetched or in flight, which is 256
-  cycles of decode at 32-word superblocks and 315 cycles at 26 words. A burst is reserved about 20
-  cycles after the residual port passes the word that it replaces (the free pulses, the credit
-  register and a pair waiting for its second word), and the window and the leading-field port need
-  a word a few cycles before the residual port does, so at 32 words a burst has about 232 cycles
-  from its reservation to its use. Its round trip without queueing is about 165 core cycles: 7 from
-  the reservation through the grant and the request crossing to AR, 128 fabric cycles (145 core
-  cycles) of memory latency, and about 13 through the return buffer's crossing, the return bus, the
-  slice's port register and the window. That leaves about 67 core cycles, 59 port beats, for
-  queueing at the port and on the return bus (see Averaging window). The memory may take up to 128
-  fabric cycles from AR to the first R beat without loss. Both measured runs keep their figures up
-  to 160 fabric cycles, and at 128 with three more cycles on the return path than the slice's port
-  register adds.
+  cycles of decode at 32-word superblocks and 315 cycles at 26 words. Words are freed in buffer
+  order, so a burst is reserved about 20 cycles after the residual port passes the word whose slot
+  it takes (the free pulses, the credit register and a pair waiting for its second word). With
+  32-word superblocks on a slice, word k of superblock n takes the slot of word k of superblock
+  n-2. Its round trip without queueing is about 165 core cycles: 7 from the reservation through the
+  grant and the request crossing to AR, 128 fabric cycles (145 core cycles) of memory latency, and
+  about 13 through the return buffer's crossing, the return bus, the slice's port register and the
+  window. The memory may take up to 128 fabric cycles from AR to the first R beat without loss. Both
+  measured runs keep their figures up to 160 fabric cycles, and at 128 with three more cycles on the
+  return path than the slice's port register adds.
+- A burst therefore has 256 + u - p - 20 cycles from its reservation to its use, where u is the
+  cycle of superblock n's decode at which the window or the leading-field port first needs the word
+  and p the cycle of superblock n-2's decode at which its residual port passed the word in the same
+  slot. When both use their words at the same pace, u is a few cycles below p, the burst has about
+  232 cycles, and about 67 core cycles (59 port beats) are left for queueing at the port and on the
+  return bus (see Averaging window). A superblock whose sub-blocks are declared far above their
+  content needs its later words early. Two turns after an evenly paced 32-word superblock on the
+  same slice, u - p falls far enough that the round trip alone is not covered, which is a miss of
+  the requirement (see Averaging window).
 - Header fills cost one beat a superblock in a raster scan. A window adds one group of eight beats
   a row, the group past the row's right edge that the next-group prefetch fetches.
 
@@ -881,11 +888,25 @@ ahead of such a run let the slices fetch into it early, so such a surface does n
 lose a cycle.
 
 The throughput figure therefore holds for surfaces and fetch orders in which every 20 consecutive
-superblocks in request order fetch at most 20 x 27 = 540 beats, headers included, with one
-exception, which is a miss of the requirement. A run of n consecutive superblocks that fetches more
-than about 28 n + 56 beats can lose cycles, although every 20 of them stay within 540. Bands of
-eleven requests at 32 words between bands of 16-word ones lost cycles in one surface of three
-(7999 pixels per kilocycle, longest gap 130 at 540 beats in every 20, 139 at 536).
+superblocks in request order fetch at most 20 x 27 = 540 beats, headers included, with two
+exceptions. Both are misses of the requirement.
+
+- A run of n consecutive superblocks that fetches more than about 28 n + 56 beats can lose cycles,
+  although every 20 of them stay within 540. Bands of eleven requests at 32 words between bands of
+  16-word ones lost cycles in one surface of three (7999 pixels per kilocycle, longest gap 130 at
+  540 beats in every 20, 139 at 536).
+- A 32-word superblock whose sub-blocks are declared far above their content needs its later words
+  early (see Budget). The bench's case ``padded`` is a whole-layer raster in which slice 1 takes
+  32-word superblocks, raw ones used evenly and front-padded ones in the order raw, raw, padded,
+  padded, at 485 beats in every 20. It gives 7962 pixels per kilocycle and a longest gap of 148
+  cycles. Runs in which every slice-1 superblock is front-padded also lose cycles (7993 and 140),
+  because such a superblock passes its own last words late, in its tail of short sub-blocks, and so
+  do pitches 81, 88 and 318. Runs in which every one is raw do not.
+
+The second exception is not a matter of the reservation order. With words freed in buffer order and
+each superblock in consecutive slots, superblock n-2 can hold the slot of its word 31 to its last
+cycle, while superblock n can need its word 31 within about 8 cycles of its start. That leaves about
+136 cycles, less than the memory latency alone.
 
 Start-up
 --------

@@ -65,7 +65,7 @@ unit, a start rule for a slice that has run dry, and the slice's return-bus port
 the command port's reset gate (commits 3a5f699, 924f8ee and 92cf286) were laid out again from the
 start on the same outline rather than by ECO, because they change the slice's and the header unit's
 datapaths (runs/issue-mends-build.rst). The mends of the word window and the field port (commits
-d8b53b3 to 31161d1) and of the top's return bus and read arbiter (commit 4aa2281) are laid out from
+d8b53b3 to 31161d1) and of the top's return bus and read arbiter (commit 6f795c3) are laid out from
 the start as well: the slice was built again, and the top is to follow. The mode-11 revision still
 goes through the ECO flow.
 
