@@ -67,9 +67,15 @@ eco-slice: $(ECO_SLICE_SOURCE) $(ECO_SLICE_NETLIST)
 # Setup on the routed patch's extracted wires, by threshold voltage alone. Placement parasitics read
 # the copied cones 70 to 80 ps faster than their routing came out.
 eco_routed = $(abspath $(ECO_SLICE_BUILD))/fbd_slice/results/asap7/fbd_slice/eco
+# Hold is then mended by slower twins of the data buffers on the missing paths (routed_hold_vt.tcl):
+# the routed revision's slice read hold at -1.2 ps at FF on scan_in[3] into u_residual/res_moved's
+# scan input, behind five SLVT hold buffers, and -1.7 ps at sign-off, so the step aims at 2 ps.
 eco-slice-timing:
 	$(eco_slice) ROUTED_ODB=$(eco_routed)/7_eco_route.odb ROUTED_SPEF=$(eco_routed)/7_eco_after.spef \
 	  TARGET="run RUN_SCRIPT=$(CURDIR)/flow/scripts/routed_slvt.tcl RUN_LOG_NAME_STEM=7_eco_timing"
+	cp $(eco_routed)/6_1_fill.odb $(eco_routed)/7_eco_slvt.odb
+	$(eco_slice) ROUTED_ODB=$(eco_routed)/7_eco_slvt.odb ROUTED_SPEF=$(eco_routed)/7_eco_after.spef \
+	  ROUTED_HOLD_VT_FLOOR=2 TARGET="run RUN_SCRIPT=$(CURDIR)/flow/scripts/routed_hold_vt.tcl RUN_LOG_NAME_STEM=7_eco_hold"
 
 $(ECO_TREE)/build/flow/fbd_slice/results/asap7/fbd_slice/base/1_2_yosys.v:
 	$(MAKE) eco-synth

@@ -16,11 +16,11 @@ fbd_slice,setup_slack_ns,0.006493
 fbd_slice,synth_cells,34757
 fbd_slice,timed_endpoints,18534
 fbd_slice,wire_length_um,227481
-fbd_header,bench_cycles,34830
+fbd_header,bench_cycles,34825
 fbd_header,bench_pixels_per_kcycle,8000
 fbd_header,bench_superblock_cycles,128
-fbd_header,bench_window_end_ns,17254
-fbd_header,bench_window_start_ns,1797
+fbd_header,bench_window_end_ns,17250
+fbd_header,bench_window_start_ns,1793
 fbd_header,cell_area_um2,4402.02
 fbd_header,core_area_um2,14891.6
 fbd_header,die_area_um2,15272
@@ -28,7 +28,7 @@ fbd_header,excepted_endpoints,0
 fbd_header,exceptions,2
 fbd_header,hold_slack_ns,0.005047
 fbd_header,period_ns,0.9434
-fbd_header,power_mw,29.0421
+fbd_header,power_mw,29.0343
 fbd_header,setup_slack_ns,0.00384
 fbd_header,synth_cells,25440
 fbd_header,timed_endpoints,21650
@@ -61,7 +61,7 @@ fbd_slice_eco,core_area_um2,15071.8
 fbd_slice_eco,die_area_um2,15456
 fbd_slice_eco,excepted_endpoints,0
 fbd_slice_eco,exceptions,2
-fbd_slice_eco,hold_slack_ns,-0.001671
+fbd_slice_eco,hold_slack_ns,0.00214
 fbd_slice_eco,period_ns,0.9434
 fbd_slice_eco,power_mw,30.0977
 fbd_slice_eco,setup_slack_ns,0.010316
