@@ -923,7 +923,47 @@ tool's lines, the diagnosis and what followed.
      - not run
      - n/a
      - decode-rate-mends
+   * - slice from an empty build folder on the RTL of commit d4e6b18, full sign-off
+     - fbd_slice
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +6.5
+     - 0.0
+     - +5.6
+     - 0
+     - pass
+     - cells 4,597
+     - latest-rtl-build
+   * - header unit from an empty build folder on the RTL of commit d4e6b18, full sign-off
+     - fbd_header
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +3.8
+     - 0.0
+     - +5.0
+     - 0
+     - pass
+     - cells 4,402
+     - latest-rtl-build
+   * - revision's slice, ECO with the routed hold step (slower twins)
+     - fbd_slice_eco
+     - sign-off (SIGNOFF PASS, 29 checks)
+     - +10.3
+     - 0.0
+     - +2.1
+     - 0
+     - pass
+     - cells 4,619
+     - latest-rtl-build
+   * - top on the views of commit d4e6b18
+     - fbd_top
+     - global route repair, stopped at the session's end (setup -100.0 ps on link_last_q[0], hold -46.5 ps)
+     - -100.0
+     - -4,506.7
+     - -46.5
+     - 0
+     - not run
+     - n/a
+     - latest-rtl-build
 
 Bench and function records: bench-throughput (workload figures), narrow-window-rate (a window 16
-superblocks wide), fourstate (four-state reset run), scan-shift (scan chains), synthesis-sizes (cell
+superblocks wide), front-padded-rate (front-padded 32-word superblocks, a miss), fourstate (four-state reset run), scan-shift (scan chains), synthesis-sizes (cell
 counts).
