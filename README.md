@@ -16,10 +16,14 @@ the header unit and slices 2 and 3 along the strip with 6 um channels, and the b
 return buffer's register files along the north edge. The partitions are in runs/fbd_slice_routed.png
 and runs/fbd_header_routed.png.*
 
-**Status: the slice signs off on the latest RTL and the header unit's layout signs off against it.
-The top's RTL changed too and the top has not been laid out again, so the top of record, both
-revisions' tops, flat timing and the hand-off views below are of an earlier RTL (commit 4a2841c).**
-Seven faults found against the requirements were mended in two rounds
+**Status: the slice, the header unit and the mode-11 revision's slice sign off on the latest RTL
+(commit d4e6b18). The top is not laid out on it. The last finished layout of the top, and with it
+both revisions' tops, flat timing, the top's scan shift, the clock report and the hand-off views, is
+of commit 4a2841c, whose RTL still has the faults listed below, the word window's deadlock on
+overlapping sub-blocks among them.** A build of the top on the latest RTL stopped in its global
+route repair at the end of its session with setup at -100.0 ps (runs/latest-rtl-build.rst).
+
+Seven faults found against the requirements were mended in the RTL
 (runs/aligner-window-rework.rst, runs/narrow-window-rate.rst, runs/decode-rate-mends.rst):
 - the decode slice's word window stopped on a legal layout with an overlapping sub-block, because
   the window and the residual port worked out a sub-block's slot skew apart;
@@ -37,22 +41,27 @@ Seven faults found against the requirements were mended in two rounds
   the return bus (a header skid register in the top now lets payload beats pass a waiting header
   beat).
 
-The bench checks each of them, and each check failed on the RTL before its mend. The slice was
-built again from synthesis on the latest RTL (commit 112e2e5), and the header unit's layout, whose
-RTL did not change, was signed off again on the latest bench:
+The bench checks each of them, and each check failed on the RTL before its mend. One rate fault
+is not mended: a 32-word superblock that needs its later words early misses the rate two turns
+after one that freed them late on the same slice (7962 pixels per kilocycle, longest gap 148
+cycles, `make rate-check`; runs/front-padded-rate.rst and Open items).
+
+Every level was built again from an empty build folder on the latest RTL, and the partitions
+repeat their last figures (runs/latest-rtl-build.rst):
 
 | level | setup | hold | utilization |
 |---|---|---|---|
 | slice | +6.5 ps | +5.6 ps | 45.9% |
 | header unit | +3.8 ps | +5.0 ps | 51.9% |
+| mode-11 revision's slice | +10.3 ps | +2.1 ps | not measured (22 um2 of cells over the slice) |
 
-Scan shift passes on all four chains of both. The revision's slice, made by the scripted ECO on the
-latest slice with 257 cells added or moved of 706 allowed, passes setup and scan shift but misses
-hold by 1.7 ps on one scan-input endpoint (see Open items).
+Scan shift passes on all four chains of each. The revision's slice is made by the scripted ECO on
+the latest slice, with 257 cells added or moved of 706 allowed, and its timing step now mends hold
+at FF by slower threshold-voltage twins of three hold buffers.
 
 The top places without the placer's routability mode, which keeps the band's logic at the
-register-file column (runs/aligner-window-rework.rst). Its tree stage, routing and sign-off on the
-latest RTL are still to come (see Open items).
+register-file column (runs/aligner-window-rework.rst). Its timing on the latest RTL is not closed
+(see Open items).
 
 ## RTL freeze
 
@@ -65,15 +74,16 @@ unit, a start rule for a slice that has run dry, and the slice's return-bus port
 the command port's reset gate (commits 3a5f699, 924f8ee and 92cf286) were laid out again from the
 start on the same outline rather than by ECO, because they change the slice's and the header unit's
 datapaths (runs/issue-mends-build.rst). The mends of the word window and the field port (commits
-d8b53b3 to 31161d1) and of the top's return bus and read arbiter (commit 6f795c3) are laid out from
-the start as well: the slice was built again, and the top is to follow. The mode-11 revision still
-goes through the ECO flow.
+daf2fc0 and d8b53b3 to 31161d1), of the top's return bus and read arbiter (commit 6f795c3), and of
+the aligner's reads and the return bus's header skid register (commits 3d577d7, 9b91ff7, b6ece57,
+3e98035 and 50bd24e) are laid out from the start as well: both partitions were built again on them,
+and the top is still to follow. The mode-11 revision still goes through the ECO flow.
 
 ## Targets and results
 
-Figures are from full `signoff run`s. The slice is on the latest RTL, built from synthesis on commit
-112e2e5. The header unit's layout is the one built from commit 43cd1ed into an empty build folder,
-signed off again on the latest bench. The top rows, flat timing and the clock report are of the top
+Figures are from full `signoff run`s. The slice, the header unit and the revision's slice are on
+the latest RTL, built from synthesis into an empty build folder on commit d4e6b18
+(runs/latest-rtl-build.rst). The top rows, flat timing and the clock report are of the top
 from the flow of commit 7592734 on the RTL and partitions of commit 4a2841c, and are not yet
 repeated on the latest RTL. Setup is at SS with 5% OCV and 30 ps
 uncertainty, hold at each corner, all on extracted parasitics (runs/issue-mends-build.rst). SRAM
@@ -81,10 +91,10 @@ paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estim
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943.4 ps at SS with OCV | setup +6.5 ps, hold +5.6 ps | slice sign-off, build of commit 112e2e5 |
-| core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off, build of commit 43cd1ed |
-| core and fabric clocks, top | 943.4 ps and 1071.8 ps | earlier RTL: setup +14.8 ps, hold +11.0 ps; the revision's top setup +14.8 ps, hold +10.8 ps; not laid out on the latest RTL | sign-off, top timing variant, flow of commit 7592734 |
-| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | latest slice: setup passes, hold -1.7 ps at FF on one scan-input endpoint (miss) | revision's slice sign-off, ECO on the slice of commit 112e2e5 |
+| core clock, slice | 943.4 ps at SS with OCV | setup +6.5 ps, hold +5.6 ps | slice sign-off, build of commit d4e6b18 |
+| core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off, build of commit d4e6b18 |
+| core and fabric clocks, top | 943.4 ps and 1071.8 ps | earlier RTL: setup +14.8 ps, hold +11.0 ps; the revision's top setup +14.8 ps, hold +10.8 ps; on the latest RTL not laid out (its build stopped at global route with setup -100.0 ps) | sign-off, top timing variant, flow of commit 7592734 |
+| core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +10.3 ps, hold +2.1 ps | revision's slice sign-off, ECO on the slice of commit d4e6b18 (runs/latest-rtl-build.rst) |
 | flat timing across the hierarchy | as above; hold at SS and FF | setup +5.7 ps at SS (func), +553.6 ps (shift); hold +21.4 ps at SS and +5.0 ps at FF in both modes | `make flat-timing`, top of flow commit 7592734 |
 | flat skew between partitions | 30 ps | 14.3 ps at SS, 22.9 ps at FF | `make clock-report`, top of flow commit 7592734 |
 | SRAM clock leads | 40 to 60 ps (plan) | at SS: header unit 42.1 to 52.3 ps; slice 45.4 to 60.2 ps, the payload buffer 0.2 ps over; top's register files 42.5 to 63.6 ps, bank 3's write clock 3.6 ps over (misses, see open items) | `make clock-report` on the top of flow commit 7592734 |
@@ -179,20 +189,18 @@ for this release.
 
 Misses of the design against sign-off's checks also stand in signoff/pending with their figures.
 
-- The top is not laid out on the latest RTL (its return bus changed again in commit 50bd24e), so
-  neither revision's top, flat timing, the top's scan shift, the clock report nor the hand-off views
-  are on it; those figures above are of commit 4a2841c. On the previous slice views it placed
-  without the placer's routability mode (+35.9 ps after detailed placement, commit 9acac3e), and
-  its global route ended without overflow. Its repair left -122.7 ps on
-  `u_command_decoder/link_last_q[0]`, a `pix0_ready` port register 445 um from its port that the
-  clock hook had moved 114 ps earlier, and its hold repair stalled at -80.5 ps on the request
-  FIFO's scan input (a launch on a gated branch 177 ps earlier at FF). Moving the link registers
-  beside their slices overflowed the strip under the slices (runs/decode-rate-mends.rst). These
-  are the next steps, on views of the latest slice.
-- The revision's slice, made by the ECO on the latest slice, added or moved 257 cells of 706
-  allowed and passes setup, but misses hold by 1.7 ps at FF on one endpoint, `scan_in[3]` into the
-  residual port's `res_moved` scan input (pending row `fbd_slice_eco:slack`); its timing step swaps
-  Vt only and read -1.2 ps before its swaps (runs/decode-rate-mends.rst).
+- The top is not laid out on the latest RTL, so neither revision's top, flat timing, the top's scan
+  shift, the clock report nor the hand-off views are on it. Those figures above are of commit
+  4a2841c, whose RTL still has the faults mended since, the word window's deadlock among them. The
+  build on the latest views (runs/latest-rtl-build.rst) placed with 18.3 ps to spare and routed
+  globally without overflow, but its global route repair stopped at -100.0 ps (TNS -4,506.7 ps) on
+  `u_command_decoder/link_last_q[0]`, the `pix0_ready` port register far from its port that failed
+  on the earlier views too (-122.7 ps). The destination list's clock-gate enables read up to
+  -121.6 ps at the tree stage, whose repair does not count them, and the tree stage's hold repair
+  stopped at -53.6 ps on a reset-control scan input. The run was stopped at the session's end in
+  the global route's hold repair (-46.5 ps). Moving the link registers beside their slices had
+  overflowed the strip under the slices (runs/decode-rate-mends.rst). Closing these paths is the
+  next step.
 - Runs of heavy superblocks inside the averaging window can still miss the rate: bands of eleven
   32-word requests between bands of 16-word ones lost cycles in one surface of three (7999 pixels
   per kilocycle, longest gap 130), a run of n superblocks over about 28 n + 56 beats. The payload
@@ -205,7 +213,14 @@ Misses of the design against sign-off's checks also stand in signoff/pending wit
   to 3 declared far past their 7 bytes), at most 485 beats in every 20 requests and each header
   group fetched once. It gives 7962 pixels per kilocycle and a longest gap of 148 cycles on the base
   revision, 7962 and 150 on the revision, both at request 233, a P two turns after a U. It runs as
-  `make rate-check`, outside sign-off's bench, and fails there in both revisions.
+  `make rate-check`, outside sign-off's bench, and fails there in both revisions (pending row
+  `rate-check`). Every slice-1 superblock P misses too (7993 and 140, scratch run), because a P
+  frees its own last words late. Words are freed in buffer order and a superblock's words sit in
+  consecutive slots, so no reservation order meets every layout within the 64-word buffer; two
+  scratch mends in the header unit (single beats for a lone word; words that no sub-block can
+  reach left unfetched) each missed a layout (runs/front-padded-rate.rst). A full mend needs slots
+  taken in the order the words are needed and urgent reads kept out of the port's queue, which
+  touches the slice, the header unit and the top's arbiter. This is a miss of the requirement.
 - The top and the revision's top have had no complete `signoff run --release` on the build of
   commit 4a2841c. Two release runs of the top were stopped, in DRC and in sign-off's rtl check, for
   time and for the RTL change.
