@@ -955,11 +955,11 @@ tool's lines, the diagnosis and what followed.
      - latest-rtl-build
    * - top on the views of commit d4e6b18
      - fbd_top
-     - global route repair, stopped at the session's end (setup -100.0 ps on link_last_q[0], hold -46.5 ps)
+     - global route, stopped (GRT-0116, one overflowed tile after the stage's design repair; setup -100.0 ps on link_last_q[0], hold -20.1 ps)
      - -100.0
      - -4,506.7
-     - -46.5
-     - 0
+     - -20.1
+     - 1
      - not run
      - n/a
      - latest-rtl-build

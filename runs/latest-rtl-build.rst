@@ -72,8 +72,15 @@ ran as before. Detailed placement met setup with 18.3 ps to spare (35.9 ps on th
 - Global route: no overflow (20.1% of the resources, 737,950 um).
 - The global route's setup repair stopped at -100.0 ps (TNS -4,506.7 ps, RSZ-0062) on
   ``u_command_decoder/link_last_q[0]``, the ``pix0_ready`` port register whose path failed on the
-  earlier views too (-122.7 ps). Its hold repair then worked down from -78.7 ps on the return bus's
-  ``west_data`` registers and stood at -46.5 ps after 2,070 iterations.
+  earlier views too (-122.7 ps). Its hold repair took 73 minutes (4,404 s) from -78.7 ps on the
+  return bus's ``west_data`` registers and inserted only 16 buffers, ending at -1.5 ps against its
+  25 ps aim (RSZ-0064).
+- The stage's own repair script then read setup -100.0 ps, hold -20.1 ps and 12 slew violations,
+  and its design repair inserted 78 buffers in 46 nets. The global route that followed ended with
+  one overflowed tile in the band at (428.6, 119.7) um, beside the return buffer's bank 1 and the
+  AXI reader (capacity 6, usage 7), and the flow stopped::
+
+      [ERROR GRT-0116] Global routing finished with congestion.
 
 A probe of the tree stage's database with its own global route (not the flow's repairs) named the
 same groups at setup: the core reset leaf of link 0 (-212.0 ps), ``link_last_q[0]`` and
@@ -82,8 +89,17 @@ pointer (-85 to -100 ps). The top does not close on this placement. The command 
 registers need their path from the south ports cut, and the destination list's gate enables need
 timing repair that counts them.
 
-The run was stopped at the session's end in the global route's hold repair. Detailed routing, the
-routed timing step and the top's sign-off were not reached, so neither revision's top, flat timing,
+Detailed routing, the routed timing step and the top's sign-off were not reached, so neither revision's top, flat timing,
 the top's scan shift, the clock report nor the hand-off views are on this RTL. The layout of record
 for those stays the top from the flow of commit 7592734 on the RTL and partitions of commit
 4a2841c, whose RTL still has the faults mended since.
+
+Release runs
+============
+
+``signoff run --release`` of the header unit gave SIGNOFF PASS (29 checks) when run alone. Its first
+run, beside two other release runs, the top's build and a global-route probe, failed bench: the
+skewed case had no verdict after 10 minutes, where it takes 2.4 s alone. The two release runs
+beside it were killed by the kernel for memory before their end, so the slice's and the
+revision's slice's release runs were made again one at a time.
+

@@ -20,8 +20,8 @@ and runs/fbd_header_routed.png.*
 (commit d4e6b18). The top is not laid out on it. The last finished layout of the top, and with it
 both revisions' tops, flat timing, the top's scan shift, the clock report and the hand-off views, is
 of commit 4a2841c, whose RTL still has the faults listed below, the word window's deadlock on
-overlapping sub-blocks among them.** A build of the top on the latest RTL stopped in its global
-route repair at the end of its session with setup at -100.0 ps (runs/latest-rtl-build.rst).
+overlapping sub-blocks among them.** A build of the top on the latest RTL stopped at its global
+route with setup at -100.0 ps and one overflowed tile (runs/latest-rtl-build.rst).
 
 Seven faults found against the requirements were mended in the RTL
 (runs/aligner-window-rework.rst, runs/narrow-window-rate.rst, runs/decode-rate-mends.rst):
@@ -93,7 +93,7 @@ paths rest on the typical-only SRAM Liberty with a 10% derate, so they are estim
 |---|---|---|---|
 | core clock, slice | 943.4 ps at SS with OCV | setup +6.5 ps, hold +5.6 ps | slice sign-off, build of commit d4e6b18 |
 | core clock, header unit | 943.4 ps at SS with OCV | setup +3.8 ps, hold +5.0 ps | header unit sign-off, build of commit d4e6b18 |
-| core and fabric clocks, top | 943.4 ps and 1071.8 ps | earlier RTL: setup +14.8 ps, hold +11.0 ps; the revision's top setup +14.8 ps, hold +10.8 ps; on the latest RTL not laid out (its build stopped at global route with setup -100.0 ps) | sign-off, top timing variant, flow of commit 7592734 |
+| core and fabric clocks, top | 943.4 ps and 1071.8 ps | earlier RTL: setup +14.8 ps, hold +11.0 ps; the revision's top setup +14.8 ps, hold +10.8 ps; on the latest RTL not laid out (its build stopped at global route with setup -100.0 ps and one overflowed tile) | sign-off, top timing variant, flow of commit 7592734 |
 | core clock, mode-11 revision's slice | 943.4 ps at SS with OCV | setup +10.3 ps, hold +2.1 ps | revision's slice sign-off, ECO on the slice of commit d4e6b18 (runs/latest-rtl-build.rst) |
 | flat timing across the hierarchy | as above; hold at SS and FF | setup +5.7 ps at SS (func), +553.6 ps (shift); hold +21.4 ps at SS and +5.0 ps at FF in both modes | `make flat-timing`, top of flow commit 7592734 |
 | flat skew between partitions | 30 ps | 14.3 ps at SS, 22.9 ps at FF | `make clock-report`, top of flow commit 7592734 |
@@ -197,10 +197,11 @@ Misses of the design against sign-off's checks also stand in signoff/pending wit
   `u_command_decoder/link_last_q[0]`, the `pix0_ready` port register far from its port that failed
   on the earlier views too (-122.7 ps). The destination list's clock-gate enables read up to
   -121.6 ps at the tree stage, whose repair does not count them, and the tree stage's hold repair
-  stopped at -53.6 ps on a reset-control scan input. The run was stopped at the session's end in
-  the global route's hold repair (-46.5 ps). Moving the link registers beside their slices had
-  overflowed the strip under the slices (runs/decode-rate-mends.rst). Closing these paths is the
-  next step.
+  stopped at -53.6 ps on a reset-control scan input. After the global route's hold repair (-20.1
+  ps at its end) the stage's own design repair added 78 buffers, and the global route after it
+  stopped with one overflowed tile in the band beside the return buffer's bank 1 (GRT-0116), so
+  detailed routing was not reached. Moving the link registers beside their slices had overflowed
+  the strip under the slices (runs/decode-rate-mends.rst). Closing these paths is the next step.
 - Runs of heavy superblocks inside the averaging window can still miss the rate: bands of eleven
   32-word requests between bands of 16-word ones lost cycles in one surface of three (7999 pixels
   per kilocycle, longest gap 130), a run of n superblocks over about 28 n + 56 beats. The payload
