@@ -101,5 +101,5 @@ Release runs
 run, beside two other release runs, the top's build and a global-route probe, failed bench: the
 skewed case had no verdict after 10 minutes, where it takes 2.4 s alone. The two release runs
 beside it were killed by the kernel for memory before their end, so the slice's and the
-revision's slice's release runs were made again one at a time.
-
+revision's slice's release runs were made again one at a time. Alone, the slice's
+release run and the revision's slice's release run each gave SIGNOFF PASS (29 checks).

@@ -181,9 +181,11 @@ changed since (see Status), so the release's views were of the RTL before the me
 has since written both revisions' views again from the build on the mended RTL, and the manifests
 in runs/ are now theirs (`make handoff-check`: HANDOFF VIEW CHECK PASS for both). On the build of commit 4a2841c, `signoff run --release` gave SIGNOFF PASS (29 checks each) for
 `fbd_slice`, `fbd_header` and the revision's slice, and the tops had no complete release run. The
-hand-off views and manifests are of that build. The latest RTL's slice and header unit have had
-no release run yet. A clean `make signoff` was not timed
-for this release.
+hand-off views and manifests are of that build. On the build of the latest RTL (commit d4e6b18),
+`signoff run --release` gave SIGNOFF PASS (29 checks each) for `fbd_slice` and `fbd_header`, and
+SIGNOFF PASS (29 checks) for the revision's slice (runs/latest-rtl-build.rst). The top is not built on that RTL,
+so neither top has a release run on it and the hand-off views stay those of commit 4a2841c. A
+clean `make signoff` was not timed for this release.
 
 ## Open items
 
